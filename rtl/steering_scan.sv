@@ -1,0 +1,557 @@
+// Capon powers of the 16 steering vectors on a gate's final state, formatted as binary32.
+module steering_scan #(
+    parameter int LANES = 4
+) (
+    input  logic                     clk,
+    input  logic                     rst_n,
+
+    // Final state from the engine
+    input  logic                     final_valid,
+    output logic                     final_ready,
+    input  logic                     final_gate_last,
+    input  logic [4:0]               final_exponent,
+    input  logic [23:0]              final_d,
+    output logic                     final_release,
+
+    // Lanes, shared with the engine
+    output logic                     scan_lane_valid,
+    input  logic                     scan_lane_ready,
+    output logic                     scan_lane_quadratic,
+    output logic [2:0]               scan_lane_column,
+    output logic [1:0]               scan_lane_slot,
+    output logic [31:0]              scan_lane_steer,
+    output logic [LANES*32-1:0]      scan_lane_a,
+    output logic [LANES*32-1:0]      scan_lane_b,
+    input  logic                     scan_terms_valid,
+    input  logic [LANES*33-1:0]      scan_terms,
+    input  logic [LANES*((8+LANES-1)/LANES)*72-1:0] scan_accumulators,
+
+    // Reciprocal in the engine
+    output logic                     scan_recip_valid,
+    output logic [15:0]              scan_recip_mantissa,
+    input  logic                     scan_recip_ready,
+    input  logic                     scan_recip_done,
+    input  logic [14:0]              scan_recip_value,
+
+    // Steering table
+    output logic                     steer_read_valid,
+    output logic [5:0]               steer_read_address,
+    input  logic [63:0]              steer_read_data,
+
+    // Powers to the output stream
+    output logic                     power_valid,
+    input  logic                     power_ready,
+    output logic [63:0]              power_data,
+    output logic                     power_last,
+    output logic                     scan_done
+);
+
+    localparam int SLOTS   = (8 + LANES - 1) / LANES;
+    localparam int Y_STEPS = 8 * SLOTS;
+    localparam int CREDITS = 4;
+
+    // GATE SEQUENCE
+    logic        y_active;          // column ops of the current gate remain
+    logic [3:0]  y_vector;
+    logic [4:0]  y_step;
+    logic        gate_last;
+    logic [4:0]  gate_exponent;
+    logic [23:0] gate_d;
+    logic        take_gate;
+
+    assign final_ready = !y_active;
+    assign take_gate   = final_valid && final_ready;
+
+    // STEERING ELEMENTS
+    // Two banks of eight elements, bank = vector parity. A bank is refilled once
+    // the quadratic ops of its previous vector have been issued.
+    logic [31:0] element [2][8];
+    logic        bank_loaded [2];
+    logic        bank_fetching [2];
+    logic [4:0]  fetch_count;       // vectors fetched for the current gate
+    logic [1:0]  fetch_next;        // vectors fetched ahead for the next gate
+    logic [1:0]  fetch_word;
+    logic        fetch_active;
+    logic [3:0]  fetch_vector;
+    logic        fetch_start;
+    logic        fetch_for_next;
+
+    always_comb begin
+        fetch_start    = 1'b0;
+        fetch_for_next = 1'b0;
+        fetch_vector   = 4'(fetch_count);
+        if (!fetch_active) begin
+            if ((y_active || take_gate) && (fetch_count < 5'd16)) begin
+                fetch_start = !bank_loaded[fetch_count[0]] && !bank_fetching[fetch_count[0]];
+            end else if (y_active && (fetch_count == 5'd16) && !gate_last && (fetch_next < 2'd2)) begin
+                fetch_for_next = 1'b1;
+                fetch_vector   = 4'(fetch_next);
+                fetch_start    = !bank_loaded[fetch_next[0]] && !bank_fetching[fetch_next[0]];
+            end
+        end
+    end
+
+    logic [3:0] fetching_vector;
+    logic       land_valid [3];
+    logic [1:0] land_word  [3];
+    logic       land_bank  [3];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_active     <= 1'b0;
+            fetch_word       <= 2'd0;
+            fetch_count      <= 5'd0;
+            fetch_next       <= 2'd0;
+            steer_read_valid <= 1'b0;
+        end else begin
+            steer_read_valid <= fetch_start || fetch_active;
+            if (fetch_start) begin
+                fetch_active <= 1'b1;
+                fetch_word   <= 2'd1;
+            end else if (fetch_active) begin
+                fetch_word <= fetch_word + 2'd1;
+                if (fetch_word == 2'd3) begin
+                    fetch_active <= 1'b0;
+                end
+            end
+            if (take_gate) begin
+                fetch_count <= 5'(fetch_next) + ((fetch_start && !fetch_for_next) ? 5'd1 : 5'd0);
+                fetch_next  <= 2'd0;
+            end else if (fetch_start) begin
+                if (fetch_for_next) begin
+                    fetch_next <= fetch_next + 2'd1;
+                end else begin
+                    fetch_count <= fetch_count + 5'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fetch_start) begin
+            fetching_vector    <= fetch_vector;
+            steer_read_address <= {fetch_vector, 2'd0};
+        end else if (fetch_active) begin
+            steer_read_address <= {fetching_vector, fetch_word};
+        end
+    end
+
+    // Landing three cycles after the address is presented
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            land_valid[0] <= 1'b0;
+            land_valid[1] <= 1'b0;
+            land_valid[2] <= 1'b0;
+        end else begin
+            land_valid[0] <= steer_read_valid;
+            land_valid[1] <= land_valid[0];
+            land_valid[2] <= land_valid[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        land_word[0] <= steer_read_address[1:0];
+        land_bank[0] <= steer_read_address[2];
+        land_word[1] <= land_word[0];
+        land_bank[1] <= land_bank[0];
+        land_word[2] <= land_word[1];
+        land_bank[2] <= land_bank[1];
+        if (land_valid[2]) begin
+            element[land_bank[2]][2 * land_word[2]]     <= steer_read_data[31:0];
+            element[land_bank[2]][2 * land_word[2] + 1] <= steer_read_data[63:32];
+        end
+    end
+
+    // QUADRATIC OPS AND CREDITS
+    logic        quadratic_pending;
+    logic [1:0]  quadratic_step;
+    logic        quadratic_bank;
+    logic [2:0]  in_flight;
+    logic [2:0]  fifo_count;
+    logic        fifo_push;
+    logic        credit;
+    logic        issue_quadratic;
+    logic        issue_column;
+    logic        last_column_op;
+
+    assign credit = (3'(in_flight) + fifo_count) < 3'(CREDITS);
+    assign last_column_op = (y_step == 5'(Y_STEPS - 1));
+
+    always_comb begin
+        scan_lane_valid     = 1'b0;
+        scan_lane_quadratic = 1'b0;
+        if (quadratic_pending && ((quadratic_step != 2'd0) || credit)) begin
+            scan_lane_valid     = 1'b1;
+            scan_lane_quadratic = 1'b1;
+        end else if (y_active && bank_loaded[y_vector[0]] && !(last_column_op && quadratic_pending)) begin
+            scan_lane_valid = 1'b1;
+        end
+    end
+
+    assign issue_quadratic = scan_lane_valid && scan_lane_ready && scan_lane_quadratic;
+    assign issue_column    = scan_lane_valid && scan_lane_ready && !scan_lane_quadratic;
+
+    assign scan_lane_column = 3'(y_step / 5'(SLOTS));
+    assign scan_lane_slot   = scan_lane_quadratic ? quadratic_step : 2'(y_step % 5'(SLOTS));
+
+    always_comb begin
+        scan_lane_steer = 32'd0;
+        for (int j = 0; j < 8; j++) begin
+            if (scan_lane_column == 3'(j)) begin
+                scan_lane_steer = element[y_vector[0]][j];
+            end
+        end
+    end
+
+    // COLUMN OPS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            y_active <= 1'b0;
+            y_vector <= 4'd0;
+            y_step   <= 5'd0;
+        end else begin
+            if (take_gate) begin
+                y_active <= 1'b1;
+                y_vector <= 4'd0;
+                y_step   <= 5'd0;
+            end else if (issue_column) begin
+                if (last_column_op) begin
+                    y_step   <= 5'd0;
+                    y_vector <= y_vector + 4'd1;
+                    if (y_vector == 4'd15) begin
+                        y_active <= 1'b0;
+                    end
+                end else begin
+                    y_step <= y_step + 5'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_gate) begin
+            gate_last     <= final_gate_last;
+            gate_exponent <= final_exponent;
+            gate_d        <= final_d;
+        end
+    end
+
+    // The buffer is free once the last column op of vector 15 is issued
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            final_release <= 1'b0;
+        end else begin
+            final_release <= issue_column && last_column_op && (y_vector == 4'd15);
+        end
+    end
+
+    // Bank flags
+    for (genvar b = 0; b < 2; b++) begin : g_bank_flags
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_loaded[b]   <= 1'b0;
+                bank_fetching[b] <= 1'b0;
+            end else begin
+                if (fetch_start && (fetch_vector[0] == 1'(b))) begin
+                    bank_fetching[b] <= 1'b1;
+                end else if (land_valid[2] && (land_bank[2] == 1'(b)) && (land_word[2] == 2'd3)) begin
+                    bank_fetching[b] <= 1'b0;
+                    bank_loaded[b]   <= 1'b1;
+                end
+                if (issue_quadratic && (quadratic_step == 2'(SLOTS - 1)) && (quadratic_bank == 1'(b))) begin
+                    bank_loaded[b] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // NORMALISE y
+    logic [3:0]         column_done;      // last column op, delayed
+    logic [4:0]         shift_y;
+    logic [71:0]        slot0_hold [LANES];
+    logic [15:0]        yhat_re [8];
+    logic [15:0]        yhat_im [8];
+    logic [3:0]         norm_vector;
+    logic               norm_bank;
+    logic               norm_gate_last;
+    logic [4:0]         norm_exponent;
+    logic [23:0]        norm_d;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            column_done <= 4'd0;
+        end else begin
+            column_done <= {column_done[2:0], issue_column && last_column_op};
+        end
+    end
+
+    function automatic logic [71:0] accumulator(input int l, input int s);
+        return scan_accumulators[(l * SLOTS + s) * 72 +: 72];
+    endfunction
+
+    // Three cycles after the last column op every slot is final
+    always_ff @(posedge clk) begin
+        if (column_done[2]) begin
+            logic [35:0] folded;
+            logic [71:0] value;
+            logic [4:0]  shift;
+            folded = 36'd0;
+            for (int l = 0; l < LANES; l++) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (l + LANES * s < 8) begin
+                        value  = accumulator(l, s);
+                        folded = folded | (value[35:0] ^ {36{value[35]}}) | (value[71:36] ^ {36{value[71]}});
+                    end
+                end
+            end
+            shift = 5'd0;
+            for (int b = 15; b < 35; b++) begin
+                if (folded[b]) begin
+                    shift = 5'(b - 14);
+                end
+            end
+            shift_y <= shift;
+            for (int l = 0; l < LANES; l++) begin
+                slot0_hold[l] <= accumulator(l, 0);
+            end
+        end
+    end
+
+    // A new gate may be taken before the vector is normalised, so its context is kept here
+    always_ff @(posedge clk) begin
+        if (issue_column && last_column_op) begin
+            norm_vector    <= y_vector;
+            norm_bank      <= y_vector[0];
+            norm_gate_last <= gate_last;
+            norm_exponent  <= gate_exponent;
+            norm_d         <= gate_d;
+        end
+    end
+
+    // Slot 0 is taken from the hold register, because the next vector's first op
+    // has already restarted it.
+    always_ff @(posedge clk) begin
+        if (column_done[3]) begin
+            for (int l = 0; l < LANES; l++) begin
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (l + LANES * s < 8) begin
+                        logic [71:0]        value;
+                        logic signed [35:0] part_re;
+                        logic signed [35:0] part_im;
+                        value   = (s == 0) ? slot0_hold[l] : accumulator(l, s);
+                        part_re = value[35:0];
+                        part_im = value[71:36];
+                        yhat_re[l + LANES * s] <= 16'(part_re >>> shift_y);
+                        yhat_im[l + LANES * s] <= 16'(part_im >>> shift_y);
+                    end
+                end
+            end
+        end
+    end
+
+    // Quadratic op operands
+    for (genvar l = 0; l < LANES; l++) begin : g_quadratic
+        always_comb begin
+            scan_lane_a[32*l +: 32] = 32'd0;
+            scan_lane_b[32*l +: 32] = 32'd0;
+            for (int s = 0; s < SLOTS; s++) begin
+                if ((l + LANES * s < 8) && (quadratic_step == 2'(s))) begin
+                    scan_lane_a[32*l +: 32] = {yhat_im[l + LANES * s], yhat_re[l + LANES * s]};
+                    scan_lane_b[32*l +: 32] = element[quadratic_bank][l + LANES * s];
+                end
+            end
+        end
+    end
+
+    // Vector metadata for the quadratic form
+    logic [3:0]  form_vector;
+    logic [4:0]  form_shift;
+    logic        form_gate_last;
+    logic [4:0]  form_exponent;
+    logic [23:0] form_d;
+    logic [1:0]  terms_seen;
+    logic signed [37:0] form_sum;
+    logic        form_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quadratic_pending <= 1'b0;
+            quadratic_step    <= 2'd0;
+            quadratic_bank    <= 1'b0;
+            in_flight         <= 3'd0;
+            terms_seen        <= 2'd0;
+            form_valid        <= 1'b0;
+        end else begin
+            if (column_done[3]) begin
+                quadratic_pending <= 1'b1;
+                quadratic_step    <= 2'd0;
+                quadratic_bank    <= norm_bank;
+            end else if (issue_quadratic) begin
+                if (quadratic_step == 2'(SLOTS - 1)) begin
+                    quadratic_pending <= 1'b0;
+                end
+                quadratic_step <= quadratic_step + 2'd1;
+            end
+
+            form_valid <= 1'b0;
+            if (scan_terms_valid) begin
+                if (terms_seen == 2'(SLOTS - 1)) begin
+                    terms_seen <= 2'd0;
+                    form_valid <= 1'b1;
+                end else begin
+                    terms_seen <= terms_seen + 2'd1;
+                end
+            end
+
+            in_flight <= in_flight + ((issue_quadratic && (quadratic_step == 2'd0)) ? 3'd1 : 3'd0)
+                                   - (fifo_push ? 3'd1 : 3'd0);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (issue_quadratic && (quadratic_step == 2'd0)) begin
+            form_vector    <= norm_vector;
+            form_shift     <= shift_y;
+            form_gate_last <= norm_gate_last;
+            form_exponent  <= norm_exponent;
+            form_d         <= norm_d;
+        end
+        if (scan_terms_valid) begin
+            logic signed [37:0] total;
+            total = (terms_seen == 2'd0) ? 38'sd0 : form_sum;
+            for (int l = 0; l < LANES; l++) begin
+                total = total + 38'(signed'(scan_terms[33*l +: 33]));
+            end
+            form_sum <= total;
+        end
+    end
+
+    // RECIPROCAL OF q
+    logic        recip_wait;
+    logic signed [7:0] q_exponent;
+    logic [3:0]  recip_vector;
+    logic [4:0]  recip_shift;
+    logic        recip_gate_last;
+    logic [4:0]  recip_exponent;
+    logic [23:0] recip_d;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            recip_wait <= 1'b0;
+        end else begin
+            if (form_valid) begin
+                recip_wait <= 1'b1;
+            end else if (scan_recip_valid && scan_recip_ready) begin
+                recip_wait <= 1'b0;
+            end
+        end
+    end
+
+    assign scan_recip_valid = recip_wait;
+
+    // q floored at 1 and normalised to 16 bits by truncation
+    always_ff @(posedge clk) begin
+        if (form_valid) begin
+            logic [37:0] q;
+            logic [5:0]  width;
+            q = (form_sum < 38'sd1) ? 38'd1 : 38'(form_sum);
+            width = 6'd0;
+            for (int b = 0; b < 38; b++) begin
+                if (q[b]) begin
+                    width = 6'(b + 1);
+                end
+            end
+            q_exponent <= 8'(width) - 8'sd16;
+            if (width >= 6'd16) begin
+                scan_recip_mantissa <= 16'(q >> (width - 6'd16));
+            end else begin
+                scan_recip_mantissa <= 16'(q << (6'd16 - width));
+            end
+            recip_vector    <= form_vector;
+            recip_shift     <= form_shift;
+            recip_gate_last <= form_gate_last;
+            recip_exponent  <= form_exponent;
+            recip_d         <= form_d;
+        end
+    end
+
+    // POWER FORMAT
+    logic        product_valid;
+    logic [30:0] product;             // m * r, 2^29 .. 2^31-1
+    logic [3:0]  product_vector;
+    logic        product_gate_last;
+    logic signed [9:0] product_exponent;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product_valid <= 1'b0;
+        end else begin
+            product_valid <= scan_recip_done;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (scan_recip_done) begin
+            product           <= 31'(recip_d[15:0] * {1'b0, scan_recip_value});
+            product_vector    <= recip_vector;
+            product_gate_last <= recip_gate_last;
+            // w_p + 11 + E + e - E_q - sy, with w_p added below
+            product_exponent  <= 10'sd11 + 10'(signed'(recip_d[23:16])) + 10'(recip_exponent)
+                                 - 10'(q_exponent) - 10'(recip_shift);
+        end
+    end
+
+    logic [31:0] power_word;
+
+    always_comb begin
+        logic signed [9:0] exponent;
+        logic [15:0]       fraction;
+        if (product[30]) begin
+            exponent = product_exponent + 10'sd31;
+            fraction = product[29:14];
+        end else begin
+            exponent = product_exponent + 10'sd30;
+            fraction = product[28:13];
+        end
+        power_word = {1'b0, 8'(exponent + 10'sd127), fraction, 7'd0};
+    end
+
+    // POWER FIFO
+    logic [31:0] fifo_word [CREDITS];
+    logic        fifo_last [CREDITS];
+    logic [1:0]  fifo_head;
+    logic [1:0]  fifo_tail;
+    logic        fifo_pop;
+
+    assign fifo_push   = product_valid;
+    assign power_valid = (fifo_count >= 3'd2);
+    assign fifo_pop    = power_valid && power_ready;
+    assign power_data  = {fifo_word[fifo_head + 2'd1], fifo_word[fifo_head]};
+    assign power_last  = fifo_last[fifo_head + 2'd1];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fifo_head  <= 2'd0;
+            fifo_tail  <= 2'd0;
+            fifo_count <= 3'd0;
+            scan_done  <= 1'b0;
+        end else begin
+            if (fifo_push) begin
+                fifo_tail <= fifo_tail + 2'd1;
+            end
+            if (fifo_pop) begin
+                fifo_head <= fifo_head + 2'd2;
+            end
+            fifo_count <= fifo_count + (fifo_push ? 3'd1 : 3'd0) - (fifo_pop ? 3'd2 : 3'd0);
+            scan_done  <= fifo_pop && power_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (fifo_push) begin
+            fifo_word[fifo_tail] <= power_word;
+            fifo_last[fifo_tail] <= product_gate_last && (product_vector == 4'd15);
+        end
+    end
+
+endmodule
