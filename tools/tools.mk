@@ -1,0 +1,68 @@
+# SETTINGS
+PYTHON ?= python3
+GATESYN ?= gatesyn
+OPENROAD_EXE ?= /usr/local/bin/laypnr
+export OPENROAD_EXE
+LANES ?= 4
+SYNTH_THREADS ?= $(or $(THREADS),8)
+DESIGN_JSON ?= design.json
+KIT_DIR ?= build/kit
+KIT_PLATFORM = $(KIT_DIR)/ihp-sg13g2
+KIT_STAMP = $(KIT_DIR)/stamp
+SYNTH_DIR ?= build/synth
+SYNTH_SDC ?= constraints/flow.sdc
+
+design_field = $(shell $(PYTHON) -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(" ".join(value) if isinstance(value, list) else value)' 2>/dev/null)
+ifeq ($(origin SYNTH_TOP),undefined)
+SYNTH_TOP := $(call design_field,top)
+endif
+ifeq ($(origin SYNTH_FILES),undefined)
+SYNTH_FILES := $(call design_field,files)
+endif
+ifeq ($(origin SYNTH_INCLUDES),undefined)
+SYNTH_INCLUDES := $(call design_field,inc)
+endif
+SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
+SYNTH_SETTINGS = top=$(SYNTH_TOP) LANES=$(LANES) sdc=$(SYNTH_SDC) files=$(SYNTH_FILES) inc=$(SYNTH_INCLUDES)
+
+.PHONY: kit check-kit synth synth-report tools-force
+
+# KIT
+# kit.py rebuilds only when its inputs changed, and leaves the stamp alone otherwise.
+kit: $(KIT_STAMP)
+
+$(KIT_STAMP): tools-force
+	$(PYTHON) scripts/kit.py --out $(KIT_DIR)
+
+# The check must pass on the kit and refuse the netlist fragment with the withdrawn shape.
+check-kit: $(KIT_STAMP)
+	$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM)
+	@mkdir -p $(SYNTH_DIR)
+	@$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) tests/cases/withdrawn_macro.v > $(SYNTH_DIR)/withdrawn_macro.log 2>&1; \
+	status=$$?; cat $(SYNTH_DIR)/withdrawn_macro.log; \
+	if [ $$status -ne 1 ] || ! grep -q "u_macro is a RM_IHPSG13_1P_1024x64_c2_bm_bist" $(SYNTH_DIR)/withdrawn_macro.log; then \
+	    echo "check-kit: the kit check did not refuse tests/cases/withdrawn_macro.v (exit $$status)"; exit 1; fi
+	@echo "check-kit: the kit check refused tests/cases/withdrawn_macro.v, as it must"
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/settings: tools-force
+	@mkdir -p $(@D)
+	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
+
+$(SYNTH_NETLIST): $(KIT_STAMP) $(SYNTH_DIR)/settings tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILES)
+	@test -n "$(SYNTH_TOP)" -a -n "$(SYNTH_FILES)" || { echo "synth: no top or files (read from $(DESIGN_JSON))"; exit 1; }
+	rm -f $@
+	KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_FILES='$(SYNTH_FILES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_PARAMETERS='LANES=$(LANES)' SYNTH_SDC=$(SYNTH_SDC) \
+	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log || true
+	$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) $@ || { rm -f $@; exit 1; }
+
+synth-report: $(SYNTH_NETLIST)
+	@echo "synthesis of $(SYNTH_TOP) at LANES = $(LANES), slow corner"
+	@cat $(SYNTH_DIR)/summary.rpt
+	@grep -o '\[FLOW-040\].*' $(SYNTH_DIR)/synth.log | sed 's/^.FLOW-040. /estimate: /'
+
+tools-force:
