@@ -1,4 +1,4 @@
-// Complex 16 x 16 multiply-accumulate lane with two update banks and one scan bank.
+// Complex 16 x 16 multiply-accumulate lane with two accumulator banks.
 module cmac_lane #(
     parameter int SLOTS = 2
 ) (
@@ -14,26 +14,36 @@ module cmac_lane #(
     input  logic                      conjugate,      // multiply by conj(b)
     input  logic                      accumulate,     // add the product into a bank
     input  logic                      first,          // start the accumulator with this product
-    input  logic [1:0]                bank,           // 0, 1 update banks, 2 scan bank
+    input  logic                      bank,
     input  logic [1:0]                slot,
 
     output logic                      result_valid,
     output logic signed [32:0]        result_re,
     output logic signed [32:0]        result_im,
-    output logic [3*SLOTS*72-1:0]     accumulators    // {im[35:0], re[35:0]} by bank, then slot
+    output logic [2*SLOTS*72-1:0]     accumulators    // {im[35:0], re[35:0]} by bank, then slot
 );
 
     // STAGE 1: PRODUCTS
+    // Three real products: re = b_re (a_re + a_im) - a_im (b_re + b_im),
+    // im = b_re (a_re + a_im) + a_re (b_im - b_re), with b_im negated for conj(b).
     logic               stage1_valid;
-    logic               stage1_conjugate;
     logic               stage1_accumulate;
     logic               stage1_first;
-    logic [1:0]         stage1_bank;
+    logic               stage1_bank;
     logic [1:0]         stage1_slot;
-    logic signed [31:0] product_rr;
-    logic signed [31:0] product_ii;
-    logic signed [31:0] product_ri;
-    logic signed [31:0] product_ir;
+    logic signed [32:0] product_common;
+    logic signed [33:0] product_re;
+    logic signed [33:0] product_im;
+
+    logic signed [16:0] a_sum;
+    logic signed [16:0] b_imag;
+    logic signed [17:0] b_sum;
+    logic signed [17:0] b_difference;
+
+    assign a_sum        = 17'(a_re) + 17'(a_im);
+    assign b_imag       = conjugate ? -17'(b_im) : 17'(b_im);
+    assign b_sum        = 18'(b_re) + 18'(b_imag);
+    assign b_difference = 18'(b_imag) - 18'(b_re);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -44,30 +54,21 @@ module cmac_lane #(
     end
 
     always_ff @(posedge clk) begin
-        stage1_conjugate  <= conjugate;
         stage1_accumulate <= accumulate & issue_valid;
         stage1_first      <= first;
         stage1_bank       <= bank;
         stage1_slot       <= slot;
-        product_rr        <= a_re * b_re;
-        product_ii        <= a_im * b_im;
-        product_ri        <= a_re * b_im;
-        product_ir        <= a_im * b_re;
+        product_common    <= b_re * a_sum;
+        product_re        <= a_im * b_sum;
+        product_im        <= a_re * b_difference;
     end
 
     // STAGE 2: SUM AND ACCUMULATE
     logic signed [32:0] sum_re;
     logic signed [32:0] sum_im;
 
-    always_comb begin
-        if (stage1_conjugate) begin
-            sum_re = 33'(product_rr) + 33'(product_ii);
-            sum_im = 33'(product_ir) - 33'(product_ri);
-        end else begin
-            sum_re = 33'(product_rr) - 33'(product_ii);
-            sum_im = 33'(product_ri) + 33'(product_ir);
-        end
-    end
+    assign sum_re = 33'(34'(product_common) - product_re);
+    assign sum_im = 33'(34'(product_common) + product_im);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -85,22 +86,20 @@ module cmac_lane #(
     // ACCUMULATOR BANKS
     // One adder serves all banks: the addressed accumulator is selected, summed
     // and written back through its own clock gate.
-    logic signed [35:0] acc_re [3][SLOTS];
-    logic signed [35:0] acc_im [3][SLOTS];
+    logic signed [35:0] acc_re [2][SLOTS];
+    logic signed [35:0] acc_im [2][SLOTS];
     logic signed [35:0] selected_re;
     logic signed [35:0] selected_im;
     logic signed [35:0] next_re;
     logic signed [35:0] next_im;
 
     always_comb begin
-        selected_re = 36'sd0;
-        selected_im = 36'sd0;
-        for (int b = 0; b < 3; b++) begin
-            for (int s = 0; s < SLOTS; s++) begin
-                if ((stage1_bank == 2'(b)) && (stage1_slot == 2'(s))) begin
-                    selected_re = acc_re[b][s];
-                    selected_im = acc_im[b][s];
-                end
+        selected_re = acc_re[stage1_bank][0];
+        selected_im = acc_im[stage1_bank][0];
+        for (int s = 1; s < SLOTS; s++) begin
+            if (stage1_slot == 2'(s)) begin
+                selected_re = acc_re[stage1_bank][s];
+                selected_im = acc_im[stage1_bank][s];
             end
         end
         if (stage1_first) begin
@@ -111,12 +110,12 @@ module cmac_lane #(
         next_im = selected_im + 36'(sum_im);
     end
 
-    for (genvar b = 0; b < 3; b++) begin : g_bank
+    for (genvar b = 0; b < 2; b++) begin : g_bank
         for (genvar s = 0; s < SLOTS; s++) begin : g_slot
             logic load;
             logic gated_clk;
 
-            assign load = stage1_accumulate && (stage1_bank == 2'(b)) && (stage1_slot == 2'(s));
+            assign load = stage1_accumulate && (stage1_bank == 1'(b)) && (stage1_slot == 2'(s));
 
             clock_gate u_gate (
                 .clk         (clk),

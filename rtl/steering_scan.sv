@@ -268,7 +268,6 @@ module steering_scan #(
     // NORMALISE y
     logic [3:0]         column_done;      // last column op, delayed
     logic [4:0]         shift_y;
-    logic [71:0]        slot0_hold [LANES];
     logic [15:0]        yhat_re [8];
     logic [15:0]        yhat_im [8];
     logic [3:0]         norm_vector;
@@ -289,7 +288,8 @@ module steering_scan #(
         return scan_accumulators[(l * SLOTS + s) * 72 +: 72];
     endfunction
 
-    // Three cycles after the last column op every slot is final
+    // Three cycles after the last column op every slot is final. The next
+    // vector's first op restarts slot 0 one cycle later, so y is shifted here.
     always_ff @(posedge clk) begin
         if (column_done[2]) begin
             logic [35:0] folded;
@@ -312,7 +312,17 @@ module steering_scan #(
             end
             shift_y <= shift;
             for (int l = 0; l < LANES; l++) begin
-                slot0_hold[l] <= accumulator(l, 0);
+                for (int s = 0; s < SLOTS; s++) begin
+                    if (l + LANES * s < 8) begin
+                        logic signed [35:0] part_re;
+                        logic signed [35:0] part_im;
+                        value   = accumulator(l, s);
+                        part_re = value[35:0];
+                        part_im = value[71:36];
+                        yhat_re[l + LANES * s] <= 16'(part_re >>> shift);
+                        yhat_im[l + LANES * s] <= 16'(part_im >>> shift);
+                    end
+                end
             end
         end
     end
@@ -325,27 +335,6 @@ module steering_scan #(
             norm_gate_last <= gate_last;
             norm_exponent  <= gate_exponent;
             norm_d         <= gate_d;
-        end
-    end
-
-    // Slot 0 is taken from the hold register, because the next vector's first op
-    // has already restarted it.
-    always_ff @(posedge clk) begin
-        if (column_done[3]) begin
-            for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if (l + LANES * s < 8) begin
-                        logic [71:0]        value;
-                        logic signed [35:0] part_re;
-                        logic signed [35:0] part_im;
-                        value   = (s == 0) ? slot0_hold[l] : accumulator(l, s);
-                        part_re = value[35:0];
-                        part_im = value[71:36];
-                        yhat_re[l + LANES * s] <= 16'(part_re >>> shift_y);
-                        yhat_im[l + LANES * s] <= 16'(part_im >>> shift_y);
-                    end
-                end
-            end
         end
     end
 

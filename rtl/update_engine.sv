@@ -177,6 +177,7 @@ module update_engine #(
     logic [15:0] store_diag [2][8];
     logic [31:0] store_off  [2][28];
     logic [63:0] store_x    [2][3];
+    logic [255:0] store_word [2][4];
 
     // Stored word of M_ij: index into the diagonal (0..7) or the off-diagonal (8..35)
     function automatic int entry_index(input int i, input int j);
@@ -376,6 +377,7 @@ module update_engine #(
     logic [15:0] kprime_im [8];
     logic [14:0] recip_value;
     logic        scan_buffer;
+    logic        scan_view;
 
     logic                      lane_issue     [LANES];
     logic [15:0]               lane_a_re      [LANES];
@@ -385,12 +387,12 @@ module update_engine #(
     logic                      lane_conjugate [LANES];
     logic                      lane_accumulate[LANES];
     logic                      lane_first     [LANES];
-    logic [1:0]                lane_bank      [LANES];
+    logic                      lane_bank      [LANES];
     logic [1:0]                lane_slot      [LANES];
     logic                      lane_result_valid [LANES];
     logic signed [32:0]        lane_result_re [LANES];
     logic signed [32:0]        lane_result_im [LANES];
-    logic [3*SLOTS*72-1:0]     lane_accumulators [LANES];
+    logic [2*SLOTS*72-1:0]     lane_accumulators [LANES];
 
     // Rounded k' straight from the lane result, used by the diagonal ops
     function automatic logic [15:0] round_kprime(input logic signed [32:0] value);
@@ -447,7 +449,7 @@ module update_engine #(
             lane_conjugate[l]  = 1'b0;
             lane_accumulate[l] = 1'b0;
             lane_first[l]      = (column == 3'd0);
-            lane_bank[l]       = {1'b0, buffer};
+            lane_bank[l]       = buffer;
             lane_slot[l]       = slot;
 
             if (chain_alpha_op) begin
@@ -512,7 +514,6 @@ module update_engine #(
                 end else begin
                     lane_issue[l]      = (l + LANES * int'(scan_lane_slot) < 8);
                     lane_accumulate[l] = 1'b1;
-                    lane_bank[l]       = 2'd2;
                     lane_b_re[l]       = scan_lane_steer[15:0];
                     lane_b_im[l]       = scan_lane_steer[31:16];
                 end
@@ -531,7 +532,7 @@ module update_engine #(
         logic               conjugate;
         logic               accumulate;
         logic               first;
-        logic [1:0]         bank;
+        logic               bank;
         logic [1:0]         slot;
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -577,8 +578,24 @@ module update_engine #(
         );
 
         assign scan_terms[33*l +: 33] = lane_result_re[l];
-        assign scan_accumulators[SLOTS*72*l +: SLOTS*72] = lane_accumulators[l][2*SLOTS*72 +: SLOTS*72];
+        assign scan_accumulators[SLOTS*72*l +: SLOTS*72] = lane_accumulators[l][int'(scan_view) * SLOTS*72 +: SLOTS*72];
     end
+
+    // The scan accumulates y in the bank of the context it holds, which no
+    // update uses until the scan releases it. The bank seen by the scan
+    // follows its context three cycles late, so the last y of a gate is still
+    // read from the old bank after the next gate has been taken.
+    logic [2:0] scan_view_delay;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_view_delay <= 3'd0;
+        end else begin
+            scan_view_delay <= {scan_view_delay[1:0], scan_buffer};
+        end
+    end
+
+    assign scan_view = scan_view_delay[2];
 
     // Quadratic terms of the scan come back three cycles after the grant
     logic [2:0] scan_term_delay;
@@ -885,7 +902,6 @@ module update_engine #(
     logic [3:0]  shift_k;
     logic [19:0] magnitude_sum;
     logic [16:0] magnitude_max;
-    logic [16:0] magnitude [8];
     logic signed [33:0] alpha_sum;
     logic [31:0] alpha_bound;
     logic [5:0]  alpha_width;
@@ -939,8 +955,6 @@ module update_engine #(
                 value_im = 16'(part_im >>> shift_k);
                 khat_re[i] <= value_re;
                 khat_im[i] <= value_im;
-                magnitude[i] <= 17'(value_re[15] ? -{1'b1, value_re} : {1'b0, value_re})
-                              + 17'(value_im[15] ? -{1'b1, value_im} : {1'b0, value_im});
             end
         end
 
@@ -948,12 +962,15 @@ module update_engine #(
         if (chain_active && (chain_time == 6'd2)) begin
             logic [19:0] total;
             logic [16:0] largest;
+            logic [16:0] magnitude;
             total = 20'd0;
             largest = 17'd0;
             for (int i = 0; i < 8; i++) begin
-                total = total + 20'(magnitude[i]);
-                if (magnitude[i] > largest) begin
-                    largest = magnitude[i];
+                magnitude = 17'(khat_re[i][15] ? -{1'b1, khat_re[i]} : {1'b0, khat_re[i]})
+                          + 17'(khat_im[i][15] ? -{1'b1, khat_im[i]} : {1'b0, khat_im[i]});
+                total = total + 20'(magnitude);
+                if (magnitude > largest) begin
+                    largest = magnitude;
                 end
             end
             magnitude_sum <= total;
@@ -1176,12 +1193,10 @@ module update_engine #(
     logic              post_gate_last;
     logic [23:0]       post_d;
     logic [4:0]        post_exponent;
-    logic signed [8:0] post_shift_h;
     logic [15:0]       post_bias;
     logic [31:0]       diag_fixed [8];
     logic [31:0]       diag_peak;
     logic signed [4:0] step;
-    logic              halve;
 
     logic post_start;
 
@@ -1218,19 +1233,35 @@ module update_engine #(
             post_gate_last <= chain_gate_last;
             post_d         <= chain_d;
             post_exponent  <= chain_exponent;
-            post_shift_h   <= shift_h;
             post_bias      <= bias;
         end
     end
 
     // Old entries of the post's buffer
     logic        old_context;
-    logic signed [8:0] sh_now;
     logic [15:0] bias_now;
 
     assign old_context = post_start ? chain_context : post_context;
-    assign sh_now      = post_start ? shift_h : post_shift_h;
     assign bias_now    = post_start ? bias : post_bias;
+
+    // Product scaling, one unit a lane part: floor(P * 2^(sh+13)) for the
+    // diagonal, floor(-P * 2^(sh+13)) for the off-diagonal entries. The shift
+    // is taken from shift_h itself, which the next chain sets only after the
+    // post has finished.
+    logic              post_round_op;
+    logic signed [31:0] post_scaled_re [LANES];
+    logic signed [31:0] post_scaled_im [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_scale
+        always_comb begin
+            logic signed [33:0] value_re;
+            logic signed [33:0] value_im;
+            value_re = post_round_op ? -34'(lane_result_re[l]) : 34'(lane_result_re[l]);
+            value_im = -34'(lane_result_im[l]);
+            post_scaled_re[l] = scale_floor(value_re, int'(shift_h) + 13);
+            post_scaled_im[l] = scale_floor(value_im, int'(shift_h) + 13);
+        end
+    end
 
     // New diagonal with 13 fraction bits: (D + B) * 2^13 - floor(P_ii * 2^(sh+13))
     always_ff @(posedge clk) begin
@@ -1238,10 +1269,9 @@ module update_engine #(
             for (int l = 0; l < LANES; l++) begin
                 for (int s = 0; s < SLOTS; s++) begin
                     if ((l + LANES * s < 8) && (post_step == 6'(s))) begin
-                        logic signed [31:0] scaled;
                         logic signed [31:0] value;
-                        scaled = scale_floor(34'(lane_result_re[l]), int'(sh_now) + 13);
-                        value  = signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0}) - scaled;
+                        value  = signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
+                                 - post_scaled_re[l];
                         diag_fixed[l + LANES * s] <= value;
                     end
                 end
@@ -1249,10 +1279,16 @@ module update_engine #(
         end
     end
 
-    // Largest new diagonal entry
+    // Largest new diagonal entry, and from it the exponent step: the largest
+    // s <= min(12, 31 - e) with ceil(peak / 2^(13-s)) <= 32767
+    logic signed [33:0] diag_offset;     // added before the diagonal is shifted
+
     always_ff @(posedge clk) begin
         if (post_active && (post_time >= 6'(P_MAX)) && (post_time < 6'(P_MAX + SLOTS))) begin
-            logic [31:0] largest;
+            logic [31:0]       largest;
+            logic signed [4:0] chosen;
+            logic [5:0]        limit;
+            logic              found;
             largest = (post_time == 6'(P_MAX)) ? 32'd0 : diag_peak;
             for (int l = 0; l < LANES; l++) begin
                 for (int s = 0; s < SLOTS; s++) begin
@@ -1264,97 +1300,110 @@ module update_engine #(
                 end
             end
             diag_peak <= largest;
-        end
-    end
 
-    // Exponent step: the largest s <= min(12, 31 - e) with ceil(peak / 2^(13-s)) <= 32767
-    always_ff @(posedge clk) begin
-        if (post_active && (post_time == 6'(P_SHIFT))) begin
-            logic signed [4:0] chosen;
-            logic [5:0]        limit;
-            logic              found;
             limit  = 6'd31 - 6'(post_exponent);
             chosen = 5'sd0;
             found  = 1'b0;
             for (int s = 0; s <= 12; s++) begin
-                if ((6'(s) <= limit) && (signed'(diag_peak) <= signed'(32'(32767) << (13 - s)))) begin
+                if ((6'(s) <= limit) && (signed'(largest) <= signed'(32'(32767) << (13 - s)))) begin
                     chosen = 5'(s);
                     found  = 1'b1;
                 end
             end
             if (!found && (post_exponent != 5'd0)) begin
-                step  <= -5'sd1;
-                halve <= 1'b1;
+                step        <= -5'sd1;
+                diag_offset <= (34'sd1 <<< 14) - 34'sd1 + ((post_bias != 16'd0) ? 34'sd40960 : 34'sd0);
             end else begin
-                step  <= chosen;
-                halve <= 1'b0;
+                step        <= chosen;
+                diag_offset <= (34'sd1 <<< (13 - chosen)) - 34'sd1;
             end
         end
     end
 
-    // Rounded diagonal at the new exponent
-    logic [15:0] diag_round [8];
-
-    always_comb begin
-        for (int i = 0; i < 8; i++) begin
-            logic signed [32:0] value;
-            logic signed [32:0] ceiling;
-            logic [4:0]         amount;
-            value = 33'(signed'(diag_fixed[i]));
-            if (halve && (post_bias != 16'd0)) begin
-                value = value + 33'sd40960;
-            end
-            amount  = 5'(5'sd13 - step);
-            ceiling = (value + ((33'sd1 <<< amount) - 33'sd1)) >>> amount;
-            if (ceiling > 33'sd32767) begin
-                diag_round[i] = 16'd32767;
-            end else if (ceiling < 33'sd1) begin
-                diag_round[i] = 16'd1;
-            end else begin
-                diag_round[i] = ceiling[15:0];
-            end
-        end
-    end
-
-    // Off-diagonal entries: round(O * 2^s - P * 2^(sh+s)), saturated
+    // Off-diagonal entries: round(O * 2^s - P * 2^(sh+s)), saturated. With
+    // F = floor(-P * 2^(sh+13)) this is (O * 2^13 + F + 2^(12-s)) >> (13-s),
+    // because nested floors of power-of-two divisions collapse into one.
     logic [31:0] off_round [LANES];
     logic [4:0]  post_off_index;
 
     assign post_off_index = 5'(post_time - 6'(P_ROUND));
 
-    function automatic logic [15:0] round_entry(input logic [15:0] old, input logic signed [32:0] product,
-                                                input logic signed [4:0] s, input logic signed [8:0] sh);
-        logic signed [31:0] scaled;
-        logic signed [31:0] widened;
-        logic signed [31:0] total;
-        logic signed [31:0] half;
-        scaled  = scale_floor(-34'(product), int'(sh) + int'(s) + 1);
-        widened = 32'(signed'(old)) <<< (int'(s) + 1);
-        total   = widened + 32'sd1 + scaled;
-        half    = total >>> 1;
-        if (half > 32'sd32767) begin
+    // One rounder a lane part: (A + B) >> (13 - s), saturated. Off-diagonal:
+    // A = O * 2^13 + 2^(12-s), B = F. Diagonal, in the cycle after the step is
+    // chosen: A = D'' and B = 2^(13-s) - 1, plus 5 * 2^13 when the state is halved.
+    logic        diag_phase;
+    logic [15:0] round_re [LANES];
+    logic [15:0] round_im [LANES];
+    logic [15:0] diag_round [8];
+
+    assign diag_phase = post_active && (post_time == 6'(P_SHIFT));
+
+    function automatic logic [15:0] round_value(input logic signed [33:0] first, input logic signed [33:0] second,
+                                                input logic signed [4:0] s, input logic diagonal);
+        logic signed [33:0] total;
+        logic signed [33:0] half;
+        total = first + second;
+        half  = total >>> (5'sd13 - s);
+        if (half > 34'sd32767) begin
             return 16'h7FFF;
-        end else if (half < -32'sd32768) begin
+        end else if (diagonal && (half < 34'sd1)) begin
+            return 16'd1;
+        end else if (!diagonal && (half < -34'sd32768)) begin
             return 16'h8000;
         end
         return half[15:0];
     endfunction
 
+    function automatic logic signed [33:0] widen_old(input logic [15:0] old, input logic signed [4:0] s);
+        logic signed [16:0] upper;
+        logic        [12:0] lower;
+        upper = 17'(signed'(old)) + ((s < 0) ? 17'sd1 : 17'sd0);
+        lower = (s < 0) ? 13'd0 : (13'd1 << (5'sd12 - s));
+        return 34'(signed'({upper, lower}));
+    endfunction
+
     for (genvar l = 0; l < LANES; l++) begin : g_round
+        logic [31:0]        old;
+        logic signed [33:0] first_re;
+        logic signed [33:0] first_im;
+        logic signed [33:0] second_re;
+        logic signed [33:0] second_im;
+
         always_comb begin
-            logic [31:0] old;
             old = 32'd0;
             for (int k = 0; k < OFF_OPS; k++) begin
                 if ((LANES * k + l < 28) && (post_off_index == 5'(k))) begin
                     old = store_off[post_context][LANES * k + l];
                 end
             end
-            off_round[l] = {round_entry(old[31:16], lane_result_im[l], step, post_shift_h),
-                            round_entry(old[15:0], lane_result_re[l], step, post_shift_h)};
+            first_re  = widen_old(old[15:0], step);
+            first_im  = widen_old(old[31:16], step);
+            second_re = 34'(post_scaled_re[l]);
+            second_im = 34'(post_scaled_im[l]);
+            if ((LANES >= 4) && diag_phase) begin
+                first_re  = 34'(signed'(diag_fixed[l]));
+                first_im  = (l + LANES < 8) ? 34'(signed'(diag_fixed[(l + LANES) % 8])) : 34'sd0;
+                second_re = diag_offset;
+                second_im = diag_offset;
+            end
         end
+
+        assign round_re[l]  = round_value(first_re, second_re, step, (LANES >= 4) && diag_phase);
+        assign round_im[l]  = round_value(first_im, second_im, step, (LANES >= 4) && diag_phase);
+        assign off_round[l] = {round_im[l], round_re[l]};
     end
 
-    logic post_round_op;
+    // The diagonal comes from the lane rounders at four lanes or more, else
+    // from rounders of its own one cycle later
+    if (LANES >= 4) begin : g_diag_shared
+        for (genvar i = 0; i < 8; i++) begin : g_entry
+            assign diag_round[i] = (i < LANES) ? round_re[i % LANES] : round_im[i % LANES];
+        end
+    end else begin : g_diag_own
+        for (genvar i = 0; i < 8; i++) begin : g_entry
+            assign diag_round[i] = round_value(34'(signed'(diag_fixed[i])), diag_offset, step, 1'b1);
+        end
+    end
 
     assign post_round_op = post_active && (post_time >= 6'(P_ROUND)) && (post_time <= 6'(P_END));
 
@@ -1372,9 +1421,8 @@ module update_engine #(
         end
     end
 
-    // Write assembly, two words alternating
-    logic [255:0] assembly [2];
-    logic [3:0]   word_done;
+    // Write decision, once the last entry of a word has been rounded
+    logic [3:0] word_done;
 
     always_comb begin
         word_done = 4'd0;
@@ -1394,44 +1442,8 @@ module update_engine #(
         end
     end
 
-    for (genvar p = 0; p < 2; p++) begin : g_assembly
-        logic         gated_clk;
-        logic [255:0] word;
-        logic [255:0] next;
-
-        always_comb begin
-            next = word;
-            if ((p == 0) && (post_time == 6'(P_ROUND))) begin
-                for (int i = 0; i < 8; i++) begin
-                    next[16*i +: 16] = diag_round[i];
-                end
-            end
-            for (int l = 0; l < LANES; l++) begin
-                for (int k = 0; k < OFF_OPS; k++) begin
-                    if ((LANES * k + l < 28) && (post_off_index == 5'(k))
-                        && ((entry_word(LANES * k + l) % 2) == p)) begin
-                        next[(((LANES * k + l) + 4) % 8) * 32 +: 32] = off_round[l];
-                    end
-                end
-            end
-        end
-
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (post_round_op),
-            .test_enable (scan_en),
-            .gated_clk   (gated_clk)
-        );
-
-        always_ff @(posedge gated_clk) begin
-            word <= next;
-        end
-
-        assign assembly[p] = word;
-    end
-
     // WRITES
-    logic write_parity;
+    logic write_context;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1453,40 +1465,57 @@ module update_engine #(
         if (write_decide) begin
             state_write_gate <= post_gate;
             state_write_word <= write_decide_word;
-            write_parity     <= write_decide_word[0];
+            write_context    <= post_context;
             exp_write_gate   <= post_gate;
             exp_write_value  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
         end
     end
 
-    assign state_write_data = write_parity ? assembly[1] : assembly[0];
+    // The rounded entries replace the old ones in the operand store, and a word
+    // is written to the bank from there. A read for the next gate lands in the
+    // word at least two cycles after its last entry was rounded.
+    always_comb begin
+        state_write_data = 256'd0;
+        for (int w = 0; w < 4; w++) begin
+            if (state_write_word == 2'(w)) begin
+                state_write_data = store_word[write_context][w];
+            end
+        end
+    end
 
     // OPERAND STORE WRITES
-    // On the last pulse each written word is also kept here, for the scan.
+    // Words land from the banks or load the identity; the post writes each
+    // rounded entry back in place, so on the last pulse the store holds the
+    // final state for the scan.
     for (genvar c = 0; c < 2; c++) begin : g_store
-        for (genvar w = 0; w < 4; w++) begin : g_word
-            logic         load;
-            logic         gated_clk;
-            logic         identity;
-            logic         landing;
-            logic         back;
-            logic [255:0] word;
-            logic [255:0] next;
+        logic [3:0] identity;
 
-            assign identity = ctx_busy[c] && ctx_first[c] && !word_valid[c][w] && !word_hold[c][w]
-                              && !hold_release[c][w];
-            assign landing  = land_word[c][w];
-            assign back     = state_write_valid && post_last && (post_context == 1'(c))
-                              && (state_write_word == 2'(w));
-            assign load     = identity || landing || back;
+        for (genvar w = 0; w < 4; w++) begin : g_identity
+            assign identity[w] = ctx_busy[c] && ctx_first[c] && !word_valid[c][w] && !word_hold[c][w]
+                                 && !hold_release[c][w];
+        end
+
+        // Diagonal
+        begin : g_diag
+            logic         load;
+            logic         round;
+            logic         gated_clk;
+            logic [127:0] value;
+            logic [127:0] next;
+
+            assign round = post_active && (post_context == 1'(c))
+                           && (post_time == ((LANES >= 4) ? 6'(P_SHIFT) : 6'(P_ROUND)));
+            assign load  = identity[0] || land_word[c][0] || round;
 
             always_comb begin
-                if (landing) begin
-                    next = state_read_data;
-                end else if (identity) begin
-                    next = (w == 0) ? {128'd0, {8{16'd16384}}} : 256'd0;
+                if (land_word[c][0]) begin
+                    next = state_read_data[127:0];
+                end else if (identity[0]) begin
+                    next = {8{16'd16384}};
                 end else begin
-                    next = state_write_data;
+                    for (int i = 0; i < 8; i++) begin
+                        next[16*i +: 16] = diag_round[i];
+                    end
                 end
             end
 
@@ -1498,16 +1527,61 @@ module update_engine #(
             );
 
             always_ff @(posedge gated_clk) begin
-                word <= next;
+                value <= next;
+            end
+
+            for (genvar i = 0; i < 8; i++) begin : g_view
+                assign store_diag[c][i] = value[16*i +: 16];
             end
         end
 
-        for (genvar i = 0; i < 8; i++) begin : g_diag_view
-            assign store_diag[c][i] = g_word[0].word[16*i +: 16];
+        // Off-diagonal entries
+        for (genvar n = 0; n < 28; n++) begin : g_entry
+            localparam int WORD = (n + 4) / 8;
+            localparam int BIT  = ((n + 4) % 8) * 32;
+
+            logic        load;
+            logic        round;
+            logic        gated_clk;
+            logic [31:0] value;
+            logic [31:0] next;
+
+            assign round = post_round_op && (post_context == 1'(c)) && (post_off_index == 5'(n / LANES));
+            assign load  = identity[WORD] || land_word[c][WORD] || round;
+
+            always_comb begin
+                if (land_word[c][WORD]) begin
+                    next = state_read_data[BIT +: 32];
+                end else if (identity[WORD]) begin
+                    next = 32'd0;
+                end else begin
+                    next = off_round[n % LANES];
+                end
+            end
+
+            clock_gate u_gate (
+                .clk         (clk),
+                .enable      (load),
+                .test_enable (scan_en),
+                .gated_clk   (gated_clk)
+            );
+
+            always_ff @(posedge gated_clk) begin
+                value <= next;
+            end
+
+            assign store_off[c][n] = value;
         end
 
-        for (genvar n = 0; n < 28; n++) begin : g_off_view
-            assign store_off[c][n] = g_word[(n + 4) / 8].word[((n + 4) % 8) * 32 +: 32];
+        // Word view for the bank writes
+        for (genvar w = 0; w < 4; w++) begin : g_word_view
+            for (genvar q = 0; q < 8; q++) begin : g_position
+                if ((w == 0) && (q < 4)) begin : g_diag_part
+                    assign store_word[c][w][32*q +: 32] = {store_diag[c][2*q+1], store_diag[c][2*q]};
+                end else begin : g_off_part
+                    assign store_word[c][w][32*q +: 32] = store_off[c][8*w + q - 4];
+                end
+            end
         end
     end
 
