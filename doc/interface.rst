@@ -111,7 +111,7 @@ Dwells and pulses
 
 The block counts the pulses of a dwell itself. After a core reset the next pulse packet
 is pulse 0 of a dwell. Pulse n of a dwell of length L = ``dwell_length`` uses the scalar
-d_n = ``delta`` * ``lambda``^(n+1), formed as the arithmetic section defines.
+d_n = delta x lambda^(n+1), formed as the arithmetic section defines.
 
 * Pulse 0 starts every gate from the diagonally loaded identity and reads no state.
 * Pulses 1 to L-1 read each gate's state, update it with the gate's sample and write it
@@ -218,9 +218,12 @@ update latency         from the cycle the third beat of a gate leaves the     56
 dwell                  from the first accepted beat of a 16-pulse dwell of    40,000
                        48 gates that starts with the block idle, to the
                        accepted ``tlast`` of its output packet
-same-gate loop         update interval with ``gate_count`` 1 or 2            stated in the arithmetic section
+same-gate loop         update interval with ``gate_count`` 1 or 2, where      56
+                       each read waits for the same gate's write
 =====================  =====================================================  ======
 
-One gate update takes 128/``LANES`` cycles rounded up. A dwell that follows another back
+One gate update takes 128/``LANES`` cycles rounded up at three and four lanes. At five and
+six lanes each lane still owns whole rows of k, so the interval is 29.5 and 28 cycles
+(see the timing table of the arithmetic section). A dwell that follows another back
 to back also waits for the previous dwell's last scans, which is measured and recorded
 but is not bound.
