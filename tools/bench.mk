@@ -68,10 +68,10 @@ bench-four-state: $(BENCH_RTL) $(BENCH_FILES)
 		poppy sim --top $(BENCH_TOP) --timescale 1ns/1ps -DFUNCTIONAL --threads 2 --build-threads 2 \
 			$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) $$plusargs +period_ns=$(BENCH_PERIOD_NS) \
 			> $$log 2>&1; code=$$?; \
-		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+		if [ $$code -eq 0 ] && grep -q '^BENCH PASS' $$log && ! grep -qi 'bench fail\|error' $$log; then \
 			echo "PASS $$run"; \
 		else \
-			echo "FAIL $$run: $$(grep -m 1 'BENCH FAIL\|rror' $$log || tail -n 1 $$log)"; failed=1; \
+			echo "FAIL $$run (exit $$code): $$(grep -i -m 1 -A 1 'bench fail\|error' $$log | tr -s ' \n' ' ' || tail -n 1 $$log)"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed
