@@ -32,7 +32,7 @@ Port               Dir  Width  Clock      Function
 ``scan_en``        in   1                 scan shift enable, 0 in functional mode
 ``scan_mode``      in   1                 scan test mode, 0 in functional mode
 ``scan_in``        in   10                scan chain inputs
-``scan_out``       out  10                scan chain outputs, low in functional mode
+``scan_out``       out  10                scan chain outputs, ignored in functional mode
 =================  ===  =====  =========  ==========================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge where ``tvalid`` and
@@ -133,6 +133,10 @@ When ``m_axis_tready`` is held low, the output buffer fills, the scans stall and
 updates, and the input stream stalls once the input FIFO is full. No beat is lost or
 reordered.
 
+The input FIFO holds 8 beats. A gate is scanned as soon as its update on pulse L-1 is
+written, so the output packet of a dwell can start before the last beats of its last
+pulse have been received.
+
 Ordering
 --------
 
@@ -186,7 +190,8 @@ Input reset alone (``rst_in_n``)
   values, and the FIFO contents are discarded when the link comes up again.
 * Within 6 ``clk_core`` cycles the core side takes the link down. A pulse packet in
   progress is completed with zero beats, as a short packet, and counts as a pulse. A
-  configuration or steering packet in progress ends there, and the writes it made stand.
+  configuration or steering packet in progress ends there, and the writes it made stand. A
+  steering write that was waiting for a scan is dropped with the rest of the packet.
 * Scans and the output stream go on. The configuration and the pulse count are kept.
 
 After either reset
@@ -211,7 +216,8 @@ All counts are ``clk_core`` cycles at four lanes, with the input offered at full
 Figure                 Definition                                             Bound
 =====================  =====================================================  ======
 update interval        cycles between the first accepted beats of gates 8     32
-                       and 40 of a middle pulse, divided by 32
+                       and 40 of a middle pulse, divided by 32 and rounded
+                       to whole cycles
 update latency         from the cycle the third beat of a gate leaves the     56
                        input FIFO to the final state write of that gate,
                        the engine being idle when the gate arrives
