@@ -49,6 +49,7 @@ module steering_scan #(
     localparam int SLOTS   = (8 + LANES - 1) / LANES;
     localparam int Y_STEPS = 8 * SLOTS;
     localparam int CREDITS = 4;
+    localparam int DONE_BITS = (SLOTS + 2 > 4) ? SLOTS + 2 : 4;
 
     // GATE SEQUENCE
     logic        y_active;          // column ops of the current gate remain
@@ -266,7 +267,7 @@ module steering_scan #(
     end
 
     // NORMALISE y
-    logic [3:0]         column_done;      // last column op, delayed
+    logic [DONE_BITS-1:0] column_done;    // last column op, delayed
     logic [4:0]         shift_y;
     logic [15:0]        yhat_re [8];
     logic [15:0]        yhat_im [8];
@@ -278,9 +279,9 @@ module steering_scan #(
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            column_done <= 4'd0;
+            column_done <= '0;
         end else begin
-            column_done <= {column_done[2:0], issue_column && last_column_op};
+            column_done <= {column_done[DONE_BITS-2:0], issue_column && last_column_op};
         end
     end
 
@@ -288,39 +289,63 @@ module steering_scan #(
         return scan_accumulators[(l * SLOTS + s) * 72 +: 72];
     endfunction
 
-    // Three cycles after the last column op every slot is final. The next
-    // vector's first op restarts slot 0 one cycle later, so y is shifted here.
+    // Three cycles after the last column op every slot is final, and the
+    // width of y is taken then. The next vector's first ops restart slot s
+    // one cycle later than that, so slot s is shifted s cycles after the width.
+    logic [4:0] shift_now;
+
+    always_comb begin
+        logic [35:0] folded;
+        logic [71:0] value;
+        folded = 36'd0;
+        for (int l = 0; l < LANES; l++) begin
+            for (int s = 0; s < SLOTS; s++) begin
+                if (l + LANES * s < 8) begin
+                    value  = accumulator(l, s);
+                    folded = folded | (value[35:0] ^ {36{value[35]}}) | (value[71:36] ^ {36{value[71]}});
+                end
+            end
+        end
+        shift_now = 5'd0;
+        for (int b = 15; b < 35; b++) begin
+            if (folded[b]) begin
+                shift_now = 5'(b - 14);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (column_done[2]) begin
-            logic [35:0] folded;
-            logic [71:0] value;
-            logic [4:0]  shift;
-            folded = 36'd0;
-            for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if (l + LANES * s < 8) begin
-                        value  = accumulator(l, s);
-                        folded = folded | (value[35:0] ^ {36{value[35]}}) | (value[71:36] ^ {36{value[71]}});
-                    end
+            shift_y <= shift_now;
+        end
+    end
+
+    logic [15:0] yhat_lane_re [LANES];
+    logic [15:0] yhat_lane_im [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_normalise
+        always_comb begin
+            logic [71:0]        value;
+            logic [4:0]         shift;
+            value = accumulator(l, 0);
+            for (int s = 1; s < SLOTS; s++) begin
+                if ((l + LANES * s < 8) && column_done[2 + s]) begin
+                    value = accumulator(l, s);
                 end
             end
-            shift = 5'd0;
-            for (int b = 15; b < 35; b++) begin
-                if (folded[b]) begin
-                    shift = 5'(b - 14);
-                end
-            end
-            shift_y <= shift;
-            for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if (l + LANES * s < 8) begin
-                        logic signed [35:0] part_re;
-                        logic signed [35:0] part_im;
-                        value   = accumulator(l, s);
-                        part_re = value[35:0];
-                        part_im = value[71:36];
-                        yhat_re[l + LANES * s] <= 16'(part_re >>> shift);
-                        yhat_im[l + LANES * s] <= 16'(part_im >>> shift);
+            shift = column_done[2] ? shift_now : shift_y;
+            yhat_lane_re[l] = 16'(signed'(value[35:0]) >>> shift);
+            yhat_lane_im[l] = 16'(signed'(value[71:36]) >>> shift);
+        end
+    end
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_yhat
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+            if (l + LANES * s < 8) begin : g_entry
+                always_ff @(posedge clk) begin
+                    if (column_done[2 + s]) begin
+                        yhat_re[l + LANES * s] <= yhat_lane_re[l];
+                        yhat_im[l + LANES * s] <= yhat_lane_im[l];
                     end
                 end
             end

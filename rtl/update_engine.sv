@@ -282,21 +282,45 @@ module update_engine #(
         end
     end
 
-    // Spread X, the sum of the magnitudes of all sample parts, formed as beat 2 arrives
+    // Spread X, the sum of the magnitudes of all sample parts. Each beat adds
+    // the parts that end in it to a running sum, which one register serves
+    // because the three beats of a gate arrive together and in order.
+    logic [15:0] spread_partial;
     logic [15:0] incoming_spread;
+    logic        partial_load;
+    logic        partial_clk;
 
     always_comb begin
-        logic [191:0]       x;
+        logic [71:0]        window;
         logic signed [12:0] part;
-        x = {sample_data, store_x[fill_pointer][1], store_x[fill_pointer][0]};
-        incoming_spread = 16'd0;
-        for (int n = 0; n < 16; n++) begin
-            part = 13'(signed'(x[12*n +: 12]));
+        if (sample_beat == 2'd0) begin
+            window = {12'd0, sample_data[59:0]};
+        end else if (sample_beat == 2'd1) begin
+            window = {12'd0, sample_data[55:0], store_x[fill_pointer][0][63:60]};
+        end else begin
+            window = {sample_data, store_x[fill_pointer][1][63:56]};
+        end
+        incoming_spread = (sample_beat == 2'd0) ? 16'd0 : spread_partial;
+        for (int n = 0; n < 6; n++) begin
+            part = 13'(signed'(window[12*n +: 12]));
             if (part < 0) begin
                 part = -part;
             end
             incoming_spread = incoming_spread + 16'(part);
         end
+    end
+
+    assign partial_load = take_beat && (sample_beat != 2'd2);
+
+    clock_gate u_partial_gate (
+        .clk         (clk),
+        .enable      (partial_load),
+        .test_enable (scan_en),
+        .gated_clk   (partial_clk)
+    );
+
+    always_ff @(posedge partial_clk) begin
+        spread_partial <= incoming_spread;
     end
 
     // LANE SELECTION
@@ -583,19 +607,20 @@ module update_engine #(
 
     // The scan accumulates y in the bank of the context it holds, which no
     // update uses until the scan releases it. The bank seen by the scan
-    // follows its context three cycles late, so the last y of a gate is still
-    // read from the old bank after the next gate has been taken.
-    logic [2:0] scan_view_delay;
+    // follows its context SLOTS + 2 cycles late, so the last y of a gate is
+    // still read from the old bank, one slot a cycle, after the next gate has
+    // been taken.
+    logic [SLOTS+1:0] scan_view_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            scan_view_delay <= 3'd0;
+            scan_view_delay <= '0;
         end else begin
-            scan_view_delay <= {scan_view_delay[1:0], scan_buffer};
+            scan_view_delay <= {scan_view_delay[SLOTS:0], scan_buffer};
         end
     end
 
-    assign scan_view = scan_view_delay[2];
+    assign scan_view = scan_view_delay[SLOTS+1];
 
     // Quadratic terms of the scan come back three cycles after the grant
     logic [2:0] scan_term_delay;
@@ -736,22 +761,44 @@ module update_engine #(
             end
         end
 
+        logic allocate_clk;
+        logic spread_load;
+        logic spread_clk;
+
+        clock_gate u_allocate_gate (
+            .clk         (clk),
+            .enable      (allocate),
+            .test_enable (scan_en),
+            .gated_clk   (allocate_clk)
+        );
+
+        always_ff @(posedge allocate_clk) begin
+            ctx_gate[c]      <= sample_gate;
+            ctx_first[c]     <= sample_first;
+            ctx_last[c]      <= sample_last;
+            ctx_gate_last[c] <= sample_gate_last;
+            ctx_d[c]         <= sample_d;
+        end
+
+        assign spread_load = take_beat && (sample_beat == 2'd2) && (fill_pointer == 1'(c));
+
+        clock_gate u_spread_gate (
+            .clk         (clk),
+            .enable      (spread_load),
+            .test_enable (scan_en),
+            .gated_clk   (spread_clk)
+        );
+
+        always_ff @(posedge spread_clk) begin
+            ctx_spread[c] <= incoming_spread;
+        end
+
         always_ff @(posedge clk) begin
-            if (allocate) begin
-                ctx_gate[c]      <= sample_gate;
-                ctx_first[c]     <= sample_first;
-                ctx_last[c]      <= sample_last;
-                ctx_gate_last[c] <= sample_gate_last;
-                ctx_d[c]         <= sample_d;
-            end
             if (allocate && sample_first) begin
                 ctx_exponent[c] <= 5'd0;
             end else if (exp_capture[c][1]) begin
                 // exponent store answers one cycle after the registered read gate
                 ctx_exponent[c] <= exp_read_value;
-            end
-            if (take_beat && (sample_beat == 2'd2) && (fill_pointer == 1'(c))) begin
-                ctx_spread[c] <= incoming_spread;
             end
         end
     end
@@ -867,15 +914,37 @@ module update_engine #(
 
     logic read_context_out;
 
+    logic read_clk;
+    logic exp_read_load;
+    logic exp_read_clk;
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_decide),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        state_read_gate  <= read_incoming ? sample_gate : ctx_gate[read_context];
+        state_read_word  <= read_word;
+        read_context_out <= read_context;
+    end
+
+    assign exp_read_load = read_decide && (read_word == 2'd0);
+
+    clock_gate u_exp_read_gate (
+        .clk         (clk),
+        .enable      (exp_read_load),
+        .test_enable (scan_en),
+        .gated_clk   (exp_read_clk)
+    );
+
+    always_ff @(posedge exp_read_clk) begin
+        exp_read_gate <= read_incoming ? sample_gate : ctx_gate[read_context];
+    end
+
     always_ff @(posedge clk) begin
-        if (read_decide) begin
-            state_read_gate  <= read_incoming ? sample_gate : ctx_gate[read_context];
-            state_read_word  <= read_word;
-            read_context_out <= read_context;
-        end
-        if (read_decide && (read_word == 2'd0)) begin
-            exp_read_gate <= read_incoming ? sample_gate : ctx_gate[read_context];
-        end
         land_context[0] <= read_context_out;
         land_index[0]   <= state_read_word;
         land_context[1] <= land_context[0];
@@ -906,15 +975,27 @@ module update_engine #(
     logic [31:0] alpha_bound;
     logic [5:0]  alpha_width;
 
+    // One bank select serves the width check at the chain start and the
+    // shifts in the steps after it, because these never fall in the same cycle.
+    logic        row_bank;
+    logic [71:0] k_row [8];
+
+    assign row_bank = (chain_active && (chain_time >= 6'd1) && (chain_time <= 6'(SLOTS)))
+                      ? chain_context : chain_pointer;
+
+    for (genvar i = 0; i < 8; i++) begin : g_k_row
+        assign k_row[i] = bank_row(row_bank, i);
+    end
+
     // Width of k: smallest shift that leaves every part in 16 bits
-    function automatic logic [3:0] normalise_shift(input logic c);
+    function automatic logic [3:0] normalise_shift();
         logic [35:0] folded;
         logic [71:0] row;
         logic [35:0] part;
         logic [3:0]  shift;
         folded = 36'd0;
         for (int i = 0; i < 8; i++) begin
-            row = bank_row(c, i);
+            row = k_row[i];
             part = row[35:0];
             folded = folded | (part ^ {36{part[35]}});
             part = row[71:36];
@@ -929,82 +1010,155 @@ module update_engine #(
         return shift;
     endfunction
 
-    always_ff @(posedge clk) begin
-        if (chain_start) begin
-            chain_gate      <= ctx_gate[chain_pointer];
-            chain_last      <= ctx_last[chain_pointer];
-            chain_gate_last <= ctx_gate_last[chain_pointer];
-            chain_d         <= ctx_d[chain_pointer];
-            chain_exponent  <= ctx_exponent[chain_pointer];
-            chain_spread    <= ctx_spread[chain_pointer];
-            shift_k         <= normalise_shift(chain_pointer);
-        end
+    // CHAIN FRONT REGISTERS
+    logic start_clk;
 
-        // k_hat = k >> sk
-        if (chain_active && (chain_time == 6'd1)) begin
-            for (int i = 0; i < 8; i++) begin
-                logic [71:0] row;
-                logic signed [35:0] part_re;
-                logic signed [35:0] part_im;
-                logic [15:0] value_re;
-                logic [15:0] value_im;
-                row = bank_row(chain_context, i);
-                part_re = row[35:0];
-                part_im = row[71:36];
-                value_re = 16'(part_re >>> shift_k);
-                value_im = 16'(part_im >>> shift_k);
-                khat_re[i] <= value_re;
-                khat_im[i] <= value_im;
-            end
-        end
+    clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (chain_start),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
 
-        // bias sums
-        if (chain_active && (chain_time == 6'd2)) begin
-            logic [19:0] total;
-            logic [16:0] largest;
-            logic [16:0] magnitude;
-            total = 20'd0;
-            largest = 17'd0;
-            for (int i = 0; i < 8; i++) begin
-                magnitude = 17'(khat_re[i][15] ? -{1'b1, khat_re[i]} : {1'b0, khat_re[i]})
-                          + 17'(khat_im[i][15] ? -{1'b1, khat_im[i]} : {1'b0, khat_im[i]});
-                total = total + 20'(magnitude);
-                if (magnitude > largest) begin
-                    largest = magnitude;
+    always_ff @(posedge start_clk) begin
+        chain_gate      <= ctx_gate[chain_pointer];
+        chain_last      <= ctx_last[chain_pointer];
+        chain_gate_last <= ctx_gate_last[chain_pointer];
+        chain_d         <= ctx_d[chain_pointer];
+        chain_exponent  <= ctx_exponent[chain_pointer];
+        chain_spread    <= ctx_spread[chain_pointer];
+        shift_k         <= normalise_shift();
+    end
+
+    // k_hat = k >> sk, one slot a step from step 1. The context keeps its
+    // bank until step SLOTS + 1, so the rows are still whole.
+    logic [15:0] khat_lane_re [LANES];
+    logic [15:0] khat_lane_im [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_khat_lane
+        always_comb begin
+            logic [71:0] row;
+            row = k_row[l];
+            for (int s = 1; s < SLOTS; s++) begin
+                if ((l + LANES * s < 8) && (chain_time == 6'(s + 1))) begin
+                    row = k_row[l + LANES * s];
                 end
             end
-            magnitude_sum <= total;
-            magnitude_max <= largest;
+            khat_lane_re[l] = 16'(signed'(row[35:0]) >>> shift_k);
+            khat_lane_im[l] = 16'(signed'(row[71:36]) >>> shift_k);
         end
+    end
 
-        // alpha + X from the lane terms
-        if (chain_active && (chain_time >= 6'(T_TERMS)) && (chain_time < 6'(T_TERMS + SLOTS))) begin
-            logic signed [33:0] total;
-            total = (chain_time == 6'(T_TERMS)) ? signed'(34'(chain_spread)) : alpha_sum;
-            for (int l = 0; l < LANES; l++) begin
-                if (lane_result_valid[l]) begin
-                    total = total + 34'(lane_result_re[l]);
+    for (genvar s = 0; s < SLOTS; s++) begin : g_khat
+        logic load;
+        logic gated_clk;
+
+        assign load = chain_active && (chain_time == 6'(s + 1));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+            if (l + LANES * s < 8) begin : g_entry
+                always_ff @(posedge gated_clk) begin
+                    khat_re[l + LANES * s] <= khat_lane_re[l];
+                    khat_im[l + LANES * s] <= khat_lane_im[l];
                 end
             end
-            alpha_sum <= total;
         end
+    end
 
-        // clamp: max(alpha, 0) + X = max(alpha + X, X)
-        if (chain_active && (chain_time == 6'(T_CLAMP))) begin
-            logic [31:0] bound;
-            logic [5:0]  width;
-            logic        clamped;
-            clamped = (alpha_sum < signed'(34'(chain_spread)));
-            bound   = clamped ? 32'(chain_spread) : 32'(alpha_sum);
-            width   = 6'd0;
-            for (int b = 0; b < 32; b++) begin
-                if (bound[b]) begin
-                    width = 6'(b + 1);
-                end
+    // Bias sums, one entry of k_hat a cycle from step 2 to step 9. They are
+    // read only at the bias step, so one adder and comparator serve.
+    logic magnitude_load;
+    logic magnitude_clk;
+
+    assign magnitude_load = chain_active && (chain_time >= 6'd2) && (chain_time < 6'd10);
+
+    clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (magnitude_load),
+        .test_enable (scan_en),
+        .gated_clk   (magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
+        logic [15:0] part_re;
+        logic [15:0] part_im;
+        logic [16:0] magnitude;
+        logic [19:0] total;
+        logic [16:0] largest;
+        part_re = 16'd0;
+        part_im = 16'd0;
+        for (int i = 0; i < 8; i++) begin
+            if (chain_time == 6'(i + 2)) begin
+                part_re = khat_re[i];
+                part_im = khat_im[i];
             end
-            alpha_bound   <= bound;
-            alpha_width   <= width;
         end
+        magnitude = 17'(part_re[15] ? -{1'b1, part_re} : {1'b0, part_re})
+                  + 17'(part_im[15] ? -{1'b1, part_im} : {1'b0, part_im});
+        total   = (chain_time == 6'd2) ? 20'd0 : magnitude_sum;
+        largest = (chain_time == 6'd2) ? 17'd0 : magnitude_max;
+        magnitude_sum <= total + 20'(magnitude);
+        magnitude_max <= (magnitude > largest) ? magnitude : largest;
+    end
+
+    // alpha + X from the lane terms
+    logic alpha_load;
+    logic alpha_clk;
+
+    assign alpha_load = chain_active && (chain_time >= 6'(T_TERMS)) && (chain_time < 6'(T_TERMS + SLOTS));
+
+    clock_gate u_alpha_gate (
+        .clk         (clk),
+        .enable      (alpha_load),
+        .test_enable (scan_en),
+        .gated_clk   (alpha_clk)
+    );
+
+    always_ff @(posedge alpha_clk) begin
+        logic signed [33:0] total;
+        total = (chain_time == 6'(T_TERMS)) ? signed'(34'(chain_spread)) : alpha_sum;
+        for (int l = 0; l < LANES; l++) begin
+            if (lane_result_valid[l]) begin
+                total = total + 34'(lane_result_re[l]);
+            end
+        end
+        alpha_sum <= total;
+    end
+
+    // clamp: max(alpha, 0) + X = max(alpha + X, X)
+    logic clamp_load;
+    logic clamp_clk;
+
+    assign clamp_load = chain_active && (chain_time == 6'(T_CLAMP));
+
+    clock_gate u_clamp_gate (
+        .clk         (clk),
+        .enable      (clamp_load),
+        .test_enable (scan_en),
+        .gated_clk   (clamp_clk)
+    );
+
+    always_ff @(posedge clamp_clk) begin
+        logic [31:0] bound;
+        logic [5:0]  width;
+        logic        clamped;
+        clamped = (alpha_sum < signed'(34'(chain_spread)));
+        bound   = clamped ? 32'(chain_spread) : 32'(alpha_sum);
+        width   = 6'd0;
+        for (int b = 0; b < 32; b++) begin
+            if (bound[b]) begin
+                width = 6'(b + 1);
+            end
+        end
+        alpha_bound <= bound;
+        alpha_width <= width;
     end
 
     // Denominator d * 2^(14+e) + alpha' * 2^sk, rounded up to 16 bits
@@ -1019,75 +1173,97 @@ module update_engine #(
         return 9'(signed'(value[23:16]));
     endfunction
 
-    always_ff @(posedge clk) begin
-        if (chain_active && (chain_time == 6'(T_ALIGN))) begin
-            logic signed [8:0] exponent_d;
-            logic signed [8:0] top_d;
-            logic signed [8:0] top_alpha;
-            logic signed [8:0] top;
-            logic signed [9:0] amount_d;
-            logic signed [9:0] amount_alpha;
-            logic [66:0]       wide;
-            logic              sticky;
+    logic align_load;
+    logic align_clk;
 
-            exponent_d = scalar_exponent(chain_d) + 9'sd14 + 9'(chain_exponent);
-            top_d      = exponent_d + 9'sd16;
-            top_alpha  = 9'(shift_k) + 9'(alpha_width);
-            top        = (alpha_width != 6'd0 && top_alpha > top_d) ? top_alpha : top_d;
-            amount_d     = 10'(exponent_d) - 10'(top) + 10'sd35;
-            amount_alpha = 10'(shift_k) - 10'(top) + 10'sd35;
+    assign align_load = chain_active && (chain_time == 6'(T_ALIGN));
 
-            sticky = 1'b0;
-            if (amount_d >= 0) begin
-                den_window_d <= 35'({19'd0, chain_d[15:0]} << amount_d);
-            end else if (amount_d > -10'sd32) begin
-                wide = {chain_d[15:0], 51'd0} >> (-amount_d);
-                den_window_d <= 35'(wide[66:51]);
-                sticky = sticky | (wide[50:0] != 51'd0);
-            end else begin
-                den_window_d <= 35'd0;
-                sticky = 1'b1;
-            end
-            if (alpha_width == 6'd0) begin
-                den_window_alpha <= 35'd0;
-            end else if (amount_alpha >= 0) begin
-                den_window_alpha <= 35'({3'd0, alpha_bound} << amount_alpha);
-            end else if (amount_alpha > -10'sd32) begin
-                wide = {alpha_bound, 35'd0} >> (-amount_alpha);
-                den_window_alpha <= 35'(wide[66:35]);
-                sticky = sticky | (wide[34:0] != 35'd0);
-            end else begin
-                den_window_alpha <= 35'd0;
-                sticky = 1'b1;
-            end
-            den_sticky <= sticky;
-            den_top    <= top;
+    clock_gate u_align_gate (
+        .clk         (clk),
+        .enable      (align_load),
+        .test_enable (scan_en),
+        .gated_clk   (align_clk)
+    );
+
+    always_ff @(posedge align_clk) begin
+        logic signed [8:0] exponent_d;
+        logic signed [8:0] top_d;
+        logic signed [8:0] top_alpha;
+        logic signed [8:0] top;
+        logic signed [9:0] amount_d;
+        logic signed [9:0] amount_alpha;
+        logic [66:0]       wide;
+        logic              sticky;
+
+        exponent_d = scalar_exponent(chain_d) + 9'sd14 + 9'(chain_exponent);
+        top_d      = exponent_d + 9'sd16;
+        top_alpha  = 9'(shift_k) + 9'(alpha_width);
+        top        = (alpha_width != 6'd0 && top_alpha > top_d) ? top_alpha : top_d;
+        amount_d     = 10'(exponent_d) - 10'(top) + 10'sd35;
+        amount_alpha = 10'(shift_k) - 10'(top) + 10'sd35;
+
+        sticky = 1'b0;
+        if (amount_d >= 0) begin
+            den_window_d <= 35'({19'd0, chain_d[15:0]} << amount_d);
+        end else if (amount_d > -10'sd32) begin
+            wide = {chain_d[15:0], 51'd0} >> (-amount_d);
+            den_window_d <= 35'(wide[66:51]);
+            sticky = sticky | (wide[50:0] != 51'd0);
+        end else begin
+            den_window_d <= 35'd0;
+            sticky = 1'b1;
         end
+        if (alpha_width == 6'd0) begin
+            den_window_alpha <= 35'd0;
+        end else if (amount_alpha >= 0) begin
+            den_window_alpha <= 35'({3'd0, alpha_bound} << amount_alpha);
+        end else if (amount_alpha > -10'sd32) begin
+            wide = {alpha_bound, 35'd0} >> (-amount_alpha);
+            den_window_alpha <= 35'(wide[66:35]);
+            sticky = sticky | (wide[34:0] != 35'd0);
+        end else begin
+            den_window_alpha <= 35'd0;
+            sticky = 1'b1;
+        end
+        den_sticky <= sticky;
+        den_top    <= top;
+    end
 
-        if (chain_active && (chain_time == 6'(T_ROUND))) begin
-            logic [35:0] sum;
-            logic [15:0] mantissa;
-            logic        rest;
-            logic signed [8:0] exponent;
-            logic [16:0] rounded;
-            sum = {1'b0, den_window_d} + {1'b0, den_window_alpha};
-            if (sum[35]) begin
-                mantissa = sum[35:20];
-                rest     = (sum[19:0] != 20'd0) || den_sticky;
-                exponent = den_top - 9'sd15;
-            end else begin
-                mantissa = sum[34:19];
-                rest     = (sum[18:0] != 19'd0) || den_sticky;
-                exponent = den_top - 9'sd16;
-            end
-            rounded = {1'b0, mantissa} + 17'(rest);
-            if (rounded[16]) begin
-                den_mantissa <= 16'h8000;
-                den_exponent <= exponent + 9'sd1;
-            end else begin
-                den_mantissa <= rounded[15:0];
-                den_exponent <= exponent;
-            end
+    logic round_load;
+    logic round_clk;
+
+    assign round_load = chain_active && (chain_time == 6'(T_ROUND));
+
+    clock_gate u_round_gate (
+        .clk         (clk),
+        .enable      (round_load),
+        .test_enable (scan_en),
+        .gated_clk   (round_clk)
+    );
+
+    always_ff @(posedge round_clk) begin
+        logic [35:0] sum;
+        logic [15:0] mantissa;
+        logic        rest;
+        logic signed [8:0] exponent;
+        logic [16:0] rounded;
+        sum = {1'b0, den_window_d} + {1'b0, den_window_alpha};
+        if (sum[35]) begin
+            mantissa = sum[35:20];
+            rest     = (sum[19:0] != 20'd0) || den_sticky;
+            exponent = den_top - 9'sd15;
+        end else begin
+            mantissa = sum[34:19];
+            rest     = (sum[18:0] != 19'd0) || den_sticky;
+            exponent = den_top - 9'sd16;
+        end
+        rounded = {1'b0, mantissa} + 17'(rest);
+        if (rounded[16]) begin
+            den_mantissa <= 16'h8000;
+            den_exponent <= exponent + 9'sd1;
+        end else begin
+            den_mantissa <= rounded[15:0];
+            den_exponent <= exponent;
         end
     end
 
@@ -1115,10 +1291,20 @@ module update_engine #(
 
     logic [14:0] chain_recip;
 
-    always_ff @(posedge clk) begin
-        if (chain_active && (chain_time == 6'(T_KPRIME))) begin
-            chain_recip <= recip_out_value;
-        end
+    logic recip_load;
+    logic recip_clk;
+
+    assign recip_load = chain_active && (chain_time == 6'(T_KPRIME));
+
+    clock_gate u_recip_gate (
+        .clk         (clk),
+        .enable      (recip_load),
+        .test_enable (scan_en),
+        .gated_clk   (recip_clk)
+    );
+
+    always_ff @(posedge recip_clk) begin
+        chain_recip <= recip_out_value;
     end
 
     assign recip_value      = (chain_time == 6'(T_KPRIME)) ? recip_out_value : chain_recip;
@@ -1129,40 +1315,73 @@ module update_engine #(
     logic signed [8:0] shift_h;
     logic [15:0]       bias;
 
-    always_ff @(posedge clk) begin
-        if (chain_active && (chain_time == 6'(T_RECIP))) begin
-            shift_h <= 9'(shift_k) + 9'(shift_k) - 9'sd15 - den_exponent;
-        end
-        if (chain_active && (chain_time == 6'(T_BIAS))) begin
-            logic [24:0] row_bound;
-            logic [24:0] product;
-            logic [24:0] ceiling;
-            logic signed [9:0] amount;
-            row_bound = 25'(magnitude_sum) + 25'({magnitude_max, 3'd0});
-            product   = 25'(row_bound * 25'd17);
-            amount    = 10'sd3 - 10'(shift_h);
-            // sh stays below 1 whenever k is not zero, so the shift is to the right
-            assert ((row_bound == 25'd0) || (shift_h <= 9'sd0));
-            if (row_bound == 25'd0) begin
-                bias <= 16'd0;
-            end else if (amount >= 10'sd25) begin
-                bias <= 16'd6;
-            end else begin
-                ceiling = (product + ((25'd1 << amount) - 25'd1)) >> amount;
-                bias    <= 16'd5 + 16'(ceiling);
-            end
+    logic shift_load;
+    logic shift_clk;
+
+    assign shift_load = chain_active && (chain_time == 6'(T_RECIP));
+
+    clock_gate u_shift_gate (
+        .clk         (clk),
+        .enable      (shift_load),
+        .test_enable (scan_en),
+        .gated_clk   (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+        shift_h <= 9'(shift_k) + 9'(shift_k) - 9'sd15 - den_exponent;
+    end
+
+    logic bias_load;
+    logic bias_clk;
+
+    assign bias_load = chain_active && (chain_time == 6'(T_BIAS));
+
+    clock_gate u_bias_gate (
+        .clk         (clk),
+        .enable      (bias_load),
+        .test_enable (scan_en),
+        .gated_clk   (bias_clk)
+    );
+
+    always_ff @(posedge bias_clk) begin
+        logic [24:0] row_bound;
+        logic [24:0] product;
+        logic [24:0] ceiling;
+        logic signed [9:0] amount;
+        row_bound = 25'(magnitude_sum) + 25'({magnitude_max, 3'd0});
+        product   = 25'(row_bound * 25'd17);
+        amount    = 10'sd3 - 10'(shift_h);
+        // sh stays below 1 whenever k is not zero, so the shift is to the right
+        assert ((row_bound == 25'd0) || (shift_h <= 9'sd0));
+        if (row_bound == 25'd0) begin
+            bias <= 16'd0;
+        end else if (amount >= 10'sd25) begin
+            bias <= 16'd6;
+        end else begin
+            ceiling = (product + ((25'd1 << amount) - 25'd1)) >> amount;
+            bias    <= 16'd5 + 16'(ceiling);
         end
     end
 
     // K PRIME REGISTERS
-    always_ff @(posedge clk) begin
-        if (chain_diag_op) begin
-            for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if ((l + LANES * s < 8) && (chain_slot == 2'(s))) begin
-                        kprime_re[l + LANES * s] <= round_kprime(lane_result_re[l]);
-                        kprime_im[l + LANES * s] <= round_kprime(lane_result_im[l]);
-                    end
+    for (genvar s = 0; s < SLOTS; s++) begin : g_kprime
+        logic load;
+        logic gated_clk;
+
+        assign load = chain_diag_op && (chain_slot == 2'(s));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+            if (l + LANES * s < 8) begin : g_entry
+                always_ff @(posedge gated_clk) begin
+                    kprime_re[l + LANES * s] <= round_kprime(lane_result_re[l]);
+                    kprime_im[l + LANES * s] <= round_kprime(lane_result_im[l]);
                 end
             end
         end
@@ -1225,16 +1444,23 @@ module update_engine #(
     assign post_step = post_start ? 6'd0 : post_time;
     assign post_now  = post_start || post_active;
 
-    always_ff @(posedge clk) begin
-        if (post_start) begin
-            post_context   <= chain_context;
-            post_gate      <= chain_gate;
-            post_last      <= chain_last;
-            post_gate_last <= chain_gate_last;
-            post_d         <= chain_d;
-            post_exponent  <= chain_exponent;
-            post_bias      <= bias;
-        end
+    logic post_clk;
+
+    clock_gate u_post_gate (
+        .clk         (clk),
+        .enable      (post_start),
+        .test_enable (scan_en),
+        .gated_clk   (post_clk)
+    );
+
+    always_ff @(posedge post_clk) begin
+        post_context   <= chain_context;
+        post_gate      <= chain_gate;
+        post_last      <= chain_last;
+        post_gate_last <= chain_gate_last;
+        post_d         <= chain_d;
+        post_exponent  <= chain_exponent;
+        post_bias      <= bias;
     end
 
     // Old entries of the post's buffer
@@ -1264,16 +1490,24 @@ module update_engine #(
     end
 
     // New diagonal with 13 fraction bits: (D + B) * 2^13 - floor(P_ii * 2^(sh+13))
-    always_ff @(posedge clk) begin
-        if (post_now && (post_step < 6'(SLOTS))) begin
-            for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if ((l + LANES * s < 8) && (post_step == 6'(s))) begin
-                        logic signed [31:0] value;
-                        value  = signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
-                                 - post_scaled_re[l];
-                        diag_fixed[l + LANES * s] <= value;
-                    end
+    for (genvar s = 0; s < SLOTS; s++) begin : g_diag_fixed
+        logic load;
+        logic gated_clk;
+
+        assign load = post_now && (post_step == 6'(s));
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+            if (l + LANES * s < 8) begin : g_entry
+                always_ff @(posedge gated_clk) begin
+                    diag_fixed[l + LANES * s] <= signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
+                                                 - post_scaled_re[l];
                 end
             end
         end
@@ -1283,40 +1517,76 @@ module update_engine #(
     // s <= min(12, 31 - e) with ceil(peak / 2^(13-s)) <= 32767
     logic signed [33:0] diag_offset;     // added before the diagonal is shifted
 
-    always_ff @(posedge clk) begin
-        if (post_active && (post_time >= 6'(P_MAX)) && (post_time < 6'(P_MAX + SLOTS))) begin
-            logic [31:0]       largest;
-            logic signed [4:0] chosen;
-            logic [5:0]        limit;
-            logic              found;
-            largest = (post_time == 6'(P_MAX)) ? 32'd0 : diag_peak;
+    // P_MAX is the first post cycle
+    logic peak_first;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            peak_first <= 1'b0;
+        end else begin
+            peak_first <= post_start;
+        end
+    end
+
+    logic peak_load;
+    logic peak_clk;
+
+    assign peak_load = post_active && (post_time >= 6'(P_MAX)) && (post_time < 6'(P_MAX + SLOTS));
+
+    clock_gate u_peak_gate (
+        .clk         (clk),
+        .enable      (peak_load),
+        .test_enable (scan_en),
+        .gated_clk   (peak_clk)
+    );
+
+    always_ff @(posedge peak_clk) begin
+        logic [31:0]       largest;
+        logic signed [4:0] chosen;
+        logic [5:0]        limit;
+        logic              found;
+        logic [31:0]       candidate [LANES];
+
+        // Maximum as a tree over the lanes, the running peak joining last. An
+        // absent entry takes the most negative value, which never wins.
+        for (int l = 0; l < LANES; l++) begin
+            candidate[l] = 32'h80000000;
+            for (int s = 0; s < SLOTS; s++) begin
+                if ((l + LANES * s < 8) && (post_time == 6'(P_MAX + s))) begin
+                    candidate[l] = diag_fixed[l + LANES * s];
+                end
+            end
+        end
+        for (int level = 0; level < 3; level++) begin
             for (int l = 0; l < LANES; l++) begin
-                for (int s = 0; s < SLOTS; s++) begin
-                    if ((l + LANES * s < 8) && (post_time == 6'(P_MAX + s))) begin
-                        if (signed'(diag_fixed[l + LANES * s]) > signed'(largest)) begin
-                            largest = diag_fixed[l + LANES * s];
-                        end
+                if ((l % (2 << level) == 0) && (l + (1 << level) < LANES)) begin
+                    if (signed'(candidate[l + (1 << level)]) > signed'(candidate[l])) begin
+                        candidate[l] = candidate[l + (1 << level)];
                     end
                 end
             end
-            diag_peak <= largest;
+        end
+        largest = peak_first ? 32'd0 : diag_peak;
+        if (signed'(candidate[0]) > signed'(largest)) begin
+            largest = candidate[0];
+        end
+        diag_peak <= largest;
 
-            limit  = 6'd31 - 6'(post_exponent);
-            chosen = 5'sd0;
-            found  = 1'b0;
-            for (int s = 0; s <= 12; s++) begin
-                if ((6'(s) <= limit) && (signed'(largest) <= signed'(32'(32767) << (13 - s)))) begin
-                    chosen = 5'(s);
-                    found  = 1'b1;
-                end
+        limit  = 6'd31 - 6'(post_exponent);
+        chosen = 5'sd0;
+        found  = 1'b0;
+        for (int s = 0; s <= 12; s++) begin
+            if ((6'(s) <= limit) && (signed'(largest) <= signed'(32'(32767) << (13 - s)))) begin
+                chosen = 5'(s);
+                found  = 1'b1;
             end
-            if (!found && (post_exponent != 5'd0)) begin
-                step        <= -5'sd1;
-                diag_offset <= (34'sd1 <<< 14) - 34'sd1 + ((post_bias != 16'd0) ? 34'sd40960 : 34'sd0);
-            end else begin
-                step        <= chosen;
-                diag_offset <= (34'sd1 <<< (13 - chosen)) - 34'sd1;
-            end
+        end
+        if (!found && (post_exponent != 5'd0)) begin
+            step        <= -5'sd1;
+            diag_offset <= (34'sd1 <<< 14) - 34'sd1 + ((post_bias != 16'd0) ? 34'sd40960 : 34'sd0);
+        end else begin
+            step        <= chosen;
+            diag_offset <= (34'sd1 <<< (13 - chosen)) - 34'sd1;
         end
     end
 
@@ -1405,7 +1675,16 @@ module update_engine #(
         end
     end
 
-    assign post_round_op = post_active && (post_time >= 6'(P_ROUND)) && (post_time <= 6'(P_END));
+    // The round phase is decoded a cycle early and registered, because it
+    // selects the sign ahead of the scale and round path.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            post_round_op <= 1'b0;
+        end else begin
+            post_round_op <= !post_start && post_active
+                             && (post_time >= 6'(P_ROUND - 1)) && (post_time <= 6'(P_END - 1));
+        end
+    end
 
     // Hold release: the post has read the old entries of the word
     for (genvar c = 0; c < 2; c++) begin : g_hold
@@ -1461,14 +1740,21 @@ module update_engine #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (write_decide) begin
-            state_write_gate <= post_gate;
-            state_write_word <= write_decide_word;
-            write_context    <= post_context;
-            exp_write_gate   <= post_gate;
-            exp_write_value  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
-        end
+    logic write_clk;
+
+    clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (write_decide),
+        .test_enable (scan_en),
+        .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+        state_write_gate <= post_gate;
+        state_write_word <= write_decide_word;
+        write_context    <= post_context;
+        exp_write_gate   <= post_gate;
+        exp_write_value  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
     end
 
     // The rounded entries replace the old ones in the operand store, and a word
@@ -1604,13 +1890,23 @@ module update_engine #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (state_write_valid && (state_write_word == 2'd3) && post_last) begin
-            final_hold      <= post_context;
-            final_gate_last <= post_gate_last;
-            final_exponent  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
-            final_d         <= post_d;
-        end
+    logic final_load;
+    logic final_clk;
+
+    assign final_load = state_write_valid && (state_write_word == 2'd3) && post_last;
+
+    clock_gate u_final_gate (
+        .clk         (clk),
+        .enable      (final_load),
+        .test_enable (scan_en),
+        .gated_clk   (final_clk)
+    );
+
+    always_ff @(posedge final_clk) begin
+        final_hold      <= post_context;
+        final_gate_last <= post_gate_last;
+        final_exponent  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
+        final_d         <= post_d;
     end
 
     for (genvar c = 0; c < 2; c++) begin : g_buffer_release
