@@ -1351,8 +1351,9 @@ module update_engine #(
         row_bound = 25'(magnitude_sum) + 25'({magnitude_max, 3'd0});
         product   = 25'(row_bound * 25'd17);
         amount    = 10'sd3 - 10'(shift_h);
-        // sh stays below 1 whenever k is not zero, so the shift is to the right
-        assert ((row_bound == 25'd0) || (shift_h <= 9'sd0));
+        // sh stays below 1 whenever k is not zero, so the shift is to the right.
+        // Before the first update the operands are still unknown in four-state runs.
+        assert ($isunknown({row_bound, shift_h}) || (row_bound == 25'd0) || (shift_h <= 9'sd0));
         if (row_bound == 25'd0) begin
             bias <= 16'd0;
         end else if (amount >= 10'sd25) begin
