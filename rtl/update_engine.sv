@@ -635,20 +635,6 @@ module update_engine #(
 
     assign scan_terms_valid = scan_term_delay[2];
 
-    // Accumulated k of a bank, row i
-    function automatic logic [71:0] bank_row(input logic c, input int i);
-        logic [71:0] value;
-        value = 72'd0;
-        for (int l = 0; l < LANES; l++) begin
-            for (int s = 0; s < SLOTS; s++) begin
-                if (l + LANES * s == i) begin
-                    value = lane_accumulators[l][(int'(c) * SLOTS + s) * 72 +: 72];
-                end
-            end
-        end
-        return value;
-    endfunction
-
     // M X PROGRESS
     logic qx_last_op;
 
@@ -983,8 +969,10 @@ module update_engine #(
     assign row_bank = (chain_active && (chain_time >= 6'd1) && (chain_time <= 6'(SLOTS)))
                       ? chain_context : chain_pointer;
 
+    // Row i is accumulated in lane i mod LANES, slot i / LANES
     for (genvar i = 0; i < 8; i++) begin : g_k_row
-        assign k_row[i] = bank_row(row_bank, i);
+        assign k_row[i] = row_bank ? lane_accumulators[i % LANES][(SLOTS + i / LANES) * 72 +: 72]
+                                   : lane_accumulators[i % LANES][(i / LANES) * 72 +: 72];
     end
 
     // Width of k: smallest shift that leaves every part in 16 bits
