@@ -1340,8 +1340,11 @@ module update_engine #(
         product   = 25'(row_bound * 25'd17);
         amount    = 10'sd3 - 10'(shift_h);
         // sh stays below 1 whenever k is not zero, so the shift is to the right.
-        // Before the first update the operands are still unknown in four-state runs.
-        assert ($isunknown({row_bound, shift_h}) || (row_bound == 25'd0) || (shift_h <= 9'sd0));
+        // The check waits for a real load, since the gated clock can tick on unknown
+        // operands before the first update in four-state runs.
+        if (bias_load) begin
+            assert ((row_bound == 25'd0) || (shift_h <= 9'sd0));
+        end
         if (row_bound == 25'd0) begin
             bias <= 16'd0;
         end else if (amount >= 10'sd25) begin
