@@ -93,9 +93,9 @@ module steering_scan #(
     end
 
     logic [3:0] fetching_vector;
-    logic       land_valid [3];
-    logic [1:0] land_word  [3];
-    logic       land_bank  [3];
+    logic            land_valid [3];
+    logic [2:0][1:0] land_word;
+    logic [2:0]      land_bank;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -157,9 +157,19 @@ module steering_scan #(
         land_bank[1] <= land_bank[0];
         land_word[2] <= land_word[1];
         land_bank[2] <= land_bank[1];
-        if (land_valid[2]) begin
-            element[land_bank[2]][2 * land_word[2]]     <= steer_read_data[31:0];
-            element[land_bank[2]][2 * land_word[2] + 1] <= steer_read_data[63:32];
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_element_bank
+        for (genvar j = 0; j < 8; j++) begin : g_element
+            logic [31:0] value;
+
+            always_ff @(posedge clk) begin
+                if (land_valid[2] && (land_bank[2] == 1'(b)) && (land_word[2] == 2'(j / 2))) begin
+                    value <= steer_read_data[32 * (j % 2) +: 32];
+                end
+            end
+
+            assign element[b][j] = value;
         end
     end
 
@@ -199,7 +209,7 @@ module steering_scan #(
         scan_lane_steer = 32'd0;
         for (int j = 0; j < 8; j++) begin
             if (scan_lane_column == 3'(j)) begin
-                scan_lane_steer = element[y_vector[0]][j];
+                scan_lane_steer = y_vector[0] ? element[1][j] : element[0][j];
             end
         end
     end
@@ -342,12 +352,18 @@ module steering_scan #(
     for (genvar s = 0; s < SLOTS; s++) begin : g_yhat
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             if (l + LANES * s < 8) begin : g_entry
+                logic [15:0] value_re;
+                logic [15:0] value_im;
+
                 always_ff @(posedge clk) begin
                     if (column_done[2 + s]) begin
-                        yhat_re[l + LANES * s] <= yhat_lane_re[l];
-                        yhat_im[l + LANES * s] <= yhat_lane_im[l];
+                        value_re <= yhat_lane_re[l];
+                        value_im <= yhat_lane_im[l];
                     end
                 end
+
+                assign yhat_re[l + LANES * s] = value_re;
+                assign yhat_im[l + LANES * s] = value_im;
             end
         end
     end
@@ -371,7 +387,7 @@ module steering_scan #(
             for (int s = 0; s < SLOTS; s++) begin
                 if ((l + LANES * s < 8) && (quadratic_step == 2'(s))) begin
                     scan_lane_a[32*l +: 32] = {yhat_im[l + LANES * s], yhat_re[l + LANES * s]};
-                    scan_lane_b[32*l +: 32] = element[quadratic_bank][l + LANES * s];
+                    scan_lane_b[32*l +: 32] = quadratic_bank ? element[1][l + LANES * s] : element[0][l + LANES * s];
                 end
             end
         end
@@ -540,8 +556,17 @@ module steering_scan #(
     assign fifo_push   = product_valid;
     assign power_valid = (fifo_count >= 3'd2);
     assign fifo_pop    = power_valid && power_ready;
-    assign power_data  = {fifo_word[fifo_head + 2'd1], fifo_word[fifo_head]};
-    assign power_last  = fifo_last[fifo_head + 2'd1];
+
+    always_comb begin
+        power_data = 64'd0;
+        power_last = 1'b0;
+        for (int n = 0; n < CREDITS; n++) begin
+            if (fifo_head == 2'(n)) begin
+                power_data = {fifo_word[(n + 1) % CREDITS], fifo_word[n]};
+                power_last = fifo_last[(n + 1) % CREDITS];
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -561,11 +586,19 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (fifo_push) begin
-            fifo_word[fifo_tail] <= power_word;
-            fifo_last[fifo_tail] <= product_gate_last && (product_vector == 4'd15);
+    for (genvar n = 0; n < CREDITS; n++) begin : g_fifo_entry
+        logic [31:0] word;
+        logic        last;
+
+        always_ff @(posedge clk) begin
+            if (fifo_push && (fifo_tail == 2'(n))) begin
+                word <= power_word;
+                last <= product_gate_last && (product_vector == 4'd15);
+            end
         end
+
+        assign fifo_word[n] = word;
+        assign fifo_last[n] = last;
     end
 
 endmodule

@@ -758,12 +758,20 @@ module update_engine #(
             .gated_clk   (allocate_clk)
         );
 
+        logic [7:0]  held_gate;
+        logic        held_first;
+        logic        held_last;
+        logic        held_gate_last;
+        logic [23:0] held_d;
+        logic [15:0] held_spread;
+        logic [4:0]  held_exponent;
+
         always_ff @(posedge allocate_clk) begin
-            ctx_gate[c]      <= sample_gate;
-            ctx_first[c]     <= sample_first;
-            ctx_last[c]      <= sample_last;
-            ctx_gate_last[c] <= sample_gate_last;
-            ctx_d[c]         <= sample_d;
+            held_gate      <= sample_gate;
+            held_first     <= sample_first;
+            held_last      <= sample_last;
+            held_gate_last <= sample_gate_last;
+            held_d         <= sample_d;
         end
 
         assign spread_load = take_beat && (sample_beat == 2'd2) && (fill_pointer == 1'(c));
@@ -776,17 +784,25 @@ module update_engine #(
         );
 
         always_ff @(posedge spread_clk) begin
-            ctx_spread[c] <= incoming_spread;
+            held_spread <= incoming_spread;
         end
 
         always_ff @(posedge clk) begin
             if (allocate && sample_first) begin
-                ctx_exponent[c] <= 5'd0;
+                held_exponent <= 5'd0;
             end else if (exp_capture[c][1]) begin
                 // exponent store answers one cycle after the registered read gate
-                ctx_exponent[c] <= exp_read_value;
+                held_exponent <= exp_read_value;
             end
         end
+
+        assign ctx_gate[c]      = held_gate;
+        assign ctx_first[c]     = held_first;
+        assign ctx_last[c]      = held_last;
+        assign ctx_gate_last[c] = held_gate_last;
+        assign ctx_d[c]         = held_d;
+        assign ctx_spread[c]    = held_spread;
+        assign ctx_exponent[c]  = held_exponent;
     end
 
     // Context order by allocation
@@ -880,9 +896,9 @@ module update_engine #(
     end
 
     // Landing tags, three cycles after the request is presented
-    logic       land_valid   [3];
-    logic       land_context [3];
-    logic [1:0] land_index   [3];
+    logic            land_valid [3];
+    logic [2:0]      land_context;
+    logic [2:0][1:0] land_index;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -1052,10 +1068,16 @@ module update_engine #(
 
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             if (l + LANES * s < 8) begin : g_entry
+                logic [15:0] value_re;
+                logic [15:0] value_im;
+
                 always_ff @(posedge gated_clk) begin
-                    khat_re[l + LANES * s] <= khat_lane_re[l];
-                    khat_im[l + LANES * s] <= khat_lane_im[l];
+                    value_re <= khat_lane_re[l];
+                    value_im <= khat_lane_im[l];
                 end
+
+                assign khat_re[l + LANES * s] = value_re;
+                assign khat_im[l + LANES * s] = value_im;
             end
         end
     end
@@ -1371,10 +1393,16 @@ module update_engine #(
 
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             if (l + LANES * s < 8) begin : g_entry
+                logic [15:0] value_re;
+                logic [15:0] value_im;
+
                 always_ff @(posedge gated_clk) begin
-                    kprime_re[l + LANES * s] <= round_kprime(lane_result_re[l]);
-                    kprime_im[l + LANES * s] <= round_kprime(lane_result_im[l]);
+                    value_re <= round_kprime(lane_result_re[l]);
+                    value_im <= round_kprime(lane_result_im[l]);
                 end
+
+                assign kprime_re[l + LANES * s] = value_re;
+                assign kprime_im[l + LANES * s] = value_im;
             end
         end
     end
@@ -1497,10 +1525,14 @@ module update_engine #(
 
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             if (l + LANES * s < 8) begin : g_entry
+                logic [31:0] value;
+
                 always_ff @(posedge gated_clk) begin
-                    diag_fixed[l + LANES * s] <= signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
-                                                 - post_scaled_re[l];
+                    value <= signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
+                             - post_scaled_re[l];
                 end
+
+                assign diag_fixed[l + LANES * s] = value;
             end
         end
     end
