@@ -1,0 +1,123 @@
+// Unit testbench of the steering table: writes from the parser and reads three cycles later.
+`timescale 1ns/1ps
+
+module steering_store_tb;
+
+    logic clk = 1'b0;
+    logic rst_n = 1'b1;
+
+    always #4.255 clk = ~clk;
+
+    logic        read_valid = 1'b0;
+    logic [5:0]  read_address = 6'd0;
+    logic [63:0] read_data;
+    logic        write_valid = 1'b0;
+    logic [5:0]  write_address = 6'd0;
+    logic [63:0] write_data = 64'd0;
+
+    steering_store dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .scan_en       (1'b0),
+        .read_valid    (read_valid),
+        .read_address  (read_address),
+        .read_data     (read_data),
+        .write_valid   (write_valid),
+        .write_address (write_address),
+        .write_data    (write_data)
+    );
+
+    int errors = 0;
+    int reads_checked = 0;
+
+    task automatic fail(input string message);
+        errors++;
+        $display("%0.2f ns: ERROR %s", $realtime, message);
+        if (errors > 10) begin
+            $display("BENCH FAIL");
+            $finish;
+        end
+    endtask
+
+    // REFERENCE
+    logic [63:0] reference [64];
+    logic [63:0] due [4];
+    bit          due_valid [4];
+
+    always @(posedge clk) begin
+        for (int i = 0; i < 3; i++) begin
+            due[i]       <= due[i + 1];
+            due_valid[i] <= due_valid[i + 1];
+        end
+        due_valid[3] <= 1'b0;
+        if (due_valid[0]) begin
+            if (read_data !== due[0]) begin
+                fail($sformatf("read data %h, expected %h", read_data, due[0]));
+            end
+            reads_checked++;
+        end
+        if (read_valid) begin
+            due[2]       <= reference[read_address];
+            due_valid[2] <= 1'b1;
+        end
+        if (write_valid) begin
+            reference[write_address] = write_data;
+        end
+    end
+
+    // WATCHDOG
+    initial begin
+        #1ms;
+        fail("watchdog");
+        $display("BENCH FAIL");
+        $finish;
+    end
+
+    // SEQUENCE
+    // Bursts of writes, as from a steering packet, alternate with bursts of reads, as from a scan.
+    initial begin
+        for (int i = 0; i < 4; i++) begin
+            due_valid[i] = 1'b0;
+        end
+        #1.0;
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+
+        for (int round = 0; round < 60; round++) begin
+            int first;
+            int count;
+            first = (round == 0) ? 0 : $urandom_range(63);
+            count = (round == 0) ? 64 : $urandom_range(70, 1);
+            for (int i = 0; i < count; i++) begin
+                @(posedge clk);
+                #0.5;
+                read_valid    = 1'b0;
+                write_valid   = (round == 0) || ($urandom_range(3) != 0);
+                write_address = 6'(first + i);
+                write_data    = {$urandom, $urandom};
+            end
+            for (int i = 0; i < 200; i++) begin
+                @(posedge clk);
+                #0.5;
+                write_valid  = 1'b0;
+                write_data   = {$urandom, $urandom};
+                read_valid   = $urandom_range(4) != 0;
+                read_address = 6'($urandom_range(63));
+            end
+        end
+        @(posedge clk);
+        #0.5;
+        read_valid = 1'b0;
+        repeat (5) @(posedge clk);
+
+        $display("reads checked %0d", reads_checked);
+        if (errors == 0 && reads_checked > 5000) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
+        end
+        $finish;
+    end
+
+endmodule
