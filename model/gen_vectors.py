@@ -41,6 +41,7 @@ MODE_SOURCE_VECTOR = 1  # the vector on which every gate must peak
 MODE_INPUT_GAPS = 2     # percent of cycles with tvalid held low
 MODE_OUTPUT_READY = 3   # percent of cycles with m_axis_tready high
 MODE_OUTPUT_STALLS = 4  # longest run of low m_axis_tready, in clk_core cycles
+MODE_OUTPUT_PAUSE = 5   # m_axis_tready low for this many clk_core cycles, from now
 
 # RESET FIELDS
 RESET_CORE = 1
@@ -583,7 +584,7 @@ def full_gates(scenario):
 
 
 def backpressure(scenario):
-    """Random gaps in the input and random tready on the output, with long output stalls."""
+    """Random input gaps, random tready and long output stalls, and a table write that two scans hold."""
     rng = scenario.rng
     table = steering_table()
     scenario.mode(MODE_INPUT_GAPS, 30)
@@ -599,6 +600,22 @@ def backpressure(scenario):
     scenario.dwell(scene, 16)
     scenario.mode(MODE_INPUT_GAPS, 0)
     scenario.dwell(Scene(rng, table, 6), 16)
+
+    # Output held from one to four beats before the end of a dwell's second-last gate, so that
+    # the last gate's powers wait while the next dwell reaches its last pulse. A table written
+    # behind that pulse's header must wait for the next dwell's scan as well.
+    scenario.mode(MODE_OUTPUT_READY, 100)
+    scenario.mode(MODE_OUTPUT_STALLS, 0)
+    scenario.setup(2, forgetting=31500, delta=1500)
+    scene = Scene(rng, table, 2)
+    tables = [steering_table(-0.4, 0.7), table]
+    for queued in range(1, 5):
+        scenario.dwell(scene, 16)
+        scenario.wait_output_beats(-(stream.BEATS_PER_GATE_OUT + queued))
+        scenario.mode(MODE_OUTPUT_PAUSE, 2500)
+        scenario.dwell(scene, 16)
+        scenario.steering(tables[queued % 2])
+    scenario.dwell(scene, 16)
 
 
 def strong_source(scenario):

@@ -33,6 +33,7 @@ module capon_bf_tb;
     localparam int MODE_INPUT_GAPS = 2;
     localparam int MODE_OUTPUT_READY = 3;
     localparam int MODE_OUTPUT_STALLS = 4;
+    localparam int MODE_OUTPUT_PAUSE = 5;
 
     localparam int RESET_CORE = 1;
     localparam int RESET_INPUT = 2;
@@ -47,6 +48,11 @@ module capon_bf_tb;
     localparam int RESET_MIN_CORE_CYCLES = 12;
     localparam int READY_FALL_IN_CYCLES = 4;
     localparam int READY_RETURN_IN_CYCLES = 40;
+
+    // Cycle count bounds at four lanes
+    localparam int UPDATE_BOUND_CYCLES = 32;
+    localparam int DWELL_BOUND_CYCLES = 40000;
+    localparam int LOOP_BOUND_CYCLES = 56;
 
     localparam int STALL_LIMIT_CYCLES = 60000;    // no transfer on either stream for this long is a hang
     localparam int DRAIN_CYCLES = 2000;           // quiet time at the end, to catch extra output beats
@@ -322,6 +328,7 @@ module capon_bf_tb;
 
     int unsigned ready_percent = 100;
     int unsigned stall_limit = 0;
+    int unsigned pause_left = 0;
     int          source_vector = -1;
 
     function automatic logic [3:0] op_of(input logic [75:0] word);
@@ -334,6 +341,7 @@ module capon_bf_tb;
             MODE_INPUT_GAPS: input_gap_percent = data[31:0];
             MODE_OUTPUT_READY: ready_percent = data[31:0];
             MODE_OUTPUT_STALLS: stall_limit = data[31:0];
+            MODE_OUTPUT_PAUSE: pause_left = data[31:0];
             default: fail($sformatf("unknown mode word %h", data));
         endcase
     endtask
@@ -548,7 +556,10 @@ module capon_bf_tb;
         end
 
         // tready for the next cycle
-        if (stall_left != 0) begin
+        if (pause_left != 0) begin
+            pause_left--;
+            m_axis_tready <= 1'b0;
+        end else if (stall_left != 0) begin
             stall_left--;
             m_axis_tready <= 1'b0;
         end else if (stall_limit != 0 && next_random(out_random) % 512 == 0) begin
@@ -664,28 +675,44 @@ module capon_bf_tb;
 
     // Transfers are seen on clk_in, which moves each end by up to one clk_in cycle, so the
     // interval is rounded to whole clk_core cycles after the division.
-    task automatic print_interval(input string name, input int cycles, input int gates);
+    function automatic int print_interval(input string name, input int cycles, input int gates);
         real interval;
         interval = real'(cycles) / gates;
         $display("%0s: %0d clk_core cycles over %0d gate updates, %0.2f per update", name, cycles, gates, interval);
         $display("FIGURE %0s %0d", name, $rtoi(interval + 0.5));
+        return $rtoi(interval + 0.5);
+    endfunction
+
+    task automatic check_bound(input string name, input int cycles, input int bound);
+        if (cycles > bound) begin
+            fail($sformatf("%0s is %0d clk_core cycles, over its bound of %0d", name, cycles, bound));
+        end
     endtask
 
     task automatic report();
+        int update;
+        int dwell;
+        int loop_one;
+        int loop_two;
         $display("test=%0s seed=%0d: %0d input beats, %0d output beats checked, %0d resets, %0d clk_core cycles",
                  test_name, seed, beats_in, beats_out, reset_events - 1, core_cycle);
         if (test_name == "workload") begin
-            print_interval("update_cycles", tag_span(TAG_UPDATE_FIRST, TAG_UPDATE_LAST), 32);
-            $display("FIGURE dwell_cycles %0d", dwell_span(TAG_DWELL));
+            update = print_interval("update_cycles", tag_span(TAG_UPDATE_FIRST, TAG_UPDATE_LAST), 32);
+            dwell = dwell_span(TAG_DWELL);
+            $display("FIGURE dwell_cycles %0d", dwell);
             $display("FIGURE workload_start_ns %0d", int'(tag_in_ns[TAG_DWELL]));
             $display("FIGURE workload_end_ns %0d", int'(tag_out_ns[TAG_DWELL]));
+            check_bound("update interval", update, UPDATE_BOUND_CYCLES);
+            check_bound("dwell", dwell, DWELL_BOUND_CYCLES);
         end
         if (test_name == "back_to_back") begin
             $display("FIGURE dwell_cycles_back_to_back %0d", dwell_span(TAG_DWELL_NEXT));
         end
         if (test_name == "small_gates") begin
-            print_interval("loop_cycles_one_gate", tag_span(TAG_LOOP_ONE_FIRST, TAG_LOOP_ONE_LAST), 8);
-            print_interval("loop_cycles_two_gates", tag_span(TAG_LOOP_TWO_FIRST, TAG_LOOP_TWO_LAST), 16);
+            loop_one = print_interval("loop_cycles_one_gate", tag_span(TAG_LOOP_ONE_FIRST, TAG_LOOP_ONE_LAST), 8);
+            loop_two = print_interval("loop_cycles_two_gates", tag_span(TAG_LOOP_TWO_FIRST, TAG_LOOP_TWO_LAST), 16);
+            check_bound("same-gate loop with one gate", loop_one, LOOP_BOUND_CYCLES);
+            check_bound("same-gate loop with two gates", loop_two, LOOP_BOUND_CYCLES);
         end
     endtask
 
