@@ -47,6 +47,7 @@ module packet_parser (
     state_t     state;
     state_t     state_next;
     logic       scan_hold;
+    logic [2:0] scans_open;    // dwells past their last header, not yet scanned
     logic [5:0] steer_address;
     logic [3:0] header_type;
     logic       output_free;
@@ -173,24 +174,28 @@ module packet_parser (
     end
 
     // STEERING ADDRESS AND HOLD
-    // The hold covers the table from the header of a dwell's last pulse until its final scan.
+    // The hold covers the table from the header of a dwell's last pulse until its final scan
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             steer_address <= 6'd0;
-            scan_hold     <= 1'b0;
+            scans_open    <= 3'd0;
         end else begin
             if ((state == HEADER) && fifo_pop) begin
                 steer_address <= fifo_data[5:0];
             end else if (steer_write_valid) begin
                 steer_address <= steer_address + 6'd1;
             end
-            if (pulse_start && next_pulse_last) begin
-                scan_hold <= 1'b1;
-            end else if (scan_done) begin
-                scan_hold <= 1'b0;
+            if ((pulse_start && next_pulse_last) && !scan_done) begin
+                scans_open <= scans_open + 3'd1;
+            end else if (scan_done && !(pulse_start && next_pulse_last)) begin
+                scans_open <= scans_open - 3'd1;
             end
         end
     end
+
+    // A stalled output can leave one dwell's last scan open while the next dwell
+    // reaches its own last pulse, so the hold counts the open dwells.
+    assign scan_hold = (scans_open != 3'd0);
 
     // SAMPLE REGISTER
     logic sample_clk;
