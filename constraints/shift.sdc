@@ -41,17 +41,17 @@ set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports m_axi
 set_input_delay {*}$core_clock -min 0.0 [get_ports m_axis_tready]
 
 # SCAN PORTS
-# Chains 0 to 8 hold clk_core registers and chain 9 the clk_in registers.
-set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
-set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+# Chains 0 to 10 hold clk_core registers and chain 11 the clk_in registers.
+set core_chains [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]
+set core_chain_ends [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]}]
 set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_chains
 set_input_delay {*}$core_clock -min 0.0 $core_chains
 set_output_delay {*}$core_clock -max [expr {0.4 * $core_period}] $core_chain_ends
 set_output_delay {*}$core_clock -min 0.0 $core_chain_ends
-set_input_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports {scan_in[9]}]
-set_input_delay {*}$in_clock -min 0.0 [get_ports {scan_in[9]}]
-set_output_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports {scan_out[9]}]
-set_output_delay {*}$in_clock -min 0.0 [get_ports {scan_out[9]}]
+set_input_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports {scan_in[11]}]
+set_input_delay {*}$in_clock -min 0.0 [get_ports {scan_in[11]}]
+set_output_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports {scan_out[11]}]
+set_output_delay {*}$in_clock -min 0.0 [get_ports {scan_out[11]}]
 
 # RESETS
 # Both resets stay asynchronous in shift, where they reach every register of

@@ -31,8 +31,8 @@ Port               Dir  Width  Clock      Function
 ``rst_in_n``       in   1      async      input-side reset, active low
 ``scan_en``        in   1                 scan shift enable, 0 in functional mode
 ``scan_mode``      in   1                 scan test mode, 0 in functional mode
-``scan_in``        in   10                scan chain inputs
-``scan_out``       out  10                scan chain outputs, ignored in functional mode
+``scan_in``        in   12                scan chain inputs
+``scan_out``       out  12                scan chain outputs, ignored in functional mode
 =================  ===  =====  =========  ==========================================
 
 Both streams follow AXI4-Stream: a beat transfers on a rising edge where ``tvalid`` and

@@ -1,7 +1,7 @@
 // Capon elevation beamformer for 256 range gates with its state in eight 512x64 macros.
 module capon_bf #(
     parameter int LANES       = 4,
-    parameter int SCAN_CHAINS = 10
+    parameter int SCAN_CHAINS = 12
 ) (
     input  logic                   clk_in,
     input  logic [63:0]            s_axis_tdata,
