@@ -1,0 +1,67 @@
+export DESIGN_NAME = capon_bf
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))..)
+export FLOW_DIR = $(PROJECT_ROOT)/flow
+export PLATFORM_DIR ?= $(PROJECT_ROOT)/build/kit/ihp-sg13g2
+
+# The SDC is read again after the clock tree, when the flow has already unset SDC_FILE
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+SRAM_MASTERS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/gds/$(m).gds)
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES = $(TYP_LIB_FILES)
+
+# FLOORPLAN
+# Cells after the scan swap plus macros, over the core, in percent
+export FLOORPLAN_UTILIZATION = 56
+export DIE_ASPECT_RATIO = 1.4
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+# Ties are split in floorplan.tcl
+export SKIP_REPAIR_TIE_FANOUT = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 10
+# Reset and scan enable trees, built before the repair buffers the rest
+export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# Margin for hold into the SRAM inputs
+export HOLD_SLACK_MARGIN = 0.1
+# Sign-off's slow corner takes the extraction rules' capacitance times 1.12,
+# which cost the worst routed path 0.49 ns against the flow's own extraction.
+# Setup repairs after the tree aim about that far beyond zero.
+export SETUP_SLACK_MARGIN = 0.5
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,131 @@
+set platform $::env(PLATFORM_DIR)
+
+# DESIGN AT BOTH CORNERS
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+foreach lib [glob $platform/lib/RM_IHPSG13_*_slow_1p08V_125C.lib] {
+  read_liberty -corner slow $lib
+}
+foreach lib [glob $platform/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib] {
+  read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_DB)
+
+# CUT RESISTANCES
+# The platform's RC settings lower the cut resistances tenfold for the
+# estimates, and the database keeps those values. Extraction takes the
+# technology LEF's own again, as sign-off does.
+set channel [open $platform/lef/sg13g2_tech.lef]
+set tech_lef [regsub -all -line {#.*$} [read $channel] {}]
+close $channel
+set ::cut_resistance [dict create]
+foreach {unused name body} [regexp -all -inline {LAYER (\S+?)\s+?TYPE\s+CUT\s*;(.*?)END \1} $tech_lef] {
+  if {[regexp {RESISTANCE\s+([\d.]+)\s*;} $body unused ohms]} {
+    dict set ::cut_resistance [[ord::get_db_tech] findLayer $name] $ohms
+  }
+}
+
+# The flow's constraints as after the clock tree, so that port budgets count from
+# the mean clock arrival
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# One extraction serves both corners; its SPEF is read into each
+proc extract {platform spef} {
+  dict for {layer ohms} $::cut_resistance {
+    $layer setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc misses {} {
+  return [dict create \
+    setup [sta::worst_slack -max] \
+    hold [sta::worst_slack -min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+proc report_misses {when figures} {
+  utl::info FLW 971 [format "%s: setup %.3f ns, hold %.3f ns, %d slew, %d capacitance and %d fanout misses" $when \
+    [dict get $figures setup] [dict get $figures hold] [dict get $figures slew] \
+    [dict get $figures capacitance] [dict get $figures fanout]]
+}
+
+extract $platform $::env(RESULTS_DIR)/6_0_eco_before.spef
+set before [misses]
+report_misses "Routed design" $before
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
+report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout}
+if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+    [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
+  utl::info FLW 972 "Nothing to repair; the routed design is written unchanged."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit 0
+}
+
+# PINS OF EVERY NET
+# Nets whose pins are moved or changed by the repair lose their wires, so that
+# the router connects them afresh. The others keep their routes.
+proc pin_places {block} {
+  set places [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set places [$net getName] [lsort $pins]
+  }
+  return $places
+}
+set places_before [pin_places $block]
+
+# REPAIR ON EXTRACTED PARASITICS
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+global_route -end_incremental
+
+set changed 0
+set places_after [pin_places $block]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || ([dict exists $places_before $name] &&
+      [dict get $places_before $name] eq [dict get $places_after $name])} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 973 "$changed nets are routed again."
+
+# ROUTE AND FILL
+detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract $platform $::env(RESULTS_DIR)/6_0_eco_after.spef
+report_misses "After the repair" [misses]
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

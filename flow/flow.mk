@@ -1,0 +1,217 @@
+# PHYSICAL FLOW SETTINGS
+FLOW_THREADS ?= 8
+FLOW_WORK = build/flow
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/capon_bf/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/capon_bf/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/capon_bf/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_NETLIST ?= $(SYNTH_NETLIST)
+FLOW_CONSTRAINTS ?= constraints/flow.sdc
+FLOW_MODE_SDCS ?= constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+FLOW_PLATFORM ?= $(KIT_PLATFORM)
+
+PLACED_DEF = $(FLOW_WORK)/capon_bf.place.def
+GLOBAL_PLACED_DEF = $(FLOW_WORK)/capon_bf.global_place.def
+LAYOUT_PICTURE = $(FLOW_WORK)/capon_bf.place.png
+
+FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
+               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
+       PLATFORM_DIR=$(abspath $(FLOW_PLATFORM)) SDC_FILE=$(abspath $(FLOW_CONSTRAINTS)) \
+       NUM_CORES=$(FLOW_THREADS) OPENROAD_EXE=$(OPENROAD_EXE)
+
+# A database tool in batch mode, for the checks and the DEF
+FLOW_BATCH = $(OPENROAD_EXE) -no_init -exit -threads $(FLOW_THREADS)
+
+# CONTENT-BASED STAGES
+# A stage is run again only when the content of its inputs, or the key of the
+# stage before it, has changed; file dates play no part. The flow's own make
+# rules are bypassed through its do- targets, which check nothing.
+#   $(1) stage name, $(2) input files, $(3) product, $(4) commands
+define flow_stage
+	@test -n "$(OPENROAD_EXE)" -a -n "$(FLOW_HOME)" || { echo "$(1): OPENROAD_EXE or FLOW_HOME is not set"; exit 1; }
+	@mkdir -p $(FLOW_STAMPS)
+	@key=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ "$$key" = "$$(cat $(FLOW_STAMPS)/$(1).key 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged, $(3) kept"; \
+	else \
+	  rm -f $(FLOW_STAMPS)/$(1).key; \
+	  ( set -e; $(4) ) && echo $$key > $(FLOW_STAMPS)/$(1).key; \
+	fi
+endef
+
+.PHONY: flow-netlist floorplan global-place place check-floorplan ci-place layout-picture check-flow-checks
+.PHONY: cts global-route route final eco layout clock-report utilization power-sources check-layout-checks
+.PHONY: route-picture
+
+flow-netlist: $(FLOW_NETLIST) $(KIT_STAMP)
+	$(call flow_stage,netlist,$(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(KIT_STAMP) flow/config.mk,$(FLOW_RESULTS)/1_synth.odb,\
+	  mkdir -p $(FLOW_RESULTS); \
+	  cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v; \
+	  cp $(FLOW_CONSTRAINTS) $(FLOW_RESULTS)/1_2_yosys.sdc; \
+	  $(ORFS) do-1_synth)
+
+floorplan: flow-netlist
+	$(call flow_stage,floorplan,$(FLOW_STAMPS)/netlist.key $(FLOW_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb,\
+	  $(ORFS) do-floorplan)
+
+global-place: floorplan
+	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+place: global-place
+	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/control_trees.tcl,$(FLOW_RESULTS)/3_place.odb,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call flow_stage,place_def,$(FLOW_STAMPS)/place.key flow/write_def.tcl,$(PLACED_DEF),\
+	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
+
+# CLOCK TREE
+CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/channel_cells.tcl $(FLOW_CONSTRAINTS)
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\
+	  $(ORFS) do-4_1_cts do-4_cts)
+
+# ROUTING
+global-route: cts
+	$(call flow_stage,global_route,$(FLOW_STAMPS)/cts.key flow/config.mk flow/fastroute.tcl flow/pre_route.tcl flow/post_global_route.tcl flow/channel_cells.tcl,$(FLOW_RESULTS)/5_1_grt.odb,\
+	  $(ORFS) do-5_1_grt)
+
+route: global-route
+	$(call flow_stage,route,$(FLOW_STAMPS)/global_route.key flow/config.mk,$(FLOW_RESULTS)/5_route.odb,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINISH
+final: route
+	$(call flow_stage,final,$(FLOW_STAMPS)/route.key flow/config.mk,$(FLOW_RESULTS)/6_final.odb,\
+	  $(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+# ECO
+# The last repairs on the routed design, on extracted parasitics, in a flow
+# variant of its own. The flow's final report and GDS are then made from it.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/capon_bf/eco
+ECO_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/capon_bf/eco
+FINAL_DEF = $(FLOW_WORK)/capon_bf.final.def
+FINAL_GDS = $(FLOW_WORK)/capon_bf.gds
+# A Python with the klayout module
+LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The flow's run target hides the exit status, so the log and the product are checked.
+eco: final
+	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/channel_cells.tcl $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
+	  mkdir -p $(ECO_RESULTS); \
+	  rm -f $(ECO_RESULTS)/6_1_fill.odb; \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  FLOW_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
+	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; \
+	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; then exit 1; fi; \
+	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
+	  $(ORFS) FLOW_VARIANT=eco do-6_report)
+
+# DEF AND GDS FOR SIGN-OFF
+layout: eco
+	$(call flow_stage,layout,$(FLOW_STAMPS)/eco.key scripts/gds_pins.py,$(FINAL_GDS),\
+	  $(ORFS) FLOW_VARIANT=eco do-gds; \
+	  cp $(ECO_RESULTS)/6_final.def $(FINAL_DEF); \
+	  $(LAYOUT_PYTHON) scripts/gds_pins.py --def $(FINAL_DEF) --gds $(ECO_RESULTS)/6_final.gds \
+	    --map $(FLOW_PLATFORM)/sg13g2.map --out $(FINAL_GDS))
+
+ROUTE_PICTURE = $(FLOW_WORK)/capon_bf.route.png
+
+route-picture: layout
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE=$(ROUTE_PICTURE) \
+	  FLOW_PICTURE_WIDTH=600 openroad -no_init -exit flow/route_picture.tcl
+
+# CHECKS ON THE ROUTED DESIGN
+LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+              RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
+START_UTILIZATION = $(shell sed -n 's/^export FLOORPLAN_UTILIZATION = //p' flow/config.mk)
+CLOCK_REPORT = $(FLOW_WORK)/clock_report
+POWER_SOURCES = $(FLOW_WORK)/power_sources.toml
+
+# The top's TopMetal2 straps are taken at the platform's chip grid: 2.2 um
+# wide every 75.6 um from 13.6 um, the two nets evenly apart.
+TOP_STRAPS = --pitch 75.6 --offset 14.7 --spacing 37.8
+
+clock-report: layout
+	@for corner in slow fast; do \
+	  FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_CHECK_SDC=constraints/func.sdc \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=$$corner \
+	    $(FLOW_BATCH) flow/clock_report.tcl > $(CLOCK_REPORT).$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -vE '^(\[|read |generated-by)' $(CLOCK_REPORT).$$corner.log; \
+	  if [ $$status -ne 0 ]; then echo "clock-report: failed at the $$corner corner (exit $$status)"; exit 1; fi; \
+	done
+
+utilization: layout
+	$(call flow_stage,global_place_def,$(FLOW_STAMPS)/global_place.key flow/write_def.tcl,$(GLOBAL_PLACED_DEF),\
+	  FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_DEF=$(GLOBAL_PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
+	@echo "utilization at global placement, before the repairs"
+	$(PYTHON) scripts/utilization.py --def $(GLOBAL_PLACED_DEF) $(LAYOUT_LEFS) --expect $(START_UTILIZATION) --tolerance 1.0
+	@echo "utilization of the routed design"
+	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) $(LAYOUT_LEFS)
+
+power-sources: layout
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) $(TOP_STRAPS) > $(POWER_SOURCES)
+
+# Each check must refuse its broken input
+check-layout-checks: layout
+	@FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_CHECK_SDC=constraints/func.sdc \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=slow FLOW_CLOCK_EDIT=tests/cases/late_macro_clock.tcl \
+	  $(FLOW_BATCH) flow/clock_report.tcl > $(CLOCK_REPORT).late.log 2>&1; \
+	status=$$?; grep '^FAIL' $(CLOCK_REPORT).late.log; \
+	if [ $$status -eq 0 ] || ! grep -q 'after its earliest read register' $(CLOCK_REPORT).late.log; then \
+	  echo "check-layout-checks: clock_report.tcl passed a late macro clock"; exit 1; fi
+	@$(PYTHON) scripts/utilization.py --def tests/cases/layout_bad.def $(LAYOUT_LEFS) > $(FLOW_WORK)/utilization_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/utilization_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL utilization: u_unknown' $(FLOW_WORK)/utilization_bad.log; then \
+	  echo "check-layout-checks: utilization.py passed tests/cases/layout_bad.def"; exit 1; fi
+	@$(PYTHON) scripts/power_sources.py --def tests/cases/layout_bad.def $(TOP_STRAPS) > $(FLOW_WORK)/power_sources_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/power_sources_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL sources: VDD has no TopMetal1 strap' $(FLOW_WORK)/power_sources_bad.log; then \
+	  echo "check-layout-checks: power_sources.py passed tests/cases/layout_bad.def"; exit 1; fi
+	@$(LAYOUT_PYTHON) scripts/gds_pins.py --def $(FINAL_DEF) --gds $(ECO_RESULTS)/6_final.gds \
+	  --map $(FLOW_PLATFORM)/sg13g2.map > $(FLOW_WORK)/gds_pins_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/gds_pins_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL pins: .* lacks some pin shapes or labels' $(FLOW_WORK)/gds_pins_bad.log; then \
+	  echo "check-layout-checks: gds_pins.py passed the streamed GDS without its supply labels"; exit 1; fi
+	@echo "check-layout-checks: every check refused its broken input"
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk --platform $(FLOW_PLATFORM)
+
+# CI: through global placement, then the checks that must hold there
+ci-place: global-place
+	$(call flow_stage,global_place_def,$(FLOW_STAMPS)/global_place.key flow/write_def.tcl,$(GLOBAL_PLACED_DEF),\
+	  FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_DEF=$(GLOBAL_PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
+	@for sdc in $(FLOW_MODE_SDCS); do \
+	  echo "ci-place: checking $$sdc on the global placement"; \
+	  FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=$$sdc FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	    $(FLOW_BATCH) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.$$(basename $$sdc .sdc).log 2>&1; \
+	  status=$$?; \
+	  grep -E '^(CHECK|FAIL)' $(FLOW_LOGS)/ci_checks.$$(basename $$sdc .sdc).log; \
+	  if [ $$status -ne 0 ]; then echo "ci-place: $$sdc failed (exit $$status)"; exit 1; fi; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --def $(GLOBAL_PLACED_DEF) --config flow/config.mk --platform $(FLOW_PLATFORM) --global-placement
+
+# PICTURE
+layout-picture: place
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PLACED_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE=$(LAYOUT_PICTURE) \
+	  openroad -no_init -exit flow/picture.tcl
+
+# Both checks must refuse their broken inputs
+check-flow-checks: global-place
+	@FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_CHECK_SDC=tests/cases/unmatched.sdc FLOW_PLATFORM=$(FLOW_PLATFORM) \
+	  $(FLOW_BATCH) flow/ci_checks.tcl > $(FLOW_LOGS)/ci_checks.unmatched.log 2>&1; \
+	status=$$?; grep -E '^FAIL' $(FLOW_LOGS)/ci_checks.unmatched.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL sdc: get_ports no_such_port' $(FLOW_LOGS)/ci_checks.unmatched.log; then \
+	  echo "check-flow-checks: ci_checks.tcl passed tests/cases/unmatched.sdc"; exit 1; fi
+	@$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def --config tests/cases/floorplan_bad.mk \
+	  --platform $(FLOW_PLATFORM) > $(FLOW_WORK)/floorplan_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/floorplan_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL macros: ' $(FLOW_WORK)/floorplan_bad.log; then \
+	  echo "check-flow-checks: check_floorplan.py passed tests/cases/floorplan_bad.def"; exit 1; fi
+	@echo "check-flow-checks: both checks refused their broken inputs"

@@ -1,0 +1,32 @@
+# Port budgets count from the mean clock arrival, which exists only once the tree
+# is built, so the constraints are read again before the timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# CLOCK NETS OVER THE FANOUT LIMIT
+# The tree builder can leave clock gates on the clock port itself beside the
+# root buffer, over the library's fanout of 8. The gates then move behind a
+# buffer of their own.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[$net getSigType] ne "CLOCK" || [llength $loads] <= 8} {
+    continue
+  }
+  set gates [lmap iterm $loads {expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? $iterm : [continue]}}]
+  set moved [lrange [expr {[llength $gates] > 1 ? $gates : $loads}] 0 7]
+  set pins [lmap iterm $moved {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set name "[regsub -all {[^A-Za-z0-9]+} [$net getName] _]_split"
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name $name -net_name $name
+  [[lindex $moved 0] getNet] setSigType CLOCK
+  utl::info FLW 955 "[llength $moved] clock pins of [$net getName] moved behind a buffer of their own."
+}
+
+source $::env(FLOW_DIR)/macro_clocks.tcl
+
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/channel_cells.tcl
+detailed_placement
+check_placement

@@ -1,0 +1,203 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+set band_height 30.0
+
+# NETLIST WALKS
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
+}
+
+proc single_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The clock port behind a flop, through buffers, inverters and clock gates
+proc clock_port {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[is_buffer $inst]} {
+      set net [[single_input $inst] getNet]
+    } else {
+      break
+    }
+  }
+  utl::error FLW 931 "The clock of [$flop getName] comes from no clock port."
+}
+
+# SCAN FLOPS BY DOMAIN
+set flops {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend flops $inst
+  }
+}
+foreach flop $flops {
+  set domain($flop) [clock_port $flop]
+}
+
+# A flop whose D comes from another domain or from a tie cell is the first
+# stage of a synchroniser, and no chain may end on it.
+foreach flop $flops {
+  set first_stage($flop) 0
+  set driver [net_driver [[$flop findITerm D] getNet]]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  if {[string match sg13g2_tie* [[$source getMaster] getName]]} {
+    set first_stage($flop) 1
+  } elseif {[info exists domain($source)] && $domain($source) ne $domain($flop)} {
+    set first_stage($flop) 1
+  }
+}
+
+set core_flops {}
+set input_flops {}
+foreach flop $flops {
+  set box [$flop getBBox]
+  set entry [list $flop [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  switch $domain($flop) {
+    clk_core { lappend core_flops $entry }
+    clk_in   { lappend input_flops $entry }
+    default  { utl::error FLW 932 "[$flop getName] is clocked by $domain($flop), which has no chain." }
+  }
+}
+
+# ORDER BY LOCATION
+# Chains 0 to N-2 take the clk_core flops in strips from west to east, and chain
+# N-1 the clk_in flops. A chain climbs the west half of its strip and comes back
+# down the east half, so that both ends lie near the scan ports on the south edge.
+# Within a half it snakes, each band of rows in the other direction.
+proc snake {entries upward band_height} {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry flop x y
+    set band [expr {int($y / $band_height)}]
+    set along [expr {$band % 2 == 0 ? $x : 1e5 - $x}]
+    set rank [expr {$upward ? $band : 1e4 - $band}]
+    lappend keyed [list [expr {$rank * 1e6 + $along}] $flop]
+  }
+  return [lmap pair [lsort -real -index 0 $keyed] {lindex $pair 1}]
+}
+
+proc chain_order {entries band_height} {
+  set by_x [lsort -real -index 1 $entries]
+  set half [expr {[llength $by_x] / 2}]
+  return [concat [snake [lrange $by_x 0 [expr {$half - 1}]] 1 $band_height] \
+    [snake [lrange $by_x $half end] 0 $band_height]]
+}
+
+set core_chains [expr {$chains - 1}]
+set by_x [lsort -real -index 1 $core_flops]
+set total [llength $by_x]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last [expr {($chain + 1) * $total / $core_chains - 1}]
+  set order($chain) [chain_order [lrange $by_x $first $last] $band_height]
+}
+set order($core_chains) [chain_order $input_flops $band_height]
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[llength $order($chain)] == 0} {
+    utl::error FLW 933 "Scan chain $chain has no flops."
+  }
+  while {$first_stage([lindex $order($chain) end])} {
+    set index [expr {[llength $order($chain)] - 1}]
+    while {$index >= 0 && $first_stage([lindex $order($chain) $index])} {
+      incr index -1
+    }
+    if {$index < 0} {
+      utl::error FLW 934 "Scan chain $chain holds only synchroniser first stages."
+    }
+    set tail [lindex $order($chain) $index]
+    set order($chain) [concat [lreplace $order($chain) $index $index] [list $tail]]
+  }
+}
+
+# STITCH
+# scan_in feeds the first flop, behind the port buffer where there is one.
+proc chain_input {bterm} {
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set output [lindex [lmap iterm [[[lindex $loads 0] getInst] getITerms] \
+      {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    return [$output getNet]
+  }
+  return $net
+}
+
+# scan_out is tied low in the RTL: its buffers stay and now take the last Q.
+proc chain_output {block bterm q_net} {
+  set net [$bterm getNet]
+  set input NULL
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      utl::error FLW 935 "[$bterm getName] has no driver."
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      break
+    }
+    if {![is_buffer $inst]} {
+      utl::error FLW 936 "[$bterm getName] is driven by [$inst getName], not by a tie cell."
+    }
+    set input [single_input $inst]
+    set net [$input getNet]
+  }
+  if {$input eq "NULL"} {
+    $bterm connect $q_net
+  } else {
+    $input connect $q_net
+  }
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+set listing [open $::env(RESULTS_DIR)/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set previous [chain_input [$block findBTerm "scan_in\[$chain\]"]]
+  foreach flop $order($chain) {
+    [$flop findITerm SCD] connect $previous
+    set previous [[$flop findITerm Q] getNet]
+  }
+  chain_output $block [$block findBTerm "scan_out\[$chain\]"] $previous
+
+  set flop [lindex $order($chain) 0]
+  puts $listing "chain $chain [llength $order($chain)] $domain($flop)"
+  foreach flop $order($chain) {
+    puts $listing "  [$flop getName]"
+  }
+  utl::info FLW 937 "Scan chain $chain: [llength $order($chain)] flops on $domain($flop)."
+}
+close $listing

@@ -1,0 +1,4 @@
+export FLOORPLAN_UTILIZATION = 34
+export DIE_ASPECT_RATIO = 1.4
+export MAX_ROUTING_LAYER = Metal5
+export SCAN_CHAINS = 1
