@@ -1,0 +1,46 @@
+Runs
+====
+
+Back-end runs of ``capon_bf`` from placement to GDS. Timing is the flow's own
+(``constraints/flow.sdc``, slow corner for setup, fast for hold) unless marked
+as sign-off. Overflow is the global router's, in tracks, after its last repair.
+DRC counts the detailed router's violations. Area is standard cells without
+fill, and utilization is cells plus macros over the core.
+
+The netlists are trial syntheses of the engine as it was being cut down: A has
+102,188 cells, B 92,919 and C 86,178 (12 scan chains). None yet meets the
+clock after placement, so the runs prove the flow rather than close timing.
+
+=== ======= ============ ========== ========== ======== ======== ===== ================ ====================
+Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, util       Record
+=== ======= ============ ========== ========== ======== ======== ===== ================ ====================
+1   A       placement    -5.96      -5,728                                  55.9 %      `<control_trees.rst>`_
+2   A       clock tree   -3.19      -1,420     repaired                                 `<clock_tree.rst>`_
+3   A       clock tree   -3.77      -3,132     repaired                                 `<control_trees.rst>`_
+4   B       clock tree   -1.27                 repaired                                 `<clock_tree.rst>`_
+5   B       global route -1.58                          2,129                           `<routing.rst>`_
+6   B       route, GDS   -1.49      -1,959     +0.01    3,113    0                      `<routing.rst>`_
+7   B       ECO, GDS     -0.81                 +0.04    1,116    0                      `<routing.rst>`_
+8   B       ECO, GDS     -0.79                 +0.01             0                      `<clock_tree.rst>`_
+9   B       ECO, GDS     -0.80      -1,200     +0.13    407      0     1.74 mm2, 60.0 % `<eco.rst>`_
+10  C       ECO, GDS     -0.24      -61        +0.14    33       0     1.62 mm2, 58.9 % `<signoff_partial.rst>`_
+11  C       ECO, GDS     -0.24      -69        +0.13    103      0     1.65 mm2, 59.5 % `<signoff_partial.rst>`_
+=== ======= ============ ========== ========== ======== ======== ===== ================ ====================
+
+What changed from run to run:
+
+1. Stock repairs on the reset and ``scan_en`` nets.
+2. Reset and scan enable trees; stock clock tree, which spent 1.06 ns of skew.
+3. Skew bounded; the repair after the tree rebuilt the open reset tree.
+4. Trees kept from the repairs; macro clock leaves.
+5. First global route: overflow in the die margin beside the macros.
+6. Margin closed; first detailed route, final report and GDS.
+7. Buffers at macro pins kept by the pins; clock gates off the ``clk_in`` port.
+   The ECO of runs 7 and 8 read the constraints as before the tree and padded
+   the input ports; its figures are its own (``runs/eco.rst``).
+8. Macro clock buffers held in their channels by region (offsets -0.10 to +0.10 ns).
+9. Regions removed before the tree (skew 159 ps); ECO reads the constraints as
+   after the tree. Sign-off slack, electrical and clocks: see the record.
+10. Current RTL with 12 scan chains.
+11. Setup repairs after the tree aim 0.5 ns beyond zero; extraction with the
+    technology LEF's cut resistances.
