@@ -1,0 +1,65 @@
+# Capon beamformer block: build, test and hand-off
+
+LANES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CONFIG := signoff/capon_bf.toml
+
+.PHONY: all ci model-test vectors-check unit-io unit-engine signoff-ci signoff-early signoff clean
+
+all: place
+
+include tools/tools.mk
+include flow/flow.mk
+-include tools/verify.mk
+-include tools/bench.mk
+
+# MODEL AND UNIT BENCHES
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# The committed vectors must be what the model gives today
+vectors-check:
+	rm -rf build/vectors
+	$(PYTHON) model/gen_vectors.py --out build/vectors
+	for run in $$(ls build/vectors); do diff -r -q build/vectors/$$run tests/cases/$$run || exit 1; done
+	@echo "vectors-check: tests/cases matches the model"
+
+unit-io:
+	sh tests/unit/io/run.sh
+
+unit-engine:
+	sh tests/unit/engine/run.sh
+
+# SIGN-OFF
+# Function checks on the sources, as every landing runs them
+signoff-ci: kit
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+
+# Constraints and taps on the CI placement
+signoff-early: ci-place
+	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out build/signoff_early
+
+signoff: kit
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/capon_bf
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS ?= model-test vectors-check unit-io unit-engine check-kit four-state four-state-fault latency latency-fault \
+	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
+
+ci:
+	@pass=0; fail=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); result=passed; \
+	  else fail=$$((fail + 1)); failed="$$failed $$step"; result=FAILED; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ $$fail -ne 0 ]; then echo "failed steps:$$failed"; fi; \
+	echo "$$pass passed, $$fail failed"; \
+	test $$fail -eq 0
+
+clean:
+	rm -rf build/*

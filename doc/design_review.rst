@@ -1,0 +1,196 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working concrete
+cases through it. Two further rounds of reading followed: a second review of the plan,
+and our own reading while the specification and the RTL were written. Every fault below
+has a failing case, and each is covered by a test or a run. Bench runs are named by their
+plusargs (``test=workload`` and so on).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - serious
+     - A status beat in the output stream would be read by the estimator as a 49th gate,
+       since a dwell's packet is exactly 48 x 8 power beats.
+     - The output carries powers only, exactly ``gate_count`` x 8 beats. Malformed input
+       has fixed rules (zero-fill of short pulses, drop to ``tlast``) and no status port.
+     - ``test=malformed`` checks the beat count and content of every output packet.
+   * - DR-2
+     - serious
+     - Configuration in mid-dwell either deadlocks the in-order FIFO or makes later pulses
+       read never-written words or never end the dwell. A short first pulse leaves gates
+       uninitialised.
+     - Scalar configuration goes to pending registers, loaded at the next dwell's pulse 0.
+       Steering writes wait only for a scan. Short pulses are zero-filled, which leaves the
+       state unchanged.
+     - ``test=configuration``: writes at every pulse position, gate count and dwell length
+       changes, a short first pulse, bit-exact against the model.
+   * - DR-3
+     - serious
+     - ``rst_core_n`` alone with write pointer 13 and read pointer 8: the read side
+       restarts at 0 and pops 13 entries from 8 slots, ``s_axis_tready`` stays high in
+       reset, and the parser takes a sample beat as a header.
+     - Superseded by R2-3: each reset reaches only its own domain, and a handshake takes
+       the FIFO down and up. ``s_axis_tready`` falls within 4 ``clk_in`` cycles of a core
+       reset. The parser drops to the next ``tlast`` after any reset.
+     - ``test=reset_core``, ``test=reset_input``, ``test=reset_both``, and the FIFO unit
+       bench (360 resets a seed at the minimum length, swept over a pointer transfer).
+   * - DR-4
+     - serious
+     - Plain 16-bit rounding of the stored Q loses positive definiteness for a source
+       about 45 dB over the loading level, and alpha and the power go negative.
+     - Diagonal bias, alpha clamp, floor of s^H Q s and off-diagonal saturation, as the
+       arithmetic section defines. The bias is now derived as a bound (see R2-1).
+     - Model tests of strong sources (500 to 2000 LSB, lambda 1 and 0.9375, 16 and 64
+       pulses) against a double-precision Capon reference, and ``test=strong_source``.
+   * - DR-5
+     - serious
+     - Cell area taken at 17 um2 a cell made the core start at 62%, not 56%.
+     - Estimate 0.75 mm2 and take utilization on the scan-swapped netlist.
+     - Trial synthesis and first placement in runs/. The trial netlist came out far
+       larger than either estimate, see OR-1.
+   * - DR-6
+     - serious
+     - ``cells = 64000`` lets synthesis reach three times the requirement's 32,000.
+     - Kept as a ceiling. LANES is set at trial synthesis and the placed count is
+       reported against 32,000.
+     - Trial synthesis record in runs/.
+   * - DR-7
+     - minor
+     - Two gates' partial k are live at once, and on the last pulse a scan too. One
+       accumulator set loses them.
+     - Two accumulator banks per lane plus one for the scan.
+     - ``test=workload`` compares every power bit-exact with the model.
+   * - DR-8
+     - minor
+     - ``update_cycles`` averaged over a dwell gives 50, not 32, and a second
+       back-to-back dwell takes about 39,800 cycles.
+     - Figures defined at the ports, idle-start dwell, scan from the operand store,
+       back-to-back dwell also measured.
+     - ``test=workload`` prints both figures, ``test=back_to_back`` its own.
+   * - DR-9
+     - minor
+     - 1.4:1 was applied to the core, not the die.
+     - Die at 1.4:1, core derived from it.
+     - The floorplan check in CI reads the die ratio.
+   * - DR-10
+     - minor
+     - With gate count 1 or 2 each update waits for the same gate's previous write.
+     - The interface specification states the loop: 56 cycles for one gate, 32 for two.
+     - ``test=small_gates``, bit-exact against the model, with the loop printed.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R2-1
+     - serious
+     - A bias of 5 LSB of the new exponent fails when the exponent jumps. With unit
+       diagonal, abs(x)^2 / d = 2^20 and pulses that each excite one channel, Q77 falls to
+       0.03 LSB, rounds to -1, the exponent rises by about nine bits and the bias is worth
+       0.01 old LSB. The next pulse on channel 7 clamps alpha and Q diverges.
+     - The bias is derived from every error source (k_hat, g, k' and the final rounding)
+       as a Gershgorin bound in LSBs of the old exponent, and is added before the new
+       exponent is chosen. Every other error term rounds toward a larger Q.
+     - Model test of the exponent jump: the exponent rises by 7, the stored matrix stays
+       positive definite, the clamp never acts and further pulses on channel 7 shrink Q.
+   * - R2-2
+     - serious
+     - A steering packet right after a dwell's last pulse changes the table before that
+       dwell is scanned, and the next dwell's header can load a new gate count and d_n
+       while the last scan still needs the old ones.
+     - Steering writes wait from the header of the last pulse until the dwell's last gate
+       has been scanned. Every gate carries its own gate-last flag and pulse scalar to the
+       scan and the output.
+     - ``test=configuration`` sends a steering packet right after a last pulse and a new
+       dwell's configuration during the last scans. The parser unit bench checks the
+       table snapshot at every scan.
+   * - R2-3
+     - serious
+     - Through the AND of the two resets, ``rst_in_n`` alone clears ``clk_core`` port
+       registers asynchronously while the estimator is taking beats, and ``rst_core_n``
+       alone drops ``s_axis_tready`` asynchronously to ``clk_in``.
+     - Each reset has its own synchroniser and reaches only its own domain. The other
+       domain learns of it through a synchronised flag and acts at its own clock edge,
+       stopping the handshake first. An input reset clears only the FIFO link, truncates
+       the open pulse and lets the output packet finish.
+     - ``test=reset_input`` (output stream and scans continue through an input reset),
+       ``test=reset_core``, the FIFO unit bench with a synchroniser model that resolves
+       late.
+
+Own reading
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - OR-1
+     - serious
+     - The plan's structures (two 1,024-bit operand stores, three accumulator banks a
+       lane, four complex lanes) synthesised to about 102,000 cells at the first trial,
+       above the size check's bar of 96,000 logic cells and three times the 32,000 of the
+       requirements. LANES cannot close the gap, because three lanes miss the 32-cycle
+       goal and save only 7%.
+     - The engine is restructured for area with its behaviour unchanged: rounding and
+       scaling per lane result, a store that is read in schedule order, and the scan on
+       the engine's own store and lanes.
+     - Trial synthesis records in runs/, and the engine unit bench bit-exact at every
+       step.
+   * - OR-2
+     - minor
+     - A source that restarts with its own reset sends a header first, and the block
+       drops that whole packet, because after any reset it drops to the next ``tlast``.
+     - Kept, because it is the only safe rule when the block cannot tell a restart from a
+       packet in flight. The interface specification asks for a one-beat sync packet.
+     - ``test=reset_input`` and ``test=reset_both``.
+   * - OR-3
+     - minor
+     - The steering table is a macro and is not cleared by a reset, so a dwell that ends
+       before any steering packet gives undefined powers, and gate-level runs from random
+       starts differ.
+     - The interface specification requires the table to be written before the first
+       dwell's last pulse. Every bench run writes it first.
+     - Every bench run, and gate-level simulation from random starts.
+   * - OR-4
+     - minor
+     - The read path leaves about 0.6 ns for wires and skew. The bank logic drifted away
+       from the DOUT pins at the first placement and missed by 1.65 ns.
+     - The bank registers are held in a region over their channel, and the macro clock
+       pins are balanced to arrive at or before their read registers.
+     - Placement and routed timing records in runs/.
+   * - OR-5
+     - serious
+     - The steering hold was one flag, set at a dwell's last header and cleared by any
+       ``scan_done``. With the output stalled just before dwell A's last gate is scanned,
+       dwell B reaches its own last pulse, and A's late ``scan_done`` releases the hold
+       while B is being scanned, so a steering write lands in B's scan.
+     - The parser counts the dwells whose last header has been accepted and whose last
+       scan has not finished, and holds steering writes while any is open.
+     - ``test=backpressure`` stalls the output one to four beats before a dwell's last
+       gate, with a steering write and a further dwell behind it. It failed at output beat
+       210 before the fix.
