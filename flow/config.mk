@@ -44,7 +44,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_CHAINS = 10
+export SCAN_CHAINS = 12
 # Reset and scan enable trees, built before the repair buffers the rest
 export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
 
