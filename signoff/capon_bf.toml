@@ -1,10 +1,13 @@
 include = "signoff/capon_bf.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/synth/capon_bf.v"
-def = "build/flow/capon_bf.final.def"
-gds = "build/flow/capon_bf.gds"
+def = "$flow/capon_bf.final.def"
+gds = "$flow/capon_bf.gds"
 
 # MODES
 [[mode]]
@@ -32,3 +35,41 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after the floorplan; the RTL declares the ports and ties scan_out low"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.core_hold", "u_fifo.in_alive", "u_fifo.read_gray", "u_fifo.write_gray"]
+reason = "the input FIFO's Gray pointers and its two link flags, each through a two-flop sync_cell"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_in_n"]
+to = ["u_rst_in.stage1", "u_rst_in.stage2"]
+modes = ["func"]
+reason = "the input reset pin, asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage1", "u_rst_core.stage2"]
+modes = ["func"]
+reason = "the core reset pin, asserted asynchronously and released through its own synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_in_n", "rst_core_n"]
+modes = ["shift"]
+reason = "in scan shift the reset pins bypass the synchronisers and are held inactive by the tester"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only after the synchronised write pointer shows them written"
+
+# REGISTERS THAT SYNTHESIS RESTRUCTURED
+# The register-by-register comparison with the RTL cannot pair these after synthesis.
+# The equivalence proof of the netlist against the RTL (make equiv) covers them.
+[[retimed]]
+registers = ["u_engine.u_recip.tag", "u_engine.recip_out_tag", "u_engine.chain_time", "u_scan.product", "u_scan.product_exponent", "u_scan.product_gate_last", "u_scan.product_valid", "u_scan.product_vector"]
+reason = "synthesis merged or re-encoded these registers; the netlist is proved equal to the RTL by the project's equivalence check"
