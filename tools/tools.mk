@@ -3,6 +3,11 @@ PYTHON ?= python3
 GATESYN ?= gatesyn
 OPENROAD_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, which left the
+# routed block 1.11 ns short; CTS_ARGS replaces the cluster settings of flow/config.mk,
+# so they are repeated here.
+export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 LANES ?= 4
 SYNTH_THREADS ?= $(or $(THREADS),8)
 DESIGN_JSON ?= design.json
