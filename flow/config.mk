@@ -51,9 +51,6 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-# The builder spends skew on timing unless it is bounded; CTS_ARGS replaces the two above,
-# so they are repeated here.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
