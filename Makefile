@@ -34,7 +34,7 @@ unit-engine:
 # SIGN-OFF
 # Function checks on the sources, as every landing runs them
 signoff-ci: kit
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
 
 # Constraints and taps on the CI placement
 signoff-early: ci-place

@@ -24,7 +24,9 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 8   B       ECO, GDS     -0.79                 +0.01             0                      `<clock_tree.rst>`_
 9   B       ECO, GDS     -0.80      -1,200     +0.13    407      0     1.74 mm2, 60.0 % `<eco.rst>`_
 10  C       ECO, GDS     -0.24      -61        +0.14    33       0     1.62 mm2, 58.9 % `<signoff_partial.rst>`_
-11  C       ECO, GDS     -0.24      -69        +0.13    103      0     1.65 mm2, 59.5 % `<signoff_partial.rst>`_
+11  C       ECO, GDS     -0.24      -69        +0.13    103      0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
+12  C       ECO, GDS     -1.11      -1,454     +0.11             0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
+13  C       ECO, GDS     -0.24      -69        +0.11    103      0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -43,4 +45,11 @@ What changed from run to run:
    after the tree. Sign-off slack, electrical and clocks: see the record.
 10. Current RTL with 12 scan chains.
 11. Setup repairs after the tree aim 0.5 ns beyond zero; extraction with the
-    technology LEF's cut resistances.
+    technology LEF's cut resistances. Sign-off: -0.43 ns setup at the slow
+    corner, DRC, LVS, IR drop, clocks and electrical rules pass.
+12. The committed flow settings alone, from a clean build: the tree builder's
+    skew bound had been given on the command line only, and without it the
+    routed block read -1.11 ns in the flow and -1.47 ns at sign-off.
+13. The skew bound joins the settings (``tools/tools.mk``); the layout equals
+    run 11 and sign-off reads -0.429 ns again.
+

@@ -43,6 +43,11 @@ levels (reset, scan_en)  30, 12    5, 5       5, 5
 Figures are at the slow corner on placement parasitics; the first two columns
 include the repairs' own buffers.
 
+The first trees were named after the reset's anonymous root net, so their
+cells began with a digit (``001956_tree_l0_0``), and sign-off's netlist reader
+stopped on them. A tree now takes the unit of the register that feeds its root
+(``u_rst_core_reset_tree_l0_0``) or the root net's own name (``scan_en``).
+
 Open
 ----
 
