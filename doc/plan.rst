@@ -180,17 +180,19 @@ Floorplan
 The outline is computed from the netlist after the scan swap, with clock gates and ties,
 before placement repair:
 
-* cell area at the scan twins' size, 1,536,946 um2, and macro area, 1,251,308 um2,
-* core = (cells + macros) / 0.56 = 4.98 mm2,
+* cell area at the scan twins' size, 1,481,657 um2, and macro area, 1,251,308 um2,
+* core = (cells + macros) / 0.56 = 4.88 mm2,
 * die at 1.4:1 with the core inset by 10.08 um (21 sites) and 11.34 um (3 rows),
-* die 2,667.36 x 1,905.12 um (5.08 mm2), core 2,647.20 x 1,882.44 um, 55.95 %.
+* die 2,640.48 x 1,886.22 um (4.98 mm2), core 2,620.32 x 1,863.54 um, 55.97 %.
+
+This outline is frozen with the RTL.
 
 The macros are placed by query as the architecture draws them. Banks 0 and 2 stand at the
 west edge of the core and banks 1 and 3 at the east edge, flush with it. In each bank
 rank 0 and rank 1 face each other across a channel of 109.6 um (29 rows), pins inward, so
 DOUT bit i of both ranks lies at the same x and the rank mux and read register sit between
 them. The 64x64 sits in the middle band at the east edge, pins facing the band. The spine
-between the columns is 1,078 um wide. Orientation is N or FS only.
+between the columns is 1,051 um wide. Orientation is N or FS only.
 
 The channel was widened from the planned 80 um to 110 um at global route, where 80 um
 overflowed by 1,728 tracks and 110 um by 117. Each bank's own cells are placed in a
