@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 64000                  # ceiling: twice the planned 32,000 placed cells
+cells = 64000                  # ceiling: twice the estimate of 32,000 cells
 
 [limits]
 ir_drop_pct = 3.0              # static drop per rail
@@ -69,3 +69,8 @@ max = 32
 [[goal]]
 figure = "bench_dwell_cycles"   # FIGURE dwell_cycles: 16-pulse dwell of 48 gates, scan and output included
 max = 40000
+
+# Outline fixed at RTL freeze: die 2,640.48 x 1,886.22 um (1.4:1) from 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 4980530
