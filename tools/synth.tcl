@@ -48,7 +48,10 @@ link_design $top
 read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # SYNTHESIS
-synthesize -stages $out/stages
+# The routed block came out about 0.5 ns behind gatesyn's own estimate of the
+# layout, so synthesis aims at 93 % of the period, at high effort.
+set_layout_estimate -figures {aim 0.93}
+synthesize -effort high -stages $out/stages
 write_netlist $out/$top.v
 
 # REPORTS

@@ -5,9 +5,15 @@ OPENROAD_EXE ?= /usr/local/bin/laypnr
 export OPENROAD_EXE
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, which left the
-# routed block 1.11 ns short; CTS_ARGS replaces the cluster settings of flow/config.mk,
-# so they are repeated here.
-export CTS_ARGS = -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+# routed block 1.11 ns short. CTS_ARGS replaces the flow's cluster settings, so they are
+# read from flow/config.mk and passed on.
+flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+export CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15
+
+# laypnr's own settings, which flow/floorplan.tcl sources
+export LAYOUT_TOOL_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
+
 LANES ?= 4
 SYNTH_THREADS ?= $(or $(THREADS),8)
 DESIGN_JSON ?= design.json
