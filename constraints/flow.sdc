@@ -57,6 +57,11 @@ set_input_delay {*}$core_clock -min 0.0 $test_controls
 set_input_delay {*}$in_clock -max [expr {0.4 * $in_period}] -add_delay $test_controls
 set_input_delay {*}$in_clock -min 0.0 -add_delay $test_controls
 
+# Both controls are held at 0 in func mode, and the shift mode's constraints time
+# them at the shift clock. Their setup and recovery at the functional period are
+# left out, so that the flow's setup figure and repairs are those of func mode.
+set_false_path -setup -from $test_controls
+
 # RESETS
 # Both resets are asynchronous. They reach the reset synchroniser of their own
 # domain, and every register of it through the synchroniser bypass. A bound of

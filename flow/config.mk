@@ -25,7 +25,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # FLOORPLAN
-# Cells after the scan swap plus macros, over the core, in percent
+# Outline fixed at RTL freeze. The planned start is cells after the scan swap
+# plus macros, over the core, in percent.
+export DIE_AREA = 0 0 2640.48 1886.22
+export CORE_AREA = 10.08 11.34 2630.40 1874.88
 export FLOORPLAN_UTILIZATION = 56
 export DIE_ASPECT_RATIO = 1.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
@@ -41,9 +44,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_release.tcl
 export SCAN_CHAINS = 12
 # Reset and scan enable trees, built before the repair buffers the rest
 export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
@@ -54,12 +57,11 @@ export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-# Margin for hold into the SRAM inputs
-export HOLD_SLACK_MARGIN = 0.1
-# Sign-off's slow corner takes the extraction rules' capacitance times 1.12,
-# which cost the worst routed path 0.49 ns against the flow's own extraction.
-# Setup repairs after the tree aim about that far beyond zero.
-export SETUP_SLACK_MARGIN = 0.5
+# The flow's extraction and timing agree with sign-off's to 0.002 ns
+# (runs/parasitics.rst), so the margins only cover the wires that the repairs
+# themselves change before the next extraction.
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl

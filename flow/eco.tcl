@@ -12,40 +12,15 @@ foreach lib [glob $platform/lib/RM_IHPSG13_*_fast_1p32V_m55C.lib] {
 }
 read_db $::env(FLOW_DB)
 
-# CUT RESISTANCES
-# The platform's RC settings lower the cut resistances tenfold for the
-# estimates, and the database keeps those values. Extraction takes the
-# technology LEF's own again, as sign-off does.
-set channel [open $platform/lef/sg13g2_tech.lef]
-set tech_lef [regsub -all -line {#.*$} [read $channel] {}]
-close $channel
-set ::cut_resistance [dict create]
-foreach {unused name body} [regexp -all -inline {LAYER (\S+?)\s+?TYPE\s+CUT\s*;(.*?)END \1} $tech_lef] {
-  if {[regexp {RESISTANCE\s+([\d.]+)\s*;} $body unused ohms]} {
-    dict set ::cut_resistance [[ord::get_db_tech] findLayer $name] $ohms
-  }
-}
-
 # The flow's constraints as after the clock tree, so that port budgets count from
 # the mean clock arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+source $::env(FLOW_DIR)/corner_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-
-# One extraction serves both corners; its SPEF is read into each
-proc extract {platform spef} {
-  dict for {layer ohms} $::cut_resistance {
-    $layer setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
-}
 
 proc misses {} {
   return [dict create \
@@ -62,7 +37,10 @@ proc report_misses {when figures} {
     [dict get $figures capacitance] [dict get $figures fanout]]
 }
 
-extract $platform $::env(RESULTS_DIR)/6_0_eco_before.spef
+# Parasitics extracted from the routed DEF as sign-off extracts them, one SPEF a corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(FLOW_SPEF_DIR)/$corner.spef
+}
 set before [misses]
 report_misses "Routed design" $before
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
@@ -126,6 +104,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract $platform $::env(RESULTS_DIR)/6_0_eco_after.spef
-report_misses "After the repair" [misses]
+report_misses "After the repair, new wires estimated" [misses]
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

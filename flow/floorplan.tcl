@@ -1,5 +1,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Settings of the router's own, from the tool make include
+if {[info exists ::env(LAYOUT_TOOL_SETTINGS)]} {
+  source $::env(LAYOUT_TOOL_SETTINGS)
+}
+
 set dbu [$block getDbUnitsPerMicron]
 
 set site_width 0.48
@@ -42,30 +48,16 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die is 1.4:1 and the core sits inside it by a fixed margin, so the die height
-# solves (r h - 2 mx)(h - 2 my) = core area.
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set ratio $::env(DIE_ASPECT_RATIO)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {2.0 * $margin_x + 2.0 * $ratio * $margin_y}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {($b + sqrt($b * $b - 4.0 * $ratio * $c)) / (2.0 * $ratio)}]
-
-set rows [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set sites [expr {round(($ratio * $die_height - 2 * $margin_x) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-
-set core_x0 $margin_x
-set core_y0 $margin_y
-set core_x1 [expr {$margin_x + $core_width}]
-set core_y1 [expr {$margin_y + $core_height}]
-
-# The flow initializes the floorplan from these after this script has run
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+# The die and core are fixed at RTL freeze; the utilization at the start follows from the netlist.
+lassign $::env(DIE_AREA) die_x0 die_y0 die_width die_height
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+if {abs($core_x0 - $margin_x) > 1e-3 || abs($core_y0 - $margin_y) > 1e-3 ||
+    abs(fmod($core_width / $site_width + 0.5, 1.0) - 0.5) > 1e-3 ||
+    abs(fmod($core_height / $row_height + 0.5, 1.0) - 0.5) > 1e-3} {
+  utl::error FLW 904 "The core $::env(CORE_AREA) is not a whole number of sites and rows inside the margins."
+}
 
 # MACROS BY QUERY
 proc find_macros_of {block master_name} {
@@ -273,12 +265,14 @@ dict for {unit area} $areas {
   lappend region_cells [format "%-12s %6d cells in %8.2f %8.2f %8.2f %8.2f" $unit [llength $cells] $x0 $y0 $x1 $y1]
 }
 
+source $::env(FLOW_DIR)/engine_regions.tcl
+
 # REPORT
 set achieved [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set report [open $::env(REPORTS_DIR)/floorplan_outline.txt w]
 puts $report [format "cell area after scan swap   %12.1f um2 (%d flops at their scan twin)" $cell_area $flop_count]
 puts $report [format "macro area                  %12.1f um2" $macro_area]
-puts $report [format "utilization target          %12.1f %%" $::env(FLOORPLAN_UTILIZATION)]
+puts $report [format "planned utilization         %12.1f %%" $::env(FLOORPLAN_UTILIZATION)]
 puts $report [format "utilization of the core     %12.2f %%" $achieved]
 puts $report [format "die                         %8.2f x %8.2f um, ratio %.4f" $die_width $die_height [expr {$die_width / $die_height}]]
 puts $report [format "core                        %8.2f x %8.2f um at (%.2f, %.2f)" $core_width $core_height $core_x0 $core_y0]

@@ -14,8 +14,8 @@ PLACED_DEF = $(FLOW_WORK)/capon_bf.place.def
 GLOBAL_PLACED_DEF = $(FLOW_WORK)/capon_bf.global_place.def
 LAYOUT_PICTURE = $(FLOW_WORK)/capon_bf.place.png
 
-FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl \
-               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl
+FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/engine_regions.tcl flow/scan_swap.tcl flow/pins.tcl \
+               flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(LAYOUT_TOOL_SETTINGS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_WORK) \
@@ -44,7 +44,7 @@ endef
 
 .PHONY: flow-netlist floorplan global-place place check-floorplan ci-place layout-picture check-flow-checks
 .PHONY: cts global-route route final eco layout clock-report utilization power-sources check-layout-checks
-.PHONY: route-picture
+.PHONY: route-picture parasitics timing-report check-kit-layout
 
 flow-netlist: $(FLOW_NETLIST) $(KIT_STAMP)
 	$(call flow_stage,netlist,$(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(KIT_STAMP) flow/config.mk,$(FLOW_RESULTS)/1_synth.odb,\
@@ -58,17 +58,17 @@ floorplan: flow-netlist
 	  $(ORFS) do-floorplan)
 
 global-place: floorplan
-	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/global_place_release.tcl flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: global-place
-	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/control_trees.tcl,$(FLOW_RESULTS)/3_place.odb,\
+	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/control_trees.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/3_place.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call flow_stage,place_def,$(FLOW_STAMPS)/place.key flow/write_def.tcl,$(PLACED_DEF),\
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
 
 # CLOCK TREE
-CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/channel_cells.tcl $(FLOW_CONSTRAINTS)
+CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\
@@ -76,7 +76,7 @@ cts: place
 
 # ROUTING
 global-route: cts
-	$(call flow_stage,global_route,$(FLOW_STAMPS)/cts.key flow/config.mk flow/fastroute.tcl flow/pre_route.tcl flow/post_global_route.tcl flow/channel_cells.tcl,$(FLOW_RESULTS)/5_1_grt.odb,\
+	$(call flow_stage,global_route,$(FLOW_STAMPS)/cts.key flow/config.mk flow/fastroute.tcl flow/pre_route.tcl flow/post_global_route.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/5_1_grt.odb,\
 	  $(ORFS) do-5_1_grt)
 
 route: global-route
@@ -98,13 +98,23 @@ FINAL_GDS = $(FLOW_WORK)/capon_bf.gds
 # A Python with the klayout module
 LAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
+# The routed design is extracted as sign-off extracts it, by the open tools from
+# the DEF, since the router's own extraction read the worst path 0.09 ns later
+# than sign-off on the same layout (runs/parasitics.rst).
+EXTRACT_EXE ?= openroad
+EXTRACT = $(EXTRACT_EXE) -no_init -exit -threads $(FLOW_THREADS)
+RC_SCRIPTS = flow/corner_rc.tcl flow/corner_scale.tcl
+
 # The flow's run target hides the exit status, so the log and the product are checked.
 eco: final
-	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/channel_cells.tcl $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
-	  mkdir -p $(ECO_RESULTS); \
+	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
+	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb; \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  FLOW_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) \
+	  FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$(ECO_RESULTS)/6_0_routed.def $(FLOW_BATCH) flow/write_def.tcl; \
+	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(ECO_RESULTS)/6_0_routed.def FLOW_SPEF_DIR=$(ECO_RESULTS)/parasitics_routed \
+	    $(EXTRACT) flow/extract.tcl > $(ECO_LOGS)/6_0_extract.log 2>&1; \
+	  FLOW_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) FLOW_SPEF_DIR=$(abspath $(ECO_RESULTS)/parasitics_routed) \
 	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
 	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; \
 	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; then exit 1; fi; \
@@ -124,6 +134,41 @@ ROUTE_PICTURE = $(FLOW_WORK)/capon_bf.route.png
 route-picture: layout
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FINAL_DEF) FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_PICTURE=$(ROUTE_PICTURE) \
 	  FLOW_PICTURE_WIDTH=600 openroad -no_init -exit flow/route_picture.tcl
+
+# Cells by unit, without routing or fill; the colour table goes to the output
+UNIT_PICTURE = $(FLOW_WORK)/capon_bf.units.png
+
+.PHONY: unit-picture
+unit-picture: layout
+	$(LAYOUT_PYTHON) scripts/unit_picture.py --def $(FINAL_DEF) $(LAYOUT_LEFS) --width 600 --out $(UNIT_PICTURE)
+
+# TIMING AS SIGN-OFF READS IT
+# The final DEF extracted by the open tools, then each mode at each corner in a
+# session of its own
+TIMING_REPORT = $(FLOW_WORK)/timing
+TIMING_MODES = func shift
+
+parasitics: layout
+	$(call flow_stage,final_parasitics,$(FLOW_STAMPS)/layout.key flow/extract.tcl flow/corner_scale.tcl,$(FLOW_WORK)/parasitics/slow.spef,\
+	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(FINAL_DEF) FLOW_SPEF_DIR=$(FLOW_WORK)/parasitics \
+	    $(EXTRACT) flow/extract.tcl > $(FLOW_WORK)/parasitics.log 2>&1)
+
+timing-report: parasitics
+	@mkdir -p $(TIMING_REPORT)
+	@for mode in $(TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/$$corner.spef \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_CHECK_SDC=constraints/$$mode.sdc \
+	      $(FLOW_BATCH) flow/timing_report.tcl > $(TIMING_REPORT)/$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait; failed=0; \
+	for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	  grep -q '^TIMING' $(TIMING_REPORT)/$$mode.$$corner.log || { echo "timing-report: no figures in $(TIMING_REPORT)/$$mode.$$corner.log"; failed=1; }; \
+	  grep -h '^TIMING' $(TIMING_REPORT)/$$mode.$$corner.log; \
+	done; done; \
+	grep -h '^CLASS' $(TIMING_REPORT)/func.slow.log | awk '{print $$(NF-1), $$0}' | sort -g | head -12 | cut -d' ' -f2-; \
+	test $$failed -eq 0
 
 # CHECKS ON THE ROUTED DESIGN
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -154,8 +199,45 @@ utilization: layout
 	@echo "utilization of the routed design"
 	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) $(LAYOUT_LEFS)
 
+# CELL GROWTH BY STAGE
+# Each stage database is written out as a DEF in a folder of its own, then
+# every cell is put down to the step that added it (runs/cell_growth.rst).
+GROWTH_WORK = build/growth
+
+.PHONY: cell-growth check-cell-growth
+cell-growth: layout
+	$(PYTHON) scripts/cell_growth.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --flow $(FLOW_WORK) \
+	  --work $(GROWTH_WORK) --batch "$(FLOW_BATCH)"
+
+# The script must refuse a cell of no known cause and a log that is missing
+check-cell-growth:
+	@mkdir -p $(GROWTH_WORK)
+	@$(PYTHON) scripts/cell_growth.py --netlist tests/cases/cell_growth_bad.v \
+	  --stage placement tests/cases/cell_growth_bad.def > $(GROWTH_WORK)/cell_growth_bad.log 2>&1; \
+	status=$$?; cat $(GROWTH_WORK)/cell_growth_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL cell_growth: mystery_1 ' $(GROWTH_WORK)/cell_growth_bad.log; then \
+	  echo "check-cell-growth: cell_growth.py passed tests/cases/cell_growth_bad.def"; exit 1; fi
+	@$(PYTHON) scripts/cell_growth.py --netlist tests/cases/cell_growth_bad.v \
+	  --stage placement tests/cases/cell_growth_bad.def $(GROWTH_WORK)/missing.log > $(GROWTH_WORK)/cell_growth_missing.log 2>&1; \
+	status=$$?; cat $(GROWTH_WORK)/cell_growth_missing.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL cell_growth: .*missing.log' $(GROWTH_WORK)/cell_growth_missing.log; then \
+	  echo "check-cell-growth: cell_growth.py passed a missing log"; exit 1; fi
+	@echo "check-cell-growth: the script refused both broken inputs"
+
 power-sources: layout
 	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) $(TOP_STRAPS) > $(POWER_SOURCES)
+
+# The routed netlist, DEF and GDS hold the listed memory shapes only, and the check
+# refuses a GDS with the withdrawn one
+check-kit-layout: final-netlist
+	$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) $(FINAL_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	@$(LAYOUT_PYTHON) -c "import klayout.db as db; layout = db.Layout(); top = layout.create_cell('capon_bf'); \
+	  macro = layout.create_cell('RM_IHPSG13_1P_1024x64_c2_bm_bist'); top.insert(db.CellInstArray(macro.cell_index(), db.Trans())); \
+	  layout.write('$(FLOW_WORK)/withdrawn_macro.gds')"
+	@$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) $(FLOW_WORK)/withdrawn_macro.gds > $(FLOW_WORK)/withdrawn_macro.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/withdrawn_macro.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'is a RM_IHPSG13_1P_1024x64_c2_bm_bist' $(FLOW_WORK)/withdrawn_macro.log; then \
+	  echo "check-kit-layout: the kit check did not refuse a GDS with the withdrawn shape (exit $$status)"; exit 1; fi
 
 # Each check must refuse its broken input
 check-layout-checks: layout

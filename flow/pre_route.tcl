@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/corner_rc.tcl
+
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set die [$block getDieArea]

@@ -156,9 +156,15 @@ def check_outline(design, cells, settings, report, tolerance):
     ratio = float(settings["DIE_ASPECT_RATIO"])
     report.check("outline", abs(width / height - ratio) <= tolerance * ratio,
                  f"die {width:.2f} x {height:.2f} um, ratio {width / height:.4f} against {ratio}")
+    frozen_die = [float(value) for value in settings["DIE_AREA"].split()]
+    report.check("outline", all(abs(a - b) <= TOLERANCE for a, b in zip(die, frozen_die)),
+                 f"die {' '.join(f'{value:.2f}' for value in die)} against the frozen {settings['DIE_AREA']}")
 
     core = [min(box[0] for box in design["rows"]), min(box[1] for box in design["rows"]),
             max(box[2] for box in design["rows"]), max(box[3] for box in design["rows"])]
+    frozen_core = [float(value) for value in settings["CORE_AREA"].split()]
+    report.check("outline", all(abs(a - b) <= TOLERANCE for a, b in zip(core, frozen_core)),
+                 f"core rows {' '.join(f'{value:.2f}' for value in core)} against the frozen {settings['CORE_AREA']}")
     area = 0.0
     for component in design["components"].values():
         cell = cells[component["master"]]
@@ -432,7 +438,7 @@ def main():
             read_lef(lef, cells, sites)
         design = read_def(arguments.def_file, sites)
         settings = read_settings(arguments.config)
-        for key in ("DIE_ASPECT_RATIO", "FLOORPLAN_UTILIZATION", "SCAN_CHAINS"):
+        for key in ("DIE_AREA", "CORE_AREA", "DIE_ASPECT_RATIO", "FLOORPLAN_UTILIZATION", "SCAN_CHAINS"):
             if key not in settings:
                 raise Unreadable(f"{arguments.config}: no {key}")
         unknown = {component["master"] for component in design["components"].values()} - set(cells)

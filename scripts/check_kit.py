@@ -12,6 +12,7 @@ NAMES_WITHDRAWN = re.compile(rb"1024x64", re.IGNORECASE)
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "logic", "assign", "supply0", "supply1",
             "tri", "wand", "wor", "parameter", "localparam", "defparam", "specify", "endspecify", "function",
             "endfunction", "task", "endtask", "initial", "always", "generate", "endgenerate", "genvar", "integer", "real"}
+MACRO_SHAPE = re.compile(r"RM_IHPSG13_[12]P_\d+x\d+_c\d\w*$")
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
 INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+(?:#\s*\(.*?\)\s*)?({IDENTIFIER})\s*(?:\[[^\]]*\]\s*)?\(", re.S)
 
@@ -90,12 +91,40 @@ def def_masters(text, path):
     return masters, set()
 
 
+def gds_masters(path):
+    """Every instance in the layout below its top cell, as (master, place)."""
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise Unreadable(f"{path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Unreadable(f"{path}: {len(tops)} top cells")
+    masters = []
+    for cell in layout.each_cell():
+        for instance in cell.each_inst():
+            masters.append((instance.cell.name, f"{cell.name}/{instance.cell.name}"))
+    return masters, {cell.name for cell in layout.each_cell() if not MACRO_SHAPE.match(cell.name)}
+
+
 def design_misses(path, cells):
+    if path.suffix in (".gds", ".gds2"):
+        masters, modules = gds_masters(path)
+        if not masters:
+            raise Unreadable(f"{path}: no instance found")
+        return shape_misses(path, masters, cells, modules)
     text = read(path)
     is_def = ".def" in path.suffixes
     masters, modules = def_masters(text, path) if is_def else netlist_masters(text, path)
     if not masters:
         raise Unreadable(f"{path}: no instance found")
+    return shape_misses(path, masters, cells, modules)
+
+
+def shape_misses(path, masters, cells, modules):
     misses, macros = [], Counter()
     for master, name in masters:
         if master in cells or master in modules:
@@ -111,7 +140,7 @@ def design_misses(path, cells):
 def main():
     parser = argparse.ArgumentParser(description="Holds the reduced kit and a netlist or DEF to the listed memory shapes.")
     parser.add_argument("--kit", default="build/kit/ihp-sg13g2", type=Path, help="the reduced platform")
-    parser.add_argument("designs", nargs="*", type=Path, help="netlists (.v) or DEF files, plain or .gz")
+    parser.add_argument("designs", nargs="*", type=Path, help="netlists (.v), DEF files, plain or .gz, or GDS")
     args = parser.parse_args()
 
     try:
