@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=back_to_back",
       "+test=configuration",
-      "+test=malformed",
+      "+test=malformed +append=scan_handover",
       "+test=reset_core +seed=1",
       "+test=reset_input +seed=2",
       "+test=reset_both +seed=3",

@@ -636,6 +636,38 @@ def strong_source(scenario):
             assert peak == vector, f"the model peaks at vector {peak}, not at the source's {vector}"
 
 
+# Output holds of the scan handover run, in clk_core cycles
+HANDOVER_FIRST_PAUSE = 1308
+HANDOVER_STEPS = 16
+HANDOVER_HELD_BEATS = 11
+
+
+def scan_handover(scenario):
+    """The header of a dwell's last pulse taken around the cycle in which the previous dwell's scan ends.
+
+    The run starts from both resets, so that the bench can append it to another run. Each pair of
+    dwells holds the output of the first while the second is sent, one clk_core cycle longer at each
+    step, and a table written behind the second dwell's last pulse must wait for that dwell's scan.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    tables = [steering_table(-0.5, 0.6), table]
+    scenario.steering(table)
+    scenario.setup(2, forgetting=31000, delta=1500)
+    scene = Scene(rng, table, 2, echoes=1, amplitude=(200, 800))
+    for step in range(HANDOVER_STEPS):
+        scenario.dwell(scene, 16)
+        scenario.wait_output_beats(-HANDOVER_HELD_BEATS)
+        scenario.mode(MODE_OUTPUT_PAUSE, HANDOVER_FIRST_PAUSE + step)
+        scenario.dwell(scene, 16)
+        scenario.steering(tables[step % 2])
+        scenario.wait_output()
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -648,7 +680,13 @@ RUNS = {
     "full_gates": full_gates,
     "backpressure": backpressure,
     "strong_source": strong_source,
+    "scan_handover": scan_handover,
 }
+
+# A run's seed follows its place here. Runs are added at the end, so that no earlier run's
+# vectors change.
+RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
+             "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover"]
 
 
 def main():
@@ -657,7 +695,7 @@ def main():
     parser.add_argument("--seed", type=int, default=2024)
     parser.add_argument("runs", nargs="*", default=sorted(RUNS))
     arguments = parser.parse_args()
-    for number, name in enumerate(sorted(RUNS)):
+    for number, name in enumerate(RUN_ORDER):
         if name not in arguments.runs:
             continue
         scenario = Scenario(name, arguments.seed * 100 + number)

@@ -49,6 +49,13 @@ module capon_bf_tb;
     localparam int READY_FALL_IN_CYCLES = 4;
     localparam int READY_RETURN_IN_CYCLES = 40;
 
+    // Earliest return of s_axis_tready after rst_in_n, from the link restart: two clk_in edges for
+    // the release, two for the hold flag, five for the FIFO clear and two for the flag's return,
+    // around six clk_core cycles in which the core waits for the link. It is checked because a
+    // restart that comes sooner has lost a synchroniser stage, which no other port shows.
+    localparam int READY_RESTART_IN_CYCLES = 11;
+    localparam int READY_RESTART_CORE_CYCLES = 6;
+
     // Cycle count bounds at four lanes
     localparam int UPDATE_BOUND_CYCLES = 32;
     localparam int DWELL_BOUND_CYCLES = 40000;
@@ -104,6 +111,7 @@ module capon_bf_tb;
 
     // RUN SETTINGS
     string test_name = "";
+    string append_name = "";                  // a second case that runs after this one
     int    seed = 1;
     real   core_period_ns = 8.51;
     real   in_phase_ns = 0.0;
@@ -134,6 +142,7 @@ module capon_bf_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period_ns));
+        restart_min = READY_RESTART_IN_CYCLES + $rtoi(READY_RESTART_CORE_CYCLES * core_period_ns / IN_PERIOD_NS);
         in_phase_ns = (seed * 3.7) - IN_PERIOD_NS * $floor(seed * 3.7 / IN_PERIOD_NS);
         for (int index = 0; index < STIMULUS_WORDS; index++) begin
             stimulus[index] = '1;
@@ -146,7 +155,38 @@ module capon_bf_tb;
         if (test_name == "" || stimulus[0] === '1 || expected[0] === '1) begin
             fail($sformatf("no vectors for +test=%0s under tests/cases", test_name));
         end
+        if ($value$plusargs("append=%s", append_name)) begin
+            append_case();
+        end
     end
+
+    // The appended case starts where this one ends, once every output beat of this one is checked
+    task automatic append_case();
+        int stimulus_end;
+        int expected_end;
+        stimulus_end = 0;
+        while (stimulus_end < STIMULUS_WORDS - 1 && op_of(stimulus[stimulus_end]) != OP_END) begin
+            stimulus_end++;
+        end
+        expected_end = 0;
+        while (expected_end < EXPECTED_WORDS - 1 && op_of(expected[expected_end]) != OUT_END) begin
+            expected_end++;
+        end
+        stimulus[stimulus_end] = {OP_WAIT_OUT, 4'd0, 4'd0, 64'(expected_end)};
+        $readmemh({"tests/cases/", append_name, "/stimulus.hex"}, stimulus, stimulus_end + 1);
+        $readmemh({"tests/cases/", append_name, "/expected.hex"}, expected, expected_end);
+        if (stimulus[stimulus_end + 1] === '1 || expected[expected_end] === '1
+                || op_of(stimulus[STIMULUS_WORDS - 1]) != 4'hF || op_of(expected[EXPECTED_WORDS - 1]) != 4'hF) begin
+            fail($sformatf("no room or no vectors for +append=%0s after +test=%0s", append_name, test_name));
+        end
+
+        // Output counts in the appended words start from the end of this case
+        for (int index = stimulus_end + 1; index < STIMULUS_WORDS; index++) begin
+            if (op_of(stimulus[index]) == OP_WAIT_OUT) begin
+                stimulus[index][63:0] = stimulus[index][63:0] + 64'(expected_end);
+            end
+        end
+    endtask
 
     // CLOCKS
 
@@ -174,6 +214,9 @@ module capon_bf_tb;
     real         input_assert_ns = 0.0;
     bit          awaiting_ready = 1'b0;
     int unsigned ready_wait = 0;
+    bit          awaiting_restart = 1'b0;
+    int unsigned restart_wait = 0;
+    int unsigned restart_min = 0;
 
     int unsigned reset_requests = 0;
     int unsigned reset_served = 0;
@@ -200,6 +243,7 @@ module capon_bf_tb;
         s_axis_tvalid = 1'b0;
         input_assert_ns = $realtime;
         awaiting_ready = 1'b0;
+        awaiting_restart = 1'b0;
         if (counted) begin
             input_resets++;
         end
@@ -283,6 +327,8 @@ module capon_bf_tb;
                 #(release_delay_ns);
                 rst_in_n = 1'b1;
                 input_low = 1'b0;
+                restart_wait = 0;
+                awaiting_restart = 1'b1;
             end
         end
         ready_wait = 0;
@@ -606,6 +652,16 @@ module capon_bf_tb;
                     fail("s_axis_tready is not back 40 clk_in cycles after the resets end");
                 end
             end
+            if (awaiting_restart && rst_in_n) begin
+                restart_wait++;
+                if (s_axis_tready) begin
+                    awaiting_restart = 1'b0;
+                    if (restart_wait < restart_min - (scan_mode ? 2 : 0)) begin
+                        fail($sformatf("s_axis_tready is back %0d clk_in cycles after rst_in_n is released, sooner than the link can restart (%0d)",
+                                       restart_wait, restart_min - (scan_mode ? 2 : 0)));
+                    end
+                end
+            end
 
             // Source rules, broken only by the source's own reset
             if (in_wait_valid && rst_in_n) begin
@@ -716,6 +772,16 @@ module capon_bf_tb;
         end
     endtask
 
+    // In scan mode rst_in_n reaches its flip-flops without the synchroniser, so the link must restart
+    // two clk_in cycles sooner than in functional mode, and must still restart.
+    task automatic scan_mode_reset();
+        scan_mode = 1'b1;
+        pulse_resets(RESET_INPUT, 0, 0, 1'b1);
+        wait (finished || (!awaiting_ready && !awaiting_restart));
+        @(posedge clk_in);
+        scan_mode = 1'b0;
+    endtask
+
     initial begin : end_of_run
         wait (started);
         forever begin
@@ -726,6 +792,9 @@ module capon_bf_tb;
         end
         if (!finished) begin
             repeat (DRAIN_CYCLES) @(posedge clk_core);
+        end
+        if (!finished) begin
+            scan_mode_reset();
         end
         if (!finished) begin
             report();
