@@ -87,7 +87,7 @@ First review
    * - DR-10
      - minor
      - With gate count 1 or 2 each update waits for the same gate's previous write.
-     - The interface specification states the loop: 56 cycles for one gate, 32 for two.
+     - The interface specification bounds the loop at 56 cycles; the bench measures 48 for one gate and 33 for two.
      - ``test=small_gates``, bit-exact against the model, with the loop printed.
 
 Second review

@@ -166,7 +166,7 @@ Minimum length
 ~~~~~~~~~~~~~~
 
 Each reset must be held low for at least 100 ns with both clocks running (eight
-``clk_in`` cycles and twelve ``clk_core`` cycles). That covers the two-flop reset release in
+``clk_in`` cycles and more than eleven ``clk_core`` cycles). That covers the two-flop reset release in
 its own domain and the handshake by which the other domain takes the input FIFO down.
 
 Core reset alone (``rst_core_n``)
@@ -198,7 +198,9 @@ After either reset
 ~~~~~~~~~~~~~~~~~~
 
 * ``s_axis_tready`` rises within 40 ``clk_in`` cycles after the later of the two
-  releases, once the FIFO link is up again.
+  releases, once the FIFO link is up again. After a release of ``rst_in_n`` it stays low
+  for at least 15 ``clk_in`` cycles, because the release passes the input reset
+  synchroniser and the link handshake through the core domain first.
 * The parser then drops every beat up to and including the next ``tlast``, so it restarts
   on a packet boundary. A source that restarts with its own reset should send a one-beat
   packet of unknown type (type 0 with ``tlast``) first.
