@@ -11,6 +11,7 @@ all: place
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/handoff.mk
 -include tools/verify.mk
 -include tools/bench.mk
 
