@@ -12,6 +12,7 @@ FLOW_PLATFORM ?= $(KIT_PLATFORM)
 
 PLACED_DEF = $(FLOW_WORK)/capon_bf.place.def
 GLOBAL_PLACED_DEF = $(FLOW_WORK)/capon_bf.global_place.def
+FLOORPLAN_DEF = $(FLOW_WORK)/capon_bf.floorplan.def
 LAYOUT_PICTURE = $(FLOW_WORK)/capon_bf.place.png
 
 FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/engine_regions.tcl flow/scan_swap.tcl flow/pins.tcl \
@@ -191,11 +192,14 @@ clock-report: layout
 	  if [ $$status -ne 0 ]; then echo "clock-report: failed at the $$corner corner (exit $$status)"; exit 1; fi; \
 	done
 
+# Starting utilization is taken from the floorplan, which holds the scan-swapped
+# netlist with its clock gates, ties and taps, before any placement. The
+# timing-driven global placement already buffers.
 utilization: layout
-	$(call flow_stage,global_place_def,$(FLOW_STAMPS)/global_place.key flow/write_def.tcl,$(GLOBAL_PLACED_DEF),\
-	  FLOW_DB=$(FLOW_RESULTS)/3_3_place_gp.odb FLOW_DEF=$(GLOBAL_PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
-	@echo "utilization at global placement, before the repairs"
-	$(PYTHON) scripts/utilization.py --def $(GLOBAL_PLACED_DEF) $(LAYOUT_LEFS) --expect $(START_UTILIZATION) --tolerance 1.0
+	$(call flow_stage,floorplan_def,$(FLOW_STAMPS)/floorplan.key flow/write_def.tcl,$(FLOORPLAN_DEF),\
+	  FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOORPLAN_DEF) $(FLOW_BATCH) flow/write_def.tcl)
+	@echo "starting utilization, at the floorplan"
+	$(PYTHON) scripts/utilization.py --def $(FLOORPLAN_DEF) --unplaced $(LAYOUT_LEFS) --expect $(START_UTILIZATION) --tolerance 1.0
 	@echo "utilization of the routed design"
 	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) $(LAYOUT_LEFS)
 

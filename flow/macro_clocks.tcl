@@ -1,9 +1,11 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set leaf_cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}   ;# strongest first
+# A buf_1 on a macro clock pin gained 0.105 ns in routing, and a buf_4 -0.022 to
+# +0.061 ns, so buf_1 is left out and the margin covers the buf_4 branches.
+set leaf_cells {sg13g2_buf_4 sg13g2_buf_2}   ;# strongest first
 set window 0.2                ;# ns, how far ahead of its read registers a macro clock may arrive
-set margin 0.08               ;# ns kept in hand for what routing adds to the macro's own branch
+set margin 0.10               ;# ns kept in hand for what routing adds to the macro's own branch
 set read_depth 3              ;# gates between DOUT and a read register, the rank mux and its buffers
 set fanout_limit 8            ;# the library's, on clock nets too
 set keepout 5.0               ;# um, as along the pin edges in the floorplan

@@ -174,7 +174,20 @@ proc chain_output {block bterm q_net} {
     set net [$input getNet]
   }
   if {$input eq "NULL"} {
-    $bterm connect $q_net
+    # The port buffers were added before the stitch and skipped the tied ports, so
+    # each such port gets its buffer here, where the pin is.
+    odb::dbInst_destroy $inst
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] \
+      "[regsub -all {[^A-Za-z0-9]+} [$bterm getName] _]_buffer"]
+    [$buffer findITerm A] connect $q_net
+    [$buffer findITerm X] connect $net
+    set pin [$bterm getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return
   } else {
     $input connect $q_net
   }

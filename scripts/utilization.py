@@ -65,6 +65,7 @@ def main():
     parser.add_argument("--expect", type=float, help="percent that the utilization must match")
     parser.add_argument("--tolerance", type=float, default=0.5, help="percentage points around --expect")
     parser.add_argument("--at-most", type=float, help="percent that the utilization may not exceed")
+    parser.add_argument("--unplaced", action="store_true", help="count cells that are not placed yet (floorplan)")
     args = parser.parse_args()
 
     masters, sites = {}, {}
@@ -82,7 +83,7 @@ def main():
         if master not in masters:
             print(f"FAIL utilization: {name} is a {master}, which no LEF defines")
             return 1
-        if "PLACED" not in placement and "FIXED" not in placement and "COVER" not in placement:
+        if not args.unplaced and "PLACED" not in placement and "FIXED" not in placement and "COVER" not in placement:
             print(f"FAIL utilization: {name} is not placed")
             return 1
         area, kind = masters[master]
