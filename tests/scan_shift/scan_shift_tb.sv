@@ -3,7 +3,7 @@
 
 module scan_shift_tb;
 
-    localparam int  CHAINS      = 10;
+    localparam int  CHAINS      = 12;
     localparam real PERIOD_NS   = 40.0;
     localparam int  MAX_LENGTH  = 4096;
     localparam int  SEEN_BITS   = 160;     // pattern bits compared at each scan output
@@ -49,7 +49,12 @@ module scan_shift_tb;
     bit ready = 1'b1;
 
     initial begin
+        int extra;
         cycles = 0;
+        if ($value$plusargs($sformatf("chain_length_%0d=%%d", CHAINS), extra)) begin
+            $display("SCAN SHIFT FAIL: the netlist has more than %0d chains", CHAINS);
+            ready = 1'b0;
+        end
         for (int chain = 0; chain < CHAINS; chain++) begin
             int value;
             if (!$value$plusargs($sformatf("chain_length_%0d=%%d", chain), length[chain]) ||
