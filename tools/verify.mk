@@ -177,8 +177,9 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-final: final-netlist
 	@$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) SCAN_RUN=scan_shift_final
 
-# The link into the middle flop of chain 9 (clk_in) is cut. The trace must refuse the copy,
+# The link into the middle flop of chain 9 is cut. The trace must refuse the copy,
 # and the bench, given the lengths of the whole netlist, must see the chain fail.
+# The bench must also refuse a netlist with a chain more than it drives.
 scan-shift-fault: scan-shift
 	@rm -rf $(VERIFY_DIR)/scan_shift_fault && mkdir -p $(VERIFY_DIR)/scan_shift_fault
 	$(PYTHON) scripts/fault_netlist.py --cut-chain 9 $(SCAN_NETLIST) $(VERIFY_DIR)/scan_shift_fault/cut.v
@@ -191,6 +192,14 @@ scan-shift-fault: scan-shift
 	  echo "PASS scan-shift-fault: the trace and the shift bench both refused the cut chain"; \
 	else \
 	  echo "FAIL scan-shift-fault: the cut chain was not refused (trace exit $$trace, bench exit $$(cat $(VERIFY_DIR)/scan_shift_fault/status))"; exit 1; \
+	fi
+	@mkdir -p $(VERIFY_DIR)/scan_shift_extra
+	@{ cat $(VERIFY_DIR)/$(SCAN_RUN)/chains.args; echo "+chain_length_12=4 +chain_inverted_12=0"; } > $(VERIFY_DIR)/scan_shift_extra/chains.args
+	@$(call scan_shift_run,$(VERIFY_DIR)/scan_shift_extra,$(SCAN_NETLIST),$(VERIFY_DIR)/scan_shift_extra/chains.args); \
+	if [ "$$(cat $(VERIFY_DIR)/scan_shift_extra/status)" != 0 ] && grep -q 'SCAN SHIFT FAIL: the netlist has more than' $(VERIFY_DIR)/scan_shift_extra/shift.log; then \
+	  echo "PASS scan-shift-fault: the shift bench refused a thirteenth chain"; \
+	else \
+	  echo "FAIL scan-shift-fault: a thirteenth chain was not refused"; exit 1; \
 	fi
 
 # FOUR-STATE RUN OF THE RTL
