@@ -36,7 +36,7 @@ CAUSES = [
     ("tie", "tie cells", "master", re.compile(r"sg13g2_tie(hi|lo)$")),
     ("repeater", "synthesized buffers and inverters", "netlist", re.compile(r"sg13g2_(buf|inv)_\d+$")),
     ("netlist", "other synthesized cells", "netlist", None),
-    ("port", "port buffers", "name", re.compile(r"(input|output)\d+$")),
+    ("port", "port buffers", "name", re.compile(r"(input|output)\d+$|scan_out_\d+__buffer$")),
     ("control", "reset and scan enable trees", "name", re.compile(r".+_tree(_inverted)?_(l\d+_\d+|root)$|.+_inverted$")),
     ("clock", "clock tree buffers and gates", "name",
      re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock\d*$|.+_split\d*$")),
