@@ -8,8 +8,10 @@ DRC counts the detailed router's violations. Area is standard cells without
 fill, and utilization is cells plus macros over the core.
 
 The netlists are trial syntheses of the engine as it was being cut down: A has
-102,188 cells, B 92,919 and C 86,178 (12 scan chains). None yet meets the
-clock after placement, so the runs prove the flow rather than close timing.
+102,188 cells, B 92,919 and C 86,178 (12 scan chains). D is the frozen RTL
+synthesized at high effort and aimed at 93 % of the period, 87,353 cells. From
+run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
+which equals sign-off's (``parasitics.rst``).
 
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, util       Record
@@ -27,6 +29,14 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 11  C       ECO, GDS     -0.24      -69        +0.13    103      0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
 12  C       ECO, GDS     -1.11      -1,454     +0.11             0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
 13  C       ECO, GDS     -0.24      -69        +0.11    103      0     1.65 mm2, 59.5 % `<signoff_full.rst>`_
+14  C       ECO, GDS     -0.428                +0.108            0                      `<parasitics.rst>`_
+15  D       ECO, GDS     +0.061     0          +0.123            0                      `<parasitics.rst>`_
+16  D       ECO, GDS     +0.115     0          +0.127   428      0                      `<parasitics.rst>`_
+17  D       global route                                ~46,000                         `<engine_placement.rst>`_
+18  D       global route                                ~46,000                         `<engine_placement.rst>`_
+19  D       ECO, GDS     +0.112     0                   86       0                      `<engine_placement.rst>`_
+20  D       ECO, GDS     +0.101     0          +0.070   247      0     1.66 mm2, 59.7 % `<engine_placement.rst>`_
+21  D       ECO, GDS     +0.105     0          +0.071   95       0     1.66 mm2, 59.7 % `<engine_placement.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -52,4 +62,16 @@ What changed from run to run:
     routed block read -1.11 ns in the flow and -1.47 ns at sign-off.
 13. The skew bound joins the settings (``tools/tools.mk``); the layout equals
     run 11 and sign-off reads -0.429 ns again.
-
+14. The flow reads sign-off's parasitics at each corner, and its setup figure
+    is the ``func`` mode's; margin 0.1 ns. The miss stays: it is logic depth.
+15. Synthesis at high effort, aimed at 93 % of the period (netlist D).
+16. Timing-driven global placement.
+17. Engine regions (store in the middle band, lanes beside it) kept through
+    global placement: overflow, stopped at global route.
+18. As 17 with other region densities: overflow, stopped.
+19. The regions only seed global placement and are then released.
+20. Committed settings with a hold margin of 0.05 ns, from a clean build. Three
+    own checks fail: five scan outputs without buffers, one macro clock
+    0.022 ns late, and the utilization read after timing-driven buffering.
+21. A buffer at each stitched scan output, macro clock leaves of buf_2 and up,
+    starting utilization read at the floorplan (56.30 %). Every own check passes.
