@@ -5,7 +5,7 @@ BENCH_FILES := tb/capon_bf_tb.sv
 BENCH_PERIOD_NS ?= 8.51
 BENCH_SECONDS ?= 40
 BENCH_RUNS ?= test=workload test=back_to_back test=configuration test=malformed,append=scan_handover \
-	test=reset_core,seed=1 test=reset_input,seed=2 test=reset_both,seed=3 test=small_gates \
+	test=reset_core,seed=1 test=reset_input,seed=2 test=reset_both,seed=3 test=small_gates,append=same_gate \
 	test=full_gates test=backpressure,seed=4 test=strong_source test=reset_both,seed=6
 
 # RTL in the order of design.json, else every file in rtl/
