@@ -62,7 +62,7 @@
       "+test=reset_core +seed=1",
       "+test=reset_input +seed=2",
       "+test=reset_both +seed=3",
-      "+test=small_gates",
+      "+test=small_gates +append=same_gate",
       "+test=full_gates",
       "+test=backpressure +seed=4",
       "+test=strong_source",

@@ -88,7 +88,7 @@ First review
      - minor
      - With gate count 1 or 2 each update waits for the same gate's previous write.
      - The interface specification bounds the loop at 56 cycles; the bench measures 48 for one gate and 33 for two.
-     - ``test=small_gates``, bit-exact against the model, with the loop printed.
+     - ``test=small_gates`` with the appended ``same_gate`` case, bit-exact against the model, with the loop and the two-gate interval from an idle start (bound 32) checked.
 
 Second review
 -------------

@@ -151,8 +151,9 @@ Where two requests meet on one resource the outcome is fixed as follows.
   power of a dwell therefore uses the table as it stood when that header was accepted.
   Writes that arrive before that header are applied before it, in stream order.
 * **Same-gate read against a pending write.** The update of gate g on pulse n+1 reads the
-  state that pulse n wrote. With ``gate_count`` of 1 or 2 the read waits for that write, and
-  the update interval becomes the same-gate loop (see *Cycle counts*).
+  state and the block exponent that pulse n wrote, whenever its first beat arrives. With
+  ``gate_count`` of 1 or 2 the read waits for that write, and with one gate the update
+  interval becomes the same-gate loop (see *Cycle counts*).
 * **Output order.** Powers leave in gate order, dwell after dwell.
 
 Resets
@@ -198,15 +199,18 @@ After either reset
 ~~~~~~~~~~~~~~~~~~
 
 * ``s_axis_tready`` rises within 40 ``clk_in`` cycles after the later of the two
-  releases, once the FIFO link is up again. After a release of ``rst_in_n`` it stays low
-  for at least 15 ``clk_in`` cycles, because the release passes the input reset
-  synchroniser and the link handshake through the core domain first.
+  releases, once the FIFO link is up again. After a release of ``rst_in_n`` it can rise no
+  sooner than the 15th rising edge of ``clk_in``, because the release passes the input
+  reset synchroniser and the link handshake through the core domain first: nine ``clk_in``
+  edges for the release, the hold flag and the FIFO clear, six ``clk_core`` cycles in which
+  the core waits for the link, and two ``clk_in`` edges for the hold flag's return. The
+  edge count follows from the two clock periods and is 15 at the nominal clocks.
 * The parser then drops every beat up to and including the next ``tlast``, so it restarts
   on a packet boundary. A source that restarts with its own reset should send a one-beat
   packet of unknown type (type 0 with ``tlast``) first.
 
 In scan mode (``scan_mode`` high) both reset pins reach their flip-flops directly, without
-the synchronisers.
+the synchronisers, so the link restarts two ``clk_in`` edges sooner.
 
 Cycle counts
 ------------
@@ -228,6 +232,10 @@ dwell                  from the first accepted beat of a 16-pulse dwell of    40
                        accepted ``tlast`` of its output packet
 same-gate loop         update interval with ``gate_count`` 1 or 2, where      56
                        each read waits for the same gate's write
+two-gate interval      cycles between the first accepted beats of gate 0 on   32
+                       pulses 4 and 12 of a 16-pulse dwell with
+                       ``gate_count`` 2 that starts with the block idle,
+                       divided by 16 and rounded to whole cycles
 =====================  =====================================================  ======
 
 One gate update takes 128/``LANES`` cycles rounded up at three and four lanes. At five and

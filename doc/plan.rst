@@ -137,6 +137,7 @@ update latency, engine idle                 53          56
 update latency, streaming                   65 to 69    none
 same-gate loop, one gate                    48          56
 same-gate loop, two gates                   33          56
+update interval, two gates, idle start      32          32
 16-pulse dwell of 48 gates, idle start      38,355      40,000
 second dwell, back to back                  40,170      none
 ==========================================  ==========  ======

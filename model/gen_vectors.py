@@ -34,6 +34,8 @@ TAG_LOOP_ONE_FIRST = 5  # gate 0 beats for the same-gate loop with one gate
 TAG_LOOP_ONE_LAST = 6
 TAG_LOOP_TWO_FIRST = 7  # the same with two gates
 TAG_LOOP_TWO_LAST = 8
+TAG_PAIR_FIRST = 9      # gate 0 beats for the two-gate interval of a dwell from idle
+TAG_PAIR_LAST = 10
 TAG_TRIGGER = 15        # a reset armed by OP_RESET fires from this beat's transfer
 
 # MODE SETTINGS
@@ -668,6 +670,44 @@ def scan_handover(scenario):
         scenario.wait_output()
 
 
+# Spacing of the second pulse of each pair, in clk_in cycles with tvalid low after the first
+SAME_GATE_GAPS = [28, 29, 30, 31, 32, 33]
+SAME_GATE_REST = 120
+
+
+def same_gate(scenario):
+    """Two gates from idle for the interval, then one gate with each pulse arriving as the previous write-back ends.
+
+    The run starts from both resets, so that the bench can append it to another run. In the
+    one-gate dwells the pulses come in pairs. The second pulse of a pair is sent so that its
+    first beat reaches the engine in one of the cycles in which the first pulse's update is
+    written back, and the samples are strong enough that most updates move the exponent.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    scenario.steering(table)
+    scenario.setup(2, forgetting=31000, delta=1000)
+    scenario.idle(200)
+    scenario.dwell(Scene(rng, table, 2), 16, {(4, 1): TAG_PAIR_FIRST, (12, 1): TAG_PAIR_LAST})
+    scenario.wait_output()
+
+    scenario.setup(1, forgetting=32768, delta=20)
+    step = 0
+    for _ in range(8):
+        scene = Scene(rng, table, 1, noise=400.0, amplitude=(100, 300))
+        for _ in range(8):
+            scenario.pulse(scene.samples())
+            scenario.idle(SAME_GATE_GAPS[step % len(SAME_GATE_GAPS)])
+            scenario.pulse(scene.samples())
+            scenario.idle(SAME_GATE_REST)
+            step += 1
+        scenario.wait_output()
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -681,12 +721,14 @@ RUNS = {
     "backpressure": backpressure,
     "strong_source": strong_source,
     "scan_handover": scan_handover,
+    "same_gate": same_gate,
 }
 
 # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
 # vectors change.
 RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
-             "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover"]
+             "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
+             "same_gate"]
 
 
 def main():

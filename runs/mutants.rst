@@ -6,7 +6,8 @@ control logic, and runs the twelve testbench runs on each. It passes at 26 of 30
 and 14 of 20 caught. The draw follows the text of each expression, and
 ``--seed`` draws another set. The survivors of the default draw got new
 checks in the testbench and one new stimulus case, and a second draw was run
-to see how far those checks hold.
+to see how far those checks hold. Its open survivors then got a corrected
+restart check and a second stimulus case.
 
 Results
 -------
@@ -18,6 +19,8 @@ default, before             27 (2 equiv.)  19 (1 equiv.)  pass
 default, after              29 (2 equiv.)  19 (1 equiv.)  pass
 ``--seed 2``, before        23 (1 equiv.)  18             fail
 ``--seed 2``, after         24 (1 equiv.)  18             fail
+``--seed 2``, second answer 27 (1 equiv.)  18             pass
+default, second answer      29 (2 equiv.)  19 (1 equiv.)  pass
 =========================== ============== ============== ==========
 
 "equiv." counts the mutants that sign-off proved to change no output. One
@@ -93,8 +96,9 @@ as equivalent.
 Second draw
 -----------
 
-The ``--seed 2`` draw failed with 23 of 30, and still fails with 24 after the
-scan-mode reset, two short of the bar. Its survivors:
+The ``--seed 2`` draw failed with 23 of 30, and still failed with 24 after the
+scan-mode reset, two short of the bar. After the answers below it passes with
+27 of 30 and 18 of 20. Its survivors:
 
 * 15, ``u_rst_in.rst_n`` stuck at 0 in the scan bypass. It shows only with
   ``scan_mode`` high, which no run applied. Every run now ends by holding
@@ -109,18 +113,105 @@ scan-mode reset, two short of the bar. Its survivors:
 * 2 and 17, lost resets of a lane's issue flag and of the steering landing
   flags. Both registers load zero while the core reset is held with the clock
   running, which the minimum reset length requires. Equivalent under that rule.
-* 8, bit 0 of the core's link-alive count inverted. The core leaves hold after
-  two cycles of the alive flag instead of four, so ``s_axis_tready`` returns
-  two ``clk_core`` cycles early. That is 1.4 ``clk_in`` cycles, and the run
-  still meets the bound of 15. Open.
-* 22, 25, 99 and 100, in the update engine's read scheduling, its chain
-  context reset and the rounding load of one operand store entry. Not
-  analysed in this pass. Open.
+* 8, 22, 25, 99 and 100 were open after that pass and are answered below.
+
+The run before the second answer reported::
+
+    note: survivor 8 (all): rtl/input_fifo.sv:162: u_fifo.alive_count[0] inverted (Yosys's $aldff, pin Q, bit 0 of 2)
+    note: survivor 22 (all): rtl/update_engine.sv:890: u_engine.read_wanted[6] inverted in 'read_wanted[c]', in the logic of u_engine.read_word (Yosys's $mux, pin B, bit 2 of 3)
+    note: survivor 25 (all): rtl/update_engine.sv:861: 'post_busy && (sample_gate == post_gate)' inverted, in the logic of u_engine.incoming_allowed
+    note: survivor 99 (control): rtl/update_engine.sv:648: u_engine.chain_context is never reset
+    note: survivor 100 (control): rtl/update_engine.sv:1859: u_engine.post_round_op stuck at 1 in 'post_round_op && (post_context == 1'(c))', in the logic of u_engine.g_store[0].g_entry[8].round
+
+We first ran every survivor against a copy of the testbench that prints each
+transfer on both streams with its ``clk_core`` cycle. With 99 and 100 on, all
+twelve runs match the unchanged RTL beat for beat and cycle for cycle. With
+22 and 25 on, every power is right but arrives later (up to 16 cycles for 25
+and up to 792 for 22). With 8 on, only the restart after ``rst_in_n`` moves.
+
+**8, link-alive count.** The core leaves hold after two cycles of the
+synchronised alive flag instead of four, so ``s_axis_tready`` rises two
+``clk_core`` cycles (17 ns) early. The restart check compared the edge at which
+the testbench saw ``s_axis_tready`` high with 15, but the bench reads the value
+that the previous edge set, so it let a rise at edge 14 through. The check now
+compares the edge of the rise itself with the interface specification's bound,
+which is now stated as that edge: nine ``clk_in`` edges, six ``clk_core``
+cycles whose last edge comes more than five ``clk_core`` periods after the
+ninth, then two ``clk_in`` edges, so edge 15 at the nominal clocks. The
+unchanged RTL rises at edge 15 or 16 in every run (13 in the scan-mode reset,
+whose bound is 13). The mutant loses 17 ns, more than one ``clk_in`` period,
+so it always rises at edge 14 (12 in scan mode) and fails every run at
+power-on::
+
+    BENCH FAIL test=workload seed=1 at 322.451 ns: s_axis_tready rises at clk_in edge 14 after rst_in_n is released, before the link can restart (edge 15)
+
+**25, early read against the write-back.** The engine reads word 0 and the
+block exponent of a gate in the cycle its first beat is taken, unless the same
+gate is still in the chain, held by the other context or being written back.
+The mutant inverts the last term, so the early read happens only while the same
+gate is written back. Elsewhere word 0 is read one cycle later through the
+ordinary path, which costs a cycle that no bound shows. The early read is
+wrong in one case. Word 0 is written before the chain ends, but the exponent is
+written with word 3, so a first beat that is taken after the chain has ended
+and before that write reads the old exponent. That needs the same gate to come
+back about 53 cycles after its previous first beat with no other read waiting
+for the port, which a full-rate stream never gives. In the existing runs a
+probe found that cycle four times, all in two-gate dwells, where the other
+gate's own reads took the port, so no early read was made.
+
+The new case ``same_gate`` sends one-gate dwells whose pulses come in pairs.
+The second pulse of a pair follows after 28 to 33 ``clk_in`` cycles, so that
+its first beat is taken in each cycle of the previous update's write-back, and
+every pair is followed by 120 idle cycles. The samples (400 LSB of noise per
+part, delta 20, lambda 1) move the exponent on most pulses. The expected
+powers come from the model, as for every case. A probe on the unchanged RTL
+counted 14 first beats of this run taken while the same gate was being written
+back, four of them in the one-gate dwells before the exponent write of an
+update that moved the exponent. The testbench appends the case to the
+small-gate run (``+test=small_gates +append=same_gate``). On mutant 25 that run fails with
+seeds 1 to 8::
+
+    BENCH FAIL test=small_gates seed=1 at 237986.406 ns: output beat 128 (expected word 129) is 45bd8d0046128c00 last 0, expected 46334c00468af480 last 0
+
+**22, word select of the younger context.** The mutant inverts the bit that
+says word 2 of a context is wanted, as the word select sees it when that
+context holds the younger gate. The younger gate then reads word 3 before
+word 2, reads word 0 again while word 2 is missing, and gets word 2 only when
+its gate becomes the older one. A repeated read returns the same words, because
+no write of that gate can come between, so the powers do not change. Only time
+does. With two gates the younger gate's update waits on every pulse, and the
+interval from an idle start goes from 31.94 to 33.06 cycles. The arithmetic
+section already gave 32 cycles for two gates at four lanes, so the interface
+specification now bounds this figure at 32, measured between the first beats
+of gate 0 on pulses 4 and 12 of a two-gate dwell that starts with the block
+idle. The first part of ``same_gate`` is that dwell, tagged for the figure
+(``update_cycles_two_gates``). The small-gate run's own two-gate figure
+(``loop_cycles_two_gates``, 33) is taken while the one-gate dwell's scan still
+holds a context, so it keeps its loose bound of 56. Over seeds 1 to 16 the
+unchanged RTL gives 31.94 to 32.06, and the mutant gives 33 with seeds 1 to 8::
+
+    BENCH FAIL test=small_gates seed=1 at 275472.451 ns: update interval with two gates is 33 clk_core cycles, over its bound of 32
+
+**99, chain context without reset.** The register is loaded at every chain
+start, and every read of it is qualified by ``chain_active``: the alpha
+operands, the context release, the lock release, the row bank and the capture
+into the post unit, which ``post_start`` qualifies. ``chain_active`` is reset
+and rises only with a chain start, so after any reset the register is loaded
+before it is read. A probe over the twelve runs saw 299,071 cycles with
+``chain_active`` high and none before a chain start since the last reset.
+Equivalent.
+
+**100, round load of off-diagonal entry 8.** The term selects ``post_time``
+equal to 6 (``post_off_index`` 2). The post counter only passes 6 while it
+counts from 1 to 10 after a post start, and it rests at 11 or, after a reset,
+at 0. ``post_round_op`` is registered from counts 3 to 9 of an active post, so it
+is high at counts 4 to 10, and the stuck term changes nothing. A probe over the twelve runs saw 11,070 cycles with the count at 6 and
+``post_round_op`` high in all of them. Equivalent.
 
 Commands
 --------
 
-::
+First pass::
 
     signoff run signoff/capon_bf.toml --only bench,mutants --out build/mut_before
     signoff run signoff/capon_bf.toml --only bench --out build/mut_bench
@@ -131,8 +222,32 @@ Commands
 
 Each survivor's own repeat command (``mutants/runs/NUMBER.log.cmd``) was run
 against a bench built from the new testbench and sign-off's mutated netlist.
-All twelve runs take 11.2 s together in sign-off's bench check. In the
-four-state simulator all twelve passed before the scan-mode reset was added,
-and the appended malformed run, ``reset_input`` and ``strong_source`` passed
-after it. The other nine were not rerun there. ``make bench`` runs the malformed run with
-the appended case, as sign-off does.
+In the four-state simulator all twelve passed before the scan-mode reset was
+added, and the appended malformed run, ``reset_input`` and ``strong_source``
+passed after it. The other nine were not rerun there.
+
+Second answer::
+
+    signoff run signoff/capon_bf.toml -j 4 --only bench,mutants --seed 2 --out build/mut2_before
+    signoff run signoff/capon_bf.toml -j 4 --only bench,mutants --seed 2 --out build/mut2_after
+    signoff run signoff/capon_bf.toml -j 4 --only bench,coverage,mutants --out build/mut_default_after
+    make bench BENCH_DIR=build/mut2_bench
+    make vectors-check model-test
+    make bench-four-state BENCH_DIR=build/mut2_four BENCH_RUNS="test=small_gates,append=same_gate test=reset_input,seed=2"
+
+The twelve runs were also repeated with every survivor of the second draw on,
+against a bench built as sign-off builds it from the new testbench and the
+mutated netlist, and the appended small-gate run with mutants 22 and 25 on and
+seeds 1 to 8. The unchanged RTL passed the appended small-gate run with seeds 1
+to 16 and the three reset runs with seeds 1 to 12. The default draw after the
+change gives the same figures as before it, and line and branch coverage are
+98.7 % and 97.8 %. The twelve runs take 19.5 s together (19.2 s before the new
+case). The bench check, which includes the build, took 33 s in the
+``--seed 2`` run and 52 s in the default run, against 38.7 s before.
+``make bench`` runs the malformed and small-gate runs with their appended
+cases, as sign-off does.
+
+Not run in this pass: ``unit-io``, ``unit-engine``, the CI ``four-state``
+check, and the four-state bench for the other ten runs. The probes named above
+were built outside the project from a copy of the testbench that reads the
+engine's internal signals, which the project's testbench may not do.

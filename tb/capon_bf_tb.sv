@@ -27,6 +27,8 @@ module capon_bf_tb;
     localparam int TAG_LOOP_ONE_LAST = 6;
     localparam int TAG_LOOP_TWO_FIRST = 7;
     localparam int TAG_LOOP_TWO_LAST = 8;
+    localparam int TAG_PAIR_FIRST = 9;
+    localparam int TAG_PAIR_LAST = 10;
     localparam int TAG_TRIGGER = 15;
 
     localparam int MODE_SOURCE_VECTOR = 1;
@@ -49,10 +51,11 @@ module capon_bf_tb;
     localparam int READY_FALL_IN_CYCLES = 4;
     localparam int READY_RETURN_IN_CYCLES = 40;
 
-    // Earliest return of s_axis_tready after rst_in_n, from the link restart: two clk_in edges for
-    // the release, two for the hold flag, five for the FIFO clear and two for the flag's return,
-    // around six clk_core cycles in which the core waits for the link. It is checked because a
-    // restart that comes sooner has lost a synchroniser stage, which no other port shows.
+    // Earliest clk_in edge after a release of rst_in_n at which s_axis_tready can rise: two edges
+    // for the release, two for the hold flag and five for the FIFO clear, then the core's six
+    // cycles, the last of which comes more than five clk_core periods later, then two edges for
+    // the flag's return. It is checked because a restart that comes sooner has lost a
+    // synchroniser stage or a cycle of the core's wait, which no other port shows.
     localparam int READY_RESTART_IN_CYCLES = 11;
     localparam int READY_RESTART_CORE_CYCLES = 6;
 
@@ -60,6 +63,7 @@ module capon_bf_tb;
     localparam int UPDATE_BOUND_CYCLES = 32;
     localparam int DWELL_BOUND_CYCLES = 40000;
     localparam int LOOP_BOUND_CYCLES = 56;
+    localparam int PAIR_BOUND_CYCLES = 32;
 
     localparam int STALL_LIMIT_CYCLES = 60000;    // no transfer on either stream for this long is a hang
     localparam int DRAIN_CYCLES = 2000;           // quiet time at the end, to catch extra output beats
@@ -142,7 +146,7 @@ module capon_bf_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("period_ns=%f", core_period_ns));
-        restart_min = READY_RESTART_IN_CYCLES + $rtoi(READY_RESTART_CORE_CYCLES * core_period_ns / IN_PERIOD_NS);
+        restart_min = READY_RESTART_IN_CYCLES + $rtoi((READY_RESTART_CORE_CYCLES - 1) * core_period_ns / IN_PERIOD_NS) + 1;
         in_phase_ns = (seed * 3.7) - IN_PERIOD_NS * $floor(seed * 3.7 / IN_PERIOD_NS);
         for (int index = 0; index < STIMULUS_WORDS; index++) begin
             stimulus[index] = '1;
@@ -654,11 +658,12 @@ module capon_bf_tb;
             end
             if (awaiting_restart && rst_in_n) begin
                 restart_wait++;
+                // This edge sees the value that the previous edge set, so the rise came one edge earlier
                 if (s_axis_tready) begin
                     awaiting_restart = 1'b0;
-                    if (restart_wait < restart_min - (scan_mode ? 2 : 0)) begin
-                        fail($sformatf("s_axis_tready is back %0d clk_in cycles after rst_in_n is released, sooner than the link can restart (%0d)",
-                                       restart_wait, restart_min - (scan_mode ? 2 : 0)));
+                    if (restart_wait - 1 < restart_min - (scan_mode ? 2 : 0)) begin
+                        fail($sformatf("s_axis_tready rises at clk_in edge %0d after rst_in_n is released, before the link can restart (edge %0d)",
+                                       restart_wait - 1, restart_min - (scan_mode ? 2 : 0)));
                     end
                 end
             end
@@ -750,6 +755,7 @@ module capon_bf_tb;
         int dwell;
         int loop_one;
         int loop_two;
+        int pair;
         $display("test=%0s seed=%0d: %0d input beats, %0d output beats checked, %0d resets, %0d clk_core cycles",
                  test_name, seed, beats_in, beats_out, reset_events - 1, core_cycle);
         if (test_name == "workload") begin
@@ -769,6 +775,10 @@ module capon_bf_tb;
             loop_two = print_interval("loop_cycles_two_gates", tag_span(TAG_LOOP_TWO_FIRST, TAG_LOOP_TWO_LAST), 16);
             check_bound("same-gate loop with one gate", loop_one, LOOP_BOUND_CYCLES);
             check_bound("same-gate loop with two gates", loop_two, LOOP_BOUND_CYCLES);
+        end
+        if (append_name == "same_gate") begin
+            pair = print_interval("update_cycles_two_gates", tag_span(TAG_PAIR_FIRST, TAG_PAIR_LAST), 16);
+            check_bound("update interval with two gates", pair, PAIR_BOUND_CYCLES);
         end
     endtask
 
