@@ -1,0 +1,341 @@
+Integration notes
+=================
+
+``capon_bf`` is a hard block of 2,640.48 x 1,886.22 um. The receiver top places four
+copies of it, and each copy owns a quarter of the 1,024 range gates. A copy takes the
+down-converter's stream on its west edge and sends Capon powers to the moment estimator
+from its east edge. ``clk_core``, the resets and the scan ports are on the south edge,
+and the supplies are straps on TopMetal1. The copies share no signal. What the ports
+carry is specified in the *Interface specification*, section *Ports*. These notes say
+what the top must provide and what it may assume.
+
+The figures below were measured on the routed layout of run 21. That layout passes every
+sign-off check of the layout that was run on it. The run left out DRC, coverage and
+mutants, and its one failing check compares the figures with those recorded in
+``runs/signoff.csv``, which are still those of run 13. The whole sign-off is recorded in
+the README.
+
+Pins
+----
+
+All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
+Positions are pin centres in the block's own coordinates, from the pin order file that
+the hand-off writes from the routed DEF of run 21.
+
+===========================  =====  =========  ============================================
+Pins                         Edge   Layer      Position (um)
+===========================  =====  =========  ============================================
+``s_axis_*``, ``clk_in``     west   Metal3     y = 680.40 to 1,205.82, ``clk_in`` at 939.12
+``m_axis_*``                 east   Metal3     y = 738.78 to 1,220.52
+``clk_core``                 south  Metal4     x = 1,320.48
+resets, scan, test controls  south  Metal4     x = 1,004.64 to 1,635.84
+``VDD``, ``VSS``             top    TopMetal1  35 straps each (see *Supplies and layout*)
+===========================  =====  =========  ============================================
+
+On the west edge ``clk_in`` sits between ``s_axis_tdata[32]`` and ``s_axis_tdata[33]``, so
+that its tree starts in the middle of the FIFO's write side. The data pins run upward
+in bit order, followed by ``s_axis_tlast``, ``s_axis_tready`` and ``s_axis_tvalid``. The
+east edge has the same order without a clock. On the south edge, from west to east,
+come chain 11 (``scan_in[11]``, ``scan_out[11]``), ``rst_in_n``, chains 0 to 4, then
+``rst_core_n``, ``clk_core``, ``scan_en`` and ``scan_mode``, then chains 5 to 10. Each
+chain's ``scan_in`` and ``scan_out`` are neighbours. The pin order file of the hand-off
+lists every pin.
+
+Clocks
+------
+
+Both clocks are used on the rising edge only. They are asynchronous to each other, and
+the input FIFO is the only crossing between them.
+
+==============  ============  ============  =====================================
+Clock           ``func``      ``shift``     Setup / hold uncertainty (``func``)
+==============  ============  ============  =====================================
+``clk_core``    8.51 ns       40 ns         0.256 ns / 0.05 ns
+``clk_in``      12.5 ns       40 ns         0.375 ns / 0.05 ns
+==============  ============  ============  =====================================
+
+Each clock pin drives one root buffer. The ``clk_core`` tree runs from the south centre up
+the spine between the macro columns, and ``clk_in`` has a small tree of its own at the
+west edge. The insertion delay from the pin to the registers is:
+
+==========================================  ======================  ======================
+Figure                                      ``clk_core``            ``clk_in``
+==========================================  ======================  ======================
+registers and macros on the tree            10,256                  545
+insertion, slow, min / mean / max (ns)      1.591 / 1.800 / 1.994   0.875 / 0.898 / 0.932
+insertion, fast, min / mean / max (ns)      0.702 / 0.786 / 0.930   0.390 / 0.404 / 0.413
+mean arrival at sign-off, slow (ns)         1.848                   0.904
+mean arrival at sign-off, typical (ns)      1.182                   0.594
+mean arrival at sign-off, fast (ns)         0.804                   0.417
+port registers, largest offset, slow (ns)   0.125                   0.033
+==========================================  ======================  ======================
+
+The insertion figures come from ``make clock-report`` on the layout of run 21 (late
+arrivals, the flow's extraction). The mean arrivals, and the offsets of the port
+registers from their mean, come from the clocks check of the sign-off run on the same
+layout. The port budgets count from these mean arrivals.
+
+The port budgets below count from the mean arrival at the block's registers, not from
+the clock pin. The top must therefore treat each copy's clock pins as sinks that already
+carry this delay:
+
+* A top register that faces a copy's stream ports should be clocked later than that
+  copy's clock pin by the mean arrival above, at every corner.
+* A top register clocked together with the pin loses that delay from its budget. At the
+  slow corner it has about 2.15 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
+  0.90 ns at the slow corner and 0.42 ns at the fast corner) against a hold budget of
+  0.0 ns, and it must cover that with delay.
+* The delay scales with the corner (1.85 ns slow, 0.80 ns fast on ``clk_core``), so a
+  fixed offset in the top's tree fits one corner only. The top's timing must use the
+  hand-off Liberty of each corner.
+* The four copies get the same treatment. Their trees are identical, so their insertion
+  delays match.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_in_n`` are active low and asserted asynchronously. Each goes to a
+two-flop synchroniser of its own domain and is released there. The top may release
+either reset at any time relative to the clocks. The constraints bound the path from
+each pin to its synchroniser by one ``clk_core`` period (8.51 ns) and check no hold on it.
+
+Each reset must be held low for at least 100 ns with both clocks running (*Interface
+specification*, section *Resets*). That section also says exactly what each reset alone
+does. In short:
+
+==============  ==================================  =======================================
+Reset           Clears                              The other side
+==============  ==================================  =======================================
+``rst_core_n``  every ``clk_core`` register,        ``s_axis_tready`` falls within 4
+                configuration and pulse count too.  ``clk_in`` cycles and the FIFO contents
+                An output packet in progress ends   are dropped.
+                without ``tlast``.
+``rst_in_n``    the ``clk_in`` control registers.   The core takes the link down within 6
+                ``s_axis_tready`` is low from the   ``clk_core`` cycles and completes an
+                assertion.                          open pulse with zeros. Scans and the
+                                                    output stream go on.
+==============  ==================================  =======================================
+
+Neither reset clears the state memories or the steering table. After either reset,
+``s_axis_tready`` rises within 40 ``clk_in`` cycles of the later release, and the block
+drops input beats up to the next ``tlast``. A down-converter that restarts with its own
+reset should therefore send a one-beat packet of unknown type first. The two resets need
+no order between them, and the four copies may share their reset nets.
+
+In scan mode the reset pins bypass the synchronisers and reach every register of their
+domain directly. The tester must hold both high while it shifts.
+
+Scan
+----
+
+The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
+and no chain is inverted. The lengths were traced by the project's chain script on the
+routed netlist of run 21, and the shift simulation through every chain passed on that
+netlist (``make scan-shift-final``).
+
+=====================  ============  ===========
+Chains                 Clock         Flops each
+=====================  ============  ===========
+0, 2, 4, 6, 8          ``clk_core``  931
+1, 3, 5, 7, 9, 10      ``clk_core``  932
+11                     ``clk_in``    545
+=====================  ============  ===========
+
+Together they hold all 10,792 flops. The longest chain needs 932 shift cycles, which is
+37.3 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
+
+==========  ===========  =============  ==============================================
+Mode        ``scan_en``  ``scan_mode``  Effect
+==========  ===========  =============  ==============================================
+``func``    0            0              reset synchronisers in the reset path,
+                                        ``scan_in`` ignored
+``shift``   1            1              every flop takes its scan input, every clock
+                                        gate is open, resets bypass the synchronisers
+==========  ===========  =============  ==============================================
+
+Both pins are held constant in each mode by case analysis. A capture mode is not among
+the signed-off modes, so the change of ``scan_en`` between shift and capture is not timed
+in the block. In functional operation the top must tie both low. The ``scan_out`` pins
+then toggle with functional flops, and the top may leave them open.
+
+Port budgets
+------------
+
+The budgets are the delays outside the block, counted from the mean clock arrival at
+the block's registers (see *Clocks*). For an input, the maximum is the latest the data
+may arrive after the edge and the minimum the earliest it may change. For an output, the
+maximum is what the outside path may take up to its capturing register, setup
+included, and the minimum is its hold requirement. In ``shift`` every port but the resets
+has 40% of the 40 ns period outside (16.0 ns maximum, 0.0 ns minimum). Every port is timed with an
+``sg13g2_buf_4`` driving it and a load of 20 fF, so the top must drive each input at
+least that strongly and load each output with no more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 7 8 12 8 35
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - ``func`` max / min outside (ns)
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk_in``
+     - west
+     - 5.0 / 0.0
+   * - ``s_axis_tvalid``, ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk_in``
+     - west
+     - 5.0 / 0.0
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk_in``
+     - west
+     - 5.0 / 0.0
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - east
+     - 4.0 / 0.0
+   * - ``m_axis_tvalid``, ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - 4.0 / 0.0
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - 4.0 / 0.0
+   * - ``scan_in[10:0]``
+     - in
+     - 11
+     - ``clk_core``
+     - south
+     - 3.404 / 0.0
+   * - ``scan_out[10:0]``
+     - out
+     - 11
+     - ``clk_core``
+     - south
+     - 3.404 / 0.0
+   * - ``scan_in[11]``
+     - in
+     - 1
+     - ``clk_in``
+     - south
+     - 5.0 / 0.0
+   * - ``scan_out[11]``
+     - out
+     - 1
+     - ``clk_in``
+     - south
+     - 5.0 / 0.0
+   * - ``rst_core_n``, ``rst_in_n``
+     - in
+     - 1
+     - none
+     - south
+     - 8.51 from the pin to its synchroniser, no hold check (both modes)
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - none
+     - south
+     - held at 0 (``func``) or 1 (``shift``), not timed
+
+The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 ns on the
+output stream, since the estimator sits across the receiver. The scan ports get 40% of
+their clock's period in every mode.
+
+Sign-off's slack check on the layout of run 21 timed every port path at the three
+corners in both modes, and every one meets its budget. In ``func`` the least setup slack
+of a port path is 2.049 ns at the slow corner (from ``m_axis_tready``), and the least
+hold slack is 0.071 ns at the fast corner (from ``s_axis_tdata[11]`` into the FIFO),
+which is also the block's least hold slack. The hand-off's model check found the Liberty
+models within 2% of the block at every corner (60 figures of 14 ports).
+
+Supplies and layout
+-------------------
+
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 35 a net, 2.2 um wide and running
+north to south from about y = 11.1 to 1,875.1 um. ``VDD`` straps lie at x = 23.68 + 75.6 k um
+(k = 0 to 34), and each ``VSS`` strap lies 5.2 um east of its ``VDD`` strap. The macros'
+array and periphery supplies are tied to ``VDD`` inside the block. The block draws
+nothing on TopMetal2, which belongs to the chip's grid. The top joins the straps from
+TopMetal2 straps running east to west.
+
+The static IR drop of the specification is at most 3% per rail, from the chip's supply
+to every cell. Drops in the top and in the block add, so the two levels share that 3%.
+The block's locked limits hold it alone to the full 3.0%. The sign-off run on run 21
+fed each rail at 875 points, where TopMetal2 straps of the top cross the block's straps
+(``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
+2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
+drop measured 0.065% (0.784 mV) on ``VDD`` and 0.058% (0.693 mV) on ``VSS`` at
+66.4 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+top grid on another pitch moves the feed points, so it must be given to us.
+
+The power from the sustained workload (bench run ``test=workload``) is 66.4 mW at the
+typical corner (1.20 V, 25 C), from the power check of the sign-off run on run 21. Of
+this the clock network takes 12.1 mW, the nine macros 0.91 mW and leakage 0.03 mW. The
+activity comes from a simulation without cell delays, so glitch power is left out. Four
+copies draw about 266 mW, or about 55 mA a copy at 1.2 V.
+
+The outline is a hard boundary for the top:
+
+* The block routes signals on Metal2 to Metal5 and its grid on Metal1, Metal5 and
+  TopMetal1. The top must treat the whole outline as blocked on Metal1 to TopMetal1.
+* TopMetal2 is free over the whole outline.
+* The block's cells stay in its core, 10.08 um inside the west and east edges and
+  11.34 um inside the south and north edges. Along the west and east edges, beside each
+  macro, the block also closes its own margin on Metal2 to Metal5.
+* The top's router must reach every pin from outside the outline on the pin's own layer,
+  so the approach to the pin groups of the table above must stay open.
+
+Every port meets a buffer inside the block, with no logic between the pin and the
+buffer (sign-off's electrical check of run 21). The router also placed antenna diodes on
+7 input nets, ``scan_in[0]``, ``[1]``, ``[2]`` and ``[7]`` to ``[10]``, counted in the
+routed DEF of run 21. No stream input has one. The abstract gives each pin's antenna
+gate and diffusion areas. The top must check its own nets to the pins against them and
+place diodes at its drivers wherever a net fails.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views under ``build/handoff``. The abstract, the Liberty
+models, the constraints and the pin order are also kept in ``handoff/``. The GDS, the
+netlist and the SPEF are never committed and are rebuilt by ``make handoff``.
+
+==============  ===============================================  ============================
+View            Corners or modes                                 Content
+==============  ===============================================  ============================
+GDS             one                                              routed block merged with the
+                                                                 kit's macro layouts, with
+                                                                 pin labels
+abstract LEF    one                                              outline, pins, obstructions,
+                                                                 antenna figures on the pins
+Liberty         slow (1.08 V, 125 C), typical (1.20 V, 25 C),    timing model of the routed
+                fast (1.32 V, -40 C)                             block
+netlist         one                                              Verilog after the ECO, with
+                                                                 the chains stitched
+SPEF            slow, typical, fast                              extracted parasitics
+SDC             ``func``, ``shift``                              the block's constraints
+pin order       one                                              every pin with its edge,
+                                                                 layer and position
+==============  ===============================================  ============================
+
+The SRAM models of the kit are characterised at -55 C for the fast corner while the cells
+are at -40 C. The fast views pair them as sign-off does.
+
+The views and the model check quoted in these notes are those of the hand-off built from
+the layout of run 21. We read them and did not build the hand-off again for these notes.
