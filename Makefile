@@ -41,8 +41,22 @@ signoff-ci: kit
 signoff-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(GLOBAL_PLACED_DEF) --out build/signoff_early
 
-signoff: kit
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/capon_bf
+# The whole build from committed files to the final layout and its hand-off views,
+# the sign-off command on them, and every check of the project's own on the same
+# layout. Every step runs even when one before it fails; only SIGNOFF PASS and all
+# checks passing give exit 0.
+SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-state latency \
+	check-floorplan utilization clock-report timing-report power-sources check-layout-checks
+
+signoff: layout power-sources handoff
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) --out build/signoff/capon_bf 2>&1 | tee build/signoff.log; \
+	tail -1 build/signoff.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not give SIGNOFF PASS"; status=1; }; \
+	for step in $(SIGNOFF_OWN); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; status=1; }; \
+	done; \
+	test $$status -eq 0
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.

@@ -1,4 +1,4 @@
-include = "signoff/capon_bf.limits.toml"
+include = ["signoff/capon_bf.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -28,6 +28,13 @@ lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# POWER
+# The feed points (signoff/power_sources.toml) are where the receiver top's TopMetal2
+# straps cross the block's TopMetal1 straps, rebuilt from the final DEF by make power-sources.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$flow/power_sources.toml"
 
 # SCAN
 [[inserted]]
@@ -73,3 +80,25 @@ reason = "FIFO words, read only after the synchronised write pointer shows them 
 [[retimed]]
 registers = ["u_engine.u_recip.tag", "u_engine.recip_out_tag", "u_engine.chain_time", "u_scan.product", "u_scan.product_exponent", "u_scan.product_gate_last", "u_scan.product_valid", "u_scan.product_vector"]
 reason = "synthesis merged or re-encoded these registers; the netlist is proved equal to the RTL by the project's equivalence check"
+
+# HAND-OFF VIEWS
+# make handoff builds them from the routed layout; make handoff-update copies them here.
+[[rebuilt]]
+committed = "handoff/capon_bf.lef"
+built = "build/handoff/capon_bf.lef"
+
+[[rebuilt]]
+committed = "handoff/capon_bf_slow.lib"
+built = "build/handoff/capon_bf_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/capon_bf_typ.lib"
+built = "build/handoff/capon_bf_typ.lib"
+
+[[rebuilt]]
+committed = "handoff/capon_bf_fast.lib"
+built = "build/handoff/capon_bf_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/capon_bf_pins.csv"
+built = "build/handoff/capon_bf_pins.csv"
