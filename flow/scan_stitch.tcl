@@ -214,3 +214,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   utl::info FLW 937 "Scan chain $chain: [llength $order($chain)] flops on $domain($flop)."
 }
 close $listing
+
+# The new scan output buffers join the supply nets
+global_connect
