@@ -9,11 +9,9 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-The figures below were measured on the routed layout of run 21. That layout passes every
-sign-off check of the layout that was run on it. The run left out DRC, coverage and
-mutants, and its one failing check compares the figures with those recorded in
-``runs/signoff.csv``, which are still those of run 13. The whole sign-off is recorded in
-the README.
+The figures below were measured on the routed layout of run 21, which ``make signoff``
+rebuilds from the committed files of release 1.0. The README gives the sign-off verdict
+of that release.
 
 Pins
 ----

@@ -9,7 +9,8 @@ fill, and utilization is cells plus macros over the core.
 
 The netlists are trial syntheses of the engine as it was being cut down: A has
 102,188 cells, B 92,919 and C 86,178 (12 scan chains). D is the frozen RTL
-synthesized at high effort and aimed at 93 % of the period, 87,353 cells. From
+synthesized at high effort and aimed at 93 % of the period: 87,900 cells in
+runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
