@@ -76,3 +76,7 @@ What changed from run to run:
     0.022 ns late, and the utilization read after timing-driven buffering.
 21. A buffer at each stitched scan output, macro clock leaves of buf_2 and up,
     starting utilization read at the floorplan (56.30 %). Every own check passes.
+
+Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
+``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
+sign-off runs, every own check passing (``release.rst``).
