@@ -16,6 +16,19 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 
+# DESIGN RULES
+# Data: 0.85 ns, a tenth of the clk_core period. The library is characterised to
+# 2.5 ns, but at the slow corner the scan flop's setup time grows by about a third
+# of the data slew (0.32 ns at 0.02 ns, 0.49 ns at 0.52 ns, 0.61 ns at 1.26 ns),
+# and every cell's delay grows with the slew at its input. On the layout of
+# release 1.0 the worst setup path ended in a slew of 1.51 ns.
+set_max_transition 0.85 [current_design]
+# Clocks: 0.2 ns at every corner. Sign-off holds the clock pins to 0.15 ns at the
+# typical corner, and on the layout of release 1.0 the slow corner's clock slews
+# were 1.57 times the typical ones (0.116 ns against 0.074 ns at the worst pin),
+# so 0.2 ns at the slow corner keeps the typical ones near 0.13 ns.
+set_max_transition 0.2 -clock_path [all_clocks]
+
 # INPUT STREAM (clk_in)
 source /opt/signoff/sdc.tcl
 set in_clock [at_mean_arrival clk_in]
@@ -63,13 +76,19 @@ set_input_delay {*}$in_clock -min 0.0 -add_delay $test_controls
 set_false_path -setup -from $test_controls
 
 # RESETS
-# Both resets are asynchronous. They reach the reset synchroniser of their own
-# domain, and every register of it through the synchroniser bypass. A bound of
-# one clk_core period keeps their assertion and release within one cycle of
-# either clock. Removal is not checked on an asynchronous input.
+# Each reset reaches the reset synchroniser of its own domain, and every register
+# of that domain through the synchroniser bypass, which scan_mode opens. In func
+# mode both are asynchronous; a bound of one clk_core period keeps their
+# assertion and release within one cycle of either clock. In capture the tester
+# drives them as inputs of their own domain, with no time outside the block at
+# the least, so removal is timed here from the mean clock arrival at the
+# registers, and the hold repair covers the bypass at the fast corner.
+set_input_delay {*}$core_clock -max 0.0 [get_ports rst_core_n]
+set_input_delay {*}$core_clock -min 0.0 [get_ports rst_core_n]
+set_input_delay {*}$in_clock -max 0.0 [get_ports rst_in_n]
+set_input_delay {*}$in_clock -min 0.0 [get_ports rst_in_n]
 set resets [get_ports {rst_core_n rst_in_n}]
 set_max_delay -ignore_clock_latency $core_period -from $resets
-set_false_path -hold -from $resets
 
 # INPUT FIFO CROSSING
 # Every path between the two clocks belongs to the input FIFO: Gray pointers and

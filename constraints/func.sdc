@@ -21,6 +21,19 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 
+# DESIGN RULES
+# Data: 0.85 ns, a tenth of the clk_core period. The library is characterised to
+# 2.5 ns, but at the slow corner the scan flop's setup time grows by about a third
+# of the data slew (0.32 ns at 0.02 ns, 0.49 ns at 0.52 ns, 0.61 ns at 1.26 ns),
+# and every cell's delay grows with the slew at its input. On the layout of
+# release 1.0 the worst setup path ended in a slew of 1.51 ns.
+set_max_transition 0.85 [current_design]
+# Clocks: 0.2 ns at every corner. Sign-off holds the clock pins to 0.15 ns at the
+# typical corner, and on the layout of release 1.0 the slow corner's clock slews
+# were 1.57 times the typical ones (0.116 ns against 0.074 ns at the worst pin),
+# so 0.2 ns at the slow corner keeps the typical ones near 0.13 ns.
+set_max_transition 0.2 -clock_path [all_clocks]
+
 # INPUT STREAM (clk_in)
 source /opt/signoff/sdc.tcl
 set in_clock [at_mean_arrival clk_in]

@@ -23,6 +23,12 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 
+# DESIGN RULES
+# The bars of the functional mode, on the same layout: 0.85 ns on data, a tenth of
+# the clk_core period, and 0.2 ns on clocks (reasons in the func constraints).
+set_max_transition 0.85 [current_design]
+set_max_transition 0.2 -clock_path [all_clocks]
+
 # INPUT STREAM (clk_in)
 source /opt/signoff/sdc.tcl
 set in_clock [at_mean_arrival clk_in]

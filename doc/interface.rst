@@ -212,6 +212,30 @@ After either reset
 In scan mode (``scan_mode`` high) both reset pins reach their flip-flops directly, without
 the synchronisers, so the link restarts two ``clk_in`` edges sooner.
 
+Modes
+-----
+
+The block is timed in three modes, each set by the two test controls.
+
+===========  ===========  =============  ================================================
+Mode         ``scan_en``  ``scan_mode``  Use
+===========  ===========  =============  ================================================
+``func``     0            0              functional operation at 117.5 and 80 MHz
+``shift``    1            1              scan shift from the tester at 25 MHz: every flop
+                                         takes its scan input and every clock gate is open
+``capture``  0            1              stuck-at capture of full scan from the tester at
+                                         25 MHz: every flop takes its functional input,
+                                         the clock gates follow their functional enables
+                                         and the reset pins bypass the synchronisers
+===========  ===========  =============  ================================================
+
+In ``shift`` and ``capture`` both clocks run at 40 ns and every port has 40% of the period
+outside the block. In ``capture`` the tester drives each reset pin as a timed input of its
+own domain (``rst_core_n`` with ``clk_core``, ``rst_in_n`` with ``clk_in``): its recovery
+and removal are checked at every register that it reaches. The tester pulses one of the
+two clocks in each capture cycle, never both, so that no path of the input FIFO between
+the domains is launched and captured in the same cycle.
+
 Cycle counts
 ------------
 

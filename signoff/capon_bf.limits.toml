@@ -9,8 +9,9 @@ ir_drop_pct = 3.0              # static drop per rail
 top_layer = "Metal5"           # signals on Metal1 to Metal5
 top_supply_layer = "TopMetal1" # grid on Metal5 and TopMetal1; TopMetal2 belongs to the chip
 
-# Clocks: 117.5 MHz core and 80 MHz input in functional mode, 25 MHz in scan shift.
-# Setup uncertainty 3% of each period, hold uncertainty 50 ps.
+# Clocks: 117.5 MHz core and 80 MHz input in functional mode, 25 MHz from the tester in
+# scan shift and in stuck-at scan capture. Setup uncertainty 3% of each period, hold
+# uncertainty 50 ps.
 [[timing.clock]]
 name = ["clk_core"]
 modes = ["func"]
@@ -25,7 +26,7 @@ uncertainty_ns = [0.05, 0.375]
 
 [[timing.clock]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
@@ -43,7 +44,8 @@ modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
-# Scan ports in every mode, and every port in scan shift: 40% of the period outside the block.
+# Scan ports in every mode, and every port in scan shift and capture: 40% of the period
+# outside the block.
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0.0, 40.0]
@@ -51,7 +53,7 @@ output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 

@@ -18,6 +18,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # MACROS
 # The kit's own Liberty, as the set-up script copies it: the flow platform's copy gives
 # A_DOUT a capacitance limit a thousand times too small.
@@ -66,8 +70,8 @@ reason = "the core reset pin, asserted asynchronously and released through its o
 [[crossing]]
 scheme = "other"
 from = ["rst_in_n", "rst_core_n"]
-modes = ["shift"]
-reason = "in scan shift the reset pins bypass the synchronisers and are held inactive by the tester"
+modes = ["shift", "capture"]
+reason = "in scan shift and capture the reset pins bypass the synchronisers; the tester holds them inactive in shift and drives them as timed inputs of their own domain in capture"
 
 [[crossing]]
 scheme = "qualified"
