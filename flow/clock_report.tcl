@@ -181,6 +181,133 @@ dict for {clock pins} $sinks {
   }
 }
 
+# TREE LEVELS
+# Every cell between a clock port and a sink is a level: buffers, inverters and
+# clock gates. For each clock: the levels from the port to each sink, then, level
+# by level from the port, the cells and their masters, how many drive sinks
+# (leaves), and where the tree turns back on itself. A cell's detour is the wire
+# that it adds on the way from its driver to the centre of the sinks below it:
+# |driver - cell| + |cell - centre| - |driver - centre|, in Manhattan microns.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set dbu [$block getDbUnitsPerMicron]
+# Tree cells by their driver: parent, position, clock
+set tree_parent [dict create]
+set tree_clock [dict create]
+set port_place [dict create]
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  dict set port_place [$bterm getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc tree_up {iterm} {
+  # The tree cells above a clock pin, nearest first, and the port
+  set cells {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list $cells [$bterm getName]]
+      }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [list $cells ""]
+    }
+    set inst [$driver getInst]
+    lappend cells $inst
+    set next "NULL"
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+        set next [$input getNet]
+      }
+    }
+    set net $next
+  }
+  return [list $cells ""]
+}
+puts ""
+puts [format "%-10s %7s %7s %7s %7s" clock sinks "levels" "mean" "max"]
+set level_rows {}
+dict for {clock pins} $sinks {
+  if {$clock eq ""} {
+    continue
+  }
+  set cell_level [dict create]
+  set cell_parent [dict create]
+  set cell_sinks [dict create]
+  set cell_leaf [dict create]
+  set depths {}
+  foreach pin $pins {
+    lassign [tree_up $pin] cells port
+    set depth [llength $cells]
+    lappend depths $depth
+    set sink_place [centre [$pin getInst]]
+    for {set i 0} {$i < $depth} {incr i} {
+      set cell [lindex $cells $i]
+      dict set cell_level $cell [expr {$depth - $i}]
+      dict set cell_parent $cell [expr {$i + 1 < $depth ? [lindex $cells [expr {$i + 1}]] : "port:$port"}]
+      dict lappend cell_sinks $cell $sink_place
+      if {$i == 0} {
+        dict set cell_leaf $cell 1
+      }
+    }
+  }
+  if {[llength $depths] == 0} {
+    continue
+  }
+  set low [tcl::mathfunc::min {*}$depths]
+  set high [tcl::mathfunc::max {*}$depths]
+  set mean [expr {[tcl::mathop::+ {*}$depths] / double([llength $depths])}]
+  puts [format "%-10s %7d %7d %7.2f %7d" $clock [llength $pins] $low $mean $high]
+  # Level by level
+  set by_level [dict create]
+  dict for {cell level} $cell_level {
+    dict lappend by_level $level $cell
+  }
+  foreach level [lsort -integer [dict keys $by_level]] {
+    set cells [dict get $by_level $level]
+    set masters [dict create]
+    set leaves 0
+    set detour_sum 0.0
+    set detour_max 0.0
+    set detour_cell ""
+    foreach cell $cells {
+      dict incr masters [[$cell getMaster] getName]
+      if {[dict exists $cell_leaf $cell]} {
+        incr leaves
+      }
+      set points [dict get $cell_sinks $cell]
+      set cx [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points])}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points])}]
+      set parent [dict get $cell_parent $cell]
+      if {[string match "port:*" $parent]} {
+        set from [dict get $port_place [string range $parent 5 end]]
+      } else {
+        set from [centre $parent]
+      }
+      set here [centre $cell]
+      set detour [expr {([manhattan $from $here] + [manhattan $here [list $cx $cy]] - [manhattan $from [list $cx $cy]]) / $dbu}]
+      set detour_sum [expr {$detour_sum + $detour}]
+      if {$detour > $detour_max} {
+        set detour_max $detour
+        set detour_cell [$cell getName]
+      }
+    }
+    set text [join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $masters] {format "%s %d" [regsub {^sg13g2_} $name {}] $count}] ", "]
+    lappend level_rows [format "%-10s %5d %6d %6d %9.0f %8.0f  %-26s %s" $clock $level [llength $cells] $leaves $detour_sum $detour_max $detour_cell $text]
+  }
+}
+puts ""
+puts [format "%-10s %5s %6s %6s %9s %8s  %-26s %s" clock level cells leaves "detour" "worst" "worst cell" masters]
+foreach row $level_rows {
+  puts $row
+}
+
 # MACRO CLOCKS AGAINST THEIR READ REGISTERS
 puts ""
 puts [format "%-28s %-6s %9s %9s %9s %9s" macro corner "clock" "earliest" "latest" "offset"]

@@ -50,10 +50,22 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_release.tcl
 export SCAN_CHAINS = 12
 # Reset and scan enable trees, built before the repair buffers the rest
 export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
+# The repair after placement keeps a tenth of each slew bar in hand (0.77 ns of
+# the data bar of 0.85 ns), for the wire that routing adds to the estimates.
+export SLEW_MARGIN = 10
 
 # CLOCK TREE
+# Read from the tree of release 1.0 (make clock-report): 12 to 16 levels on
+# clk_core, a trunk that branches in two at each level, inverters and buf_1 or
+# buf_2 cells up to level 8, and 3,658 leaf cells for 10,256 sinks (2.8 a leaf),
+# since the sinks behind each clock gate are clustered apart and 60 um clusters
+# seldom fill. The tree is built of buffers of 4, 8 and 16 alone: buf_4 drives
+# the leaves (8 sinks of about 3 fF and 100 um of wire), buf_16 the root, and no
+# weak cell or inverter pair adds levels above the leaves. Clusters may span
+# 100 um, where 60 um of extra leaf wire costs a few ps of skew.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -7,6 +7,11 @@ set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8            ;# the library's limit, also on these nets
 set smallest_tree 64          ;# sinks below which the repair is left to buffer a net
 set group_span 500.0          ;# um, half perimeter of the pins that one repeater drives
+# The span doubles at each level, up to this. Above it the top of a tree took
+# the whole die: in run 23 the reset tree's level-4 buffer drove four level-3
+# buffers at the die's four quarters, 0.70 pF of wire, and their inputs read a
+# slew of 0.98 ns at the slow corner, over the data bar of 0.85 ns.
+set widest_span 1500.0        ;# um
 # Repeaters by level: leaves, the level above them, and the long upper wires
 set masters [lmap name {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {$db findMaster $name}]
 
@@ -175,7 +180,13 @@ proc build_tree {block root sinks prefix masters limit span} {
     set next {}
     set index 0
     # The span doubles at each level above the first, so that the tree narrows
-    foreach group [partition $points $limit [expr {$span << max(0, $level - 1)}]] {
+    set groups [partition $points $limit [expr {min($span << max(0, $level - 1), $::control_widest_span)}]]
+    if {[llength $groups] == [llength $points] && [llength $points] > 1} {
+      # Pins too far apart to share a repeater under the cap: the level groups
+      # them by the fanout limit alone, so that the tree still narrows.
+      set groups [partition $points $limit [expr {1 << 40}]]
+    }
+    foreach group $groups {
       lassign [centroid $group] x y
       set buffer [add_repeater $block $master "${prefix}_l${level}_${index}" $x $y]
       set net [[output_of $buffer] getNet]
@@ -252,6 +263,7 @@ dict for {name entry} $roots {
       [input_of $inverter] connect $root
       set top [[output_of $inverter] getNet]
     }
+    set ::control_widest_span [expr {round($widest_span * $dbu)}]
     lassign [build_tree $block $top $group "${prefix}_tree[expr {$parity ? {_inverted} : {}}]" \
       $masters $fanout_limit [expr {round($group_span * $dbu)}]] levels added
     utl::info FLW 941 "Tree $prefix on $name: [llength $group] pins, $levels levels and a root buffer, $added buffers,\

@@ -75,7 +75,16 @@ set places_before [pin_places $block]
 # REPAIR ON EXTRACTED PARASITICS
 remove_fillers
 global_route -start_incremental
-repair_design
+# Slew misses get stronger drivers first; the design repair takes what is left.
+source $::env(FLOW_DIR)/slew_repair.tcl
+repair_slew_at_drivers 3 {}
+# Nets that still miss behind a driver of the largest size are split in two
+if {[split_slow_nets] > 0} {
+  repair_slew_at_drivers 1 {}
+}
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count] > 0} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/channel_cells.tcl

@@ -45,7 +45,7 @@ endef
 
 .PHONY: flow-netlist floorplan global-place place check-floorplan ci-place layout-picture check-flow-checks
 .PHONY: cts global-route route final eco layout clock-report utilization power-sources check-layout-checks
-.PHONY: route-picture parasitics timing-report check-kit-layout
+.PHONY: route-picture parasitics timing-report check-kit-layout slew-report
 
 flow-netlist: $(FLOW_NETLIST) $(KIT_STAMP)
 	$(call flow_stage,netlist,$(FLOW_NETLIST) $(FLOW_CONSTRAINTS) $(KIT_STAMP) flow/config.mk,$(FLOW_RESULTS)/1_synth.odb,\
@@ -69,7 +69,7 @@ place: global-place
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
 
 # CLOCK TREE
-CTS_SCRIPTS = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
+CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/macro_clocks.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\
@@ -77,7 +77,7 @@ cts: place
 
 # ROUTING
 global-route: cts
-	$(call flow_stage,global_route,$(FLOW_STAMPS)/cts.key flow/config.mk flow/fastroute.tcl flow/pre_route.tcl flow/post_global_route.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/5_1_grt.odb,\
+	$(call flow_stage,global_route,$(FLOW_STAMPS)/cts.key flow/config.mk flow/fastroute.tcl flow/pre_route.tcl flow/slew_repair.tcl flow/post_global_route.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/5_1_grt.odb,\
 	  $(ORFS) do-5_1_grt)
 
 route: global-route
@@ -108,7 +108,7 @@ RC_SCRIPTS = flow/corner_rc.tcl flow/corner_scale.tcl
 
 # The flow's run target hides the exit status, so the log and the product are checked.
 eco: final
-	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
+	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb; \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
@@ -147,7 +147,7 @@ unit-picture: layout
 # The final DEF extracted by the open tools, then each mode at each corner in a
 # session of its own
 TIMING_REPORT = $(FLOW_WORK)/timing
-TIMING_MODES = func shift
+TIMING_MODES = func shift capture
 
 parasitics: layout
 	$(call flow_stage,final_parasitics,$(FLOW_STAMPS)/layout.key flow/extract.tcl flow/corner_scale.tcl,$(FLOW_WORK)/parasitics/slow.spef,\
@@ -170,6 +170,22 @@ timing-report: parasitics
 	done; done; \
 	grep -h '^CLASS' $(TIMING_REPORT)/func.slow.log | awk '{print $$(NF-1), $$0}' | sort -g | head -12 | cut -d' ' -f2-; \
 	test $$failed -eq 0
+
+# SLEW AGAINST THE DESIGN'S TRANSITION BARS
+# The final layout, extracted as sign-off extracts it, at the slow corner in
+# func mode. The bars default to those of the constraints, and can be given
+# apart to read an older layout against them.
+SLEW_REPORT = $(FLOW_WORK)/slew_report.log
+SLEW_DATA_BAR ?= $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\].*/\1/p' constraints/func.sdc)
+SLEW_CLOCK_BAR ?= $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/func.sdc)
+
+slew-report: parasitics
+	@test -n "$(SLEW_DATA_BAR)" -a -n "$(SLEW_CLOCK_BAR)" || { echo "slew-report: no transition bars in constraints/func.sdc"; exit 1; }
+	@FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/slow.spef \
+	  FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc SLEW_DATA_BAR=$(SLEW_DATA_BAR) SLEW_CLOCK_BAR=$(SLEW_CLOCK_BAR) \
+	  $(FLOW_BATCH) flow/slew_report.tcl > $(SLEW_REPORT) 2>&1; status=$$?; \
+	  grep -vE '^(\[|read |generated-by)' $(SLEW_REPORT); \
+	  test $$status -eq 0 || { echo "slew-report: failed (exit $$status)"; exit 1; }
 
 # CHECKS ON THE ROUTED DESIGN
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \

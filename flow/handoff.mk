@@ -6,7 +6,7 @@ HANDOFF_WORK ?= build/handoff_work
 HANDOFF_THREADS ?= 4
 HANDOFF_DB = $(ECO_RESULTS)/6_final.odb
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_COMMITTED = capon_bf.lef capon_bf_slow.lib capon_bf_typ.lib capon_bf_fast.lib capon_bf_pins.csv
 
 HANDOFF_BATCH = $(OPENROAD_EXE) -no_init -exit -threads $(HANDOFF_THREADS)

@@ -32,3 +32,31 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 961 "Closed the die margin beside $closed macros."
+
+# DESIGN REPAIR ON GLOBAL ROUTES
+# On the global routes of release 1.0 the design repair buffered 1,792 nets
+# (1,802 buffers) while the estimates showed no slew, capacitance or fanout miss,
+# and with the slew bars it buffered 2,044 nets for 22 misses (run 22), 8 of them
+# left after the drivers were sized (run 23). Trials on the stage database of
+# release 1.0: the nets carry 7 or 8 loads and meet every bar with room to
+# spare; neither the fanout setting, nor the slew and capacitance margins, nor
+# the timing parts of the router's settings change the count, while estimates
+# that ignore the extraction rules raise it from 1,090 to 1,531
+# (runs/cell_growth.rst). The repair buffers by its own reading of the wires,
+# not by a limit. Here the nets that miss get stronger drivers instead
+# (flow/slew_repair.tcl). What is left, mostly clock nets that the estimates
+# read slower than extraction does, goes to the ECO, which repairs on the
+# extracted wires of the routed design.
+source $::env(FLOW_DIR)/slew_repair.tcl
+proc repair_design_helper {} {
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                    + [sta::max_fanout_violation_count]}]
+  utl::info FLW 962 "Design repair: $misses slew, capacitance or fanout misses on the global routes."
+  if {$misses == 0} {
+    return
+  }
+  repair_slew_at_drivers 3 {estimate_parasitics -global_routing}
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+                    + [sta::max_fanout_violation_count]}]
+  utl::info FLW 962 "Design repair: $misses misses left to the ECO on the routed design."
+}

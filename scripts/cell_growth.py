@@ -42,7 +42,7 @@ CAUSES = [
      re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock\d*$|.+_split\d*$")),
     ("hold", "hold buffers", "name", re.compile(r"hold\d+$")),
     ("setup", "setup repair buffers", "name", re.compile(r"(rebuffer|split)\d+$")),
-    ("electrical", "slew, capacitance and fanout buffers", "name", re.compile(r"(fanout|load_slew|max_cap|wire|max_length)\d+$")),
+    ("electrical", "slew, capacitance and fanout buffers", "name", re.compile(r"(fanout|load_slew|max_cap|wire|max_length|slew_repeater)\d*$")),
     ("rebuilt", "logic rebuilt by the setup repair", "name", re.compile(r"remap\d+$")),
     ("clone", "cloned gates", "name", re.compile(r"clone\d+$")),
 ]

@@ -1,0 +1,88 @@
+# Slew against the design's transition bars on an extracted layout, at one corner.
+# Every pin of every cell, macros included, is read once; a pin on a clock net
+# is held to the clock bar and any other to the data bar. The report
+# gives the pins and nets over each bar and the worst slew of each kind.
+set platform $::env(FLOW_PLATFORM)
+set corner $::env(FLOW_CORNER)
+set data_bar $::env(SLEW_DATA_BAR)
+set clock_bar $::env(SLEW_CLOCK_BAR)
+set listed [expr {[info exists ::env(SLEW_LIST)] ? $::env(SLEW_LIST) : 10}]
+
+set corner_files [dict create \
+  slow {sg13g2_stdcell_slow_1p08V_125C.lib *_slow_1p08V_125C.lib} \
+  typ {sg13g2_stdcell_typ_1p20V_25C.lib *_typ_1p20V_25C.lib} \
+  fast {sg13g2_stdcell_fast_1p32V_m40C.lib *_fast_1p32V_m55C.lib}]
+if {![dict exists $corner_files $corner]} {
+  puts "FAIL corner: no corner $corner"
+  exit 1
+}
+lassign [dict get $corner_files $corner] cells macros
+read_liberty $platform/lib/$cells
+foreach lib [glob $platform/lib/RM_IHPSG13_$macros] {
+  read_liberty $lib
+}
+read_db $::env(FLOW_DB)
+read_sdc $::env(FLOW_CHECK_SDC)
+if {![info exists ::env(FLOW_SPEF)] || ![file exists $::env(FLOW_SPEF)]} {
+  puts "FAIL parasitics: no SPEF"
+  exit 1
+}
+read_spef $::env(FLOW_SPEF)
+set_propagated_clock [all_clocks]
+
+# Clock nets are those of the clock network in the database: the tree's own
+# nets, the gated clocks and the macro clock leaves.
+set clock_nets [dict create]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_nets [$net getName] 1
+  }
+}
+set counts [dict create data 0 clock 0]
+set over [dict create data {} clock {}]
+set worst [dict create data {0.0 {}} clock {0.0 {}}]
+set nets [dict create data [dict create] clock [dict create]]
+set read 0
+foreach pin [get_pins -of_objects [get_cells -hierarchical *]] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} {
+    continue
+  }
+  incr read
+  set net [get_net -quiet -of_objects $pin]
+  set kind [expr {$net ne "" && [dict exists $clock_nets [get_full_name $net]] ? "clock" : "data"}]
+  set bar [expr {$kind eq "clock" ? $clock_bar : $data_bar}]
+  dict incr counts $kind
+  if {$slew > [lindex [dict get $worst $kind] 0]} {
+    dict set worst $kind [list $slew [get_full_name $pin]]
+  }
+  if {$slew > $bar} {
+    dict lappend over $kind [list $slew [get_full_name $pin]]
+    if {$net ne ""} {
+      dict set nets $kind [get_full_name $net] 1
+    }
+  }
+}
+if {$read == 0} {
+  puts "FAIL pins: no slew was read"
+  exit 1
+}
+puts [format "%-6s %-6s %8s %8s %8s %8s  %s" kind corner pins "bar (ns)" "over" nets "worst (ns) at"]
+foreach kind {data clock} {
+  set bar [expr {$kind eq "clock" ? $clock_bar : $data_bar}]
+  lassign [dict get $worst $kind] slew pin
+  puts [format "%-6s %-6s %8d %8.3f %8d %8d  %.3f %s" $kind $corner [dict get $counts $kind] $bar \
+    [llength [dict get $over $kind]] [dict size [dict get $nets $kind]] $slew $pin]
+}
+foreach kind {data clock} {
+  set list [lsort -real -decreasing -index 0 [dict get $over $kind]]
+  if {[llength $list] == 0} {
+    continue
+  }
+  puts ""
+  puts "$kind pins over the bar, the worst [expr {min($listed, [llength $list])}]:"
+  foreach item [lrange $list 0 [expr {$listed - 1}]] {
+    puts [format "  %.3f %s" {*}$item]
+  }
+}
+exit 0
