@@ -8,8 +8,13 @@ export OPENROAD_EXE
 # routed block 1.11 ns short. CTS_ARGS replaces the flow's cluster settings, so they are
 # read from flow/config.mk and passed on.
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
+# The tree's cells (CTS_BUF_LIST, flow/config.mk) are passed as its list; the first
+# drives the sink clusters and the last the root, and inverters are left out.
+cts_buffers = $(call flow_setting,CTS_BUF_LIST)
 export CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
-                  -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15
+                  -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15 \
+                  -buf_list {$(cts_buffers)} -sink_clustering_buffer $(firstword $(cts_buffers)) \
+                  -root_buf $(lastword $(cts_buffers)) -no_inverters
 
 # laypnr's own settings, which flow/floorplan.tcl sources
 export LAYOUT_TOOL_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
