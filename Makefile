@@ -48,9 +48,12 @@ signoff-early: ci-place
 SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-state latency \
 	check-floorplan utilization clock-report timing-report power-sources check-layout-checks
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: layout power-sources handoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/capon_bf 2>&1 | tee build/signoff.log; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/capon_bf 2>&1 | tee build/signoff.log; \
 	tail -1 build/signoff.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not give SIGNOFF PASS"; status=1; }; \
 	for step in $(SIGNOFF_OWN); do \
 	  echo "=== $$step"; \
