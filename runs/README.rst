@@ -38,6 +38,10 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 19  D       ECO, GDS     +0.112     0                   86       0                      `<engine_placement.rst>`_
 20  D       ECO, GDS     +0.101     0          +0.070   247      0     1.66 mm2, 59.7 % `<engine_placement.rst>`_
 21  D       ECO, GDS     +0.105     0          +0.071   95       0     1.66 mm2, 59.7 % `<engine_placement.rst>`_
+22  D       ECO, GDS     +0.161     0          +0.070   53       0                      `<review_1_0.rst>`_
+23  D       ECO, GDS     +0.222     0          +0.071   53       0                      `<review_1_0.rst>`_
+24  D       ECO, GDS                                    53       0                      `<review_1_0.rst>`_
+25  D       ECO, GDS     +0.123     0          +0.062   41       0                      `<review_1_0.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -76,6 +80,18 @@ What changed from run to run:
     0.022 ns late, and the utilization read after timing-driven buffering.
 21. A buffer at each stitched scan output, macro clock leaves of buf_2 and up,
     starting utilization read at the floorplan (56.30 %). Every own check passes.
+
+22. Release 1.1 constraints: capture mode, slew bars of 0.85 ns (data) and 0.2 ns
+    (clocks) in every mode, reset removal timed in the flow; a clock tree of
+    ``buf_4`` to ``buf_16`` with 100 um clusters; no design repair on global routes
+    without a miss. It still ran for 22 misses and buffered 2,044 nets.
+23. Misses on global routes get stronger drivers; the rest go to the ECO. Two
+    nets stayed over their bar: the reset tree's top net and one clock net.
+24. The ECO splits nets whose driver is already the largest; it split the reset
+    tree's top net at a poor place, and that net stayed over. Timing not read.
+25. The reset and scan enable trees cap the span of their upper levels at 1,500 um.
+    No pin over either bar. Overflow from run 22 on is the router's final figure
+    (GRT-9038); run 21 reads 70 on that figure.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -161,6 +161,9 @@ Not needed by any limit:
 Open:
 
 - The global route repair buffers 1,792 nets (1,802 buffers) without reporting any slew,
-  capacitance or fanout violation, and the crosstalk cures are off. Its cause is not known.
+  capacitance or fanout violation, and the crosstalk cures are off. Release 1.1 found the
+  cause (the repair buffers nets of 7 or 8 loads by its own reading of the wires) and no
+  longer runs that repair on global routes; in run 25 the global-route stage adds 711
+  cells instead of 3,850 (``review_1_0.rst``, finding 4). This record is of run 21.
 - Names are given by the repairs and can be reused after a cell is removed, so the table
   counts the cells at each stage, not each cell's history.

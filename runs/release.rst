@@ -1,5 +1,113 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is built from commit 523df47 on a clean clone, with ``build/`` empty at
+the start, where ``make layout handoff power-sources`` built the kit, synthesis, the
+flow to GDS with its ECO and the hand-off views, and then
+
+::
+
+    make signoff SIGNOFF_ARGS=--record
+
+ran the whole sign-off, with the figures written to ``runs/signoff.csv``, and every own
+check on the same layout: 131 minutes, 7,425 s of them until DRC had passed. The build
+before it took 22 minutes on 8 threads. The routed DEF (sha256
+``a668c4492929a9be...``) is byte for byte the one of run 25 in the working tree, and
+the rebuilt hand-off views equal the committed ones (sign-off's rebuilt check).
+
+``make signoff``::
+
+    PASS  crossings    9 of 9 items passed, 588 s
+    PASS  electrical   28 of 28 items passed, 903 s
+    PASS  slack        60 of 60 items passed, 914 s
+    PASS  clocks       24 of 24 items passed, 1302 s
+    PASS  sdc          30 of 30 items passed, 1310 s
+    PASS  ir           2 of 2 items passed, 2179 s
+    PASS  lvs          11 of 11 items passed, 2697 s
+    PASS  drc          3 of 3 items passed, 7425 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS capon_bf: 30 passed; not applicable: frozen, levels, faults, record
+    check_kit: PASS, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist only, in the kit and in 3 designs
+    PASS scan-shift: build/verify/capon_bf.final.v, 12 chains, 1092 shift cycles at 40.0 ns (6 s)
+    PASS equiv-final: the routed netlist equals the RTL
+    PASS four-state: no stream control output unknown from each reset assertion on (0 s)
+    PASS latency: at most 53 cycles with the engine idle, bound 56 (1 s)
+    CHECK utilization: 58.3 % of the core, cells plus macros, against a start of 56.0 % and at most 64.0 %
+    CHECK floorplan: 0 misses
+    CHECK utilization: 56.37 %
+    CHECK utilization: 60.33 %
+    CHECK clocks: 2 clocks, 9 macros at or before their read registers
+    CHECK clocks: 2 clocks, 9 macros
+    TIMING func slow setup 0.123 ns, TNS 0.0 ns at 0 ends; hold 0.220 ns at 0 ends
+    TIMING func fast setup 3.372 ns, TNS 0.0 ns at 0 ends; hold 0.062 ns at 0 ends
+    TIMING shift slow setup 2.827 ns, TNS 0.0 ns at 0 ends; hold 0.220 ns at 0 ends
+    TIMING shift fast setup 6.220 ns, TNS 0.0 ns at 0 ends; hold 0.062 ns at 0 ends
+    TIMING capture slow setup 2.828 ns, TNS 0.0 ns at 0 ends; hold 0.220 ns at 0 ends
+    TIMING capture fast setup 6.220 ns, TNS 0.0 ns at 0 ends; hold 0.062 ns at 0 ends
+    check-layout-checks: every check refused its broken input
+
+``signoff run signoff/capon_bf.toml --release`` has not been run on release 1.1: on
+this machine a whole run takes over two hours, most of it DRC, and it was not run before
+this record was written. It is open. CI passed on the built commit (17 of 17 steps, 31
+minutes while the sign-off ran beside it). ``make handoff`` was not run apart:
+``make signoff`` builds the views, and sign-off's rebuilt check found them equal to the
+committed ones.
+
+Figures of release 1.1 beside release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures unless marked. WNS is the least slack of the mode at the corner;
+TNS is 0 in every mode at every corner in both releases. Release 1.0's ``capture``
+column is its layout timed with the capture constraints of release 1.1 (``signoff run
+--only timing`` on run 21, ``runs/review_1_0.rst``).
+
+=============================================== ========================= =========================
+Figure                                          Release 1.0 (run 21)      Release 1.1 (run 25)
+=============================================== ========================= =========================
+setup WNS, ``func``, slow / typical / fast (ns) +0.104 / +2.925 / +3.398  +0.124 / +2.874 / +3.372
+hold WNS, ``func``, slow / typical / fast (ns)  +0.241 / +0.141 / +0.071  +0.252 / +0.140 / +0.077
+setup WNS, ``shift``, slow / typ. / fast (ns)   +2.840 / +5.054 / +6.282  +2.827 / +5.000 / +6.220
+hold WNS, ``shift``, slow / typ. / fast (ns)    +0.241 / +0.141 / +0.071  +0.252 / +0.140 / +0.077
+setup WNS, ``capture``, slow / typ. / fast (ns) +2.840 / +5.054 / +6.282  +2.827 / +5.000 / +6.220
+hold WNS, ``capture``, slow / typ. / fast (ns)  +0.225 / +0.115 / +0.055  +0.252 / +0.140 / +0.077
+reset removal, ``capture``, fast corner (ns)    +0.055                    +0.122
+TNS, every mode and corner                      0                         0
+worst data slew, slow, bar 0.85 ns (ns)         1.884 (6,560 pins over)   0.844 (none over)
+worst clock slew, slow, bar 0.2 ns (ns)         0.280 (97 pins over)      0.197 (none over)
+clock pin slew, typical, sign-off bar 150 ps    55.9 ps                   94.4 ps
+``clk_core`` insertion, slow, min / mean / max  1.591 / 1.800 / 1.994 ns  1.702 / 1.975 / 2.146 ns
+``clk_core`` levels, min / max                  12 / 16                   9 / 11
+``clk_core`` skew, slow / fast                  0.403 / 0.228 ns          0.444 / 0.185 ns
+``clk_in`` insertion, slow, min / mean / max    0.875 / 0.898 / 0.932 ns  0.934 / 1.086 / 1.110 ns
+``clk_in`` levels, min / max                    8 / 9                     5 / 6
+``clk_in`` skew, slow / fast                    0.057 / 0.023 ns          0.176 / 0.055 ns
+mean clock arrival at sign-off, slow, core / in 1.848 / 0.904 ns          2.020 / 1.059 ns
+cells, synthesized / placed / final             87,900 / 101,085 /        87,900 / 107,670 /
+                                                110,879                   111,899
+clock tree cells / hold buffers                 5,537 / 1,700             3,678 / 1,201
+IR drop, VDD / VSS, 875 feed points a rail      0.065 % / 0.058 %         0.061 % / 0.070 %
+                                                (0.784 / 0.693 mV)        (0.734 / 0.843 mV)
+power, sustained workload, typical corner       66.4 mW                   65.0 mW
+update interval / dwell / latency (cycles)      32 / 38,355 / 53          32 / 38,355 / 53
+starting / routed utilization                   56.30 % / 59.71 %         56.37 % / 60.33 %
+=============================================== ========================= =========================
+
+Setup, hold, TNS, clock pin slew, mean arrivals, IR drop and power are sign-off's
+(``runs/signoff.csv`` and the run's report). Slews against the bars come from ``make
+slew-report``, insertion, levels and skew from ``make clock-report`` (late arrivals at
+every sink, gated and free branches alike), and cells from ``make cell-growth``: placed
+is the count after the repair that follows placement, and final the count after the
+ECO, which sign-off's ``placed_cells`` gives (111,899; 110,879 in release 1.0). The
+capture figures of release 1.0 time its layout with the constraints of release 1.1; its
+``capture`` setup equals ``shift``'s because both are bound by the FIFO crossing's
+8.51 ns.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is built from commit 93a1cdf on a clean clone, with ``build/`` empty at
 the start:
@@ -51,7 +159,7 @@ broken inputs as ``FAIL`` lines, as it must, and passes.
     SIGNOFF PASS capon_bf: 31 passed; not applicable: frozen, levels, faults
 
 Figures of the release
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 =============================================== ===============
 Figure                                          Release 1.0
