@@ -9,16 +9,16 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-The figures below were measured on the routed layout of run 21, which ``make signoff``
-rebuilds from the committed files of release 1.0. The README gives the sign-off verdict
-of that release.
+The figures below were measured on the routed layout of run 25, which ``make signoff``
+rebuilds from the committed files of release 1.1. The README gives the sign-off verdict
+of that release. Where a figure of release 1.0 (run 21) is kept beside it, it says so.
 
 Pins
 ----
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 21.
+the hand-off writes from the routed DEF of run 25 (the pins are those of run 21).
 
 ===========================  =====  =========  ============================================
 Pins                         Edge   Layer      Position (um)
@@ -45,12 +45,12 @@ Clocks
 Both clocks are used on the rising edge only. They are asynchronous to each other, and
 the input FIFO is the only crossing between them.
 
-==============  ============  ============  =====================================
-Clock           ``func``      ``shift``     Setup / hold uncertainty (``func``)
-==============  ============  ============  =====================================
-``clk_core``    8.51 ns       40 ns         0.256 ns / 0.05 ns
-``clk_in``      12.5 ns       40 ns         0.375 ns / 0.05 ns
-==============  ============  ============  =====================================
+==============  ============  ======================  =====================================
+Clock           ``func``      ``shift``, ``capture``  Setup / hold uncertainty (``func``)
+==============  ============  ======================  =====================================
+``clk_core``    8.51 ns       40 ns                   0.256 ns / 0.05 ns
+``clk_in``      12.5 ns       40 ns                   0.375 ns / 0.05 ns
+==============  ============  ======================  =====================================
 
 Each clock pin drives one root buffer. The ``clk_core`` tree runs from the south centre up
 the spine between the macro columns, and ``clk_in`` has a small tree of its own at the
@@ -60,16 +60,18 @@ west edge. The insertion delay from the pin to the registers is:
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
 registers and macros on the tree            10,256                  545
-insertion, slow, min / mean / max (ns)      1.591 / 1.800 / 1.994   0.875 / 0.898 / 0.932
-insertion, fast, min / mean / max (ns)      0.702 / 0.786 / 0.930   0.390 / 0.404 / 0.413
-mean arrival at sign-off, slow (ns)         1.848                   0.904
-mean arrival at sign-off, typical (ns)      1.182                   0.594
-mean arrival at sign-off, fast (ns)         0.804                   0.417
-port registers, largest offset, slow (ns)   0.125                   0.033
+insertion, slow, min / mean / max (ns)      1.702 / 1.975 / 2.146   0.934 / 1.086 / 1.110
+insertion, fast, min / mean / max (ns)      0.739 / 0.857 / 0.924   0.419 / 0.463 / 0.474
+levels from the pin, min / max              9 / 11                  5 / 6
+mean arrival at sign-off, slow (ns)         2.020                   1.059
+mean arrival at sign-off, typical (ns)      1.283                   0.671
+mean arrival at sign-off, fast (ns)         0.866                   0.447
+port registers, largest offset, slow (ns)   0.137                   0.114
 ==========================================  ======================  ======================
 
-The insertion figures come from ``make clock-report`` on the layout of run 21 (late
-arrivals, the flow's extraction). The mean arrivals, and the offsets of the port
+The insertion figures and levels come from ``make clock-report`` on the layout of run 25
+(late arrivals, the flow's extraction). Release 1.0 had 1.591 / 1.800 / 1.994 ns on
+``clk_core`` at the slow corner with 12 to 16 levels (``runs/review_1_0.rst``). The mean arrivals, and the offsets of the port
 registers from their mean, come from the clocks check of the sign-off run on the same
 layout. The port budgets count from these mean arrivals.
 
@@ -129,7 +131,7 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 21, and the shift simulation through every chain passed on that
+routed netlist of run 25, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
@@ -143,19 +145,41 @@ Chains                 Clock         Flops each
 Together they hold all 10,792 flops. The longest chain needs 932 shift cycles, which is
 37.3 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
 
-==========  ===========  =============  ==============================================
-Mode        ``scan_en``  ``scan_mode``  Effect
-==========  ===========  =============  ==============================================
-``func``    0            0              reset synchronisers in the reset path,
-                                        ``scan_in`` ignored
-``shift``   1            1              every flop takes its scan input, every clock
-                                        gate is open, resets bypass the synchronisers
-==========  ===========  =============  ==============================================
+===========  ===========  =============  ==============================================
+Mode         ``scan_en``  ``scan_mode``  Effect
+===========  ===========  =============  ==============================================
+``func``     0            0              reset synchronisers in the reset path,
+                                         ``scan_in`` ignored
+``shift``    1            1              every flop takes its scan input, every clock
+                                         gate is open, resets bypass the synchronisers
+``capture``  0            1              every flop takes its functional input, the
+                                         clock gates follow their functional enables,
+                                         resets bypass the synchronisers
+===========  ===========  =============  ==============================================
 
-Both pins are held constant in each mode by case analysis. A capture mode is not among
-the signed-off modes, so the change of ``scan_en`` between shift and capture is not timed
-in the block. In functional operation the top must tie both low. The ``scan_out`` pins
+Both pins are held constant in each mode by case analysis, so the change of ``scan_en``
+between shift and capture is not timed in the block: the tester must leave at least one
+40 ns period between a change of ``scan_en`` and the next clock edge. In functional operation the top must tie both low. The ``scan_out`` pins
 then toggle with functional flops, and the top may leave them open.
+
+What stuck-at capture requires of the tester, as ``constraints/capture.sdc`` times it
+(hand-off: ``capon_bf_capture.sdc``):
+
+* Both clocks at 40 ns or slower, and every port, the resets included, driven or
+  strobed with 40% of the period outside the block (16.0 ns maximum, 0.0 ns minimum),
+  counted from the clock edge at the pin.
+* ``rst_core_n`` is timed against ``clk_core`` and ``rst_in_n`` against ``clk_in``. In
+  capture each reaches every register of its domain through the synchroniser bypass,
+  with recovery and removal checked, so the tester may assert or release a reset in a
+  capture cycle.
+* One clock per capture cycle: the tester pulses ``clk_core`` or ``clk_in``, never
+  both in the same cycle. The input FIFO is the only path between the domains, and it
+  keeps its functional bound of 8.51 ns and no hold check in capture, as the two clocks
+  are unrelated. With one clock pulsed, a crossing path is launched at the last shift
+  edge and captured while its launching register holds. A pattern set that pulses both
+  clocks in one cycle would have to mask every ``clk_core`` register fed from the FIFO
+  entries or the ``clk_in`` synchronisers, and the ``clk_in`` synchronisers of the core's
+  Gray pointer and hold flag; the block does not support that.
 
 Port budgets
 ------------
@@ -256,12 +280,15 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 21 timed every port path at the three
-corners in both modes, and every one meets its budget. In ``func`` the least setup slack
-of a port path is 2.049 ns at the slow corner (from ``m_axis_tready``), and the least
-hold slack is 0.071 ns at the fast corner (from ``s_axis_tdata[11]`` into the FIFO),
-which is also the block's least hold slack. The hand-off's model check found the Liberty
-models within 2% of the block at every corner (60 figures of 14 ports).
+Sign-off's slack check on the layout of run 25 timed every port path at the three
+corners in all three modes, and every one meets its budget. In ``func`` the least setup
+slack of an output is 3.552 ns at the slow corner (``scan_out[0]``) and the least hold
+slack of an output 0.125 ns at the fast corner (``m_axis_tdata[36]``); at the fast corner
+the least setup slack of the block is an input path, 3.372 ns from ``m_axis_tready``.
+The block's least hold slack, 0.077 ns at the fast corner, is inside it, into a macro's
+read enable. In ``capture`` the reset pins' least removal slack is 0.122 ns at the fast
+corner (``rst_in_n``). The hand-off's model check found the Liberty models within 2% of
+the block at every corner (60 figures of 14 ports).
 
 Supplies and layout
 -------------------
@@ -275,19 +302,19 @@ TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off run on run 21
+The block's locked limits hold it alone to the full 3.0%. The sign-off run on run 25
 fed each rail at 875 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.065% (0.784 mV) on ``VDD`` and 0.058% (0.693 mV) on ``VSS`` at
-66.4 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+drop measured 0.061% (0.734 mV) on ``VDD`` and 0.070% (0.843 mV) on ``VSS`` at
+65.0 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
 top grid on another pitch moves the feed points, so it must be given to us.
 
-The power from the sustained workload (bench run ``test=workload``) is 66.4 mW at the
-typical corner (1.20 V, 25 C), from the power check of the sign-off run on run 21. Of
-this the clock network takes 12.1 mW, the nine macros 0.91 mW and leakage 0.03 mW. The
+The power from the sustained workload (bench run ``test=workload``) is 65.0 mW at the
+typical corner (1.20 V, 25 C), from the power check of the sign-off run on run 25. Of
+this the clock network takes 11.2 mW, the nine macros 0.91 mW and leakage 0.03 mW. The
 activity comes from a simulation without cell delays, so glitch power is left out. Four
-copies draw about 266 mW, or about 55 mA a copy at 1.2 V.
+copies draw about 260 mW, or about 54 mA a copy at 1.2 V.
 
 The outline is a hard boundary for the top:
 
@@ -301,9 +328,9 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 21). The router also placed antenna diodes on
-7 input nets, ``scan_in[0]``, ``[1]``, ``[2]`` and ``[7]`` to ``[10]``, counted in the
-routed DEF of run 21. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 25). The router also placed antenna diodes on
+5 input nets, ``scan_in[1]``, ``[2]``, ``[3]``, ``[8]`` and ``[9]``, counted in the
+routed DEF of run 25. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
 
@@ -311,7 +338,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views under ``build/handoff``. The abstract, the Liberty
-models, the constraints and the pin order are also kept in ``handoff/``. The GDS, the
+models and the pin order are also kept in ``handoff/``. The GDS, the
 netlist and the SPEF are never committed and are rebuilt by ``make handoff``.
 
 ==============  ===============================================  ============================
@@ -327,7 +354,7 @@ Liberty         slow (1.08 V, 125 C), typical (1.20 V, 25 C),    timing model of
 netlist         one                                              Verilog after the ECO, with
                                                                  the chains stitched
 SPEF            slow, typical, fast                              extracted parasitics
-SDC             ``func``, ``shift``                              the block's constraints
+SDC             ``func``, ``shift``, ``capture``                 the block's constraints
 pin order       one                                              every pin with its edge,
                                                                  layer and position
 ==============  ===============================================  ============================
@@ -336,4 +363,4 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 21. We read them and did not build the hand-off again for these notes.
+the layout of run 25 by ``make signoff`` on a clean clone of release 1.1.

@@ -45,27 +45,27 @@ read register:
 There is no multicycle exception. The path from DOUT to the read register at the slow
 corner, against the budget of the plan (section *Memories and the rebank*):
 
-===============================================  ==========  ============
-Item (ns)                                        Budget      Run 21
-===============================================  ==========  ============
-period                                           8.510       8.510
-setup uncertainty                                -0.256      -0.256
-clock to DOUT, 5% late derate                    -6.930      -6.786
-rank mux                                         -0.350      -0.335
-read register setup                              -0.340      -0.371
-read register clock against macro clock                      +0.001
-left for wires and skew, or slack                0.634       0.763
-slack at sign-off (run 21)                                   0.766
-===============================================  ==========  ============
+===============================================  ==========  ============  ============
+Item (ns)                                        Budget      Run 21        Run 25
+===============================================  ==========  ============  ============
+period                                           8.510       8.510         8.510
+setup uncertainty                                -0.256      -0.256        -0.256
+clock to DOUT, 5% late derate                    -6.930      -6.786        -6.766
+rank mux                                         -0.350      -0.335        -0.548
+read register setup                              -0.340      -0.371        -0.385
+read register clock against macro clock                      +0.001        +0.146
+left for wires and skew, or slack                0.634       0.763         0.700
+===============================================  ==========  ============  ============
 
-The run 21 column is the worst read path (``u_bank0.u_rank0`` bit 11) in our own timing
-session on the layout of run 21 with the flow's extraction. The last line is the worst
-bank read register in the sign-off run on the same layout, on the same path. In the
-routed netlist the mux is two gates (``a22oi`` and ``inv``) rather than one ``mux2``, and
-with its wires it stays within its budget. The register's setup takes 0.03 ns more than
-its budget, and the macro is 0.14 ns faster than its budget, which covers it. The clock
-row is the read register's clock against the macro's, with the derates and the credit
-for their common path.
+Each column is the worst read path in our own timing session on that layout with the
+flow's extraction, which equals sign-off's: ``u_bank0.u_rank0`` bit 11 in run 21 (release
+1.0; sign-off read 0.766 ns on the same path) and ``u_bank2.u_rank0`` bit 1 in run 25
+(release 1.1). In the routed netlist the mux is two gates rather than one ``mux2``
+(``a22oi`` and ``inv`` in run 21, ``nor2b`` and ``a21o`` in run 25). In run 25 the mux
+and its wires take 0.198 ns more than their budget, and the register's setup 0.045 ns
+more, while the macro is 0.164 ns faster than its budget and the read register's clock
+comes 0.146 ns later than the macro's, with the derates and the credit for their common
+path. The read path keeps 0.700 ns.
 
 Floorplan
 ---------
@@ -75,9 +75,9 @@ inward, so DOUT bit i of both ranks lies at the same x. The rank mux, the read r
 and the bank's command registers are placed in that channel (774 to 787 cells a bank at
 the floorplan of run 21). The placement region that holds them there is removed before
 the clock tree, so that the tree and repair buffers can enter the channel. Each macro
-clock pin has a buffer of its own at the pin edge. In run 21 it arrives 0.043 to
-0.144 ns before the earliest read register of its macro at the slow corner, and 0.032 to
-0.049 ns before it at the fast corner (``make clock-report``).
+clock pin has a buffer of its own at the pin edge. In run 25 it arrives 0.072 to
+0.166 ns before the earliest read register of its macro at the slow corner
+(``make clock-report``; 0.043 to 0.144 ns in run 21).
 
 =========  =======================  =======================  ==========================
 Bank       Rank 0 (x, y, orient)    Rank 1 (x, y, orient)    Channel (y)
@@ -88,7 +88,8 @@ Bank       Rank 0 (x, y, orient)    Rank 1 (x, y, orient)    Channel (y)
 3 (east)   1,845.92, 12.78, FS      1,845.92, 313.74, N      204.12 to 313.74
 =========  =======================  =======================  ==========================
 
-Positions are the macros' lower-left corners in um, from the routed DEF of run 21.
+Positions are the macros' lower-left corners in um, from the routed DEFs of runs 21 and
+25, which place them alike.
 The macros are flush with the core's west and east edges. The spine between the columns
 is 1,051.36 um wide and carries the four bank buses to the engine on Metal5, because
 Metal1 to Metal4 are blocked over the macros. The 64x64 sits at the east edge of the
@@ -105,7 +106,8 @@ platform's text files that names one of them. The two kept shapes take their Lib
 the PDK's release, because the platform's copy gives ``A_DOUT`` a capacitance limit a
 thousand times too small. The script then fails the build if any file of the copy still
 names the 1024x64. We ran the kit check on the synthesized netlist and on the routed
-netlist, DEF and GDS of run 21, and each holds exactly 8 x 512x64 and 1 x 64x64.
+netlist, DEF and GDS of run 21, and each holds exactly 8 x 512x64 and 1 x 64x64; the
+release 1.1 sign-off runs it again on run 25.
 
 Area and outline
 ----------------
@@ -127,15 +129,16 @@ was fixed at RTL freeze from the scan-swapped netlist (1,481,657 um2 of cells) a
 nine macros at 56%: a die of 2,640.48 x 1,886.22 um (4.98 mm2, 1.4:1) around a core of
 2,620.32 x 1,863.54 um, 55.97% at the start.
 
-In run 21 the floorplan holds 1,497,945 um2 of cells, so the block starts at 56.30%
-(``make utilization``). Routed, it has 110,879 cells, 9 of them antenna diodes. The
-others take 1,664,543 um2, and with the macros they fill 59.71% of the core.
+In run 25 (release 1.1) the floorplan holds 1,501,093 um2 of cells, so the block starts
+at 56.37% (``make utilization``; 56.30% in run 21). Routed, it has 111,899 cells, 6 of
+them antenna diodes. The others take 1,694,412 um2, and with the macros they fill 60.33%
+of the core (59.71% in run 21).
 
 Cycle counts
 ------------
 
 The cycle counts and the latency are as specified, because the rank mux sits inside the
 read cycle and adds no stage to the engine's schedule. The bench run ``test=workload`` of the
-sign-off run on the layout of run 21 measured 32 cycles a gate update (bound 32) and
+sign-off run of release 1.1 (layout of run 25, as in release 1.0) measured 32 cycles a gate update (bound 32) and
 38,355 cycles for a 16-pulse dwell of 48 gates (bound 40,000). ``make latency`` measured
 an update latency of 53 cycles with the engine idle (bound 56).
