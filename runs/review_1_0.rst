@@ -116,8 +116,8 @@ the cause of the depth.
 
 From that reading the tree is built of ``buf_4``, ``buf_8`` and ``buf_16`` alone,
 with ``buf_4`` at the leaves, ``buf_16`` at the root and no inverters, and its sink
-clusters may span 100 um (``flow/config.mk``, ``tools/tools.mk``). The tree aims at
-4/5 of the clock bar of finding 2.
+clusters may span 100 um (``flow/config.mk``, ``tools/tools.mk``). The tree builder
+takes its slew aim from the clock bar of finding 2.
 
 ``make clock-report`` on the routed, extracted layouts:
 
