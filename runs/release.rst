@@ -50,12 +50,45 @@ the rebuilt hand-off views equal the committed ones (sign-off's rebuilt check).
     TIMING capture fast setup 6.220 ns, TNS 0.0 ns at 0 ends; hold 0.062 ns at 0 ends
     check-layout-checks: every check refused its broken input
 
-``signoff run signoff/capon_bf.toml --release`` has not been run on release 1.1: on
-this machine a whole run takes over two hours, most of it DRC, and it was not run before
-this record was written. It is open. CI passed on the built commit (17 of 17 steps, 31
-minutes while the sign-off ran beside it). ``make handoff`` was not run apart:
-``make signoff`` builds the views, and sign-off's rebuilt check found them equal to the
-committed ones.
+CI passed on the built commit (17 of 17 steps, 31 minutes while the sign-off ran beside
+it). ``make handoff`` was not run apart: ``make signoff`` builds the views, and
+sign-off's rebuilt check found them equal to the committed ones.
+
+The release run was made on the same clean clone, brought to commit 1734910 (the
+commits after 523df47 change only documents and records). ``make layout handoff
+power-sources`` kept every flow stage, since no input's content had changed, rebuilt the
+hand-off views (their model check passing) and gave the same routed DEF (sha256
+``a668c4492929a9be...``). Then
+
+::
+
+    signoff run signoff/capon_bf.toml --release -j 14 --out build/signoff_release
+
+gave SIGNOFF PASS in 44 minutes (2,650 s), with ``signoff/pending`` empty and the
+recorded figures equal to ``runs/signoff.csv`` (the record check). On 14 cores DRC took
+2,218 s, against 7,425 s in the ``make signoff`` run above at the default count.
+
+``signoff run --release``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 45 s
+    PASS  crossings    9 of 9 items passed, 374 s
+    PASS  equiv        6 of 6 items passed, 412 s
+    PASS  electrical   28 of 28 items passed, 678 s
+    PASS  slack        60 of 60 items passed, 690 s
+    PASS  corners      15 of 15 items passed, 694 s
+    PASS  mutants      2 of 2 items passed, 931 s
+    PASS  clocks       24 of 24 items passed, 1068 s
+    PASS  sdc          30 of 30 items passed, 1082 s
+    PASS  routing      6 of 6 items passed, 1241 s
+    PASS  ir           2 of 2 items passed, 1858 s
+    PASS  drc          3 of 3 items passed, 2218 s
+    PASS  lvs          11 of 11 items passed, 2389 s
+    PASS  rtl          7 of 7 items passed, 2650 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS capon_bf: 31 passed; not applicable: frozen, levels, faults
 
 Figures of release 1.1 beside release 1.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
