@@ -63,18 +63,40 @@ signoff: layout power-sources handoff
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
+# The steps in CI_BACKGROUND (synthesis and placement for the CI, about 11 minutes)
+# start in the background once the kit is set up, and share the time of the steps
+# before them; at their place in CI_STEPS the run waits for them and prints their log.
+# No step before that place reads what they build.
 CI_STEPS ?= model-test vectors-check unit-io unit-engine check-kit four-state four-state-fault latency latency-fault \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
+CI_BACKGROUND ?= ci-place
 
 ci:
-	@pass=0; fail=0; failed=""; \
+	@mkdir -p build/ci; rm -f build/ci/*; pass=0; fail=0; failed=""; \
+	$(MAKE) --no-print-directory kit > build/ci/kit.log 2>&1 || { cat build/ci/kit.log; echo "ci: the kit could not be set up"; }; \
+	for step in $(CI_BACKGROUND); do \
+	  echo "=== $$step started in the background"; \
+	  ( start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then result=passed; else result=FAILED; fi; \
+	    echo "$$result $$(( $$(date +%s) - start ))" > build/ci/$$step.result ) & \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); result=passed; \
-	  else fail=$$((fail + 1)); failed="$$failed $$step"; result=FAILED; fi; \
+	  case " $(CI_BACKGROUND) " in \
+	  *" $$step "*) \
+	    while [ ! -f build/ci/$$step.result ]; do sleep 2; done; \
+	    cat build/ci/$$step.log; \
+	    result=$$(cut -d ' ' -f 1 build/ci/$$step.result); \
+	    echo "=== $$step ran for $$(cut -d ' ' -f 2 build/ci/$$step.result) s in the background"; \
+	    if [ "$$result" = passed ]; then pass=$$((pass + 1)); else fail=$$((fail + 1)); failed="$$failed $$step"; fi ;; \
+	  *) \
+	    if $(MAKE) --no-print-directory $$step; then pass=$$((pass + 1)); result=passed; \
+	    else fail=$$((fail + 1)); failed="$$failed $$step"; result=FAILED; fi ;; \
+	  esac; \
 	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	wait; \
 	if [ $$fail -ne 0 ]; then echo "failed steps:$$failed"; fi; \
 	echo "$$pass passed, $$fail failed"; \
 	test $$fail -eq 0
