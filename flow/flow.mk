@@ -219,6 +219,20 @@ utilization: layout
 	@echo "utilization of the routed design"
 	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) $(LAYOUT_LEFS)
 
+# AREA BY UNIT
+# Cells, flops and area of each unit of the synthesized netlist, from the slow
+# corner's Liberty that synthesis reads, with totals held to the synthesis summary
+AREA_LIBERTY = --liberty $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $(addprefix --macro-liberty $(KIT_PLATFORM)/lib/,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                 RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib)
+AREA_BREAKDOWN ?= --breakdown 'operand store'
+AREA_REPORT = $(SYNTH_DIR)/area.rpt
+
+.PHONY: area-report
+area-report: synth
+	$(PYTHON) scripts/area_report.py --netlist $(SYNTH_NETLIST) $(AREA_LIBERTY) --summary $(SYNTH_DIR)/summary.rpt \
+	  $(AREA_BREAKDOWN) --out $(AREA_REPORT)
+
 # CELL GROWTH BY STAGE
 # Each stage database is written out as a DEF in a folder of its own, then
 # every cell is put down to the step that added it (runs/cell_growth.rst).
