@@ -33,9 +33,9 @@ loading level       delta, 32 bits unsigned, (sample LSB)^2, legal 1 .. 2^32-1
 power               IEEE-754 binary32, positive and normal, low 7 fraction bits zero
 ==================  =====================================================================
 
-The identity is D_i = 16384, O_ij = 0, e = 0. A gate's 1024 state bits hold D_0 .. D_7 at
-bits 16i+15:16i, then O_01, O_02, .., O_07, O_12, .., O_67 in row-major order, 32 bits
-each, from bit 128 up. The exponent is not part of these bits.
+The identity is D_i = 16384, O_ij = 0, e = 0. The interface specification (section
+State layout) gives the order of a gate's 1,024 state bits. The exponent is not part of
+these bits.
 
 Pulse scalar
 ------------
@@ -225,32 +225,28 @@ biases of many pulses add up. At lambda = 1 and 16 pulses the same scene stays w
 Update timing
 -------------
 
-The engine accepts the first beat of a gate at most once every 128/LANES cycles, rounded
-up, so the steady interval is exactly that figure wherever the schedule can sustain it.
-Every gate of a pulse is updated in order. A read of a gate's state waits until the last
-state write of that gate's previous update has been requested, so with one or two gates
-the interval is set by this same-gate loop instead.
+The engine accepts the first beat of a gate at most once every 128/LANES cycles, 32 at
+the four lanes that the state words are laid out for. Every gate of a pulse is updated
+in order. A read of a word of a gate's state waits until the previous update of that gate
+has requested its write of the word, so with one or two gates the interval is set by
+this same-gate loop instead.
 
-The figures below are clk_core cycles with beats offered back to back and the output
-always ready. Latency runs from the cycle in which the engine takes the third beat of a
-gate that meets an idle engine to the cycle of that gate's last state write request. The
-same-gate loop is the spacing of a gate's first beats on consecutive pulses with a gate
-count of 1.
+The figures below are clk_core cycles from the engine's unit bench with beats offered
+back to back and the output always ready (``make unit-engine``, modes ``latency``,
+``single`` and ``pair``). Latency runs from the cycle in which the engine takes the third
+beat of a gate that meets an idle engine to the cycle of that gate's last state write
+request. The same-gate loop is the spacing of a gate's first beats on consecutive pulses.
 
-=====  =========  ===============  =======  ===============  ===============
-LANES  128/LANES  steady interval  latency  same-gate loop   interval with
-                                                             gate count 2
-=====  =========  ===============  =======  ===============  ===============
-3      43         43               66       69               43
-4      32         32               53       56               32
-5      26         29.5             52       55               32.5
-6      22         28               51       54               31.5
-=====  =========  ===============  =======  ===============  ===============
-
-At 5 and 6 lanes the interval misses 128/LANES, because a lane accumulates whole rows of
-k = M x and eight rows leave lanes idle in M x, which then takes 16 cycles as at 4 lanes.
+==============================  ===========  ===========
+Figure                          Release 1.1  Release 2.0
+==============================  ===========  ===========
+steady interval                 32           32
+latency                         53           53
+same-gate loop, one gate        56           49
+same-gate loop, two gates       64           64
+==============================  ===========  ===========
 
 On the last pulse of a dwell each gate is scanned after its update, and the scan holds
-the gate's operand store for its 16 vectors (18 lane cycles a vector at 4 lanes). A
-16-pulse dwell of 48 gates then takes 38,349 cycles at 4 lanes from its first beat to the
+the gate's context for its 16 vectors (18 lane cycles a vector). A 16-pulse dwell of 48
+gates then takes 38,445 cycles in the engine's unit bench from its first beat to the
 last power beat leaving the scan.

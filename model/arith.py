@@ -160,13 +160,26 @@ def identity_state():
     return State([IDENTITY_DIAG] * CHANNELS, [(0, 0)] * len(OFF_PAIRS), 0)
 
 
+# Word 0 slots 0 to 3 hold the diagonal pairs {D_(p+4), D_p}; every other slot holds
+# one off-diagonal entry. Each word feeds the four lanes for four cycles (lane = row mod 4).
+STATE_WORDS = [
+    [None, None, None, None, (0, 3), (1, 2), (4, 7), (5, 6)],
+    [(0, 4), (1, 5), (2, 6), (3, 7), (0, 1), (0, 5), (2, 3), (2, 7)],
+    [(0, 2), (0, 6), (1, 3), (1, 7), (1, 4), (3, 6), (0, 7), (1, 6)],
+    [(4, 5), (2, 4), (4, 6), (3, 4), (2, 5), (3, 5), (5, 7), (6, 7)],
+]
+
+
 def pack_state(state):
     bits = 0
-    for i, value in enumerate(state.diag):
-        bits |= (value & 0xFFFF) << (16 * i)
-    for n, (re, im) in enumerate(state.off):
-        word = ((im & 0xFFFF) << 16) | (re & 0xFFFF)
-        bits |= word << (128 + 32 * n)
+    for w, slots in enumerate(STATE_WORDS):
+        for p, pair in enumerate(slots):
+            if pair is None:
+                word = ((state.diag[p + 4] & 0xFFFF) << 16) | (state.diag[p] & 0xFFFF)
+            else:
+                re, im = state.off[OFF_INDEX[pair]]
+                word = ((im & 0xFFFF) << 16) | (re & 0xFFFF)
+            bits |= word << (256 * w + 32 * p)
     return bits
 
 
@@ -176,11 +189,16 @@ def _signed16(value):
 
 
 def unpack_state(bits, e):
-    diag = [_signed16(bits >> (16 * i)) for i in range(CHANNELS)]
-    off = []
-    for n in range(len(OFF_PAIRS)):
-        word = bits >> (128 + 32 * n)
-        off.append((_signed16(word), _signed16(word >> 16)))
+    diag = [0] * CHANNELS
+    off = [(0, 0)] * len(OFF_PAIRS)
+    for w, slots in enumerate(STATE_WORDS):
+        for p, pair in enumerate(slots):
+            word = bits >> (256 * w + 32 * p)
+            if pair is None:
+                diag[p] = _signed16(word)
+                diag[p + 4] = _signed16(word >> 16)
+            else:
+                off[OFF_INDEX[pair]] = (_signed16(word), _signed16(word >> 16))
     return State(diag, off, e)
 
 

@@ -59,6 +59,7 @@ def test_identity_pack():
     state = arith.identity_state()
     bits = arith.pack_state(state)
     assert bits & 0xFFFF == 16384
+    assert (bits >> 16) & 0xFFFF == 16384
     assert bits >> 128 == 0
     assert arith.unpack_state(bits, 0) == state
 
@@ -73,7 +74,19 @@ def test_pack_round_trip():
         assert bits < 1 << 1024
         assert arith.unpack_state(bits, state.exp) == state
     state = arith.State([1] * 8, [(0, 0)] * 27 + [(-2, 3)], 0)
-    assert arith.pack_state(state) >> (128 + 27 * 32) == (3 << 16) | 0xFFFE
+    assert arith.pack_state(state) >> (256 * 3 + 7 * 32) == (3 << 16) | 0xFFFE
+
+
+def test_state_words_hold_every_entry_once():
+    pairs = [pair for slots in arith.STATE_WORDS for pair in slots if pair is not None]
+    assert sorted(pairs) == arith.OFF_PAIRS
+    for slots in arith.STATE_WORDS:
+        load = [0, 0, 0, 0]
+        for p, pair in enumerate(slots):
+            rows = (p, p + 4) if pair is None else pair
+            for row in rows:
+                load[row % 4] += 1
+        assert load == [4, 4, 4, 4]
 
 
 def test_beats_round_trip():
