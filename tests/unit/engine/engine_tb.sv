@@ -46,13 +46,14 @@ module engine_tb;
     logic                 final_gate_last;
     logic [4:0]           final_exponent;
     logic [23:0]          final_d;
-    logic                 final_release;
-    logic                 scan_lane_valid;
-    logic                 scan_lane_ready;
-    logic                 scan_lane_quadratic;
-    logic [2:0]           scan_lane_column;
-    logic [1:0]           scan_lane_slot;
-    logic [31:0]          scan_lane_steer;
+    logic [511:0]         scan_elements;
+    logic [1:0]           scan_bank_loaded;
+    logic [7:0]           scan_bank_vector;
+    logic                 scan_credit;
+    logic                 scan_quadratic_reserve;
+    logic                 scan_column_done;
+    logic                 scan_quadratic_issue;
+    logic                 scan_quadratic_step;
     logic [LANES*32-1:0]  scan_lane_a;
     logic [LANES*32-1:0]  scan_lane_b;
     logic                 scan_terms_valid;
@@ -105,13 +106,14 @@ module engine_tb;
         .final_gate_last     (final_gate_last),
         .final_exponent      (final_exponent),
         .final_d             (final_d),
-        .final_release       (final_release),
-        .scan_lane_valid     (scan_lane_valid),
-        .scan_lane_ready     (scan_lane_ready),
-        .scan_lane_quadratic (scan_lane_quadratic),
-        .scan_lane_column    (scan_lane_column),
-        .scan_lane_slot      (scan_lane_slot),
-        .scan_lane_steer     (scan_lane_steer),
+        .scan_elements       (scan_elements),
+        .scan_bank_loaded    (scan_bank_loaded),
+        .scan_bank_vector    (scan_bank_vector),
+        .scan_credit         (scan_credit),
+        .scan_quadratic_reserve (scan_quadratic_reserve),
+        .scan_column_done    (scan_column_done),
+        .scan_quadratic_issue (scan_quadratic_issue),
+        .scan_quadratic_step (scan_quadratic_step),
         .scan_lane_a         (scan_lane_a),
         .scan_lane_b         (scan_lane_b),
         .scan_terms_valid    (scan_terms_valid),
@@ -129,18 +131,20 @@ module engine_tb;
     ) u_scan (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_en             (scan_en),
         .final_valid         (final_valid),
         .final_ready         (final_ready),
         .final_gate_last     (final_gate_last),
         .final_exponent      (final_exponent),
         .final_d             (final_d),
-        .final_release       (final_release),
-        .scan_lane_valid     (scan_lane_valid),
-        .scan_lane_ready     (scan_lane_ready),
-        .scan_lane_quadratic (scan_lane_quadratic),
-        .scan_lane_column    (scan_lane_column),
-        .scan_lane_slot      (scan_lane_slot),
-        .scan_lane_steer     (scan_lane_steer),
+        .scan_elements       (scan_elements),
+        .scan_bank_loaded    (scan_bank_loaded),
+        .scan_bank_vector    (scan_bank_vector),
+        .scan_credit         (scan_credit),
+        .scan_quadratic_reserve (scan_quadratic_reserve),
+        .scan_column_done    (scan_column_done),
+        .scan_quadratic_issue (scan_quadratic_issue),
+        .scan_quadratic_step (scan_quadratic_step),
         .scan_lane_a         (scan_lane_a),
         .scan_lane_b         (scan_lane_b),
         .scan_terms_valid    (scan_terms_valid),
@@ -367,6 +371,41 @@ module engine_tb;
             end
             if (scan_done) begin
                 done_count <= done_count + 1;
+            end
+        end
+    end
+
+    // BANK SCHEDULE
+    // With +schedule every state read and write is printed in the cycle the engine
+    // decides it, with the unit that asked for it and the gate's first beat.
+    bit schedule;
+
+    initial begin
+        schedule = $test$plusargs("schedule");
+    end
+
+    always @(posedge clk) begin
+        if (schedule && rst_n) begin
+            if (sample_valid && sample_ready && (sample_beat == 2'd0)) begin
+                $display("SCHEDULE %0d first beat gate %0d", cycle, sample_gate);
+            end
+            if (u_engine.chain_start) begin
+                $display("SCHEDULE %0d chain start", cycle);
+            end
+            if (u_engine.chain_read) begin
+                $display("SCHEDULE %0d read gate %0d word %0d update", cycle, u_engine.chain_read_gate,
+                         u_engine.chain_read_word);
+            end
+            if (u_engine.word_decide && !u_engine.word_identity) begin
+                $display("SCHEDULE %0d read gate %0d word %0d %s", cycle, u_engine.word_gate, u_engine.word_index,
+                         u_engine.word_scan ? "scan" : "product");
+            end
+            if (u_engine.word_decide && u_engine.word_identity) begin
+                $display("SCHEDULE %0d identity gate %0d word %0d product", cycle, u_engine.word_gate,
+                         u_engine.word_index);
+            end
+            if (u_engine.write_decide) begin
+                $display("SCHEDULE %0d write gate %0d word %0d", cycle, u_engine.post_gate, u_engine.write_decide_word);
             end
         end
     end

@@ -44,4 +44,15 @@ for lanes in ${LANES_LIST:-4}; do
         done
     done
 done
+# The state word order is laid out for four lanes: any other count must stop elaboration
+verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -GLANES=3 --top-module update_engine \
+    "$root/rtl/update_engine.sv" "$root/rtl/cmac_lane.sv" "$root/rtl/reciprocal.sv" "$root/rtl/clock_gate.sv" \
+    > "$out/lanes3.log" 2>&1 && elaborated=1 || elaborated=0
+if [ "$elaborated" = 0 ] && grep -q "laid out for four lanes" "$out/lanes3.log"; then
+    echo "lanes 3: elaboration stopped, as it must"
+else
+    tail -3 "$out/lanes3.log"
+    echo "lanes 3: FAIL, elaboration did not stop on the word order"
+    status=1
+fi
 exit $status
