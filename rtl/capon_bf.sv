@@ -229,13 +229,14 @@ module capon_bf #(
     logic                        final_gate_last;
     logic [4:0]                  final_exponent;
     logic [23:0]                 final_d;
-    logic                        final_release;
-    logic                        scan_lane_valid;
-    logic                        scan_lane_ready;
-    logic                        scan_lane_quadratic;
-    logic [2:0]                  scan_lane_column;
-    logic [1:0]                  scan_lane_slot;
-    logic [31:0]                 scan_lane_steer;
+    logic [511:0]                scan_elements;
+    logic [1:0]                  scan_bank_loaded;
+    logic [7:0]                  scan_bank_vector;
+    logic                        scan_credit;
+    logic                        scan_quadratic_reserve;
+    logic                        scan_column_done;
+    logic                        scan_quadratic_issue;
+    logic                        scan_quadratic_step;
     logic [LANES*32-1:0]         scan_lane_a;
     logic [LANES*32-1:0]         scan_lane_b;
     logic                        scan_terms_valid;
@@ -280,13 +281,14 @@ module capon_bf #(
         .final_gate_last     (final_gate_last),
         .final_exponent      (final_exponent),
         .final_d             (final_d),
-        .final_release       (final_release),
-        .scan_lane_valid     (scan_lane_valid),
-        .scan_lane_ready     (scan_lane_ready),
-        .scan_lane_quadratic (scan_lane_quadratic),
-        .scan_lane_column    (scan_lane_column),
-        .scan_lane_slot      (scan_lane_slot),
-        .scan_lane_steer     (scan_lane_steer),
+        .scan_elements          (scan_elements),
+        .scan_bank_loaded       (scan_bank_loaded),
+        .scan_bank_vector       (scan_bank_vector),
+        .scan_credit            (scan_credit),
+        .scan_quadratic_reserve (scan_quadratic_reserve),
+        .scan_column_done       (scan_column_done),
+        .scan_quadratic_issue   (scan_quadratic_issue),
+        .scan_quadratic_step    (scan_quadratic_step),
         .scan_lane_a         (scan_lane_a),
         .scan_lane_b         (scan_lane_b),
         .scan_terms_valid    (scan_terms_valid),
@@ -324,18 +326,20 @@ module capon_bf #(
     ) u_scan (
         .clk                 (clk_core),
         .rst_n               (core_rst_n),
+        .scan_en             (scan_en),
         .final_valid         (final_valid),
         .final_ready         (final_ready),
         .final_gate_last     (final_gate_last),
         .final_exponent      (final_exponent),
         .final_d             (final_d),
-        .final_release       (final_release),
-        .scan_lane_valid     (scan_lane_valid),
-        .scan_lane_ready     (scan_lane_ready),
-        .scan_lane_quadratic (scan_lane_quadratic),
-        .scan_lane_column    (scan_lane_column),
-        .scan_lane_slot      (scan_lane_slot),
-        .scan_lane_steer     (scan_lane_steer),
+        .scan_elements          (scan_elements),
+        .scan_bank_loaded       (scan_bank_loaded),
+        .scan_bank_vector       (scan_bank_vector),
+        .scan_credit            (scan_credit),
+        .scan_quadratic_reserve (scan_quadratic_reserve),
+        .scan_column_done       (scan_column_done),
+        .scan_quadratic_issue   (scan_quadratic_issue),
+        .scan_quadratic_step    (scan_quadratic_step),
         .scan_lane_a         (scan_lane_a),
         .scan_lane_b         (scan_lane_b),
         .scan_terms_valid    (scan_terms_valid),

@@ -4,6 +4,7 @@ module steering_scan #(
 ) (
     input  logic                     clk,
     input  logic                     rst_n,
+    input  logic                     scan_en,
 
     // Final state from the engine
     input  logic                     final_valid,
@@ -11,15 +12,16 @@ module steering_scan #(
     input  logic                     final_gate_last,
     input  logic [4:0]               final_exponent,
     input  logic [23:0]              final_d,
-    output logic                     final_release,
 
-    // Lanes, shared with the engine
-    output logic                     scan_lane_valid,
-    input  logic                     scan_lane_ready,
-    output logic                     scan_lane_quadratic,
-    output logic [2:0]               scan_lane_column,
-    output logic [1:0]               scan_lane_slot,
-    output logic [31:0]              scan_lane_steer,
+    // Lanes, scheduled by the engine
+    output logic [511:0]             scan_elements,
+    output logic [1:0]               scan_bank_loaded,
+    output logic [7:0]               scan_bank_vector,
+    output logic                     scan_credit,
+    input  logic                     scan_quadratic_reserve,
+    input  logic                     scan_column_done,
+    input  logic                     scan_quadratic_issue,
+    input  logic                     scan_quadratic_step,
     output logic [LANES*32-1:0]      scan_lane_a,
     output logic [LANES*32-1:0]      scan_lane_b,
     input  logic                     scan_terms_valid,
@@ -47,21 +49,45 @@ module steering_scan #(
 );
 
     localparam int SLOTS   = (8 + LANES - 1) / LANES;
-    localparam int Y_STEPS = 8 * SLOTS;
     localparam int CREDITS = 4;
-    localparam int DONE_BITS = (SLOTS + 2 > 4) ? SLOTS + 2 : 4;
 
     // GATE SEQUENCE
-    logic        y_active;          // column ops of the current gate remain
+    // The engine reads the gate's state and issues the column ops of each vector;
+    // the scan counts the vectors by their last column op.
+    logic        gate_active;
     logic [3:0]  y_vector;
-    logic [4:0]  y_step;
     logic        gate_last;
     logic [4:0]  gate_exponent;
     logic [23:0] gate_d;
     logic        take_gate;
 
-    assign final_ready = !y_active;
+    assign final_ready = !gate_active;
     assign take_gate   = final_valid && final_ready;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gate_active <= 1'b0;
+            y_vector    <= 4'd0;
+        end else begin
+            if (take_gate) begin
+                gate_active <= 1'b1;
+                y_vector    <= 4'd0;
+            end else if (scan_column_done) begin
+                y_vector <= y_vector + 4'd1;
+                if (y_vector == 4'd15) begin
+                    gate_active <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (take_gate) begin
+            gate_last     <= final_gate_last;
+            gate_exponent <= final_exponent;
+            gate_d        <= final_d;
+        end
+    end
 
     // STEERING ELEMENTS
     // Two banks of eight elements, bank = vector parity. A bank is refilled once
@@ -69,6 +95,7 @@ module steering_scan #(
     logic [31:0] element [2][8];
     logic        bank_loaded [2];
     logic        bank_fetching [2];
+    logic [3:0]  bank_vector [2];
     logic [4:0]  fetch_count;       // vectors fetched for the current gate
     logic [1:0]  fetch_next;        // vectors fetched ahead for the next gate
     logic [1:0]  fetch_word;
@@ -82,9 +109,9 @@ module steering_scan #(
         fetch_for_next = 1'b0;
         fetch_vector   = 4'(fetch_count);
         if (!fetch_active) begin
-            if ((y_active || take_gate) && (fetch_count < 5'd16)) begin
+            if ((gate_active || take_gate) && (fetch_count < 5'd16)) begin
                 fetch_start = !bank_loaded[fetch_count[0]] && !bank_fetching[fetch_count[0]];
-            end else if (y_active && (fetch_count == 5'd16) && !gate_last && (fetch_next < 2'd2)) begin
+            end else if (gate_active && (fetch_count == 5'd16) && !gate_last && (fetch_next < 2'd2)) begin
                 fetch_for_next = 1'b1;
                 fetch_vector   = 4'(fetch_next);
                 fetch_start    = !bank_loaded[fetch_next[0]] && !bank_fetching[fetch_next[0]];
@@ -170,117 +197,19 @@ module steering_scan #(
             end
 
             assign element[b][j] = value;
-        end
-    end
-
-    // QUADRATIC OPS AND CREDITS
-    logic        quadratic_pending;
-    logic [1:0]  quadratic_step;
-    logic        quadratic_bank;
-    logic [2:0]  in_flight;
-    logic [2:0]  fifo_count;
-    logic        fifo_push;
-    logic        credit;
-    logic        issue_quadratic;
-    logic        issue_column;
-    logic        last_column_op;
-
-    assign credit = (3'(in_flight) + fifo_count) < 3'(CREDITS);
-    assign last_column_op = (y_step == 5'(Y_STEPS - 1));
-
-    always_comb begin
-        scan_lane_valid     = 1'b0;
-        scan_lane_quadratic = 1'b0;
-        if (quadratic_pending && ((quadratic_step != 2'd0) || credit)) begin
-            scan_lane_valid     = 1'b1;
-            scan_lane_quadratic = 1'b1;
-        end else if (y_active && bank_loaded[y_vector[0]] && !(last_column_op && quadratic_pending)) begin
-            scan_lane_valid = 1'b1;
-        end
-    end
-
-    assign issue_quadratic = scan_lane_valid && scan_lane_ready && scan_lane_quadratic;
-    assign issue_column    = scan_lane_valid && scan_lane_ready && !scan_lane_quadratic;
-
-    assign scan_lane_column = 3'(y_step / 5'(SLOTS));
-    assign scan_lane_slot   = scan_lane_quadratic ? quadratic_step : 2'(y_step % 5'(SLOTS));
-
-    always_comb begin
-        scan_lane_steer = 32'd0;
-        for (int j = 0; j < 8; j++) begin
-            if (scan_lane_column == 3'(j)) begin
-                scan_lane_steer = y_vector[0] ? element[1][j] : element[0][j];
-            end
-        end
-    end
-
-    // COLUMN OPS
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            y_active <= 1'b0;
-            y_vector <= 4'd0;
-            y_step   <= 5'd0;
-        end else begin
-            if (take_gate) begin
-                y_active <= 1'b1;
-                y_vector <= 4'd0;
-                y_step   <= 5'd0;
-            end else if (issue_column) begin
-                if (last_column_op) begin
-                    y_step   <= 5'd0;
-                    y_vector <= y_vector + 4'd1;
-                    if (y_vector == 4'd15) begin
-                        y_active <= 1'b0;
-                    end
-                end else begin
-                    y_step <= y_step + 5'd1;
-                end
-            end
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (take_gate) begin
-            gate_last     <= final_gate_last;
-            gate_exponent <= final_exponent;
-            gate_d        <= final_d;
-        end
-    end
-
-    // The buffer is free once the last column op of vector 15 is issued
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            final_release <= 1'b0;
-        end else begin
-            final_release <= issue_column && last_column_op && (y_vector == 4'd15);
-        end
-    end
-
-    // Bank flags
-    for (genvar b = 0; b < 2; b++) begin : g_bank_flags
-        always_ff @(posedge clk or negedge rst_n) begin
-            if (!rst_n) begin
-                bank_loaded[b]   <= 1'b0;
-                bank_fetching[b] <= 1'b0;
-            end else begin
-                if (fetch_start && (fetch_vector[0] == 1'(b))) begin
-                    bank_fetching[b] <= 1'b1;
-                end else if (land_valid[2] && (land_bank[2] == 1'(b)) && (land_word[2] == 2'd3)) begin
-                    bank_fetching[b] <= 1'b0;
-                    bank_loaded[b]   <= 1'b1;
-                end
-                if (issue_quadratic && (quadratic_step == 2'(SLOTS - 1)) && (quadratic_bank == 1'(b))) begin
-                    bank_loaded[b] <= 1'b0;
-                end
-            end
+            assign scan_elements[256 * b + 32 * j +: 32] = value;
         end
     end
 
     // NORMALISE y
-    logic [DONE_BITS-1:0] column_done;    // last column op, delayed
-    logic [4:0]         shift_y;
+    // Three cycles after the last column op of a vector every row of y is final, and
+    // the width of y is taken then. The next vector starts with the two ops of word 0
+    // that reach only rows 0 to 3, so slot s is shifted and taken s cycles after the
+    // width.
+    logic [4:0]         column_done;      // last column op, delayed
     logic [15:0]        yhat_re [8];
     logic [15:0]        yhat_im [8];
+    logic [4:0]         shift_y;
     logic [3:0]         norm_vector;
     logic               norm_bank;
     logic               norm_gate_last;
@@ -291,7 +220,7 @@ module steering_scan #(
         if (!rst_n) begin
             column_done <= '0;
         end else begin
-            column_done <= {column_done[DONE_BITS-2:0], issue_column && last_column_op};
+            column_done <= {column_done[3:0], scan_column_done};
         end
     end
 
@@ -299,9 +228,6 @@ module steering_scan #(
         return scan_accumulators[(l * SLOTS + s) * 72 +: 72];
     endfunction
 
-    // Three cycles after the last column op every slot is final, and the
-    // width of y is taken then. The next vector's first ops restart slot s
-    // one cycle later than that, so slot s is shifted s cycles after the width.
     logic [4:0] shift_now;
 
     always_comb begin
@@ -350,16 +276,26 @@ module steering_scan #(
     end
 
     for (genvar s = 0; s < SLOTS; s++) begin : g_yhat
+        logic load;
+        logic gated_clk;
+
+        assign load = column_done[2 + s];
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
         for (genvar l = 0; l < LANES; l++) begin : g_lane
             if (l + LANES * s < 8) begin : g_entry
                 logic [15:0] value_re;
                 logic [15:0] value_im;
 
-                always_ff @(posedge clk) begin
-                    if (column_done[2 + s]) begin
-                        value_re <= yhat_lane_re[l];
-                        value_im <= yhat_lane_im[l];
-                    end
+                always_ff @(posedge gated_clk) begin
+                    value_re <= yhat_lane_re[l];
+                    value_im <= yhat_lane_im[l];
                 end
 
                 assign yhat_re[l + LANES * s] = value_re;
@@ -370,7 +306,7 @@ module steering_scan #(
 
     // A new gate may be taken before the vector is normalised, so its context is kept here
     always_ff @(posedge clk) begin
-        if (issue_column && last_column_op) begin
+        if (scan_column_done) begin
             norm_vector    <= y_vector;
             norm_bank      <= y_vector[0];
             norm_gate_last <= gate_last;
@@ -379,19 +315,53 @@ module steering_scan #(
         end
     end
 
-    // Quadratic op operands
-    for (genvar l = 0; l < LANES; l++) begin : g_quadratic
-        always_comb begin
-            scan_lane_a[32*l +: 32] = 32'd0;
-            scan_lane_b[32*l +: 32] = 32'd0;
+    // QUADRATIC OPS AND CREDITS
+    // The engine reserves a vector's two quadratic ops with its last column word,
+    // and only while a credit is free, so that the power FIFO never overflows.
+    logic [2:0] reserved;
+    logic [2:0] in_flight;
+    logic [2:0] fifo_count;
+    logic       fifo_push;
+
+    assign scan_credit = (reserved + in_flight + fifo_count) < 3'(CREDITS);
+
+    always_comb begin
+        scan_lane_a = '0;
+        scan_lane_b = '0;
+        for (int l = 0; l < LANES; l++) begin
             for (int s = 0; s < SLOTS; s++) begin
-                if ((l + LANES * s < 8) && (quadratic_step == 2'(s))) begin
+                if ((l + LANES * s < 8) && (scan_quadratic_step == 1'(s))) begin
                     scan_lane_a[32*l +: 32] = {yhat_im[l + LANES * s], yhat_re[l + LANES * s]};
-                    scan_lane_b[32*l +: 32] = quadratic_bank ? element[1][l + LANES * s] : element[0][l + LANES * s];
+                    scan_lane_b[32*l +: 32] = norm_bank ? element[1][l + LANES * s] : element[0][l + LANES * s];
                 end
             end
         end
     end
+
+    // Bank flags
+    for (genvar b = 0; b < 2; b++) begin : g_bank_flags
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                bank_loaded[b]   <= 1'b0;
+                bank_fetching[b] <= 1'b0;
+                bank_vector[b]   <= 4'd0;
+            end else begin
+                if (fetch_start && (fetch_vector[0] == 1'(b))) begin
+                    bank_fetching[b] <= 1'b1;
+                    bank_vector[b]   <= fetch_vector;
+                end else if (land_valid[2] && (land_bank[2] == 1'(b)) && (land_word[2] == 2'd3)) begin
+                    bank_fetching[b] <= 1'b0;
+                    bank_loaded[b]   <= 1'b1;
+                end
+                if (scan_quadratic_issue && scan_quadratic_step && (norm_bank == 1'(b))) begin
+                    bank_loaded[b] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign scan_bank_loaded = {bank_loaded[1], bank_loaded[0]};
+    assign scan_bank_vector = {bank_vector[1], bank_vector[0]};
 
     // Vector metadata for the quadratic form
     logic [3:0]  form_vector;
@@ -402,25 +372,24 @@ module steering_scan #(
     logic [1:0]  terms_seen;
     logic signed [37:0] form_sum;
     logic        form_valid;
+    logic        quadratic_open;    // the vector's quadratic ops are still to issue
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            quadratic_pending <= 1'b0;
-            quadratic_step    <= 2'd0;
-            quadratic_bank    <= 1'b0;
-            in_flight         <= 3'd0;
-            terms_seen        <= 2'd0;
-            form_valid        <= 1'b0;
+            reserved       <= 3'd0;
+            in_flight      <= 3'd0;
+            terms_seen     <= 2'd0;
+            form_valid     <= 1'b0;
+            quadratic_open <= 1'b0;
         end else begin
-            if (column_done[3]) begin
-                quadratic_pending <= 1'b1;
-                quadratic_step    <= 2'd0;
-                quadratic_bank    <= norm_bank;
-            end else if (issue_quadratic) begin
-                if (quadratic_step == 2'(SLOTS - 1)) begin
-                    quadratic_pending <= 1'b0;
-                end
-                quadratic_step <= quadratic_step + 2'd1;
+            reserved  <= reserved + (scan_quadratic_reserve ? 3'd1 : 3'd0)
+                                  - ((scan_quadratic_issue && !scan_quadratic_step) ? 3'd1 : 3'd0);
+            in_flight <= in_flight + ((scan_quadratic_issue && !scan_quadratic_step) ? 3'd1 : 3'd0)
+                                   - (fifo_push ? 3'd1 : 3'd0);
+            if (scan_column_done) begin
+                quadratic_open <= 1'b1;
+            end else if (scan_quadratic_issue && scan_quadratic_step) begin
+                quadratic_open <= 1'b0;
             end
 
             form_valid <= 1'b0;
@@ -432,14 +401,21 @@ module steering_scan #(
                     terms_seen <= terms_seen + 2'd1;
                 end
             end
+        end
+    end
 
-            in_flight <= in_flight + ((issue_quadratic && (quadratic_step == 2'd0)) ? 3'd1 : 3'd0)
-                                   - (fifo_push ? 3'd1 : 3'd0);
+    // The engine plans a vector's quadratic ops before the next vector's last column op
+    always_ff @(posedge clk) begin
+        if (rst_n && scan_column_done) begin
+            assert (!quadratic_open);
+        end
+        if (rst_n && scan_quadratic_issue) begin
+            assert (quadratic_open && (column_done[3:0] == 4'd0));
         end
     end
 
     always_ff @(posedge clk) begin
-        if (issue_quadratic && (quadratic_step == 2'd0)) begin
+        if (scan_quadratic_issue && !scan_quadratic_step) begin
             form_vector    <= norm_vector;
             form_shift     <= shift_y;
             form_gate_last <= norm_gate_last;

@@ -1,4 +1,4 @@
-// Rank-one update of the gate state: sample assembly, operand store, lane schedule, reciprocal and write-back.
+// Rank-one update of the gate state: sample assembly, word schedule, lane operands, reciprocal and write-back.
 module update_engine #(
     parameter int LANES = 4
 ) (
@@ -40,15 +40,16 @@ module update_engine #(
     output logic                     final_gate_last,
     output logic [4:0]               final_exponent,
     output logic [23:0]              final_d,
-    input  logic                     final_release,  // scan has read the last state entry
 
-    // Lane requests of the scan
-    input  logic                     scan_lane_valid,
-    output logic                     scan_lane_ready,
-    input  logic                     scan_lane_quadratic, // 0: y = M s column, 1: s^H y terms
-    input  logic [2:0]               scan_lane_column,
-    input  logic [1:0]               scan_lane_slot,
-    input  logic [31:0]              scan_lane_steer,     // element s_j for a column op
+    // Column ops and quadratic ops of the scan
+    input  logic [511:0]             scan_elements,       // two banks of eight {im, re} elements
+    input  logic [1:0]               scan_bank_loaded,
+    input  logic [7:0]               scan_bank_vector,    // vector held by each bank
+    input  logic                     scan_credit,         // a vector's quadratic ops may be reserved
+    output logic                     scan_quadratic_reserve,
+    output logic                     scan_column_done,    // last column op of a vector issued
+    output logic                     scan_quadratic_issue,
+    output logic                     scan_quadratic_step,
     input  logic [LANES*32-1:0]      scan_lane_a,         // {im, re} per lane for a quadratic op
     input  logic [LANES*32-1:0]      scan_lane_b,
     output logic                     scan_terms_valid,    // results of a quadratic op
@@ -65,8 +66,10 @@ module update_engine #(
 
     // SIZES AND SCHEDULE
     localparam int SLOTS    = (8 + LANES - 1) / LANES;
-    localparam int OFF_OPS  = (28 + LANES - 1) / LANES;
+    localparam int OFF_OPS  = 7;
     localparam int INTERVAL = (128 + LANES - 1) / LANES;
+    localparam int WORD_OPS = 4;      // lane ops fed by one state word
+    localparam int HORIZON  = 48;     // cycles of lane use planned ahead
 
     // Chain steps, counted from the cycle in which k is complete
     localparam int T_ALPHA  = 2;
@@ -82,6 +85,7 @@ module update_engine #(
     localparam int T_OFF    = 17 + 2 * SLOTS;
     localparam int T_END    = 16 + 2 * SLOTS + OFF_OPS;
     localparam int T_FREE   = 2 + SLOTS;
+    localparam int T_FETCH  = T_POST - 5;  // read of the diagonal word, which lands at T_POST - 1
 
     // Post steps, counted from T_POST
     localparam int P_MAX    = 1;
@@ -89,69 +93,172 @@ module update_engine #(
     localparam int P_ROUND  = SLOTS + 2;
     localparam int P_END    = SLOTS + 1 + OFF_OPS;
 
-    // ENTRY TABLES
-    // Off-diagonal entry n (0..27) is O_ij for i < j in row-major order.
-    function automatic int pair_row(input int n);
+    // The word order below gives every lane four products a word at four lanes only
+    if (LANES != 4) begin : g_lanes_check
+        $error("update_engine: the state word order is laid out for four lanes");
+    end
+
+    // Lane cycles of one chain, relative to its start
+    function automatic logic [HORIZON-1:0] chain_pattern();
+        logic [HORIZON-1:0] pattern;
+        pattern = '0;
+        for (int t = 0; t < HORIZON; t++) begin
+            if (((t >= T_ALPHA) && (t < T_ALPHA + SLOTS)) || ((t >= T_KPRIME) && (t < T_KPRIME + SLOTS))
+                || ((t >= T_DIAG) && (t < T_DIAG + SLOTS)) || ((t >= T_OFF) && (t <= T_END))) begin
+                pattern[t] = 1'b1;
+            end
+        end
+        return pattern;
+    endfunction
+
+    localparam logic [HORIZON-1:0] CHAIN_LANES = chain_pattern();
+
+
+    // STATE WORD ORDER
+    // Slot p of word w holds O_ij (row i < column j), except word 0 slots 0 to 3,
+    // which hold the diagonal pair {D_(p+4), D_p}. Each word gives every lane four
+    // products, and a product of row i goes to lane i mod 4.
+    function automatic int slot_row(input int w, input int p);
+        case (w * 8 + p)
+            0, 1, 2, 3: return p;
+            4:  return 0;
+            5:  return 1;
+            6:  return 4;
+            7:  return 5;
+            8:  return 0;
+            9:  return 1;
+            10: return 2;
+            11: return 3;
+            12: return 0;
+            13: return 0;
+            14: return 2;
+            15: return 2;
+            16: return 0;
+            17: return 0;
+            18: return 1;
+            19: return 1;
+            20: return 1;
+            21: return 3;
+            22: return 0;
+            23: return 1;
+            24: return 4;
+            25: return 2;
+            26: return 4;
+            27: return 3;
+            28: return 2;
+            29: return 3;
+            30: return 5;
+            default: return 6;
+        endcase
+    endfunction
+
+    function automatic int slot_column(input int w, input int p);
+        case (w * 8 + p)
+            0, 1, 2, 3: return p + 4;
+            4:  return 3;
+            5:  return 2;
+            6:  return 7;
+            7:  return 6;
+            8:  return 4;
+            9:  return 5;
+            10: return 6;
+            11: return 7;
+            12: return 1;
+            13: return 5;
+            14: return 3;
+            15: return 7;
+            16: return 2;
+            17: return 6;
+            18: return 3;
+            19: return 7;
+            20: return 4;
+            21: return 6;
+            22: return 7;
+            23: return 6;
+            24: return 5;
+            25: return 4;
+            26: return 6;
+            27: return 4;
+            28: return 5;
+            29: return 5;
+            30: return 7;
+            default: return 7;
+        endcase
+    endfunction
+
+    function automatic logic diagonal_slot(input int w, input int p);
+        return (w == 0) && (p < 4);
+    endfunction
+
+    // Product q (0..15) of word w comes from slot q / 2. An off-diagonal slot gives
+    // M_ij first and M_ji = conj(O_ij) second; a diagonal slot gives D_p, then D_(p+4).
+    function automatic int product_row(input int w, input int q);
+        return (q % 2 == 0) ? slot_row(w, q / 2) : slot_column(w, q / 2);
+    endfunction
+
+    function automatic int product_column(input int w, input int q);
+        if (diagonal_slot(w, q / 2)) begin
+            return product_row(w, q);
+        end
+        return (q % 2 == 0) ? slot_column(w, q / 2) : slot_row(w, q / 2);
+    endfunction
+
+    // Product that lane l takes in cycle c of word w: its own products in order of column
+    function automatic int lane_product(input int w, input int c, input int l);
         int count;
         count = 0;
-        for (int i = 0; i < 8; i++) begin
-            for (int j = i + 1; j < 8; j++) begin
-                if (count == n) begin
-                    return i;
+        for (int column = 0; column < 8; column++) begin
+            for (int q = 0; q < 16; q++) begin
+                if ((product_row(w, q) % LANES == l) && (product_column(w, q) == column)) begin
+                    if (count == c) begin
+                        return q;
+                    end
+                    count++;
                 end
-                count++;
             end
         end
         return 0;
     endfunction
 
-    function automatic int pair_column(input int n);
-        int count;
-        count = 0;
-        for (int i = 0; i < 8; i++) begin
-            for (int j = i + 1; j < 8; j++) begin
-                if (count == n) begin
-                    return j;
-                end
-                count++;
+    // The first product of a row in the four words starts its accumulator
+    function automatic logic product_first(input int w, input int c, input int l);
+        int row;
+        row = product_row(w, lane_product(w, c, l));
+        for (int earlier = 0; earlier < w * WORD_OPS + c; earlier++) begin
+            if (product_row(earlier / WORD_OPS, lane_product(earlier / WORD_OPS, earlier % WORD_OPS, l)) == row) begin
+                return 1'b0;
             end
         end
-        return 0;
+        return 1'b1;
     endfunction
 
-    function automatic int pair_index(input int i, input int j);
-        return i * 7 - (i * (i - 1)) / 2 + (j - i - 1);
+    // Off-diagonal op k of the chain covers word (k + 1) / 2: slots 4 to 7 of word 0,
+    // then slots 0 to 3 and 4 to 7 of words 1 to 3, lane l on slot l of the half
+    function automatic int off_word(input int k);
+        return (k + 1) / 2;
     endfunction
 
-    // Word of an off-diagonal entry; word 0 also holds the diagonal
-    function automatic int entry_word(input int n);
-        return (n + 4) / 8;
+    function automatic int off_slot(input int k, input int l);
+        return ((k % 2 == 1) ? 0 : 4) + l;
     endfunction
 
-    // Last off-diagonal op that touches word w
-    function automatic int word_last_op(input int w);
-        return (w == 0) ? (3 / LANES) : ((8 * w + 3) / LANES);
-    endfunction
-
-    // Words that column j of M x needs
-    function automatic logic [3:0] column_words(input int j);
-        if (j == 0) begin
-            return 4'b0011;
-        end else if (j <= 2) begin
-            return 4'b0111;
+    // The scan takes rows 0 to 3 of y one cycle before rows 4 to 7, so the first two
+    // ops of word 0 must reach rows 0 to 3 only
+    function automatic logic word0_opens_low_rows();
+        for (int c = 0; c < 2; c++) begin
+            for (int l = 0; l < LANES; l++) begin
+                if (product_row(0, lane_product(0, c, l)) >= LANES) begin
+                    return 1'b0;
+                end
+            end
         end
-        return 4'b1111;
+        return 1'b1;
     endfunction
 
-    // Beats that hold channel j
-    function automatic int channel_beat(input int j);
-        if (j <= 1) begin
-            return 0;
-        end else if (j <= 4) begin
-            return 1;
-        end
-        return 2;
-    endfunction
+    if (!word0_opens_low_rows()) begin : g_order_check
+        $error("update_engine: the first two ops of word 0 reach rows 4 to 7");
+    end
+
 
     // floor(value * 2^amount) limited to +-2^30, for amount <= 13. The value is
     // first placed 13 bits up, so a single right shifter serves both directions.
@@ -173,28 +280,8 @@ module update_engine #(
         return wide[31:0];
     endfunction
 
-    // OPERAND STORE
-    logic [15:0] store_diag [2][8];
-    logic [31:0] store_off  [2][28];
-    logic [63:0] store_x    [2][3];
-    logic [255:0] store_word [2][4];
-
-    // Stored word of M_ij: index into the diagonal (0..7) or the off-diagonal (8..35)
-    function automatic int entry_index(input int i, input int j);
-        if (i == j) begin
-            return i;
-        end else if (i < j) begin
-            return 8 + pair_index(i, j);
-        end
-        return 8 + pair_index(j, i);
-    endfunction
-
-    function automatic logic [31:0] stored_entry(input logic c, input int index);
-        if (index < 8) begin
-            return {16'd0, store_diag[c][index]};
-        end
-        return store_off[c][index - 8];
-    endfunction
+    // SAMPLES
+    logic [63:0] store_x [2][3];
 
     function automatic logic [31:0] sample_channel(input logic c, input int j);
         logic [191:0] x;
@@ -205,7 +292,9 @@ module update_engine #(
     endfunction
 
     // CONTEXTS
-    // A context holds one gate from its first beat until its chain has read x.
+    // A context holds one gate from its first beat until its chain has read x. On a
+    // dwell's last pulse it is held until the scan has issued the gate's last column
+    // op, because the scan accumulates y in the context's lane banks.
     logic        ctx_busy      [2];
     logic [7:0]  ctx_gate      [2];
     logic        ctx_first     [2];
@@ -215,18 +304,34 @@ module update_engine #(
     logic [4:0]  ctx_exponent  [2];
     logic [2:0]  ctx_beats     [2];
     logic [15:0] ctx_spread    [2];
-    logic [4:0]  ctx_step      [2];    // next M x op, column * SLOTS + slot
+    logic [2:0]  ctx_word      [2];    // next state word of M x, 4 when all are planned
     logic [1:0]  ctx_countdown [2];    // cycles until k is complete
     logic        ctx_k_ready   [2];
-    logic [3:0]  word_valid    [2];    // word holds this context's gate
-    logic [3:0]  word_pending  [2];    // read issued, not yet landed
-    logic [3:0]  word_lock     [2];    // an older gate still needs the word, no read
-    logic [3:0]  word_hold     [2];    // an older gate still needs the word, no identity load
 
     logic alloc_pointer;                // context for the next first beat
     logic fill_pointer;                 // context that takes beats 1 and 2
     logic chain_pointer;                // context whose k goes to the chain next
     logic older_pointer;                // earlier of the two busy contexts
+
+    // Chain and post
+    logic        chain_active;
+    logic [5:0]  chain_time;
+    logic        chain_context;
+    logic [7:0]  chain_gate;
+    logic        chain_first;
+    logic        post_busy;
+    logic        post_active;
+    logic [5:0]  post_time;
+    logic [7:0]  post_gate;
+    logic        post_first;
+    logic [3:0]  post_written;
+    logic        write_decide;
+    logic [1:0]  write_decide_word;
+    logic        chain_read;
+    logic [1:0]  chain_read_word;
+    logic [7:0]  chain_read_gate;
+    logic        ctx_chained [2];
+    logic        ctx_scan_hold [2];
 
     // SAMPLE INTAKE
     logic [7:0] since_start;
@@ -323,12 +428,399 @@ module update_engine #(
         spread_partial <= incoming_spread;
     end
 
-    // LANE SELECTION
-    logic [5:0]  chain_time;
-    logic        chain_active;
-    logic        chain_context;
-    logic [7:0]  chain_gate;
+    // LANE PLAN
+    // Every lane op is planned when it is decided, HORIZON cycles ahead at most:
+    // a chain's 13 ops when it starts, a state word's four ops when its read is
+    // decided (from the cycle it lands), and a scan vector's two quadratic ops with
+    // its last word. Bit 0 is the present cycle.
+    logic [HORIZON-1:0] lane_plan;      // any planned op
+    logic [HORIZON-1:0] word_plan;      // ops of state words
+    logic [HORIZON-1:0] quadratic_plan; // quadratic ops of the scan
 
+    logic               chain_start;
+    logic [HORIZON-1:0] chain_claim;
+    logic               word_decide;
+    logic               word_scan;
+    logic               word_context;
+    logic [1:0]         word_index;
+    logic               word_quadratic;
+    logic [HORIZON-1:0] word_claim;
+    logic [HORIZON-1:0] quadratic_claim;
+    logic               word_fits;
+    logic               quadratic_fits;
+
+    // A chain is planned in the cycle after the last word of its M x is decided, from
+    // the cycle its k will be complete (or the chain before it ends), so that the next
+    // gate's words keep off its lane cycles. A chain that was not planned claims them
+    // when it starts.
+    logic               chain_planned;
+    logic [5:0]         chain_countdown;
+    logic               chain_on_plan;
+    logic               plan_request;
+    logic [3:0]         plan_last;          // last op of the word, counted from the next cycle
+    logic               chain_plan_now;
+    logic [5:0]         chain_plan_offset;
+    logic [HORIZON-1:0] chain_plan_claim;
+
+    assign chain_on_plan = chain_planned && (chain_countdown == 6'd0);
+    assign chain_claim   = (chain_start && !chain_on_plan) ? CHAIN_LANES : '0;
+
+    // A word's four ops take the first four free cycles of the eight from its landing
+    // cycle; a scan vector's last word also takes the first two free cycles of the
+    // eight from five cycles after its last op, when the vector's y has been normalised.
+    localparam int WINDOW = 8;
+
+    logic [HORIZON-1:0] free;
+    logic [WINDOW-1:0]  word_pick;
+    logic [2:0]         word_last;          // place of the fourth op in the window
+    logic [WINDOW-1:0]  quadratic_pick;
+
+    assign free = ~(lane_plan | chain_claim);
+
+    always_comb begin
+        logic [2:0] taken;
+        word_pick = '0;
+        word_last = 3'd0;
+        taken     = 3'd0;
+        for (int t = 0; t < WINDOW; t++) begin
+            if (free[4 + t] && (taken < 3'(WORD_OPS))) begin
+                word_pick[t] = 1'b1;
+                word_last    = 3'(t);
+                taken        = taken + 3'd1;
+            end
+        end
+        word_fits  = (taken == 3'(WORD_OPS));
+        word_claim = HORIZON'(word_pick) << 4;
+    end
+
+    always_comb begin
+        logic [WINDOW-1:0] window;
+        logic [1:0]        taken;
+        window = '0;
+        for (int t = 0; t < WINDOW; t++) begin
+            if (word_last == 3'(t)) begin
+                window = free[9 + t +: WINDOW];
+            end
+        end
+        quadratic_pick = '0;
+        taken          = 2'd0;
+        for (int t = 0; t < WINDOW; t++) begin
+            if (window[t] && (taken < 2'd2)) begin
+                quadratic_pick[t] = 1'b1;
+                taken             = taken + 2'd1;
+            end
+        end
+        quadratic_fits  = (taken == 2'd2);
+        quadratic_claim = HORIZON'(quadratic_pick) << (9 + int'(word_last));
+    end
+
+    always_comb begin
+        logic [5:0] start;
+        start = 6'(plan_last) + 6'd3;
+        if (chain_active && ((6'(T_END) - chain_time) > start)) begin
+            start = 6'(T_END) - chain_time;
+        end
+        chain_plan_offset = start;
+        chain_plan_claim  = CHAIN_LANES << start;
+        chain_plan_now    = plan_request && !chain_planned && (int'(start) + T_END < HORIZON)
+                            && ((chain_plan_claim & lane_plan) == '0);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        logic [HORIZON-1:0] word_new;
+        logic [HORIZON-1:0] quadratic_new;
+        if (!rst_n) begin
+            lane_plan       <= '0;
+            word_plan       <= '0;
+            quadratic_plan  <= '0;
+            chain_planned   <= 1'b0;
+            chain_countdown <= 6'd0;
+            plan_request    <= 1'b0;
+            plan_last       <= 4'd0;
+        end else begin
+            plan_request <= word_decide && !word_scan && (word_index == 2'd3) && (word_context == chain_pointer);
+            plan_last    <= 4'd3 + 4'(word_last);
+            if (chain_plan_now) begin
+                chain_planned   <= 1'b1;
+                chain_countdown <= chain_plan_offset - 6'd1;
+            end else if (chain_on_plan) begin
+                chain_planned <= 1'b0;
+            end else if (chain_planned) begin
+                chain_countdown <= chain_countdown - 6'd1;
+            end
+            word_new      = word_decide ? word_claim : '0;
+            quadratic_new = (word_decide && word_quadratic) ? quadratic_claim : '0;
+            lane_plan      <= (lane_plan | chain_claim | word_new | quadratic_new
+                               | (chain_plan_now ? chain_plan_claim : '0)) >> 1;
+            word_plan      <= (word_plan | word_new) >> 1;
+            quadratic_plan <= (quadratic_plan | quadratic_new) >> 1;
+        end
+    end
+
+    // STATE WORD REQUESTS
+    // M x of a context reads its four words in order, once every beat is in (or
+    // the last is taken now), since the ops start in the cycle the first word lands.
+    // A context on a dwell's first pulse reads nothing and takes the identity.
+    // The scan reads the four words of its gate once a vector, once the vector's
+    // elements are loaded.
+    logic        scan_active;        // column words of the gate remain to be read
+    logic        scan_buffer;
+    logic [7:0]  scan_gate;
+    logic [3:0]  scan_vector;
+    logic [1:0]  scan_word;
+
+    // Reads of the chain and the post: the diagonal word before the post starts,
+    // and words 1 to 3 four cycles ahead of their first rounding
+    always_comb begin
+        chain_read      = 1'b0;
+        chain_read_word = 2'd0;
+        chain_read_gate = post_gate;
+        if (chain_active && (chain_time == 6'(T_FETCH)) && !chain_first) begin
+            chain_read      = 1'b1;
+            chain_read_gate = chain_gate;
+        end
+        for (int w = 1; w < 4; w++) begin
+            if (post_active && !post_first && (post_time == 6'(P_ROUND + 2 * w - 1 - 4))) begin
+                chain_read      = 1'b1;
+                chain_read_word = 2'(w);
+            end
+        end
+    end
+
+    // A read may not meet a read of the chain, or a write of its own rank
+    function automatic logic port_free(input logic [7:0] gate);
+        return !chain_read && !(write_decide && (post_gate[0] == gate[0]));
+    endfunction
+
+    logic       beats_ready [2];
+    logic       qx_wanted   [2];
+
+    for (genvar c = 0; c < 2; c++) begin : g_want
+        always_comb begin
+            logic [7:0] gate;
+            logic       blocked;
+            gate = ctx_gate[c];
+            beats_ready[c] = (ctx_beats[c] == 3'b111)
+                             || ((ctx_beats[c] == 3'b011) && take_beat && (sample_beat == 2'd2) && (fill_pointer == 1'(c)));
+
+            // The previous update of the gate must have decided the write of the word
+            blocked = 1'b0;
+            if (chain_active && (chain_time <= 6'(T_POST)) && (chain_gate == gate)) begin
+                blocked = 1'b1;
+            end
+            for (int w = 0; w < 4; w++) begin
+                if (post_busy && (post_gate == gate) && (ctx_word[c] == 3'(w)) && !post_written[w]) begin
+                    blocked = 1'b1;
+                end
+            end
+            if (ctx_busy[1-c] && (older_pointer == 1'(1-c)) && !ctx_chained[1-c] && (ctx_gate[1-c] == gate)) begin
+                blocked = 1'b1;
+            end
+
+            qx_wanted[c] = ctx_busy[c] && !ctx_word[c][2] && beats_ready[c]
+                           && (ctx_first[c] || (!blocked && port_free(gate)));
+        end
+    end
+
+    logic scan_wanted;
+    logic scan_ready_vector;
+
+    always_comb begin
+        scan_ready_vector = scan_bank_loaded[scan_vector[0]]
+                            && (scan_bank_vector[4 * scan_vector[0] +: 4] == scan_vector);
+        scan_wanted = scan_active && scan_ready_vector && ((scan_word != 2'd3) || scan_credit) && port_free(scan_gate);
+    end
+
+    // One word at a time: a word lands only after every op of the word before it
+    logic       word_room;
+    logic       word_identity;
+    logic [7:0] word_gate;
+
+    assign word_room = (word_plan[HORIZON-1:5] == '0) && word_fits;
+
+    always_comb begin
+        word_decide   = 1'b0;
+        word_scan     = 1'b0;
+        word_context  = older_pointer;
+        word_identity = 1'b0;
+        word_index    = 2'd0;
+        word_gate     = ctx_gate[older_pointer];
+        if (qx_wanted[older_pointer]) begin
+            word_decide = 1'b1;
+        end else if (qx_wanted[~older_pointer]) begin
+            word_decide  = 1'b1;
+            word_context = ~older_pointer;
+        end else if (scan_wanted) begin
+            word_decide  = 1'b1;
+            word_scan    = 1'b1;
+            word_context = scan_buffer;
+        end
+        if (word_scan) begin
+            word_index = scan_word;
+            word_gate  = scan_gate;
+        end else begin
+            word_index    = ctx_word[word_context][1:0];
+            word_gate     = ctx_gate[word_context];
+            word_identity = ctx_first[word_context];
+        end
+        word_quadratic = word_scan && (scan_word == 2'd3);
+        if (!word_room || (word_quadratic && !quadratic_fits)) begin
+            word_decide = 1'b0;
+        end
+    end
+
+    assign scan_quadratic_reserve = word_decide && word_quadratic;
+
+    // Word tags, from the decision to the cycle the word lands
+    typedef struct packed {
+        logic       scan;
+        logic       bank;         // context whose lane banks take the ops
+        logic [1:0] index;
+        logic       identity;
+        logic       parity;       // element bank of the scan vector
+        logic       finish;       // last vector of the scan
+    } word_tag_t;
+
+    logic [3:0] tag_valid;
+    word_tag_t  word_tags [4];
+    word_tag_t  hold_tag;
+    word_tag_t  land_tag;
+    logic       land_valid;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= 4'd0;
+        end else begin
+            tag_valid <= {tag_valid[2:0], word_decide};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        word_tags[0].scan     <= word_scan;
+        word_tags[0].bank  <= word_context;
+        word_tags[0].index    <= word_index;
+        word_tags[0].identity <= word_identity;
+        word_tags[0].parity   <= scan_vector[0];
+        word_tags[0].finish   <= (scan_vector == 4'd15);
+        for (int n = 1; n < 4; n++) begin
+            word_tags[n].scan     <= word_tags[n-1].scan;
+            word_tags[n].bank  <= word_tags[n-1].bank;
+            word_tags[n].index    <= word_tags[n-1].index;
+            word_tags[n].identity <= word_tags[n-1].identity;
+            word_tags[n].parity   <= word_tags[n-1].parity;
+            word_tags[n].finish   <= word_tags[n-1].finish;
+        end
+    end
+
+    assign land_tag   = word_tags[3];
+    assign land_valid = tag_valid[3];
+
+    // STATE READS TO THE BANKS
+    logic read_clk;
+    logic read_load;
+
+    assign read_load = chain_read || (word_decide && !word_identity);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state_read_valid <= 1'b0;
+        end else begin
+            state_read_valid <= read_load;
+        end
+    end
+
+    clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_load),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        state_read_gate <= chain_read ? chain_read_gate : word_gate;
+        state_read_word <= chain_read ? chain_read_word : word_index;
+    end
+
+    // The exponent is read with the last word of M x, after the previous update of
+    // the gate has decided its last write
+    logic exp_read_load;
+    logic exp_read_clk;
+    logic [1:0] exp_capture [2];
+
+    assign exp_read_load = word_decide && !word_scan && !word_identity && (word_index == 2'd3);
+
+    clock_gate u_exp_read_gate (
+        .clk         (clk),
+        .enable      (exp_read_load),
+        .test_enable (scan_en),
+        .gated_clk   (exp_read_clk)
+    );
+
+    always_ff @(posedge exp_read_clk) begin
+        exp_read_gate <= word_gate;
+    end
+
+    // OPERAND WORD
+    // A word's first op may take it from the read register in the cycle it lands;
+    // the word is kept here for its other ops.
+    logic [255:0] hold_word;
+    logic [2:0]   hold_left;          // ops of the held word still to issue
+    logic         word_op;
+    logic         word_op_landing;
+    logic         hold_load;
+    logic         hold_clk;
+
+    assign word_op         = word_plan[0];
+    assign word_op_landing = word_op && (hold_left == 3'd0);
+    assign hold_load       = land_valid;
+
+    clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk) begin
+        hold_word <= state_read_data;
+        hold_tag  <= land_tag;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hold_left <= 3'd0;
+        end else begin
+            if (hold_load) begin
+                hold_left <= word_op_landing ? 3'(WORD_OPS - 1) : 3'(WORD_OPS);
+            end else if (word_op) begin
+                hold_left <= hold_left - 3'd1;
+            end
+        end
+    end
+
+    // Op now: its word, and which of the word's four ops it is
+    word_tag_t    op_tag;
+    logic [1:0]   op_index;
+    logic [255:0] op_source;
+
+    always_comb begin
+        op_tag    = word_op_landing ? land_tag : hold_tag;
+        op_index  = word_op_landing ? 2'd0 : 2'(3'(WORD_OPS) - hold_left);
+        op_source = word_op_landing ? state_read_data : hold_word;
+    end
+
+    // The plan never gives a word op to a cycle before its word lands
+    always_ff @(posedge clk) begin
+        if (rst_n && word_op_landing) begin
+            assert (land_valid);
+        end
+    end
+
+    logic op_last;
+
+    assign op_last = word_op && (op_index == 2'd3) && (op_tag.index == 2'd3);
+
+    // LANE SELECTION
     logic        chain_alpha_op;
     logic        chain_kprime_op;
     logic        chain_diag_op;
@@ -336,6 +828,7 @@ module update_engine #(
     logic        chain_uses_lanes;
     logic [1:0]  chain_slot;
     logic [3:0]  chain_off_index;
+    logic        quadratic_op;
 
     always_comb begin
         chain_alpha_op  = chain_active && (chain_time >= 6'(T_ALPHA)) && (chain_time < 6'(T_ALPHA + SLOTS));
@@ -354,45 +847,29 @@ module update_engine #(
         chain_off_index = 4'(chain_time - 6'(T_OFF));
     end
 
-    // M x readiness of each context
-    logic       ctx_op_ready [2];
-    logic [2:0] ctx_column   [2];
-    logic [1:0] ctx_slot     [2];
+    assign quadratic_op = quadratic_plan[0];
 
-    for (genvar c = 0; c < 2; c++) begin : g_ready
-        always_comb begin
-            ctx_column[c]   = 3'(ctx_step[c] / 5'(SLOTS));
-            ctx_slot[c]     = 2'(ctx_step[c] % 5'(SLOTS));
-            ctx_op_ready[c] = 1'b0;
-            if (ctx_busy[c] && (ctx_step[c] < 5'(8 * SLOTS))) begin
-                for (int j = 0; j < 8; j++) begin
-                    if (ctx_column[c] == 3'(j)) begin
-                        ctx_op_ready[c] = ctx_beats[c][channel_beat(j)]
-                                          && ((word_valid[c] & column_words(j)) == column_words(j));
-                    end
-                end
-            end
+    // Ops of the chain, of state words and of the scan's quadratic form never share a cycle
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!(chain_uses_lanes && (word_op || quadratic_op)));
+            assert (!(word_op && quadratic_op));
         end
     end
 
-    logic qx_issue;
-    logic qx_context;
+    logic quadratic_step;
 
-    always_comb begin
-        qx_issue   = 1'b0;
-        qx_context = older_pointer;
-        if (!chain_uses_lanes) begin
-            if (ctx_op_ready[older_pointer]) begin
-                qx_issue   = 1'b1;
-                qx_context = older_pointer;
-            end else if (ctx_op_ready[~older_pointer]) begin
-                qx_issue   = 1'b1;
-                qx_context = ~older_pointer;
-            end
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            quadratic_step <= 1'b0;
+        end else if (quadratic_op) begin
+            quadratic_step <= ~quadratic_step;
         end
     end
 
-    assign scan_lane_ready = !chain_uses_lanes && !qx_issue;
+    assign scan_quadratic_issue = quadratic_op;
+    assign scan_quadratic_step  = quadratic_step;
+    assign scan_column_done     = op_last && op_tag.scan;
 
     // LANE OPERANDS
     logic [15:0] khat_re [8];
@@ -400,7 +877,6 @@ module update_engine #(
     logic [15:0] kprime_re [8];
     logic [15:0] kprime_im [8];
     logic [14:0] recip_value;
-    logic        scan_buffer;
     logic        scan_view;
 
     logic                      lane_issue     [LANES];
@@ -425,56 +901,78 @@ module update_engine #(
         return sum[30:15];
     endfunction
 
-    for (genvar l = 0; l < LANES; l++) begin : g_operand
-        logic [31:0] entry;
-        logic        lower;
-        logic [31:0] channel;
-        logic [1:0]  slot;
-        logic        buffer;
-        logic [2:0]  column;
+    function automatic logic [31:0] scan_element(input logic bank, input int j);
+        return scan_elements[256 * int'(bank) + 32 * j +: 32];
+    endfunction
 
-        always_comb begin
-            buffer = qx_context;
-            column = ctx_column[qx_context];
-            slot   = ctx_slot[qx_context];
-            if (!chain_uses_lanes && !qx_issue && scan_lane_valid && !scan_lane_quadratic) begin
-                buffer = scan_buffer;
-                column = scan_lane_column;
-                slot   = scan_lane_slot;
+    // Columns of the word op now: the sample of its context, or the scan's vector
+    logic [255:0] op_columns;
+
+    always_comb begin
+        if (op_tag.scan) begin
+            op_columns = scan_elements[256 * int'(op_tag.parity) +: 256];
+        end else begin
+            for (int j = 0; j < 8; j++) begin
+                op_columns[32*j +: 32] = sample_channel(op_tag.bank, j);
             end
+        end
+    end
 
-            // M_ij for row i = l + LANES * slot; below the diagonal the stored
-            // word is conjugated after the select, to keep one negation a lane
-            entry = 32'd0;
-            lower = 1'b0;
-            for (int s = 0; s < SLOTS; s++) begin
-                for (int j = 0; j < 8; j++) begin
-                    if ((l + LANES * s < 8) && (slot == 2'(s)) && (column == 3'(j))) begin
-                        entry = stored_entry(buffer, entry_index(l + LANES * s, j));
-                        lower = (l + LANES * s > j);
+    for (genvar l = 0; l < LANES; l++) begin : g_operand
+        always_comb begin
+            logic [31:0] entry;
+            logic [31:0] channel;
+            logic [1:0]  kind;        // 0: O_ij, 1: conj(O_ij), 2: low diagonal, 3: high diagonal
+            logic [2:0]  slot;
+            logic [2:0]  row;
+            logic [2:0]  column;
+            logic        first;
+            int          q;
+
+            // Product of this lane in the word op now
+            kind   = 2'd0;
+            slot   = 3'd0;
+            row    = 3'(l);
+            column = 3'd0;
+            first  = 1'b0;
+            q      = 0;
+            for (int w = 0; w < 4; w++) begin
+                for (int c = 0; c < WORD_OPS; c++) begin
+                    if ((op_tag.index == 2'(w)) && (op_index == 2'(c))) begin
+                        q      = lane_product(w, c, l);
+                        row    = 3'(product_row(w, q));
+                        column = 3'(product_column(w, q));
+                        first  = product_first(w, c, l);
+                        slot   = 3'(q / 2);
+                        if (diagonal_slot(w, q / 2)) begin
+                            kind = (q % 2 == 0) ? 2'd2 : 2'd3;
+                        end else begin
+                            kind = (q % 2 == 0) ? 2'd0 : 2'd1;
+                        end
                     end
                 end
             end
-            if (lower) begin
-                entry[31:16] = -entry[31:16];
-            end
-            channel = 32'd0;
-            for (int j = 0; j < 8; j++) begin
-                if (column == 3'(j)) begin
-                    channel = sample_channel(buffer, j);
-                end
-            end
+            entry   = op_source[32 * slot +: 32];
+            channel = op_columns[32 * column +: 32];
 
             lane_issue[l]      = 1'b0;
             lane_a_re[l]       = entry[15:0];
-            lane_a_im[l]       = entry[31:16];
+            lane_a_im[l]       = (kind == 2'd1) ? -entry[31:16] : entry[31:16];
             lane_b_re[l]       = channel[15:0];
             lane_b_im[l]       = channel[31:16];
             lane_conjugate[l]  = 1'b0;
             lane_accumulate[l] = 1'b0;
-            lane_first[l]      = (column == 3'd0);
-            lane_bank[l]       = buffer;
-            lane_slot[l]       = slot;
+            lane_first[l]      = first;
+            lane_bank[l]       = op_tag.bank;
+            lane_slot[l]       = 2'(row / 3'(LANES));
+            if (kind[1]) begin
+                lane_a_re[l] = kind[0] ? entry[31:16] : entry[15:0];
+                lane_a_im[l] = 16'd0;
+            end
+            if (op_tag.identity) begin
+                lane_a_re[l] = kind[1] ? 16'd16384 : 16'd0;
+                lane_a_im[l] = 16'd0;
+            end
 
             if (chain_alpha_op) begin
                 // alpha terms conj(x_i) k_hat_i
@@ -513,34 +1011,27 @@ module update_engine #(
                     end
                 end
             end else if (chain_off_op) begin
-                // P_ij = k'_i conj(k_hat_j)
+                // P_ij = k'_i conj(k_hat_j), in the order of the state words
+                lane_issue[l]     = 1'b1;
                 lane_conjugate[l] = 1'b1;
                 for (int k = 0; k < OFF_OPS; k++) begin
-                    if ((LANES * k + l < 28) && (chain_off_index == 4'(k))) begin
-                        lane_issue[l] = 1'b1;
-                        lane_a_re[l]  = kprime_re[pair_row(LANES * k + l)];
-                        lane_a_im[l]  = kprime_im[pair_row(LANES * k + l)];
-                        lane_b_re[l]  = khat_re[pair_column(LANES * k + l)];
-                        lane_b_im[l]  = khat_im[pair_column(LANES * k + l)];
+                    if (chain_off_index == 4'(k)) begin
+                        lane_a_re[l] = kprime_re[slot_row(off_word(k), off_slot(k, l))];
+                        lane_a_im[l] = kprime_im[slot_row(off_word(k), off_slot(k, l))];
+                        lane_b_re[l] = khat_re[slot_column(off_word(k), off_slot(k, l))];
+                        lane_b_im[l] = khat_im[slot_column(off_word(k), off_slot(k, l))];
                     end
                 end
-            end else if (qx_issue) begin
-                lane_issue[l]      = (l + LANES * int'(ctx_slot[qx_context]) < 8);
+            end else if (word_op) begin
+                lane_issue[l]      = 1'b1;
                 lane_accumulate[l] = 1'b1;
-            end else if (scan_lane_valid) begin
-                if (scan_lane_quadratic) begin
-                    lane_issue[l]     = 1'b1;
-                    lane_conjugate[l] = 1'b1;
-                    lane_a_re[l]      = scan_lane_a[32*l +: 16];
-                    lane_a_im[l]      = scan_lane_a[32*l+16 +: 16];
-                    lane_b_re[l]      = scan_lane_b[32*l +: 16];
-                    lane_b_im[l]      = scan_lane_b[32*l+16 +: 16];
-                end else begin
-                    lane_issue[l]      = (l + LANES * int'(scan_lane_slot) < 8);
-                    lane_accumulate[l] = 1'b1;
-                    lane_b_re[l]       = scan_lane_steer[15:0];
-                    lane_b_im[l]       = scan_lane_steer[31:16];
-                end
+            end else if (quadratic_op) begin
+                lane_issue[l]     = 1'b1;
+                lane_conjugate[l] = 1'b1;
+                lane_a_re[l]      = scan_lane_a[32*l +: 16];
+                lane_a_im[l]      = scan_lane_a[32*l+16 +: 16];
+                lane_b_re[l]      = scan_lane_b[32*l +: 16];
+                lane_b_im[l]      = scan_lane_b[32*l+16 +: 16];
             end
         end
     end
@@ -605,45 +1096,52 @@ module update_engine #(
         assign scan_accumulators[SLOTS*72*l +: SLOTS*72] = lane_accumulators[l][int'(scan_view) * SLOTS*72 +: SLOTS*72];
     end
 
-    // The scan accumulates y in the bank of the context it holds, which no
-    // update uses until the scan releases it. The bank seen by the scan
-    // follows its context SLOTS + 2 cycles late, so the last y of a gate is
-    // still read from the old bank, one slot a cycle, after the next gate has
-    // been taken.
-    logic [SLOTS+1:0] scan_view_delay;
+
+    // The scan accumulates y in the bank of the context it holds. The bank seen by
+    // the scan follows its context four cycles late, so that the last vector of a
+    // gate is still read from the old bank after the next gate has been taken.
+    logic [3:0] scan_view_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_view_delay <= '0;
         end else begin
-            scan_view_delay <= {scan_view_delay[SLOTS:0], scan_buffer};
+            scan_view_delay <= {scan_view_delay[2:0], scan_buffer};
         end
     end
 
-    assign scan_view = scan_view_delay[SLOTS+1];
+    assign scan_view = scan_view_delay[3];
 
-    // Quadratic terms of the scan come back three cycles after the grant
+    // Quadratic terms of the scan come back three cycles after the op
     logic [2:0] scan_term_delay;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             scan_term_delay <= 3'd0;
         end else begin
-            scan_term_delay <= {scan_term_delay[1:0], scan_lane_ready && scan_lane_valid && scan_lane_quadratic};
+            scan_term_delay <= {scan_term_delay[1:0], quadratic_op};
         end
     end
 
     assign scan_terms_valid = scan_term_delay[2];
 
-    // M X PROGRESS
-    logic qx_last_op;
-
-    assign qx_last_op = qx_issue && (ctx_step[qx_context] == 5'(8 * SLOTS - 1));
-
     // CHAIN CONTROL
-    logic chain_start;
+    // A chain starts once its k is complete and its 13 lane cycles are free. The
+    // update of a gate whose last-pulse state still waits for the scan, or is being
+    // scanned, in the other context does not start, since its writes would land
+    // under the scan.
+    logic qx_last_op [2];
+    logic scan_block;
 
-    assign chain_start = ctx_k_ready[chain_pointer] && (!chain_active || (chain_time == 6'(T_END)));
+    for (genvar c = 0; c < 2; c++) begin : g_last_op
+        assign qx_last_op[c] = op_last && !op_tag.scan && (op_tag.bank == 1'(c));
+    end
+
+    assign scan_block = ctx_scan_hold[~chain_pointer] && ctx_chained[~chain_pointer]
+                        && (ctx_gate[~chain_pointer] == ctx_gate[chain_pointer]);
+
+    assign chain_start = ctx_k_ready[chain_pointer] && (!chain_active || (chain_time == 6'(T_END))) && !scan_block
+                         && (chain_on_plan || (!chain_planned && !plan_request && ((lane_plan & CHAIN_LANES) == '0)));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -667,64 +1165,53 @@ module update_engine #(
     end
 
     // CONTEXT STATE
-    logic       read_decide;
-    logic       read_context;
-    logic [1:0] read_word;
-    logic [1:0] exp_capture [2];
-    logic [3:0] lock_release [2];
-    logic [3:0] hold_release [2];
-    logic [3:0] land_word    [2];
-    logic       buffer_release [2];
+    logic scan_release;
+    logic buffer_release [2];
 
     for (genvar c = 0; c < 2; c++) begin : g_context
-        logic       allocate;
-        logic [3:0] identity_load;
+        logic allocate;
 
         assign allocate = take_first && (alloc_pointer == 1'(c));
-        assign context_released[c] = chain_active && (chain_context == 1'(c)) && (chain_time == 6'(T_FREE - 1));
-
-        always_comb begin
-            identity_load = 4'd0;
-            if (ctx_busy[c] && ctx_first[c]) begin
-                identity_load = ~word_valid[c] & ~word_hold[c] & ~hold_release[c];
-            end
-        end
+        assign context_released[c] = (chain_active && (chain_context == 1'(c)) && (chain_time == 6'(T_FREE - 1))
+                                      && !ctx_scan_hold[c]) || buffer_release[c];
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 ctx_busy[c]      <= 1'b0;
                 ctx_beats[c]     <= 3'd0;
-                ctx_step[c]      <= 5'd0;
+                ctx_word[c]      <= 3'd0;
                 ctx_countdown[c] <= 2'd0;
                 ctx_k_ready[c]   <= 1'b0;
-                word_valid[c]    <= 4'd0;
-                word_pending[c]  <= 4'd0;
-                word_lock[c]     <= 4'd0;
-                word_hold[c]     <= 4'd0;
+                ctx_chained[c]   <= 1'b0;
+                ctx_scan_hold[c] <= 1'b0;
                 exp_capture[c]   <= 2'd0;
             end else begin
-                exp_capture[c] <= {exp_capture[c][0], read_decide && (read_context == 1'(c)) && (read_word == 2'd0)};
+                exp_capture[c] <= {exp_capture[c][0], exp_read_load && (word_context == 1'(c))};
 
-                // first beat, or release to the chain
+                // first beat, or release
                 if (allocate) begin
-                    ctx_busy[c]     <= 1'b1;
-                    ctx_beats[c]    <= 3'b001;
-                    ctx_step[c]     <= 5'd0;
-                    ctx_k_ready[c]  <= 1'b0;
-                    word_valid[c]   <= 4'd0;
+                    ctx_busy[c]      <= 1'b1;
+                    ctx_beats[c]     <= 3'b001;
+                    ctx_word[c]      <= 3'd0;
+                    ctx_k_ready[c]   <= 1'b0;
+                    ctx_chained[c]   <= 1'b0;
+                    ctx_scan_hold[c] <= sample_last;
                 end else begin
                     if (context_released[c]) begin
                         ctx_busy[c] <= 1'b0;
+                    end
+                    if (buffer_release[c]) begin
+                        ctx_scan_hold[c] <= 1'b0;
                     end
                     if (take_beat && (sample_beat != 2'd0) && (fill_pointer == 1'(c))) begin
                         ctx_beats[c][sample_beat] <= 1'b1;
                     end
                 end
 
-                if (qx_issue && (qx_context == 1'(c))) begin
-                    ctx_step[c] <= ctx_step[c] + 5'd1;
+                if (word_decide && !word_scan && (word_context == 1'(c))) begin
+                    ctx_word[c] <= ctx_word[c] + 3'd1;
                 end
-                if (qx_last_op && (qx_context == 1'(c))) begin
+                if (qx_last_op[c]) begin
                     ctx_countdown[c] <= 2'd2;
                 end else if (ctx_countdown[c] != 2'd0) begin
                     ctx_countdown[c] <= ctx_countdown[c] - 2'd1;
@@ -734,16 +1221,8 @@ module update_engine #(
                 end
                 if (chain_start && (chain_pointer == 1'(c))) begin
                     ctx_k_ready[c] <= 1'b0;
+                    ctx_chained[c] <= 1'b1;
                 end
-
-                // words: reads, landings, identity loads and releases
-                word_pending[c] <= (word_pending[c] | ((read_decide && (read_context == 1'(c)))
-                                   ? (4'd1 << read_word) : 4'd0)) & ~land_word[c];
-                word_valid[c] <= (allocate ? 4'd0 : word_valid[c]) | land_word[c] | identity_load;
-                word_lock[c]  <= ((word_lock[c] & ~lock_release[c]) | land_word[c] | identity_load)
-                                 & ~(buffer_release[c] ? 4'hF : 4'h0);
-                word_hold[c]  <= ((word_hold[c] & ~hold_release[c]) | land_word[c] | identity_load)
-                                 & ~(buffer_release[c] ? 4'hF : 4'h0);
             end
         end
 
@@ -820,150 +1299,6 @@ module update_engine #(
         end
     end
 
-    // STATE READS
-    // A read of a gate waits while a write of the same gate is still to come.
-    logic        post_busy;
-    logic [7:0]  post_gate;
-    logic        write_decide;
-    logic [1:0]  write_decide_word;
-    logic        read_allowed [2];
-    logic [3:0]  read_wanted  [2];
-
-    for (genvar c = 0; c < 2; c++) begin : g_read_check
-        always_comb begin
-            read_allowed[c] = ctx_busy[c] && !ctx_first[c];
-            if (chain_active && (ctx_gate[c] == chain_gate)) begin
-                read_allowed[c] = 1'b0;
-            end
-            if (post_busy && (ctx_gate[c] == post_gate)) begin
-                read_allowed[c] = 1'b0;
-            end
-            if (ctx_busy[1-c] && (older_pointer == 1'(1-c)) && (ctx_gate[1-c] == ctx_gate[c])) begin
-                read_allowed[c] = 1'b0;
-            end
-            if (write_decide && (ctx_gate[c][0] == post_gate[0])) begin
-                read_allowed[c] = 1'b0;
-            end
-            read_wanted[c] = ~word_valid[c] & ~word_pending[c] & ~word_lock[c];
-        end
-    end
-
-    // Word 0 of a gate is read in the cycle its first beat is taken, when the
-    // port is free, which saves a cycle of update latency.
-    logic read_incoming;
-    logic incoming_allowed;
-
-    always_comb begin
-        incoming_allowed = take_first && !sample_first && !word_lock[alloc_pointer][0];
-        if (chain_active && (sample_gate == chain_gate)) begin
-            incoming_allowed = 1'b0;
-        end
-        if (post_busy && (sample_gate == post_gate)) begin
-            incoming_allowed = 1'b0;
-        end
-        if (ctx_busy[~alloc_pointer] && (ctx_gate[~alloc_pointer] == sample_gate)) begin
-            incoming_allowed = 1'b0;
-        end
-        if (write_decide && (sample_gate[0] == post_gate[0])) begin
-            incoming_allowed = 1'b0;
-        end
-    end
-
-    always_comb begin
-        read_decide   = 1'b0;
-        read_incoming = 1'b0;
-        read_context  = older_pointer;
-        read_word     = 2'd0;
-        if (incoming_allowed) begin
-            read_decide   = 1'b1;
-            read_incoming = 1'b1;
-            read_context  = alloc_pointer;
-        end
-        for (int n = 1; n >= 0; n--) begin
-            logic c;
-            c = (n == 1) ? ~older_pointer : older_pointer;
-            if (read_allowed[c] && (read_wanted[c] != 4'd0)) begin
-                read_decide   = 1'b1;
-                read_incoming = 1'b0;
-                read_context  = c;
-                for (int w = 3; w >= 0; w--) begin
-                    if (read_wanted[c][w]) begin
-                        read_word = 2'(w);
-                    end
-                end
-            end
-        end
-    end
-
-    // Landing tags, three cycles after the request is presented
-    logic            land_valid [3];
-    logic [2:0]      land_context;
-    logic [2:0][1:0] land_index;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state_read_valid <= 1'b0;
-            land_valid[0]    <= 1'b0;
-            land_valid[1]    <= 1'b0;
-            land_valid[2]    <= 1'b0;
-        end else begin
-            state_read_valid <= read_decide;
-            land_valid[0]    <= state_read_valid;
-            land_valid[1]    <= land_valid[0];
-            land_valid[2]    <= land_valid[1];
-        end
-    end
-
-    logic read_context_out;
-
-    logic read_clk;
-    logic exp_read_load;
-    logic exp_read_clk;
-
-    clock_gate u_read_gate (
-        .clk         (clk),
-        .enable      (read_decide),
-        .test_enable (scan_en),
-        .gated_clk   (read_clk)
-    );
-
-    always_ff @(posedge read_clk) begin
-        state_read_gate  <= read_incoming ? sample_gate : ctx_gate[read_context];
-        state_read_word  <= read_word;
-        read_context_out <= read_context;
-    end
-
-    assign exp_read_load = read_decide && (read_word == 2'd0);
-
-    clock_gate u_exp_read_gate (
-        .clk         (clk),
-        .enable      (exp_read_load),
-        .test_enable (scan_en),
-        .gated_clk   (exp_read_clk)
-    );
-
-    always_ff @(posedge exp_read_clk) begin
-        exp_read_gate <= read_incoming ? sample_gate : ctx_gate[read_context];
-    end
-
-    always_ff @(posedge clk) begin
-        land_context[0] <= read_context_out;
-        land_index[0]   <= state_read_word;
-        land_context[1] <= land_context[0];
-        land_index[1]   <= land_index[0];
-        land_context[2] <= land_context[1];
-        land_index[2]   <= land_index[1];
-    end
-
-    for (genvar c = 0; c < 2; c++) begin : g_land
-        always_comb begin
-            land_word[c] = 4'd0;
-            if (land_valid[2] && (land_context[2] == 1'(c))) begin
-                land_word[c] = 4'd1 << land_index[2];
-            end
-        end
-    end
-
     // CHAIN FRONT: NORMALISE, ALPHA, DENOMINATOR
     logic        chain_last;
     logic        chain_gate_last;
@@ -1030,6 +1365,7 @@ module update_engine #(
         chain_gate_last <= ctx_gate_last[chain_pointer];
         chain_d         <= ctx_d[chain_pointer];
         chain_exponent  <= ctx_exponent[chain_pointer];
+        chain_first     <= ctx_first[chain_pointer];
         chain_spread    <= ctx_spread[chain_pointer];
         shift_k         <= normalise_shift();
     end
@@ -1407,26 +1743,7 @@ module update_engine #(
         end
     end
 
-    // WORD RELEASE BY THE CHAIN
-    // A word is free for the next gate's read once the op that reads its last
-    // old entry has been decided, because a read lands three cycles later and the
-    // post unit reads the old entry exactly three cycles after the decision.
-    for (genvar c = 0; c < 2; c++) begin : g_release
-        always_comb begin
-            lock_release[c] = 4'd0;
-            if (chain_off_op && (chain_context == 1'(c)) && !chain_last) begin
-                for (int w = 0; w < 4; w++) begin
-                    if (chain_off_index == 4'(word_last_op(w))) begin
-                        lock_release[c][w] = 1'b1;
-                    end
-                end
-            end
-        end
-    end
-
     // POST: EXPONENT, ROUNDING AND WRITE-BACK
-    logic [5:0]        post_time;
-    logic              post_active;
     logic              post_context;
     logic              post_last;
     logic              post_gate_last;
@@ -1481,14 +1798,18 @@ module update_engine #(
         post_d         <= chain_d;
         post_exponent  <= chain_exponent;
         post_bias      <= bias;
+        post_first     <= chain_first;
     end
 
-    // Old entries of the post's buffer
-    logic        old_context;
-    logic [15:0] bias_now;
+    // Old diagonal, from the word held since the cycle before the post starts
+    logic [255:0] hold_post;
+    logic [15:0]  bias_now;
 
-    assign old_context = post_start ? chain_context : post_context;
-    assign bias_now    = post_start ? bias : post_bias;
+    function automatic logic [15:0] old_diagonal(input int i);
+        return hold_post[32 * (i % 4) + 16 * (i / 4) +: 16];
+    endfunction
+
+    assign bias_now = post_start ? bias : post_bias;
 
     // Product scaling, one unit a lane part: floor(P * 2^(sh+13)) for the
     // diagonal, floor(-P * 2^(sh+13)) for the off-diagonal entries. The shift
@@ -1509,7 +1830,23 @@ module update_engine #(
         end
     end
 
-    // New diagonal with 13 fraction bits: (D + B) * 2^13 - floor(P_ii * 2^(sh+13))
+    // New diagonal with 13 fraction bits: (D + B) * 2^13 - floor(P_ii * 2^(sh+13)).
+    // Slot s of the diagonal comes at post step s, so one adder a lane serves both.
+    logic [31:0] diag_new [LANES];
+
+    for (genvar l = 0; l < LANES; l++) begin : g_diag_new
+        always_comb begin
+            logic [15:0] old;
+            old = old_diagonal(l);
+            for (int s = 1; s < SLOTS; s++) begin
+                if ((l + LANES * s < 8) && (post_step == 6'(s))) begin
+                    old = old_diagonal(l + LANES * s);
+                end
+            end
+            diag_new[l] = signed'({3'd0, old + bias_now, 13'd0}) - post_scaled_re[l];
+        end
+    end
+
     for (genvar s = 0; s < SLOTS; s++) begin : g_diag_fixed
         logic load;
         logic gated_clk;
@@ -1528,8 +1865,7 @@ module update_engine #(
                 logic [31:0] value;
 
                 always_ff @(posedge gated_clk) begin
-                    value <= signed'({3'd0, store_diag[old_context][l + LANES * s] + bias_now, 13'd0})
-                             - post_scaled_re[l];
+                    value <= diag_new[l];
                 end
 
                 assign diag_fixed[l + LANES * s] = value;
@@ -1617,10 +1953,20 @@ module update_engine #(
     // Off-diagonal entries: round(O * 2^s - P * 2^(sh+s)), saturated. With
     // F = floor(-P * 2^(sh+13)) this is (O * 2^13 + F + 2^(12-s)) >> (13-s),
     // because nested floors of power-of-two divisions collapse into one.
-    logic [31:0] off_round [LANES];
-    logic [4:0]  post_off_index;
+    logic [31:0]  off_round [LANES];
+    logic [4:0]   post_off_index;
+    logic         post_landing;
+    logic [255:0] post_landed;
+    logic [255:0] post_source;
 
     assign post_off_index = 5'(post_time - 6'(P_ROUND));
+
+    // The first rounding op of words 1 to 3 takes its word from the read register in
+    // the cycle it lands; a first-pulse update takes the identity instead. The second
+    // op takes the word from the post's buffer.
+    assign post_landing = post_round_op && post_off_index[0];
+    assign post_landed  = post_first ? 256'd0 : state_read_data;
+    assign post_source  = post_landing ? post_landed : hold_post;
 
     // One rounder a lane part: (A + B) >> (13 - s), saturated. Off-diagonal:
     // A = O * 2^13 + 2^(12-s), B = F. Diagonal, in the cycle after the step is
@@ -1664,17 +2010,17 @@ module update_engine #(
         logic signed [33:0] second_im;
 
         always_comb begin
-            old = 32'd0;
+            old = post_source[32 * off_slot(0, l) +: 32];
             for (int k = 0; k < OFF_OPS; k++) begin
-                if ((LANES * k + l < 28) && (post_off_index == 5'(k))) begin
-                    old = store_off[post_context][LANES * k + l];
+                if (post_off_index == 5'(k)) begin
+                    old = post_source[32 * off_slot(k, l) +: 32];
                 end
             end
             first_re  = widen_old(old[15:0], step);
             first_im  = widen_old(old[31:16], step);
             second_re = 34'(post_scaled_re[l]);
             second_im = 34'(post_scaled_im[l]);
-            if ((LANES >= 4) && diag_phase) begin
+            if (diag_phase) begin
                 first_re  = 34'(signed'(diag_fixed[l]));
                 first_im  = (l + LANES < 8) ? 34'(signed'(diag_fixed[(l + LANES) % 8])) : 34'sd0;
                 second_re = diag_offset;
@@ -1682,21 +2028,14 @@ module update_engine #(
             end
         end
 
-        assign round_re[l]  = round_value(first_re, second_re, step, (LANES >= 4) && diag_phase);
-        assign round_im[l]  = round_value(first_im, second_im, step, (LANES >= 4) && diag_phase);
+        assign round_re[l]  = round_value(first_re, second_re, step, diag_phase);
+        assign round_im[l]  = round_value(first_im, second_im, step, diag_phase);
         assign off_round[l] = {round_im[l], round_re[l]};
     end
 
-    // The diagonal comes from the lane rounders at four lanes or more, else
-    // from rounders of its own one cycle later
-    if (LANES >= 4) begin : g_diag_shared
-        for (genvar i = 0; i < 8; i++) begin : g_entry
-            assign diag_round[i] = (i < LANES) ? round_re[i % LANES] : round_im[i % LANES];
-        end
-    end else begin : g_diag_own
-        for (genvar i = 0; i < 8; i++) begin : g_entry
-            assign diag_round[i] = round_value(34'(signed'(diag_fixed[i])), diag_offset, step, 1'b1);
-        end
+    // The diagonal comes from the lane rounders
+    for (genvar i = 0; i < 8; i++) begin : g_diag_round
+        assign diag_round[i] = (i < LANES) ? round_re[i % LANES] : round_im[i % LANES];
     end
 
     // The round phase is decoded a cycle early and registered, because it
@@ -1710,56 +2049,78 @@ module update_engine #(
         end
     end
 
-    // Hold release: the post has read the old entries of the word
-    for (genvar c = 0; c < 2; c++) begin : g_hold
+
+    // POST BUFFER
+    // The word being rounded, rounded in place and written to the banks from here
+    logic word0_load;
+
+    assign word0_load = chain_active && (chain_time == 6'(T_POST - 1));
+
+    for (genvar p = 0; p < 8; p++) begin : g_post_slot
+        logic        load;
+        logic        gated_clk;
+        logic [31:0] next;
+
         always_comb begin
-            hold_release[c] = 4'd0;
-            if (post_round_op && (post_context == 1'(c)) && !post_last) begin
-                for (int w = 0; w < 4; w++) begin
-                    if (post_off_index == 5'(word_last_op(w))) begin
-                        hold_release[c][w] = 1'b1;
-                    end
-                end
+            if (p < 4) begin
+                load = word0_load || diag_phase || (post_round_op && post_off_index[0]);
+            end else begin
+                load = word0_load || post_round_op;
+            end
+
+            if (word0_load) begin
+                next = chain_first ? ((p < 4) ? {16'd16384, 16'd16384} : 32'd0) : state_read_data[32*p +: 32];
+            end else if (diag_phase && (p < 4)) begin
+                next = {diag_round[p + 4], diag_round[p]};
+            end else if (p < 4) begin
+                next = off_round[p];
+            end else if (post_off_index[0]) begin
+                next = post_landed[32*p +: 32];
+            end else begin
+                next = off_round[p % 4];
             end
         end
+
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (load),
+            .test_enable (scan_en),
+            .gated_clk   (gated_clk)
+        );
+
+        logic [31:0] value;
+
+        always_ff @(posedge gated_clk) begin
+            value <= next;
+        end
+
+        assign hold_post[32*p +: 32] = value;
     end
 
     // Write decision, once the last entry of a word has been rounded
-    logic [3:0] word_done;
-
-    always_comb begin
-        word_done = 4'd0;
-        if (post_round_op) begin
-            for (int w = 0; w < 4; w++) begin
-                if (post_off_index == 5'(word_last_op(w))) begin
-                    word_done[w] = 1'b1;
-                end
-            end
-        end
-        write_decide      = (word_done != 4'd0);
-        write_decide_word = 2'd0;
-        for (int w = 0; w < 4; w++) begin
-            if (word_done[w]) begin
-                write_decide_word = 2'(w);
-            end
-        end
-    end
+    assign write_decide      = post_round_op && !post_off_index[0];
+    assign write_decide_word = post_off_index[2:1];
 
     // WRITES
-    logic write_context;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state_write_valid <= 1'b0;
             exp_write_valid   <= 1'b0;
             post_busy         <= 1'b0;
+            post_written      <= 4'd0;
         end else begin
             state_write_valid <= write_decide;
             exp_write_valid   <= write_decide && (write_decide_word == 2'd3);
             if (post_start) begin
-                post_busy <= 1'b1;
-            end else if (state_write_valid && (state_write_word == 2'd3)) begin
-                post_busy <= 1'b0;
+                post_busy    <= 1'b1;
+                post_written <= 4'd0;
+            end else begin
+                if (state_write_valid && (state_write_word == 2'd3)) begin
+                    post_busy <= 1'b0;
+                end
+                if (write_decide) begin
+                    post_written[write_decide_word] <= 1'b1;
+                end
             end
         end
     end
@@ -1776,148 +2137,33 @@ module update_engine #(
     always_ff @(posedge write_clk) begin
         state_write_gate <= post_gate;
         state_write_word <= write_decide_word;
-        write_context    <= post_context;
         exp_write_gate   <= post_gate;
         exp_write_value  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
     end
 
-    // The rounded entries replace the old ones in the operand store, and a word
-    // is written to the bank from there. A read for the next gate lands in the
-    // word at least two cycles after its last entry was rounded.
-    always_comb begin
-        state_write_data = 256'd0;
-        for (int w = 0; w < 4; w++) begin
-            if (state_write_word == 2'(w)) begin
-                state_write_data = store_word[write_context][w];
-            end
-        end
-    end
-
-    // OPERAND STORE WRITES
-    // Words land from the banks or load the identity; the post writes each
-    // rounded entry back in place, so on the last pulse the store holds the
-    // final state for the scan.
-    for (genvar c = 0; c < 2; c++) begin : g_store
-        logic [3:0] identity;
-
-        for (genvar w = 0; w < 4; w++) begin : g_identity
-            assign identity[w] = ctx_busy[c] && ctx_first[c] && !word_valid[c][w] && !word_hold[c][w]
-                                 && !hold_release[c][w];
-        end
-
-        // Diagonal
-        begin : g_diag
-            logic         load;
-            logic         round;
-            logic         gated_clk;
-            logic [127:0] value;
-            logic [127:0] next;
-
-            assign round = post_active && (post_context == 1'(c))
-                           && (post_time == ((LANES >= 4) ? 6'(P_SHIFT) : 6'(P_ROUND)));
-            assign load  = identity[0] || land_word[c][0] || round;
-
-            always_comb begin
-                if (land_word[c][0]) begin
-                    next = state_read_data[127:0];
-                end else if (identity[0]) begin
-                    next = {8{16'd16384}};
-                end else begin
-                    for (int i = 0; i < 8; i++) begin
-                        next[16*i +: 16] = diag_round[i];
-                    end
-                end
-            end
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (load),
-                .test_enable (scan_en),
-                .gated_clk   (gated_clk)
-            );
-
-            always_ff @(posedge gated_clk) begin
-                value <= next;
-            end
-
-            for (genvar i = 0; i < 8; i++) begin : g_view
-                assign store_diag[c][i] = value[16*i +: 16];
-            end
-        end
-
-        // Off-diagonal entries
-        for (genvar n = 0; n < 28; n++) begin : g_entry
-            localparam int WORD = (n + 4) / 8;
-            localparam int BIT  = ((n + 4) % 8) * 32;
-
-            logic        load;
-            logic        round;
-            logic        gated_clk;
-            logic [31:0] value;
-            logic [31:0] next;
-
-            assign round = post_round_op && (post_context == 1'(c)) && (post_off_index == 5'(n / LANES));
-            assign load  = identity[WORD] || land_word[c][WORD] || round;
-
-            always_comb begin
-                if (land_word[c][WORD]) begin
-                    next = state_read_data[BIT +: 32];
-                end else if (identity[WORD]) begin
-                    next = 32'd0;
-                end else begin
-                    next = off_round[n % LANES];
-                end
-            end
-
-            clock_gate u_gate (
-                .clk         (clk),
-                .enable      (load),
-                .test_enable (scan_en),
-                .gated_clk   (gated_clk)
-            );
-
-            always_ff @(posedge gated_clk) begin
-                value <= next;
-            end
-
-            assign store_off[c][n] = value;
-        end
-
-        // Word view for the bank writes
-        for (genvar w = 0; w < 4; w++) begin : g_word_view
-            for (genvar q = 0; q < 8; q++) begin : g_position
-                if ((w == 0) && (q < 4)) begin : g_diag_part
-                    assign store_word[c][w][32*q +: 32] = {store_diag[c][2*q+1], store_diag[c][2*q]};
-                end else begin : g_off_part
-                    assign store_word[c][w][32*q +: 32] = store_off[c][8*w + q - 4];
-                end
-            end
-        end
-    end
+    assign state_write_data = hold_post;
 
     // FINAL STATE FOR THE SCAN
-    logic final_hold;
+    logic       final_hold;
+    logic [7:0] final_gate;
+    logic       final_load;
+    logic       final_clk;
+    logic       scan_take;
+
+    assign final_load = state_write_valid && (state_write_word == 2'd3) && post_last;
+    assign scan_take  = final_valid && final_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             final_valid <= 1'b0;
-            scan_buffer <= 1'b0;
         end else begin
-            if (state_write_valid && (state_write_word == 2'd3) && post_last) begin
+            if (final_load) begin
                 final_valid <= 1'b1;
-            end else if (final_valid && final_ready) begin
+            end else if (scan_take) begin
                 final_valid <= 1'b0;
-            end
-            if (final_valid && final_ready) begin
-                scan_buffer <= final_hold;
             end
         end
     end
-
-    logic final_load;
-    logic final_clk;
-
-    assign final_load = state_write_valid && (state_write_word == 2'd3) && post_last;
 
     clock_gate u_final_gate (
         .clk         (clk),
@@ -1928,13 +2174,56 @@ module update_engine #(
 
     always_ff @(posedge final_clk) begin
         final_hold      <= post_context;
+        final_gate      <= post_gate;
         final_gate_last <= post_gate_last;
         final_exponent  <= 5'(signed'({1'b0, post_exponent}) + 6'(step));
         final_d         <= post_d;
     end
 
+    // SCAN SEQUENCE
+    // Four words a vector, vectors 0 to 15. The scan's context is released once the
+    // last column op of vector 15 is issued, after the gate's last read.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            scan_active <= 1'b0;
+            scan_buffer <= 1'b0;
+            scan_vector <= 4'd0;
+            scan_word   <= 2'd0;
+        end else begin
+            if (scan_take) begin
+                scan_active <= 1'b1;
+                scan_buffer <= final_hold;
+                scan_vector <= 4'd0;
+                scan_word   <= 2'd0;
+            end else if (word_decide && word_scan) begin
+                scan_word <= scan_word + 2'd1;
+                if (scan_word == 2'd3) begin
+                    scan_vector <= scan_vector + 4'd1;
+                    if (scan_vector == 4'd15) begin
+                        scan_active <= 1'b0;
+                    end
+                end
+            end
+        end
+    end
+
+    logic scan_gate_clk;
+
+    clock_gate u_scan_gate_gate (
+        .clk         (clk),
+        .enable      (scan_take),
+        .test_enable (scan_en),
+        .gated_clk   (scan_gate_clk)
+    );
+
+    always_ff @(posedge scan_gate_clk) begin
+        scan_gate <= final_gate;
+    end
+
+    assign scan_release = op_last && op_tag.scan && op_tag.finish;
+
     for (genvar c = 0; c < 2; c++) begin : g_buffer_release
-        assign buffer_release[c] = final_release && (scan_buffer == 1'(c));
+        assign buffer_release[c] = scan_release && (op_tag.bank == 1'(c));
     end
 
 endmodule
