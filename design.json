@@ -65,7 +65,7 @@
       "+test=small_gates +append=same_gate",
       "+test=full_gates",
       "+test=backpressure +seed=4",
-      "+test=strong_source",
+      "+test=strong_source +append=small_back_to_back",
       "+test=reset_both +seed=6"
     ],
     "timescale": "1ns/1ps"

@@ -708,6 +708,27 @@ def same_gate(scenario):
         scenario.wait_output()
 
 
+def small_back_to_back(scenario):
+    """Gate counts 1, 2 and 3, each in two dwells sent back to back at full rate.
+
+    The next dwell's pulse 0 of a gate arrives while the gate's last-pulse state waits for
+    its scan or is being scanned, and pulse 0 reads no state. The run starts from both
+    resets, so that the bench can append it to another run.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    table = steering_table()
+    scenario.resync()
+    scenario.steering(table)
+    for gates, forgetting, delta in ((1, 31000, 900), (2, 31500, 1100), (3, 32000, 1300)):
+        scenario.setup(gates, forgetting=forgetting, delta=delta)
+        scenario.dwell(Scene(rng, table, gates), 16)
+        scenario.dwell(Scene(rng, table, gates), 16)
+    scenario.wait_output()
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -722,13 +743,14 @@ RUNS = {
     "strong_source": strong_source,
     "scan_handover": scan_handover,
     "same_gate": same_gate,
+    "small_back_to_back": small_back_to_back,
 }
 
 # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
 # vectors change.
 RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
              "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
-             "same_gate"]
+             "same_gate", "small_back_to_back"]
 
 
 def main():
