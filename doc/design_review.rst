@@ -194,3 +194,59 @@ Own reading
      - ``test=backpressure`` stalls the output one to four beats before a dwell's last
        gate, with a steering write and a further dwell behind it. It failed at output beat
        210 before the fix.
+
+Release 2.0: streamed state
+---------------------------
+
+The area recovery of release 2.0 removes the engine's two-gate operand store and streams
+the state from the banks (plan, section Update schedule and cycle counts). The
+architecture's review of that direction gave AR-1 to AR-4. The change as planned was then
+reviewed again, from the requirements and the plan only, and its findings are the CR rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - AR-1
+     - serious
+     - 48 gates, last pulse: gate g is scanned for at least 288 lane cycles from about 60
+       cycles after its update starts, and gate g + 2 would be given g's context at about
+       64. Its M x then loads the lane bank in which g's scan accumulates y, and both g's
+       powers and g + 2's k are wrong.
+     - A context whose gate waits for or is in its scan is held until the scan has issued
+       the gate's last column op.
+     - ``test=workload`` and ``test=back_to_back`` compare every power with the model; the
+       engine's unit bench (``make unit-engine``, mode ``workload``) offers the next gate
+       at full rate on every last pulse.
+   * - AR-2
+     - serious
+     - Gate count 1, 16-pulse dwells back to back: the scan of gate 0 reads the banks for
+       about 300 cycles after pulse 15's last write. The next dwell's pulse 0 reads nothing,
+       so the read rule does not hold it, and its writes land after about 30 cycles; vectors
+       2 to 15 are evaluated on the new dwell's state.
+     - The chain of an update does not start while the same gate, in the other context,
+       waits for its scan or is being scanned.
+     - ``test=small_back_to_back`` (new): gate counts 1, 2 and 3, each in two dwells back
+       to back at full rate; ``test=small_gates`` (1 to 2 to 3 gates); the unit bench's
+       ``single`` and ``pair`` modes, two dwells back to back each.
+   * - AR-3
+     - minor
+     - Any gate on pulse 1 or later: an interlock keyed to the gate alone refuses the
+       update's own reads of the words that it is about to rewrite, and the engine stops.
+     - The read rule waits for the previous update's write of the same word only. The
+       reads of the new entries are at fixed chain steps and are not held by it.
+     - Every bench run, where a stop is a time-out; the unit bench at gate counts 1, 2 and
+       48 (modes ``single``, ``pair``, ``workload``).
+   * - AR-4
+     - minor
+     - The plan counted a read as two cycles; a just-in-time read of the new entries must
+       carry the four cycles from the decision to the read register.
+     - The plan counts four cycles, and the reads of the new entries are issued four cycles
+       ahead of their first rounding op.
+     - ``make latency`` (54 cycles, bound 56) and the unit bench's schedule
+       (``+schedule``).

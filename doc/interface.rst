@@ -40,8 +40,10 @@ Both streams follow AXI4-Stream: a beat transfers on a rising edge where ``tvali
 transfers. ``tkeep``, ``tstrb``, ``tid`` and ``tuser`` are not used. ``scan_en`` and
 ``scan_mode`` must be held low in functional operation, and ``scan_in`` is then ignored.
 
-The parameter ``LANES`` (3 to 6, default 4) sets the number of complex
-multiply-accumulate lanes. Cycle counts below are for four lanes.
+The parameter ``LANES`` sets the number of complex multiply-accumulate lanes. It was
+fixed at 4 at trial synthesis, and since release 2.0 the order of the state words
+(see *State layout*) is laid out for four lanes, so elaboration stops at any other
+value. Cycle counts below are for four lanes.
 
 Input packets
 -------------
@@ -137,6 +139,26 @@ The input FIFO holds 8 beats. A gate is scanned as soon as its update on pulse L
 written, so the output packet of a dwell can start before the last beats of its last
 pulse have been received.
 
+State layout
+------------
+
+No port shows the gate state, but the unit benches and the reference model check it
+bit for bit. A gate's 1,024 bits are four 256-bit words, word w at memory address
+``{gate[7:1], w}`` of rank ``gate[0]``, bank b holding bits 64b+63 to 64b. A word holds
+eight 32-bit slots, slot p at bits 32p+31 to 32p. Word 0 slots 0 to 3 hold
+``{D_(p+4), D_p}``; every other slot holds one off-diagonal entry ``{im, re}``:
+
+====  =====  =====  =====  =====  =====  =====  =====  =====
+Word  0      1      2      3      4      5      6      7
+====  =====  =====  =====  =====  =====  =====  =====  =====
+0     D4 D0  D5 D1  D6 D2  D7 D3  O_03   O_12   O_47   O_56
+1     O_04   O_15   O_26   O_37   O_01   O_05   O_23   O_27
+2     O_02   O_06   O_13   O_17   O_14   O_36   O_07   O_16
+3     O_45   O_24   O_46   O_34   O_25   O_35   O_57   O_67
+====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The block exponent of each gate is held apart from these bits.
+
 Ordering
 --------
 
@@ -154,6 +176,14 @@ Where two requests meet on one resource the outcome is fixed as follows.
   state and the block exponent that pulse n wrote, whenever its first beat arrives. With
   ``gate_count`` of 1 or 2 the read waits for that write, and with one gate the update
   interval becomes the same-gate loop (see *Cycle counts*).
+* **Read and write of one word in one update.** An update reads word w of its gate for
+  the new entries before it writes word w, so it never waits for its own writes.
+* **Update against a pending scan.** A gate's state written on pulse L-1 is read by its
+  scan after the last write of that update. An update of the same gate on the next
+  dwell's pulse 0 reads nothing, but it writes no state until the scan has read the
+  gate's last word, so every power uses the state of its own dwell. With ``gate_count``
+  of 1 or 2 and dwells back to back this can delay the next dwell's first updates by up
+  to one scan.
 * **Output order.** Powers leave in gate order, dwell after dwell.
 
 Resets
@@ -173,9 +203,10 @@ its own domain and the handshake by which the other domain takes the input FIFO 
 Core reset alone (``rst_core_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* Every ``clk_core`` register is reset: pulse count, active and pending configuration
-  (to the reset values above), exponents, the operand store, the scan and the output
-  buffer.
+* Every ``clk_core`` register that holds control is reset: pulse count, active and
+  pending configuration (to the reset values above), exponents, the engine's contexts,
+  lane plan and word tags, the scan and the output buffer. The engine's held state
+  words and samples are not reset; no update reads them before it writes them.
 * ``m_axis_tvalid`` is low from the assertion until the next dwell's output. An output
   packet in progress is abandoned without its ``tlast``.
 * ``s_axis_tready`` falls within 4 ``clk_in`` cycles of the assertion. Beats accepted in
@@ -262,8 +293,6 @@ two-gate interval      cycles between the first accepted beats of gate 0 on   32
                        divided by 16 and rounded to whole cycles
 =====================  =====================================================  ======
 
-One gate update takes 128/``LANES`` cycles rounded up at three and four lanes. At five and
-six lanes each lane still owns whole rows of k, so the interval is 29.5 and 28 cycles
-(see the timing table of the arithmetic section). A dwell that follows another back
+One gate update takes 128/``LANES`` cycles, 32 at four lanes. A dwell that follows another back
 to back also waits for the previous dwell's last scans, which is measured and recorded
 but is not bound.

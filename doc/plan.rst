@@ -26,8 +26,9 @@ Unit                Function
 ``state_bank`` x4   two 512x64 macros (rank 0 and 1), address and write
                     registers, rank mux and read register
 ``exponent_store``  256 x 5-bit block exponents in flops, rows behind clock gates
-``update_engine``   sample assembly, operand store for two gates, schedule,
-                    k and alpha, exponent and pack, same-gate read interlock
+``update_engine``   sample assembly, lane plan and state word reads, operand
+                    and post words, k and alpha, exponent and rounding,
+                    same-gate read interlock
 ``cmac_lane`` x4    complex 16 x 16 multiply-accumulate with three real
                     multipliers, two stages, two accumulator banks
 ``reciprocal``      pipelined reciprocal shared by update and scan
@@ -117,36 +118,185 @@ Update schedule and cycle counts
 One update is 64 complex operations for k = M x, 8 for alpha, 8 for k' and 36 for the new
 entries, 116 in all, so four lanes need 29 of the 32 cycles that the interval allows. The
 chain of one gate (k, alpha, reciprocal, k', the new entries, rounding and four writes)
-is longer than 32 cycles, so two gates are in flight. The engine runs the older gate's
-chain first and gives the newer gate's M x the free lane cycles. Channels 0 to 4 are
-whole after the second beat, so most of M x runs before the third beat arrives, which is
-what keeps the latency inside its bound.
+is longer than 32 cycles, so two gates are in flight, each in a context that holds its
+sample, its pulse values and one accumulator bank in every lane. The engine runs the
+older gate's chain and gives the newer gate's M x the free lane cycles.
 
-Each lane owns whole rows of k. Two accumulator banks per lane hold the partial k of the
-two gates in flight. On a dwell's last pulse the scan accumulates y = M s in the bank of
-the context that it holds, because no update can use that bank until the scan releases
-the operand store.
+Since release 2.0 the engine keeps no copy of a gate's state. M x, the new entries and
+the scan read the state from the banks as they use it, one 256-bit word at a time, and
+the entries of a word are placed in the order in which the lanes use them.
 
-Cycle counts at four lanes, from the engine's unit bench and the top-level bench:
+State words
+~~~~~~~~~~~
 
-==========================================  ==========  ======
-Figure                                      Measured    Bound
-==========================================  ==========  ======
-update interval                             32          32
-update latency, engine idle                 53          56
-update latency, streaming                   65 to 69    none
-same-gate loop, one gate                    48          56
-same-gate loop, two gates                   33          56
-update interval, two gates, idle start      32          32
-16-pulse dwell of 48 gates, idle start      38,355      40,000
-second dwell, back to back                  40,170      none
-==========================================  ==========  ======
+Each word holds eight 32-bit slots. Word 0 slots 0 to 3 hold the diagonal in pairs, and
+every other slot holds one off-diagonal entry O_ij (i < j) as ``{im, re}``:
 
-The dwell splits into 15 pulses of 48 x 32 cycles (23,040), the last pulse's updates and
-scans (48 x about 318 cycles, since a gate's 16 vectors take 288 lane cycles at 18 a
-vector plus the update), and about 100 cycles of fill and drain. A dwell that follows
-another back to back also waits for the previous dwell's last scans, which is why it
-takes 40,170 cycles. The requirements bound only the idle-start dwell.
+====  ===========  ===========  ===========  ===========  =====  =====  =====  =====
+Word  Slot 0       Slot 1       Slot 2       Slot 3       4      5      6      7
+====  ===========  ===========  ===========  ===========  =====  =====  =====  =====
+0     D_4, D_0     D_5, D_1     D_6, D_2     D_7, D_3     O_03   O_12   O_47   O_56
+1     O_04         O_15         O_26         O_37         O_01   O_05   O_23   O_27
+2     O_02         O_06         O_13         O_17         O_14   O_36   O_07   O_16
+3     O_45         O_24         O_46         O_34         O_25   O_35   O_57   O_67
+====  ===========  ===========  ===========  ===========  =====  =====  =====  =====
+
+A diagonal slot holds D_p in its low half and D_(p+4) in its high half. An off-diagonal
+slot gives two products of M x, M_ij = O_ij in row i and M_ji = conj(O_ij) in row j, and a
+diagonal slot gives D_p and D_(p+4). Lane l accumulates rows l and l + 4, so the order is
+chosen such that every word gives each of the four lanes exactly four products. A word
+therefore feeds the lanes for four cycles, and M x of a gate is four reads. Within a word
+each lane takes its products in order of column. The same four ops serve y = M s in the
+scan. Word 0 holds the diagonal because the new diagonal sets the exponent step before
+any off-diagonal entry is rounded.
+
+The update rounds the off-diagonal entries in seven lane ops of four, word by word:
+word 0 slots 4 to 7 first, then slots 0 to 3 and 4 to 7 of words 1, 2 and 3, lane l on
+slot l of each half.
+
+Held words
+~~~~~~~~~~
+
+The read register at the bank channel holds a word only in the cycle in which it lands.
+The engine holds two words:
+
+* The operand word feeds the lanes. A word's first op may take it straight from the read
+  register in the cycle it lands; the word is loaded here for its other three ops. The
+  next word lands only after the last op of this one.
+* The post word is the word being rounded. The diagonal word is loaded in the cycle before
+  the post starts. Words 1 to 3 land in the cycle of their first rounding op, which takes
+  the old entries from the read register and loads the word with slots 0 to 3 rounded;
+  the second op rounds slots 4 to 7 in place. The bank write of the word is taken from
+  here in the next cycle, while the following word lands.
+
+The architecture's budget was one held word besides the read register. We hold two,
+256 flops more, because the post needs its word from the cycle before the post starts
+until the diagonal word's write, while the next gate's M x runs on the operand word in the
+same cycles.
+
+Lane plan
+~~~~~~~~~
+
+Every lane op is planned when it is decided, up to 48 cycles ahead: a word's four ops
+in the first free cycles from the cycle it lands, a chain's 13 ops at fixed offsets from
+its start, and a scan vector's two quadratic ops with its last word, in the first two
+free cycles from four cycles after the vector's last column op. A chain is planned when
+the last word of its M x is decided, from the cycle its k will be complete or the chain
+before it ends, whichever is later. Without this the next gate's words took the chain's
+cycles and the interval was 33. A word is read only when its four ops fit the plan and
+every op of the word before it falls no later than its landing cycle.
+
+Reads and writes
+~~~~~~~~~~~~~~~~
+
+The banks take one read a cycle, whatever the rank, and a write in the same cycle only
+to the other rank. An update reads its four words for M x and four for the new entries,
+so eight reads in each 32-cycle interval. The reads of the new entries are at fixed
+steps of the chain: word 0 at chain step 15 (it lands at step 19, before the post
+starts at step 20), and words 1 to 3 four cycles ahead of their first rounding op. The
+writes follow at post steps 4, 6, 8 and 10. These fixed reads and the writes take the
+port first; a read for M x or the scan waits for a cycle in which the port is free and no
+write of its own rank is decided.
+
+The ordering rules are those of the interface specification (section Ordering):
+
+* A read for M x of gate G waits until the previous update of G has decided the write of
+  the same word. Within one update the new-entry read of word w comes before that
+  update's write of word w, because both are at fixed chain steps.
+* An update of G does not start its chain while G, in the other context, waits for its
+  scan or is being scanned. A first-pulse update reads nothing, so the read rule alone
+  would let its writes land under the scan.
+* A context whose gate waits for or is in its scan is not given to a new gate until the
+  scan has issued the gate's last column op, because the scan accumulates y in that
+  context's lane banks.
+
+Bank schedule
+~~~~~~~~~~~~~
+
+The schedules below are the engine's decisions from the engine's unit bench
+(``MODES=workload`` and ``single``, ``pair``, seed 1, with ``+schedule``). A read reaches
+the macros two cycles after the decision and its word lands four cycles after it; a write
+reaches the macros two cycles after its decision.
+
+Middle pulse of 48 gates (pulse 8), one 32-cycle interval from the first beat of gate G at
+cycle 0. Gate G is in its M x, G - 1 in its chain and post, and G - 2 finishes its writes:
+
+=====  ==========================================
+Cycle  Decision
+=====  ==========================================
+0      first beat of G
+1      write G - 2 word 2
+2      read G word 0 for M x (third beat taken)
+3      write G - 2 word 3
+5      chain of G - 1 starts
+7      read G word 1 for M x
+11     read G word 2 for M x
+17     read G word 3 for M x
+20     read G - 1 word 0 for the new entries
+26     read G - 1 word 1 for the new entries
+28     read G - 1 word 2 for the new entries
+29     write G - 1 word 0
+30     read G - 1 word 3 for the new entries
+31     write G - 1 word 1
+=====  ==========================================
+
+Last pulse of a dwell. A gate's scan reads its four words once a vector, at cycles 0, 6,
+10 and 14 of each 18-cycle vector; the gap after word 0 holds the previous vector's two
+quadratic ops. The next gate's update runs in the same cycles: its M x reads and its
+new-entry reads and writes take the port between the scan's reads, and the gate after it
+waits for the scan's context.
+
+Gate count 1 (pulse 8, first beat at cycle 0). Each read for M x follows the previous
+update's write of the same word; the chain starts at cycle 45 and the next first beat
+comes at cycle 49:
+
+=====  ==========================================
+Cycle  Decision
+=====  ==========================================
+11     read word 0 for the new entries
+17     read word 1 for the new entries
+19     read word 2 for the new entries
+20     write word 0
+21     read word 3 for the new entries
+22     write word 1
+23     read word 0 for M x of the next update
+24     write word 2
+26     write word 3
+27     read word 1 for M x
+30     read word 2 for M x
+34     read word 3 for M x
+45     chain starts
+=====  ==========================================
+
+Gate count 2 keeps the 32-cycle interval: the M x reads of a gate come after the writes
+of its previous update, which are 32 cycles older than with one gate.
+
+Cycle counts
+~~~~~~~~~~~~
+
+Cycle counts at four lanes, from the top-level bench (``signoff run --only bench``) and
+``make latency``:
+
+==========================================  ===========  ===========  ======
+Figure                                      Release 1.1  Release 2.0  Bound
+==========================================  ===========  ===========  ======
+update interval                             32           32           32
+update latency, engine idle                 53           54           56
+update latency, streaming                   65 to 69     54 to 93     none
+same-gate loop, one gate                    48           42           56
+same-gate loop, two gates                   33           32           56
+update interval, two gates, idle start      32           32           32
+16-pulse dwell of 48 gates, idle start      38,355       38,451       40,000
+second dwell, back to back                  40,170       39,690       none
+==========================================  ===========  ===========  ======
+
+The idle latency is one cycle longer than in release 1.1 because M x starts only once
+the third beat is in, since a word's ops run from the cycle it lands; release 1.1 ran
+the columns of channels 0 to 4 before it. The dwell splits into 15 pulses of 48 x 32
+cycles (23,040), the last pulse's updates and scans (48 x about 320 cycles, since a
+gate's 16 vectors take 288 lane cycles at 18 a vector plus the next gate's update), and
+about 100 cycles of fill and drain. A dwell that follows another back to back also waits
+for the previous dwell's last scans. The requirements bound only the idle-start dwell.
 
 Area
 ----
