@@ -225,7 +225,7 @@ utilization: layout
 AREA_LIBERTY = --liberty $(KIT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                $(addprefix --macro-liberty $(KIT_PLATFORM)/lib/,RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
                  RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib)
-AREA_BREAKDOWN ?= --breakdown 'operand store'
+AREA_BREAKDOWN ?=
 AREA_REPORT = $(SYNTH_DIR)/area.rpt
 
 .PHONY: area-report

@@ -32,6 +32,10 @@ TOP_LEVEL = "top level"
 GROUPS = {
     "update engine": [
         ("operand store", r"g_store\."),
+        ("operand word", r"hold_(word|tag|left)|word_tags|tag_valid"),
+        ("post word", r"g_post_slot\."),
+        ("lane plan", r"(lane|word|quadratic)_plan|chain_(planned|countdown)|plan_|quadratic_step"),
+        ("scan sequence", r"scan_(active|vector|word|gate)"),
         ("lane operand registers", r"g_lane\.|scan_(view|term)_delay"),
         ("sample beats and intake", r"g_sample\.|spread_partial|since_start|(alloc|fill)_pointer"),
         ("contexts and state reads", r"g_context\.|ctx_|word_|older_pointer|exp_capture|land_|state_read_|exp_read_gate"
