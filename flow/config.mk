@@ -48,8 +48,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_release.tcl
 export SCAN_CHAINS = 12
-# Reset and scan enable trees, built before the repair buffers the rest
-export PRE_RESIZE_TCL = $(FLOW_DIR)/control_trees.tcl
+# Reset and scan enable trees, built before the repair buffers the rest. The
+# repair then holds every net that meets its limits less the margins, since in
+# run 25 it buffered 957 nets that missed none.
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 # The repair after placement keeps a tenth of each slew bar in hand (0.77 ns of
 # the data bar of 0.85 ns), for the wire that routing adds to the estimates.
 export SLEW_MARGIN = 10
