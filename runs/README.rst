@@ -42,6 +42,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 23  D       ECO, GDS     +0.222     0          +0.071   53       0                      `<review_1_0.rst>`_
 24  D       ECO, GDS                                    53       0                      `<review_1_0.rst>`_
 25  D       ECO, GDS     +0.123     0          +0.062   41       0                      `<review_1_0.rst>`_
+26  D       global route +0.28      0          repaired 39                              `<placement_repair.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -92,6 +93,9 @@ What changed from run to run:
 25. The reset and scan enable trees cap the span of their upper levels at 1,500 um.
     No pin over either bar. Overflow from run 22 on is the router's final figure
     (GRT-9038); run 21 reads 70 on that figure.
+26. The design repair after placement holds every net that meets its limits less
+    the margins: 278 buffers for 335 misses, where run 25 put in 1,251. Taken
+    through global route only.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
