@@ -65,8 +65,8 @@
       "+test=small_gates +append=same_gate",
       "+test=full_gates",
       "+test=backpressure +seed=4",
-      "+test=strong_source +append=small_back_to_back",
-      "+test=reset_both +seed=6"
+      "+test=strong_source",
+      "+test=reset_both +seed=6 +append=small_back_to_back"
     ],
     "timescale": "1ns/1ps"
   },
