@@ -548,7 +548,8 @@ module update_engine #(
             end else if (chain_planned) begin
                 chain_countdown <= chain_countdown - 6'd1;
             end
-            word_new      = word_decide ? word_claim : '0;
+            word_new      = word_decide ? (word_defer ? word_first_two : word_claim) : '0;
+            word_new      = word_new | defer_claim;
             quadratic_new = (word_decide && word_quadratic) ? quadratic_claim : '0;
             lane_plan      <= (lane_plan | chain_claim | word_new | quadratic_new
                                | (chain_plan_now ? chain_plan_claim : '0)) >> 1;
@@ -593,7 +594,9 @@ module update_engine #(
     endfunction
 
     logic       beats_ready [2];
+    logic       early_ready [2];      // word 0 may go before the third beat
     logic       qx_wanted   [2];
+    logic       defer_pending;        // the last two ops of a word 0 wait for the third beat
 
     for (genvar c = 0; c < 2; c++) begin : g_want
         always_comb begin
@@ -602,6 +605,10 @@ module update_engine #(
             gate = ctx_gate[c];
             beats_ready[c] = (ctx_beats[c] == 3'b111)
                              || ((ctx_beats[c] == 3'b011) && take_beat && (sample_beat == 2'd2) && (fill_pointer == 1'(c)));
+
+            // The first two ops of word 0 take channels 0 to 4 alone, from the first two beats
+            early_ready[c] = (ctx_word[c] == 3'd0) && !beats_ready[c] && ctx_beats[c][0]
+                             && (ctx_beats[c][1] || (take_beat && (sample_beat == 2'd1) && (fill_pointer == 1'(c))));
 
             // The previous update of the gate must have decided the write of the word
             blocked = 1'b0;
@@ -617,7 +624,7 @@ module update_engine #(
                 blocked = 1'b1;
             end
 
-            qx_wanted[c] = ctx_busy[c] && !ctx_word[c][2] && beats_ready[c]
+            qx_wanted[c] = ctx_busy[c] && !ctx_word[c][2] && (beats_ready[c] || early_ready[c])
                            && (ctx_first[c] || (!blocked && port_free(gate)));
         end
     end
@@ -636,7 +643,7 @@ module update_engine #(
     logic       word_identity;
     logic [7:0] word_gate;
 
-    assign word_room = (word_plan[HORIZON-1:5] == '0) && word_fits;
+    assign word_room = (word_plan[HORIZON-1:5] == '0) && word_fits && !defer_pending;
 
     always_comb begin
         word_decide   = 1'b0;
@@ -670,6 +677,75 @@ module update_engine #(
     end
 
     assign scan_quadratic_reserve = word_decide && word_quadratic;
+
+    // A word 0 decided before the third beat plans its first two ops at once and its
+    // last two once the beat is in, from the cycle the word lands at the earliest. No
+    // other word is decided until then.
+    logic               word_defer;
+    logic [2:0]         defer_land;       // cycles until the deferred word lands
+    logic               defer_context;
+    logic               defer_plan;
+    logic [HORIZON-1:0] defer_claim;
+    logic [HORIZON-1:0] word_first_two;
+
+    assign word_defer = word_decide && !word_scan && early_ready[word_context];
+
+    always_comb begin
+        logic [1:0] taken;
+        word_first_two = '0;
+        taken          = 2'd0;
+        for (int t = 4; t < 4 + WINDOW; t++) begin
+            if (word_claim[t] && (taken < 2'd2)) begin
+                word_first_two[t] = 1'b1;
+                taken             = taken + 2'd1;
+            end
+        end
+    end
+
+    always_comb begin
+        logic [1:0] taken;
+        int         from;
+        from        = (defer_land == 3'd0) ? 1 : int'(defer_land);
+        defer_claim = '0;
+        taken       = 2'd0;
+        for (int t = 1; t < 4 + WINDOW; t++) begin
+            if ((t >= from) && free[t] && (taken < 2'd2)) begin
+                defer_claim[t] = 1'b1;
+                taken          = taken + 2'd1;
+            end
+        end
+        defer_plan = defer_pending && beats_ready[defer_context] && (taken == 2'd2);
+        if (!defer_plan) begin
+            defer_claim = '0;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            defer_pending <= 1'b0;
+            defer_land    <= 3'd0;
+            defer_context <= 1'b0;
+        end else begin
+            if (word_defer) begin
+                defer_pending <= 1'b1;
+                defer_land    <= 3'd3;
+                defer_context <= word_context;
+            end else begin
+                if (defer_plan) begin
+                    defer_pending <= 1'b0;
+                end
+                if (defer_land != 3'd0) begin
+                    defer_land <= defer_land - 3'd1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n && defer_plan) begin
+            assert (!chain_plan_now && !word_decide);
+        end
+    end
 
     // Word tags, from the decision to the cycle the word lands
     typedef struct packed {
@@ -849,11 +925,13 @@ module update_engine #(
 
     assign quadratic_op = quadratic_plan[0];
 
-    // Ops of the chain, of state words and of the scan's quadratic form never share a cycle
+    // Ops of the chain, of state words and of the scan's quadratic form never share a
+    // cycle, and every chain op was planned
     always_ff @(posedge clk) begin
         if (rst_n) begin
             assert (!(chain_uses_lanes && (word_op || quadratic_op)));
             assert (!(word_op && quadratic_op));
+            assert (!chain_uses_lanes || lane_plan[0]);
         end
     end
 
@@ -2071,7 +2149,7 @@ module update_engine #(
             if (word0_load) begin
                 next = chain_first ? ((p < 4) ? {16'd16384, 16'd16384} : 32'd0) : state_read_data[32*p +: 32];
             end else if (diag_phase && (p < 4)) begin
-                next = {diag_round[p + 4], diag_round[p]};
+                next = {diag_round[(p % 4) + 4], diag_round[p % 4]};
             end else if (p < 4) begin
                 next = off_round[p];
             end else if (post_off_index[0]) begin
