@@ -235,7 +235,11 @@ The figures below are clk_core cycles from the engine's unit bench with beats of
 back to back and the output always ready (``make unit-engine``, modes ``latency``,
 ``single`` and ``pair``). Latency runs from the cycle in which the engine takes the third
 beat of a gate that meets an idle engine to the cycle of that gate's last state write
-request. The same-gate loop is the spacing of a gate's first beats on consecutive pulses.
+request. The same-gate loop is the spacing of a gate's first beats on consecutive pulses,
+divided by the gate count, so it is the update interval with one or two gates. The
+top-level bench measures it at the input port over eight pulses (interface
+specification, section Cycle counts), where the input FIFO takes up to two pulses ahead
+of the engine, and gives 42 and 32 for release 2.0 (48 and 32 for release 1.1).
 
 ==============================  ===========  ===========
 Figure                          Release 1.1  Release 2.0
@@ -243,7 +247,7 @@ Figure                          Release 1.1  Release 2.0
 steady interval                 32           32
 latency                         53           53
 same-gate loop, one gate        56           49
-same-gate loop, two gates       64           64
+same-gate loop, two gates       32           32
 ==============================  ===========  ===========
 
 On the last pulse of a dwell each gate is scanned after its update, and the scan holds

@@ -250,3 +250,62 @@ reviewed again, from the requirements and the plan only, and its findings are th
        ahead of their first rounding op.
      - ``make latency`` (54 cycles, bound 56) and the unit bench's schedule
        (``+schedule``).
+   * - CR-1
+     - serious
+     - A 48-cycle lane plan cannot hold a chain planned at its M x's last word if the
+       rounding ops were lane ops: the last rounding op of a gate comes 50 cycles after
+       that word on a middle pulse, and on a last pulse the scan's ops would be planned
+       into the two unplanned cycles.
+     - No fault in the design as built, because the rounding is not a lane op: a chain's
+       lane ops end at step 27, and a chain that would reach past the plan is not planned
+       and claims its cycles when it starts. The plan now says both.
+     - Assertions in the engine: no two ops share a lane cycle, and every chain op was
+       planned; every bench run and the unit bench (``make unit-engine``).
+   * - CR-2
+     - serious
+     - The context is given to the next gate once the scan has issued its last column op,
+       before the last power is formed. If the scan read d, e or the last-gate flag from
+       the context, the last vectors of a dwell's last two gates would take the next
+       dwell's d_0 (too high by lambda^-15) and a 3-gate dwell would put ``tlast`` on gate
+       0.
+     - The scan takes its own copy of d_(L-1), e and the last-gate flag when it accepts
+       the gate (as in release 1.1); the plan now says so.
+     - ``test=back_to_back`` (48 gates, lambda 32000/32768), ``test=small_back_to_back``
+       (1, 2 and 3 gates back to back), every power and ``tlast`` against the model.
+   * - CR-3
+     - minor
+     - The figures for the same-gate loop disagreed between the plan and the arithmetic
+       section, and the two-gate figure was given per pulse.
+     - One definition, the update interval with one or two gates: 49 and 32 in the
+       engine's unit bench, 42 and 32 at the ports, against 56 and 32 (48 and 32 at the
+       ports) in release 1.1. Both are inside the bound of 56.
+     - Unit bench modes ``single`` and ``pair``; ``test=small_gates``.
+   * - CR-4
+     - minor
+     - The idle latency is 54 against release 1.1's 53, because M x starts only once the
+       third beat is in.
+     - Not fixed: within the bound of 56. Deciding word 0 before the third beat needs its
+       last two ops planned once that beat arrives.
+     - ``make latency``.
+   * - CR-5
+     - minor
+     - Two words are held where the budget allowed one besides the read register (256
+       flops more).
+     - None without latency: the post holds its word from the cycle before the post
+       starts to the diagonal word's write, while the next gate's M x runs on the
+       operand word. The budget is restated in the plan.
+     - ``make area-report``.
+   * - CR-6
+     - minor
+     - The interface specification still named the operand store among the registers a
+       core reset clears.
+     - Corrected: contexts, lane plan and word tags are reset; held words and samples are
+       not, and are written before they are read.
+     - ``test=reset_core``.
+   * - CR-7
+     - minor
+     - The state word order is laid out for four lanes, so ``LANES`` other than 4 no
+       longer elaborates, where the architecture's names give 3 to 6.
+     - Kept: LANES was fixed at 4 at trial synthesis and three lanes miss the interval.
+       The interface specification says elaboration stops at any other value.
+     - ``make unit-engine`` checks that elaboration stops at three lanes.

@@ -178,13 +178,27 @@ Lane plan
 ~~~~~~~~~
 
 Every lane op is planned when it is decided, up to 48 cycles ahead: a word's four ops
-in the first free cycles from the cycle it lands, a chain's 13 ops at fixed offsets from
-its start, and a scan vector's two quadratic ops with its last word, in the first two
-free cycles from four cycles after the vector's last column op. A chain is planned when
+in the first four free cycles of the eight from the cycle it lands, a chain's 13 ops at
+fixed steps from its start (alpha at steps 2 and 3, k' at 14 and 15, the diagonal
+products at 17 and 18, the off-diagonal products at 21 to 27), and a scan vector's two
+quadratic ops with its last word, in the first two free cycles of the eight from five
+cycles after the vector's last column op. The rounding of the new entries is not a lane
+op: the post rounds each lane result in the cycle it leaves the lane, three cycles after
+its op. A chain is planned when
 the last word of its M x is decided, from the cycle its k will be complete or the chain
-before it ends, whichever is later. Without this the next gate's words took the chain's
-cycles and the interval was 33. A word is read only when its four ops fit the plan and
-every op of the word before it falls no later than its landing cycle.
+before it ends, whichever is later; a chain whose 13 ops would reach past the plan is
+not planned and claims its cycles when it starts. Without this the next gate's words
+took the chain's cycles and the interval was 33. A word is read only when its four ops
+fit the plan and every op of the word before it falls no later than its landing cycle,
+the last one possibly in that cycle. The bench asserts that no two ops share a lane
+cycle and that every chain op was planned.
+
+The scan takes a copy of its gate's d_(L-1), exponent and last-gate flag when it accepts
+the gate, so the context can go to the next gate once the scan has issued its last
+column op. The scan takes the width of y three cycles after a vector's last column op,
+and rows 0 to 3 then, rows 4 to 7 a cycle later: the next vector starts with the first
+two ops of word 0, which reach rows 0 to 3 only (checked at elaboration). The reciprocal
+takes the chain's request first; a scan request waits a cycle.
 
 Reads and writes
 ~~~~~~~~~~~~~~~~
