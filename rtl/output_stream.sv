@@ -1,4 +1,4 @@
-// Output buffer of eight power beats and the AXI4-Stream master that drains it.
+// Output stage of the power stream: one holding entry and the AXI4-Stream output register.
 module output_stream (
     input  logic        clk,
     input  logic        rst_n,
@@ -15,58 +15,43 @@ module output_stream (
     input  logic        m_axis_tready
 );
 
-    localparam int DEPTH = 8;
-
-    logic [3:0]  write_pointer;          // one wrap bit above the entry index
-    logic [3:0]  read_pointer;
-    logic        empty;
+    logic        full;                   // the holding entry has a beat
     logic        push;
     logic        load;
-    logic [64:0] buffer [DEPTH];
+    logic [64:0] entry;
 
-    assign empty       = (write_pointer == read_pointer);
-    assign power_ready = (write_pointer != {~read_pointer[3], read_pointer[2:0]});
-    assign push        = power_valid & power_ready;
-    assign load        = ~empty & (~m_axis_tvalid | m_axis_tready);
+    // The scan offers a beat at most every second cycle while m_axis_tready stays high,
+    // so one entry never refuses it there. Under back-pressure the scan stalls sooner.
+    assign power_ready = ~full;
+    assign push        = power_valid & ~full;
+    assign load        = full & (~m_axis_tvalid | m_axis_tready);
 
-    // BUFFER
-    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-        logic        entry_clk;
-        logic [64:0] entry;
+    // HOLDING ENTRY
+    logic entry_clk;
 
-        clock_gate u_gate (
-            .clk         (clk),
-            .enable      (push && (write_pointer[2:0] == 3'(i))),
-            .test_enable (scan_en),
-            .gated_clk   (entry_clk)
-        );
+    clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
 
-        always_ff @(posedge entry_clk or negedge rst_n) begin
-            if (!rst_n) begin
-                entry <= 65'd0;
-            end else begin
-                entry <= {power_last, power_data};
-            end
-        end
-
-        assign buffer[i] = entry;
+    always_ff @(posedge entry_clk) begin
+        entry <= {power_last, power_data};
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer <= 4'd0;
-            read_pointer  <= 4'd0;
-        end else begin
-            if (push) begin
-                write_pointer <= write_pointer + 4'd1;
-            end
-            if (load) begin
-                read_pointer <= read_pointer + 4'd1;
-            end
+            full <= 1'b0;
+        end else if (push) begin
+            full <= 1'b1;
+        end else if (load) begin
+            full <= 1'b0;
         end
     end
 
     // OUTPUT REGISTER
+    // tdata has no reset because it is only read with tvalid.
     logic output_clk;
 
     clock_gate u_output_gate (
@@ -76,12 +61,15 @@ module output_stream (
         .gated_clk   (output_clk)
     );
 
+    always_ff @(posedge output_clk) begin
+        m_axis_tdata <= entry[63:0];
+    end
+
     always_ff @(posedge output_clk or negedge rst_n) begin
         if (!rst_n) begin
             m_axis_tlast <= 1'b0;
-            m_axis_tdata <= 64'd0;
         end else begin
-            {m_axis_tlast, m_axis_tdata} <= buffer[read_pointer[2:0]];
+            m_axis_tlast <= entry[64];
         end
     end
 

@@ -48,10 +48,12 @@ module output_stream_tb;
 
     // SOURCE AND SINK
     // Beat n carries n, and every eighth beat is a tlast, as at the end of a dwell.
+    // A paced source offers a beat at most every second cycle, as the scan does.
     int unsigned sent = 0;
     int unsigned received = 0;
     int unsigned valid_percent = 100;
     int unsigned ready_percent = 100;
+    bit          paced = 1'b0;
     bit          held = 1'b0;
     logic [64:0] held_beat;
     bit          restarted = 1'b0;
@@ -63,10 +65,42 @@ module output_stream_tb;
         if (power_valid && power_ready) begin
             sent <= sent + 1;
         end
-        if (!power_valid || power_ready) begin
+        if (paced && power_valid && power_ready) begin
+            power_valid <= 1'b0;
+        end else if (!power_valid || power_ready) begin
             power_valid <= rst_n && ($urandom_range(99) < valid_percent);
         end
         m_axis_tready <= ($urandom_range(99) < ready_percent);
+    end
+
+    // STEADY STREAM
+    // With tready held high and a paced source, no beat is refused and every beat
+    // leaves exactly two cycles after it was taken.
+    bit          steady = 1'b0;
+    int unsigned cycle = 0;
+    int unsigned taken_cycle [$];
+    int unsigned steady_beats = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (!steady || !rst_n) begin
+            taken_cycle.delete();
+        end else begin
+            if (power_valid && !power_ready) begin
+                fail("beat refused in a steady stream");
+            end
+            if (m_axis_tvalid && m_axis_tready) begin
+                if (taken_cycle.size() == 0) begin
+                    fail("beat left without being taken in the steady stream");
+                end else if (cycle - taken_cycle.pop_front() != 2) begin
+                    fail("beat did not leave two cycles after it was taken");
+                end
+                steady_beats++;
+            end
+            if (power_valid && power_ready) begin
+                taken_cycle.push_back(cycle);
+            end
+        end
     end
 
     always @(posedge clk) begin
@@ -110,16 +144,32 @@ module output_stream_tb;
         repeat (3) @(negedge clk);
         rst_n = 1'b1;
 
-        // a stalled sink must leave room for a whole gate of eight beats
+        // a stalled sink holds the entry and the output register
         ready_percent = 0;
         repeat (40) @(posedge clk);
-        if (sent < 8) begin
-            fail($sformatf("only %0d beats buffered behind a stalled sink", sent));
+        if (sent != 2) begin
+            fail($sformatf("%0d beats taken behind a stalled sink, not two", sent));
         end
         accepted = sent;
         repeat (20) @(posedge clk);
         if (sent != accepted) begin
             fail("beats accepted beyond the buffer");
+        end
+
+        // drain, then a steady stream at the scan's rate
+        ready_percent = 100;
+        valid_percent = 0;
+        repeat (10) @(posedge clk);
+        paced = 1'b1;
+        for (int rate = 0; rate < 3; rate++) begin
+            valid_percent = (rate == 0) ? 100 : $urandom_range(90, 20);
+            steady = 1'b1;
+            repeat (1000) @(posedge clk);
+            steady = 1'b0;
+        end
+        paced = 1'b0;
+        if (steady_beats < 1000) begin
+            fail($sformatf("only %0d beats in the steady stream", steady_beats));
         end
 
         // rates from free-running to heavy back-pressure
