@@ -149,29 +149,54 @@ module config_regs (
     // PULSE SCALAR
     // ------------------------------------------------------------------
 
-    // d_0 = delta x lambda and d_(n+1) = d_n x lambda, one truncating 16 x 16 multiply a pulse
+    // d_0 = delta x lambda and d_(n+1) = d_n x lambda, one truncating 16 x 16 multiply a pulse.
+    // A 16 x 8 multiplier takes the low byte of lambda in the header's cycle and the high byte in
+    // the next, and d is written at the end of that second cycle. The pulse's first beat reaches
+    // the engine a cycle later still, and no configuration write can fall between the two halves.
+    logic        finish;                 // second half of the multiply
+    logic [15:0] partial;                // bits 23:8 of mantissa x lambda[7:0]
     logic [14:0] d_mantissa;
     logic [7:0]  d_exponent;
+    logic        from_delta;
     logic [15:0] operand_mantissa;
     logic [7:0]  operand_exponent;
-    logic [15:0] operand_lambda;
-    logic [31:0] product;
+    logic [7:0]  operand_lambda;
+    logic [23:0] sum;                    // bits 31:8 of the product in the second half
     logic [14:0] next_mantissa;
     logic [7:0]  next_exponent;
 
-    assign operand_mantissa = dwell_start ? {1'b1, pending_delta_mantissa} : {1'b1, d_mantissa};
-    assign operand_exponent = dwell_start ? {{2{pending_delta_exponent[5]}}, pending_delta_exponent} : d_exponent;
-    assign operand_lambda   = dwell_start ? pending_lambda : active_lambda;
-
-    assign product = operand_mantissa * operand_lambda;
+    // pulse_first and active_lambda hold in the second half what dwell_start chose in the first
+    assign from_delta       = finish ? pulse_first : dwell_start;
+    assign operand_mantissa = from_delta ? {1'b1, pending_delta_mantissa} : {1'b1, d_mantissa};
+    assign operand_exponent = from_delta ? {{2{pending_delta_exponent[5]}}, pending_delta_exponent} : d_exponent;
 
     always_comb begin
-        if (product[30]) begin
-            next_mantissa = product[29:15];
+        if (finish) begin
+            operand_lambda = active_lambda[15:8];
+        end else if (dwell_start) begin
+            operand_lambda = pending_lambda[7:0];
+        end else begin
+            operand_lambda = active_lambda[7:0];
+        end
+    end
+
+    assign sum = operand_mantissa * operand_lambda + (finish ? 24'(partial) : 24'd0);
+
+    always_comb begin
+        if (sum[22]) begin
+            next_mantissa = sum[21:7];
             next_exponent = operand_exponent;
         end else begin
-            next_mantissa = product[28:14];
+            next_mantissa = sum[20:6];
             next_exponent = operand_exponent - 8'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            finish <= 1'b0;
+        end else begin
+            finish <= pulse_start;
         end
     end
 
@@ -186,13 +211,32 @@ module config_regs (
         if (!rst_n) begin
             pulses_left <= 6'd0;
             pulse_first <= 1'b1;
-            d_mantissa  <= 15'd0;
-            d_exponent  <= 8'd0;
         end else begin
             pulses_left <= dwell_start ? pending_last_pulse : pulses_left - 6'd1;
             pulse_first <= dwell_start;
-            d_mantissa  <= next_mantissa;
-            d_exponent  <= next_exponent;
+        end
+    end
+
+    always_ff @(posedge pulse_clk) begin
+        partial <= sum[23:8];
+    end
+
+    logic scalar_clk;
+
+    clock_gate u_scalar_gate (
+        .clk         (clk),
+        .enable      (finish),
+        .test_enable (scan_en),
+        .gated_clk   (scalar_clk)
+    );
+
+    always_ff @(posedge scalar_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            d_mantissa <= 15'd0;
+            d_exponent <= 8'd0;
+        end else begin
+            d_mantissa <= next_mantissa;
+            d_exponent <= next_exponent;
         end
     end
 

@@ -201,6 +201,22 @@ module packet_parser_tb;
         end
     end
 
+    // The pulse scalar is written in the cycle after the header, so a pulse's first beat
+    // must not reach the engine before the second cycle after it.
+    int unsigned cycle = 0;
+    int unsigned header_cycle = 0;
+
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+        if (rst_n && pulse_start) begin
+            header_cycle <= cycle;
+        end
+        if (rst_n && sample_valid && sample_ready && sample_gate == 8'd0 && sample_beat == 2'd0
+            && cycle - header_cycle < 2) begin
+            fail("first beat of a pulse taken in the cycle after its header");
+        end
+    end
+
     // The scan of a dwell ends a random time after its final beat
     always @(posedge clk) begin
         scan_done <= 1'b0;
@@ -310,7 +326,7 @@ module packet_parser_tb;
         table_count  = read_lines({folder, "/tables.hex"}, 3) / 64;
         valid_percent = $urandom_range(100, 30);
         ready_percent = $urandom_range(100, 20);
-        if ($urandom_range(3) == 0) begin
+        if ($urandom_range(3) == 0 || $test$plusargs("full_rate")) begin
             valid_percent = 100;
             ready_percent = 100;
         end

@@ -17,11 +17,19 @@ bench() {
         echo "$name: build failed"
         exit 1
     }
-    for seed in 1 2 3; do
+    seeds="1 2 3"
+    if [ "$name" = packet_parser_tb ]; then
+        seeds="1 2 3 4"
+    fi
+    for seed in $seeds; do
+        rate=""
         if [ "$name" = packet_parser_tb ]; then
             python3 "$root/tests/unit/io/parser_vectors.py" --seed $seed "$out/parser_$seed" > /dev/null
+            if [ $seed = 4 ]; then
+                rate=+full_rate
+            fi
         fi
-        "$out/$name/$name" +verilator+seed+$seed +verilator+rand+reset+2 +vectors="$out/parser_$seed" \
+        "$out/$name/$name" +verilator+seed+$seed +verilator+rand+reset+2 +vectors="$out/parser_$seed" $rate \
             > "$out/$name.$seed.log" 2>&1 || true
         if grep -qx "BENCH PASS" "$out/$name.$seed.log" && ! grep -q "BENCH FAIL\|ERROR" "$out/$name.$seed.log"; then
             echo "$name seed $seed: pass"
