@@ -26,9 +26,10 @@ module input_fifo (
     logic       running;
     logic       core_hold_sync;
     logic [3:0] read_gray_sync;
-    logic [3:0] write_pointer;
     logic [3:0] write_gray;
-    logic [3:0] write_pointer_next;
+    logic [3:0] write_count;             // write_gray in binary
+    logic [3:0] write_count_next;
+    logic [2:0] write_slot;
     logic       full;
     logic       push;
     logic       clear_pointer;
@@ -37,9 +38,10 @@ module input_fifo (
     logic [1:0] alive_count;
     logic       in_alive_sync;
     logic [3:0] write_gray_sync;
-    logic [3:0] read_pointer;
     logic [3:0] read_gray;
-    logic [3:0] read_pointer_next;
+    logic [3:0] read_count;              // read_gray in binary
+    logic [3:0] read_count_next;
+    logic [2:0] read_slot;
     logic       link_lost;
 
     // ------------------------------------------------------------------
@@ -98,17 +100,19 @@ module input_fifo (
     // Write pointer
     // It has no reset because the core side may be reading it when rst_in_n is asserted. It is
     // cleared only on the way into CLEAR and during CLEAR, while the core holds and ignores it.
+    // Both pointers are kept in Gray code alone. An entry's slot is the 3-bit Gray code of the
+    // count modulo 8, which is {g3 ^ g2, g1, g0} in either half of the 4-bit sequence.
     assign clear_pointer = in_clear | (~in_alive & core_hold_sync);
 
-    assign write_pointer_next = write_pointer + 4'd1;
+    assign write_count      = {write_gray[3], ^write_gray[3:2], ^write_gray[3:1], ^write_gray[3:0]};
+    assign write_count_next = write_count + 4'd1;
+    assign write_slot       = {write_gray[3] ^ write_gray[2], write_gray[1:0]};
 
     always_ff @(posedge clk_in) begin
         if (clear_pointer) begin
-            write_pointer  <= 4'd0;
             write_gray <= 4'd0;
         end else if (push) begin
-            write_pointer  <= write_pointer_next;
-            write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
+            write_gray <= write_count_next ^ (write_count_next >> 1);
         end
     end
 
@@ -122,7 +126,7 @@ module input_fifo (
 
         clock_gate u_gate (
             .clk         (clk_in),
-            .enable      (push && (write_pointer[2:0] == 3'(i))),
+            .enable      (push && (write_slot == 3'(i))),
             .test_enable (scan_en),
             .gated_clk   (entry_clk)
         );
@@ -184,21 +188,20 @@ module input_fifo (
     // Read pointer
     assign read_valid = ~core_hold & (read_gray != write_gray_sync);
 
-    assign read_pointer_next = read_pointer + 4'd1;
+    assign read_count      = {read_gray[3], ^read_gray[3:2], ^read_gray[3:1], ^read_gray[3:0]};
+    assign read_count_next = read_count + 4'd1;
+    assign read_slot       = {read_gray[3] ^ read_gray[2], read_gray[1:0]};
 
     always_ff @(posedge clk_core or negedge rst_core_n) begin
         if (!rst_core_n) begin
-            read_pointer  <= 4'd0;
             read_gray <= 4'd0;
         end else if (core_hold || link_lost) begin
-            read_pointer  <= 4'd0;
             read_gray <= 4'd0;
         end else if (read_pop) begin
-            read_pointer  <= read_pointer_next;
-            read_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+            read_gray <= read_count_next ^ (read_count_next >> 1);
         end
     end
 
-    assign {read_last, read_data} = storage[read_pointer[2:0]];
+    assign {read_last, read_data} = storage[read_slot];
 
 endmodule
