@@ -11,6 +11,7 @@ module packet_parser_tb;
     localparam logic [3:0] ITEM_BEAT       = 4'd0;
     localparam logic [3:0] ITEM_LINK_DOWN  = 4'd1;
     localparam logic [3:0] ITEM_CORE_RESET = 4'd2;
+    localparam logic [3:0] ITEM_HANDOVER   = 4'd3;
 
     logic clk = 1'b0;
     logic rst_n = 1'b1;
@@ -69,7 +70,7 @@ module packet_parser_tb;
     logic        steer_write_valid;
     logic [5:0]  steer_write_address;
     logic [63:0] steer_write_data;
-    logic        scan_done = 1'b0;
+    logic        scan_done;
     logic        sample_valid;
     logic        sample_ready;
     logic [63:0] sample_data;
@@ -138,6 +139,8 @@ module packet_parser_tb;
     bit          source_enable;
     bit          parser_busy;
     int          event_wait = 0;
+    bit          scan_held = 1'b0;
+    int          handovers_due = 0;
 
     assign parser_busy = sample_valid || (u_parser.state == u_parser.FILL) || (u_parser.state == u_parser.FILL_DROP);
     assign fifo_valid  = (head < item_count) && (items[head][71:68] == ITEM_BEAT) && source_enable && rst_n && !link_down;
@@ -162,6 +165,10 @@ module packet_parser_tb;
                 link_down  <= 1'b1;
                 head       <= head + 1;
             end
+        end else if (head < item_count && items[head][71:68] == ITEM_HANDOVER && rst_n) begin
+            scan_held     <= 1'b1;
+            handovers_due <= handovers_due + 1;
+            head          <= head + 1;
         end else if (head < item_count && items[head][71:68] == ITEM_CORE_RESET && rst_n && !parser_busy) begin
             if (event_wait < 2) begin
                 event_wait <= event_wait + 1;
@@ -217,21 +224,41 @@ module packet_parser_tb;
         end
     end
 
-    // The scan of a dwell ends a random time after its final beat
+    // The scan of a dwell ends a random time after its final beat. After a handover item the
+    // next scan to finish waits for the next dwell's last-pulse header and ends in its cycle,
+    // so that one open scan closes as the next opens.
+    logic scan_end = 1'b0;
+    bit   scan_waiting = 1'b0;
+    logic handover;
+    int   handovers = 0;
+
+    assign handover  = scan_waiting && pulse_start && next_pulse_last;
+    assign scan_done = scan_end || handover;
+
     always @(posedge clk) begin
-        scan_done <= 1'b0;
+        scan_end <= 1'b0;
         if (!rst_n) begin
-            scan_timer <= -1;
-            scan_open  <= 1'b0;
+            scan_timer   <= -1;
+            scan_open    <= 1'b0;
+            scan_waiting <= 1'b0;
         end else begin
             if (scan_timer == 0) begin
-                scan_done <= 1'b1;
+                scan_end  <= 1'b1;
                 scan_open <= 1'b0;
             end
             if (sample_valid && sample_ready && pulse_last && sample_gate_last && sample_beat == 2'd2) begin
-                scan_timer <= $urandom_range(200);
+                if (scan_held) begin
+                    scan_waiting <= 1'b1;
+                    scan_held    <= 1'b0;
+                end else begin
+                    scan_timer <= $urandom_range(200);
+                end
             end else if (scan_timer >= 0) begin
                 scan_timer <= scan_timer - 1;
+            end
+            if (handover) begin
+                scan_waiting <= 1'b0;
+                handovers++;
             end
             if (pulse_start && next_pulse_last) begin
                 scan_open <= 1'b1;
@@ -339,16 +366,20 @@ module packet_parser_tb;
 
         while (idle < 400) begin
             @(posedge clk);
-            idle = (head >= item_count && engine_index >= engine_count && scan_timer < 0) ? idle + 1 : 0;
+            idle = (head >= item_count && engine_index >= engine_count && scan_timer < 0 && !scan_waiting) ? idle + 1 : 0;
         end
 
         $display("held steering cycles %0d, zero beats %0d, link downs in a pulse %0d", held_cycles, fill_beats,
                  link_downs_in_pulse);
+        $display("scan handovers %0d of %0d", handovers, handovers_due);
         $display("items %0d, engine beats %0d of %0d, table writes %0d of %0d, scans %0d of %0d, rates %0d/%0d",
                  head, engine_index, engine_count, write_index, write_count, table_index, table_count,
                  valid_percent, ready_percent);
         if (engine_index != engine_count || write_index != write_count || table_index != table_count) begin
             fail("stream not completed");
+        end
+        if (handovers != handovers_due) begin
+            fail("a scan handover did not meet its last-pulse header");
         end
         if (errors == 0) begin
             $display("BENCH PASS");

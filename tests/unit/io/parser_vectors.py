@@ -16,6 +16,7 @@ MASK64 = (1 << 64) - 1
 ITEM_BEAT = 0
 ITEM_LINK_DOWN = 1
 ITEM_CORE_RESET = 2
+ITEM_HANDOVER = 3
 
 
 class Context:
@@ -176,13 +177,25 @@ def generate(seed, packets):
         else:
             add(packet)
 
+    # Two dwells of 16 pulses with no table write between them. The scan of the first is held
+    # until the header of the second dwell's last pulse, and a table write follows that header.
+    items.append((ITEM_CORE_RESET, 0, 0))
+    add([(header(0), True)])
+    add([(header(stream.TYPE_CONFIGURATION), False), (0x01 << 56 | 2, False), (0x02 << 56 | 16, True)])
+    for pulse in range(32):
+        if pulse == 15:
+            items.append((ITEM_HANDOVER, 0, 0))
+        add(pulse_packet(rng, 2))
+    add(steering_packet(rng, rng.randrange(64), 4))
+    add(pulse_packet(rng, 2))
+
     model = ParserModel()
     for kind, last, data in items:
         if kind == ITEM_BEAT:
             model.beat(data, last)
         elif kind == ITEM_LINK_DOWN:
             model.link_down()
-        else:
+        elif kind == ITEM_CORE_RESET:
             model.core_reset()
     return items, model
 
