@@ -245,12 +245,12 @@ of the engine, and gives 42 and 32 for release 2.0 (48 and 32 for release 1.1).
 Figure                          Release 1.1  Release 2.0
 ==============================  ===========  ===========
 steady interval                 32           32
-latency                         53           53
+latency                         53           52
 same-gate loop, one gate        56           49
 same-gate loop, two gates       32           32
 ==============================  ===========  ===========
 
 On the last pulse of a dwell each gate is scanned after its update, and the scan holds
 the gate's context for its 16 vectors (18 lane cycles a vector). A 16-pulse dwell of 48
-gates then takes 38,445 cycles in the engine's unit bench from its first beat to the
+gates then takes 38,538 cycles in the engine's unit bench from its first beat to the
 last power beat leaving the scan.

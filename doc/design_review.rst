@@ -248,7 +248,7 @@ reviewed again, from the requirements and the plan only, and its findings are th
        carry the four cycles from the decision to the read register.
      - The plan counts four cycles, and the reads of the new entries are issued four cycles
        ahead of their first rounding op.
-     - ``make latency`` (54 cycles, bound 56) and the unit bench's schedule
+     - ``make latency`` (53 cycles, bound 56) and the unit bench's schedule
        (``+schedule``).
    * - CR-1
      - serious
@@ -282,11 +282,11 @@ reviewed again, from the requirements and the plan only, and its findings are th
      - Unit bench modes ``single`` and ``pair``; ``test=small_gates``.
    * - CR-4
      - minor
-     - The idle latency is 54 against release 1.1's 53, because M x starts only once the
-       third beat is in.
-     - Not fixed: within the bound of 56. Deciding word 0 before the third beat needs its
-       last two ops planned once that beat arrives.
-     - ``make latency``.
+     - The idle latency was 54 against release 1.1's 53, because M x started only once
+       the third beat was in.
+     - Word 0 is read once the second beat is in; its first two ops take channels 0 to 4
+       alone and its last two are planned when the third beat arrives. 53 cycles.
+     - ``make latency``; unit bench mode ``latency`` (52 cycles at the engine).
    * - CR-5
      - minor
      - Two words are held where the budget allowed one besides the read register (256

@@ -233,26 +233,28 @@ the macros two cycles after the decision and its word lands four cycles after it
 reaches the macros two cycles after its decision.
 
 Middle pulse of 48 gates (pulse 8), one 32-cycle interval from the first beat of gate G at
-cycle 0. Gate G is in its M x, G - 1 in its chain and post, and G - 2 finishes its writes:
+cycle 0 (G = 21). Gate G is in its M x, G - 1 in its chain and post, and G - 2 finishes its
+writes:
 
 =====  ==========================================
 Cycle  Decision
 =====  ==========================================
-0      first beat of G
-1      write G - 2 word 2
-2      read G word 0 for M x (third beat taken)
-3      write G - 2 word 3
-5      chain of G - 1 starts
-7      read G word 1 for M x
-11     read G word 2 for M x
-17     read G word 3 for M x
-20     read G - 1 word 0 for the new entries
-26     read G - 1 word 1 for the new entries
-28     read G - 1 word 2 for the new entries
-29     write G - 1 word 0
-30     read G - 1 word 3 for the new entries
-31     write G - 1 word 1
+0      first beat of G; write G - 2 word 2
+1      read G word 0 for M x (second beat taken)
+2      write G - 2 word 3
+6      chain of G - 1 starts; read G word 1 for M x
+10     read G word 2 for M x
+15     read G word 3 for M x
+21     read G - 1 word 0 for the new entries
+27     read G - 1 word 1 for the new entries
+29     read G - 1 word 2 for the new entries
+30     write G - 1 word 0
+31     read G - 1 word 3 for the new entries
 =====  ==========================================
+
+The writes of G - 1's words 1 to 3 fall in the first cycles of the next interval. The
+offsets move by a cycle or two from one interval to the next, as the lane plan places
+each word's ops, but every interval holds eight reads and four writes.
 
 Last pulse of a dwell. A gate's scan reads its four words once a vector, at cycles 0, 6,
 10 and 14 of each 18-cycle vector; the gap after word 0 holds the previous vector's two
@@ -295,18 +297,19 @@ Cycle counts at four lanes, from the top-level bench (``signoff run --only bench
 Figure                                      Release 1.1  Release 2.0  Bound
 ==========================================  ===========  ===========  ======
 update interval                             32           32           32
-update latency, engine idle                 53           54           56
-update latency, streaming                   65 to 69     54 to 93     none
+update latency, engine idle                 53           53           56
+update latency, streaming                   65 to 69     63 to 69     none
 same-gate loop, one gate                    48           42           56
 same-gate loop, two gates                   33           32           56
 update interval, two gates, idle start      32           32           32
-16-pulse dwell of 48 gates, idle start      38,355       38,451       40,000
-second dwell, back to back                  40,170       39,690       none
+16-pulse dwell of 48 gates, idle start      38,355       38,544       40,000
+second dwell, back to back                  40,170       39,792       none
 ==========================================  ===========  ===========  ======
 
-The idle latency is one cycle longer than in release 1.1 because M x starts only once
-the third beat is in, since a word's ops run from the cycle it lands; release 1.1 ran
-the columns of channels 0 to 4 before it. The dwell splits into 15 pulses of 48 x 32
+Word 0 of M x is read once the second beat is in: its first two ops take channels 0 to 4
+alone, and its last two are planned once the third beat is in, from the cycle the word
+lands at the earliest. This keeps the idle latency at release 1.1's 53 cycles. The dwell
+splits into 15 pulses of 48 x 32
 cycles (23,040), the last pulse's updates and scans (48 x about 320 cycles, since a
 gate's 16 vectors take 288 lane cycles at 18 a vector plus the next gate's update), and
 about 100 cycles of fill and drain. A dwell that follows another back to back also waits

@@ -13,7 +13,7 @@ The run
 The netlist is our own synthesis of commit ``f0b5739`` (release 1.1's RTL, LANES = 4),
 ``make synth`` at 8 threads in 10 min 14 s. It is identical byte for byte to the netlist
 already in the main checkout's build folder, and its summary gives the figures that
-release 1.1 recorded. The report is ``make area-report`` from commit ``f0544dd``, which
+release 1.1 recorded. The report is ``make area-report`` from commit ``148ec2e``, which
 reads ``build/synth/capon_bf.v`` and takes every cell's area from
 ``sg13g2_stdcell_slow_1p08V_125C.lib`` of the kit, the library that synthesis reads. It
 writes ``build/synth/area.rpt`` in about 19 s and ends with the check of its totals
