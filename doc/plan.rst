@@ -347,21 +347,25 @@ Floorplan
 ---------
 
 The outline is computed from the netlist after the scan swap, with clock gates and ties,
-before placement repair:
+before placement repair. Release 2.0's netlist (commit ``b2e1a86``) gives, from the
+floorplan stage's report:
 
-* cell area at the scan twins' size, 1,481,657 um2, and macro area, 1,251,308 um2,
-* core = (cells + macros) / 0.56 = 4.88 mm2,
-* die at 1.4:1 with the core inset by 10.08 um (21 sites) and 11.34 um (3 rows),
-* die 2,640.48 x 1,886.22 um (4.98 mm2), core 2,620.32 x 1,863.54 um, 55.97 %.
+* cell area at the scan twins' size, 1,277,655 um2, and macro area, 1,251,308 um2,
+* core = (cells + macros) / 0.56 = 4.52 mm2,
+* die at 1.4:1 with the core inset by 10.08 um (21 sites) and 11.34 um (3 rows), with
+  whole sites and rows,
+* die 2,540.16 x 1,814.40 um (4.61 mm2), core 2,520.00 x 1,791.72 um, 56.01 %.
 
-This outline is frozen with the RTL.
+This outline is frozen with the RTL of release 2.0. Release 1.1's die was 2,640.48 x
+1,886.22 um (4.98 mm2) around 1,501,053 um2 of cells.
 
 The macros are placed by query as the architecture draws them. Banks 0 and 2 stand at the
 west edge of the core and banks 1 and 3 at the east edge, flush with it. In each bank
 rank 0 and rank 1 face each other across a channel of 109.6 um (29 rows), pins inward, so
 DOUT bit i of both ranks lies at the same x and the rank mux and read register sit between
 them. The 64x64 sits in the middle band at the east edge, pins facing the band. The spine
-between the columns is 1,051 um wide. Orientation is N or FS only.
+between the columns is 951 um wide and the middle band 804 um high (1,051 and 876 um in
+release 1.1). Orientation is N or FS only.
 
 The channel was widened from the planned 80 um to 110 um at global route, where 80 um
 overflowed by 1,728 tracks and 110 um by 117. Each bank's own cells are placed in a
@@ -370,6 +374,16 @@ the read register drifted 1.65 ns away from its pins without it. The regions are
 before the clock tree so that clock and repair buffers can enter the channels. A strip of
 die beside the macros is blocked for routing, so that the bank nets leave the channels
 through the spine instead of round the macros' outer ends.
+
+In release 2.0 the engine's middle region holds the post word, the new diagonal and the
+operand word, where the bank read data meet and the write data leave, with the lanes
+two on each side. On the first global route of the new outline (run 27) 76 gcell edges
+exceed their adjusted capacity by one track each, all with free tracks, and the routed
+stages are still to run. Placed timing before the clock tree is -3.18 ns at the slow
+corner, on the path from a north bank's read register through the first rounding op of a
+landed word into the post word: about 5.9 ns of it is a chain of small inverters that
+global placement put on the wire across the spine, and 4.9 ns is the rounding. The clock
+tree's and global route's repair meet it (worst slack 0.00, TNS 0 at global route).
 
 Pins follow the edges of the requirements: the input stream and ``clk_in`` on the west
 edge within the middle band, the output stream on the east edge within the middle band,

@@ -25,10 +25,10 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export LIB_FILES = $(TYP_LIB_FILES)
 
 # FLOORPLAN
-# Outline fixed at RTL freeze. The planned start is cells after the scan swap
+# Outline fixed at RTL freeze 2.0. The planned start is cells after the scan swap
 # plus macros, over the core, in percent.
-export DIE_AREA = 0 0 2640.48 1886.22
-export CORE_AREA = 10.08 11.34 2630.40 1874.88
+export DIE_AREA = 0 0 2540.16 1814.40
+export CORE_AREA = 10.08 11.34 2530.08 1803.06
 export FLOORPLAN_UTILIZATION = 56
 export DIE_ASPECT_RATIO = 1.4
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

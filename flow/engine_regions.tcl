@@ -1,16 +1,17 @@
 # ENGINE PLACEMENT
-# The operand store sits in the middle of the die, where the read data of the
-# four bank pairs meet, and the four lanes sit beside it, two on each side.
-# Each region holds its unit's registers and the logic that feeds only them, so
-# the lanes' multipliers stay with their lanes and the rounding of each lane's
-# results stays with the store that it writes. The regions set the engine's
+# The post word, the new diagonal and the operand word sit in the middle of the
+# die, where the read data of the four bank pairs meet and the write data leave
+# for them, and the four lanes sit beside them, two on each side. Each region
+# holds its unit's registers and the logic that feeds only them, so the lanes'
+# multipliers stay with their lanes and the rounding of each lane's results stays
+# with the post word that it writes. The regions set the engine's
 # arrangement in global placement and are then released (global_place_release.tcl).
 set engine_density [expr {$::env(PLACE_DENSITY) * 0.75}]
 set engine_gap 50.0           ;# between regions, for the logic that no region holds
 
 # Register name prefixes of each unit
 set engine_units [dict create \
-  engine_store {u_engine.g_store[ u_engine.g_diag_fixed[} \
+  engine_post {u_engine.g_post_slot[ u_engine.g_diag_fixed[ u_engine.hold_word} \
   engine_lane0 {u_engine.g_lane[0].} \
   engine_lane1 {u_engine.g_lane[1].} \
   engine_lane2 {u_engine.g_lane[2].} \
@@ -107,28 +108,28 @@ proc cells_area {cells dbu} {
 }
 
 # BOXES
-# The store is centred on the middle band and is 1.2 times as wide as high; each
-# lane takes half the store's height beside it.
-set store_area [expr {[cells_area [dict get $unit_cells engine_store] $dbu] / $engine_density}]
-set store_height [expr {sqrt($store_area / 1.2)}]
-set store_width [expr {1.2 * $store_height}]
+# The post box is centred on the middle band and is 1.2 times as wide as high;
+# each lane takes half its height beside it.
+set post_area [expr {[cells_area [dict get $unit_cells engine_post] $dbu] / $engine_density}]
+set post_height [expr {sqrt($post_area / 1.2)}]
+set post_width [expr {1.2 * $post_height}]
 set middle_x [expr {($core_x0 + $core_x1) / 2.0}]
 set middle_y [expr {($band_y0 + $band_y1) / 2.0}]
-set store_x0 [expr {$middle_x - $store_width / 2.0}]
-set store_x1 [expr {$middle_x + $store_width / 2.0}]
-set store_y0 [expr {$middle_y - $store_height / 2.0}]
-set store_y1 [expr {$middle_y + $store_height / 2.0}]
-set boxes [dict create engine_store [list $store_x0 $store_y0 $store_x1 $store_y1]]
+set post_x0 [expr {$middle_x - $post_width / 2.0}]
+set post_x1 [expr {$middle_x + $post_width / 2.0}]
+set post_y0 [expr {$middle_y - $post_height / 2.0}]
+set post_y1 [expr {$middle_y + $post_height / 2.0}]
+set boxes [dict create engine_post [list $post_x0 $post_y0 $post_x1 $post_y1]]
 
 foreach {unit side half} {engine_lane0 west upper engine_lane1 west lower engine_lane2 east upper engine_lane3 east lower} {
-  set lane_height [expr {($store_height - $engine_gap) / 2.0}]
+  set lane_height [expr {($post_height - $engine_gap) / 2.0}]
   set lane_width [expr {[cells_area [dict get $unit_cells $unit] $dbu] / $engine_density / $lane_height}]
-  set y0 [expr {$half eq "upper" ? $store_y1 - $lane_height : $store_y0}]
+  set y0 [expr {$half eq "upper" ? $post_y1 - $lane_height : $post_y0}]
   if {$side eq "west"} {
-    set x1 [expr {$store_x0 - $engine_gap}]
+    set x1 [expr {$post_x0 - $engine_gap}]
     set x0 [expr {$x1 - $lane_width}]
   } else {
-    set x0 [expr {$store_x1 + $engine_gap}]
+    set x0 [expr {$post_x1 + $engine_gap}]
     set x1 [expr {$x0 + $lane_width}]
   }
   dict set boxes $unit [list $x0 $y0 $x1 [expr {$y0 + $lane_height}]]

@@ -172,3 +172,99 @@ Each run exited 1 with its message::
 
 Not checked: the cone attribution was not compared with a hierarchical synthesis, which
 would count each module's own logic but was not run. The report is not part of CI.
+
+
+Release 2.0
+-----------
+
+Each row is ``make synth`` (8 threads) and ``make area-report`` on the RTL of the commit
+named, LANES = 4:
+
+=========================================================  ========  ======  ==========
+Step (commit)                                              Cells     Flops   Area um2
+=========================================================  ========  ======  ==========
+release 1.1 (``f0b5739``)                                  87,900    10,792  1,273,824
+state streamed from the banks, first build                 79,121    9,431   1,136,107
+same, lane plan rebuilt for timing (``7e1bfee``)           79,623    9,436   1,139,287
+one column vector for the word ops, y-hat by slot          76,985    9,437   1,117,880
+word 0 after the second beat, one diagonal adder a lane
+(``7017567``)                                              76,254    9,443   1,110,168
+output stream, FIFO pointers, two-cycle multiply for d_n
+(``b2e1a86``)                                              75,314    8,990   1,086,451
+=========================================================  ========  ======  ==========
+
+The first build missed the clock by 4.7 ns at synthesis, because the lane plan searched
+48 cycles in one chain of logic (lane plan to ``chain_countdown``, 13 ns); synthesis then
+relaxed the whole clock. The plan was rebuilt to search a window of eight cycles and to
+plan a chain one cycle after its last word, and the worst slack went back to -0.97 ns
+(release 1.1: -0.81 ns), on the lanes' multipliers and the reciprocal as before. The
+last row is the netlist that the outline of release 2.0 is set from.
+
+By unit, at ``b2e1a86``:
+
+============================= ======== ======= ========== =======
+Unit                          Cells    Flops   Area um2   Share
+============================= ======== ======= ========== =======
+update engine                 36,335   2,858   463,826    42.7 %
+lanes (4)                     20,736   1,840   273,883    25.2 %
+reciprocal                    2,113    146     25,864     2.4 %
+steering scan                 8,730    1,214   131,332    12.1 %
+exponent store                3,091    1,285   85,702     7.9 %
+input FIFO                    649      557     28,308     2.6 %
+configuration                 1,172    122     16,023     1.5 %
+output stream                 384      132     8,873      0.8 %
+state banks (4)               1,279    608     35,653     3.3 %
+steering store, parser, reset
+synchronisers, top level      825      228     16,985     1.6 %
+**total**                     75,314   8,990   1,086,451  100 %
+============================= ======== ======= ========== =======
+
+Groups of the engine: post word 12,536 cells (256 flops), lane operand registers 6,672
+(291), chain front 4,775 (323), diagonal in fixed point 4,382 (256), k-hat 2,285 (256),
+post, peak and step 2,174 (142), operand word 421 (298), lane plan 682 (156), contexts
+and reads 1,137 (160), samples 449 (410), k prime 637 (224).
+
+The targets of the release, 64,000 cells and 0.95 mm2, are missed by 11,314 cells and
+0.136 mm2 after three attempts: the streamed state, the operand selects and scan
+normalisation, and the units at the block's edges. What is left is set by the function:
+
+- The lanes (25 %) are twelve 16 x 16 real multipliers and sixteen 72-bit accumulators,
+  two banks a lane because two gates' k are live at once. Three lanes miss the interval.
+- The post word row is the rounding of the new entries: eight lane parts, each with a
+  48-bit scaling shift, a 34-bit rounding shift and saturation, which every result bit
+  of Q_new needs four at a time to keep the latency. The old store's row held the same
+  logic (about 8,200 cells) in release 1.1.
+- The exponent store (1,285 flops) is in flops by the requirements.
+- The chain front (normalisation of k, alpha, the denominator's alignment and rounding)
+  and the diagonal in fixed point are one of each per update.
+
+What was looked at in the other groups, and kept:
+
+- Steering scan, 1,214 flops. Two banks of eight elements (512 flops), because a
+  vector's quadratic ops use its elements while the next vector's column ops use the
+  other bank; y-hat (256 flops), because the next vector's products reach the
+  accumulators a cycle after the last row is taken; the power FIFO of four words (132),
+  which the credits size for the reciprocal's latency; the rest is metadata of the
+  vectors in flight. The normaliser went back to four shifters taken slot by slot (3,292
+  to 2,992 cells), which the order of word 0 allows.
+- Diagonal in fixed point, 256 flops: the new diagonal must be held from its product to
+  the exponent step and its rounding, 32 bits an entry with the 13 fraction bits that the
+  rounding needs. One adder a lane now serves both slots (5,007 to 4,382 cells).
+- Output stream: the eight-beat buffer never held more than one beat with
+  ``m_axis_tready`` high, since the scan offers a beat at most every second cycle. One
+  holding entry ahead of the output register replaces it (1,300 to 384 cells, 594 to
+  132 flops). Under back-pressure the scan now stalls after two beats instead of nine,
+  which the interface specification leaves free.
+- Input FIFO: the 8 x 65 storage, the synchronisers and the reset handshake are the
+  plan's. Both pointers are now held in Gray code alone (eight flops less).
+- Configuration: d_n is formed by a 16 x 8 multiplier over two cycles, since a pulse's
+  first beat cannot reach the engine sooner than two cycles after its header (1,652 to
+  1,172 cells).
+- Parser: the 75-bit sample register lets the engine take a beat in the cycle after it
+  leaves the FIFO, which the cycle counts rely on; kept.
+
+Each edge unit was also synthesized alone before and after (output stream 1,061 to 142
+cells, input FIFO 1,157 to 1,069, configuration 1,530 to 1,068, parser 410 unchanged).
+The locked bench passes with these changes, and a trace of the stream ports over the
+twelve bench runs found 10 runs identical cycle for cycle and the two back-pressure runs
+different only after their first stalled beat, with the same beats.
