@@ -10,7 +10,8 @@ fill, and utilization is cells plus macros over the core.
 The netlists are trial syntheses of the engine as it was being cut down: A has
 102,188 cells, B 92,919 and C 86,178 (12 scan chains). D is the frozen RTL
 synthesized at high effort and aimed at 93 % of the period: 87,900 cells in
-runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. From
+runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. E is
+release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
@@ -43,6 +44,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 24  D       ECO, GDS                                    53       0                      `<review_1_0.rst>`_
 25  D       ECO, GDS     +0.123     0          +0.062   41       0                      `<review_1_0.rst>`_
 26  D       global route +0.28      0          repaired 39                              `<placement_repair.rst>`_
+27  E       global route 0.00       0          repaired 76                              `<outline_2_0.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
