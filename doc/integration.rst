@@ -9,6 +9,10 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
+These notes and the committed hand-off views are those of release 1.1. Release 2.0,
+not yet signed off, keeps the ports, pin edges, clocks and modes and shrinks the block
+to 2,540.16 x 1,814.40 um; its views will replace these when it is signed off.
+
 The figures below were measured on the routed layout of run 25, which ``make signoff``
 rebuilds from the committed files of release 1.1. The README gives the sign-off verdict
 of that release. Where a figure of release 1.0 (run 21) is kept beside it, it says so.
