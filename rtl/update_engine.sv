@@ -220,17 +220,42 @@ module update_engine #(
         return 0;
     endfunction
 
-    // The first product of a row in the four words starts its accumulator
-    function automatic logic product_first(input int w, input int c, input int l);
-        int row;
-        row = product_row(w, lane_product(w, c, l));
-        for (int earlier = 0; earlier < w * WORD_OPS + c; earlier++) begin
-            if (product_row(earlier / WORD_OPS, lane_product(earlier / WORD_OPS, earlier % WORD_OPS, l)) == row) begin
-                return 1'b0;
+    // Word op entries, one entry a word, cycle and lane:
+    // {first, kind[1:0], slot[2:0], row[2:0], column[2:0]}. Kind 0 takes O_ij, 1
+    // conj(O_ij), 2 the low and 3 the high diagonal of a slot. The first product of a
+    // row in the four words starts its accumulator.
+    localparam int OP_BITS = 12;
+
+    function automatic logic [64*OP_BITS-1:0] word_op_table();
+        logic [64*OP_BITS-1:0] entries;
+        logic [8*LANES-1:0]    row_seen;
+        int                    q;
+        int                    row;
+        logic                  first;
+        logic [1:0]            kind;
+        entries = '0;
+        row_seen = '0;
+        for (int w = 0; w < 4; w++) begin
+            for (int c = 0; c < WORD_OPS; c++) begin
+                for (int l = 0; l < LANES; l++) begin
+                    q     = lane_product(w, c, l);
+                    row   = product_row(w, q);
+                    first = !row_seen[8 * l + row];
+                    row_seen[8 * l + row] = 1'b1;
+                    if (diagonal_slot(w, q / 2)) begin
+                        kind = (q % 2 == 0) ? 2'd2 : 2'd3;
+                    end else begin
+                        kind = (q % 2 == 0) ? 2'd0 : 2'd1;
+                    end
+                    entries[OP_BITS * ((w * WORD_OPS + c) * LANES + l) +: OP_BITS] =
+                        {first, kind, 3'(q / 2), 3'(row), 3'(product_column(w, q))};
+                end
             end
         end
-        return 1'b1;
+        return entries;
     endfunction
+
+    localparam logic [64*OP_BITS-1:0] WORD_OPS_TABLE = word_op_table();
 
     // Off-diagonal op k of the chain covers word (k + 1) / 2: slots 4 to 7 of word 0,
     // then slots 0 to 3 and 4 to 7 of words 1 to 3, lane l on slot l of the half
@@ -241,6 +266,20 @@ module update_engine #(
     function automatic int off_slot(input int k, input int l);
         return ((k % 2 == 1) ? 0 : 4) + l;
     endfunction
+
+    // Row and column of off-diagonal op k in lane l: {row[2:0], column[2:0]}
+    function automatic logic [OFF_OPS*4*6-1:0] off_op_table();
+        logic [OFF_OPS*4*6-1:0] entries;
+        for (int k = 0; k < OFF_OPS; k++) begin
+            for (int l = 0; l < 4; l++) begin
+                entries[6 * (k * 4 + l) +: 6] = {3'(slot_row(off_word(k), off_slot(k, l))),
+                                               3'(slot_column(off_word(k), off_slot(k, l)))};
+            end
+        end
+        return entries;
+    endfunction
+
+    localparam logic [OFF_OPS*4*6-1:0] OFF_OPS_TABLE = off_op_table();
 
     // The scan takes rows 0 to 3 of y one cycle before rows 4 to 7, so the first two
     // ops of word 0 must reach rows 0 to 3 only
@@ -526,9 +565,16 @@ module update_engine #(
                             && ((chain_plan_claim & lane_plan) == '0);
     end
 
+    logic [HORIZON-1:0] word_new;
+    logic [HORIZON-1:0] quadratic_new;
+    logic               word_defer;
+    logic [HORIZON-1:0] word_first_two;
+    logic [HORIZON-1:0] defer_claim;
+
+    assign word_new      = (word_decide ? (word_defer ? word_first_two : word_claim) : '0) | defer_claim;
+    assign quadratic_new = (word_decide && word_quadratic) ? quadratic_claim : '0;
+
     always_ff @(posedge clk or negedge rst_n) begin
-        logic [HORIZON-1:0] word_new;
-        logic [HORIZON-1:0] quadratic_new;
         if (!rst_n) begin
             lane_plan       <= '0;
             word_plan       <= '0;
@@ -548,9 +594,6 @@ module update_engine #(
             end else if (chain_planned) begin
                 chain_countdown <= chain_countdown - 6'd1;
             end
-            word_new      = word_decide ? (word_defer ? word_first_two : word_claim) : '0;
-            word_new      = word_new | defer_claim;
-            quadratic_new = (word_decide && word_quadratic) ? quadratic_claim : '0;
             lane_plan      <= (lane_plan | chain_claim | word_new | quadratic_new
                                | (chain_plan_now ? chain_plan_claim : '0)) >> 1;
             word_plan      <= (word_plan | word_new) >> 1;
@@ -681,12 +724,9 @@ module update_engine #(
     // A word 0 decided before the third beat plans its first two ops at once and its
     // last two once the beat is in, from the cycle the word lands at the earliest. No
     // other word is decided until then.
-    logic               word_defer;
     logic [2:0]         defer_land;       // cycles until the deferred word lands
     logic               defer_context;
     logic               defer_plan;
-    logic [HORIZON-1:0] defer_claim;
-    logic [HORIZON-1:0] word_first_two;
 
     assign word_defer = word_decide && !word_scan && early_ready[word_context];
 
@@ -1005,7 +1045,6 @@ module update_engine #(
             logic [2:0]  row;
             logic [2:0]  column;
             logic        first;
-            int          q;
 
             // Product of this lane in the word op now
             kind   = 2'd0;
@@ -1013,21 +1052,9 @@ module update_engine #(
             row    = 3'(l);
             column = 3'd0;
             first  = 1'b0;
-            q      = 0;
-            for (int w = 0; w < 4; w++) begin
-                for (int c = 0; c < WORD_OPS; c++) begin
-                    if ((op_tag.index == 2'(w)) && (op_index == 2'(c))) begin
-                        q      = lane_product(w, c, l);
-                        row    = 3'(product_row(w, q));
-                        column = 3'(product_column(w, q));
-                        first  = product_first(w, c, l);
-                        slot   = 3'(q / 2);
-                        if (diagonal_slot(w, q / 2)) begin
-                            kind = (q % 2 == 0) ? 2'd2 : 2'd3;
-                        end else begin
-                            kind = (q % 2 == 0) ? 2'd0 : 2'd1;
-                        end
-                    end
+            for (int n = 0; n < 4 * WORD_OPS; n++) begin
+                if ({op_tag.index, op_index} == 4'(n)) begin
+                    {first, kind, slot, row, column} = WORD_OPS_TABLE[OP_BITS * (n * LANES + l) +: OP_BITS];
                 end
             end
             entry   = op_source[32 * slot +: 32];
@@ -1094,10 +1121,10 @@ module update_engine #(
                 lane_conjugate[l] = 1'b1;
                 for (int k = 0; k < OFF_OPS; k++) begin
                     if (chain_off_index == 4'(k)) begin
-                        lane_a_re[l] = kprime_re[slot_row(off_word(k), off_slot(k, l))];
-                        lane_a_im[l] = kprime_im[slot_row(off_word(k), off_slot(k, l))];
-                        lane_b_re[l] = khat_re[slot_column(off_word(k), off_slot(k, l))];
-                        lane_b_im[l] = khat_im[slot_column(off_word(k), off_slot(k, l))];
+                        lane_a_re[l] = kprime_re[OFF_OPS_TABLE[6 * (k * 4 + l) + 3 +: 3]];
+                        lane_a_im[l] = kprime_im[OFF_OPS_TABLE[6 * (k * 4 + l) + 3 +: 3]];
+                        lane_b_re[l] = khat_re[OFF_OPS_TABLE[6 * (k * 4 + l) +: 3]];
+                        lane_b_im[l] = khat_im[OFF_OPS_TABLE[6 * (k * 4 + l) +: 3]];
                     end
                 end
             end else if (word_op) begin
@@ -2088,12 +2115,8 @@ module update_engine #(
         logic signed [33:0] second_im;
 
         always_comb begin
-            old = post_source[32 * off_slot(0, l) +: 32];
-            for (int k = 0; k < OFF_OPS; k++) begin
-                if (post_off_index == 5'(k)) begin
-                    old = post_source[32 * off_slot(k, l) +: 32];
-                end
-            end
+            // slots 4 to 7 for ops 0, 2, 4 and 6, slots 0 to 3 for the others
+            old = post_off_index[0] ? post_source[32 * l +: 32] : post_source[32 * (4 + l) +: 32];
             first_re  = widen_old(old[15:0], step);
             first_im  = widen_old(old[31:16], step);
             second_re = 34'(post_scaled_re[l]);
