@@ -251,3 +251,34 @@ Not run in this pass: ``unit-io``, ``unit-engine``, the CI ``four-state``
 check, and the four-state bench for the other ten runs. The probes named above
 were built outside the project from a copy of the testbench that reads the
 engine's internal signals, which the project's testbench may not do.
+
+Release 2.0
+-----------
+
+The default draw on release 2.0's RTL (commit ``3aac937``, CI on a clean clone) passes,
+2 of 2 items, with three survivors noted::
+
+    note: survivor 2 (all): rtl/packet_parser.sv:190: '!(pulse_start && next_pulse_last)' stuck at 1, in the logic of u_parser.scans_open
+    note: survivor 11 (all): rtl/sram_64x64.sv:15: 'enable & ~write' stuck at 1, in the logic of u_steering.u_ram.read_data
+    note: survivor 104 (control): rtl/steering_scan.sv:460: u_scan.form_valid stuck at 1 as the condition of 'if (form_valid) begin', in the logic of u_scan.recip_shift
+
+**2, open-scan count, again a survivor.** ``scan_handover`` was timed so that the first
+dwell's scan had finished every vector behind eleven held output beats, the depth of
+release 1.1's output buffer and the scan's queue. Release 2.0's output stream holds two
+beats, so a held output stops the scan before its last vectors and the end of the scan
+no longer meets the next dwell's last header. The parser's unit bench has a case in
+which the scan ends in the cycle of that header, and it fails on this mutant at every
+seed (``make unit-io``). A top-level case retimed to the new depth is not yet written;
+this is a listed miss of the bench.
+
+**11, read enable of the steering macro.** The same mutant as survivor 12 of release
+1.1's draw, with the same argument: a table write never meets a scan read in flight.
+Counted as equivalent, not proved.
+
+**104, context of the reciprocal.** The mutant reloads the scan's reciprocal context
+(vector, shift of y, exponent, d) from the form in every cycle, not only when the form
+is complete. The form's context changes only when the next vector's first quadratic op
+issues, and the lane plan puts the quadratic ops of two vectors at least 18 cycles
+apart, while the reciprocal returns within 7 cycles of its request (one cycle more when
+the chain takes it first). The context is therefore read before it changes. Counted as
+equivalent under the lane plan, not proved.
