@@ -379,7 +379,7 @@ In release 2.0 the engine's middle region holds the post word, the new diagonal 
 operand word, where the bank read data meet and the write data leave, with the lanes
 two on each side. On the first global route of the new outline (run 27) 76 gcell edges
 exceed their adjusted capacity by one track each, all with free tracks, and the routed
-stages are still to run. Placed timing before the clock tree is -3.18 ns at the slow
+block has no router DRC marker. Placed timing before the clock tree is -3.18 ns at the slow
 corner, on the path from a north bank's read register through the first rounding op of a
 landed word into the post word: about 5.9 ns of it is a chain of small inverters that
 global placement put on the wire across the spine, and 4.9 ns is the rounding. The clock

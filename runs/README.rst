@@ -44,7 +44,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 24  D       ECO, GDS                                    53       0                      `<review_1_0.rst>`_
 25  D       ECO, GDS     +0.123     0          +0.062   41       0                      `<review_1_0.rst>`_
 26  D       global route +0.28      0          repaired 39                              `<placement_repair.rst>`_
-27  E       global route 0.00       0          repaired 76                              `<outline_2_0.rst>`_
+27  E       ECO, GDS     +0.106     0          +0.070   76       0                      `<outline_2_0.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:

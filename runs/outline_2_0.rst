@@ -47,4 +47,32 @@ before the clock tree (-0.43 ns) is missed. Two causes remain open: the weak cha
 read data wires, and the rounding in the landing cycle, which the streamed post added to
 a path that in release 1.1 ended at the operand store.
 
-Not run on this outline: detailed routing, the ECO, sign-off and the routed checks.
+The same databases were then taken through detailed routing, the ECO and the GDS
+(``make layout`` at commit ``3aac937``, 8 min 57 s; every stage up to global route kept,
+since the netlist came out the same). The router reports no DRC marker and no antenna
+violation. The flow's timing of the routed block (``make timing-report``), which agreed
+with sign-off's to 0.002 ns in release 1.1::
+
+    TIMING func slow setup 0.106 ns, TNS 0.0 ns at 0 ends; hold 0.217 ns at 0 ends
+    TIMING func fast setup 3.574 ns, TNS 0.0 ns at 0 ends; hold 0.070 ns at 0 ends
+    TIMING shift slow setup 3.068 ns, TNS 0.0 ns at 0 ends; hold 0.217 ns at 0 ends
+    TIMING capture fast setup 6.399 ns, TNS 0.0 ns at 0 ends; hold 0.070 ns at 0 ends
+
+==========================  ======================  ======================
+Figure (slow corner)        Run 25 (release 1.1)    Run 27
+==========================  ======================  ======================
+func setup WNS, hold WNS    +0.123, +0.062 ns       +0.106, +0.070 ns
+worst data slew (bar 0.85)  0.844 ns                0.826 ns
+worst clock slew (bar 0.2)  0.197 ns                0.337 ns, 2 pins over
+clk_core insertion          1.702 / 1.975 / 2.146   1.329 / 1.641 / 1.887
+clk_core levels, skew       9 to 11, 0.444 ns       7 to 10, 0.558 ns
+clk_in insertion, skew      1.086 mean, 0.176 ns    1.120 mean, 0.140 ns
+==========================  ======================  ======================
+
+The tree's mean insertion is 0.33 ns shorter on the smaller die, but its skew is
+0.11 ns wider. Two checks of the project's own miss on this layout and are the next
+work: ``make clock-report`` fails because the macro clock of ``u_bank3.u_rank1`` arrives
+0.298 ns before its earliest read register (at most 0.25 ns), and ``make slew-report``
+finds two clock pins over the 0.2 ns bar, both on repeaters that the slew repair added
+(``slew_repeater48478/A`` at 0.337 ns). Sign-off, the hand-off views and the picture of
+this layout were not run.
