@@ -729,6 +729,43 @@ def small_back_to_back(scenario):
     scenario.wait_output()
 
 
+# Output pause of the held scan end run, in clk_core cycles. It starts with the first dwell's
+# last beats unchecked and grows by one cycle a step. The first pause puts the meeting of the
+# scan end and the last header near the middle of the sweep.
+HELD_SCAN_END_BEATS = 4
+HELD_SCAN_END_FIRST_PAUSE = 1044
+HELD_SCAN_END_STEPS = 12
+
+
+def held_scan_end(scenario):
+    """The header of a dwell's last pulse taken around the cycle in which the previous dwell's scan ends.
+
+    The run starts from both resets, so that the bench can append it to another run. In each
+    pair of two-gate dwells the output pauses once all but the first dwell's last four beats
+    are checked. Its scan has then issued every column op and freed both gates, so the second
+    dwell runs at full rate during the pause, and the first scan ends a fixed number of cycles
+    after it. A table written behind the second dwell's last pulse must wait for that dwell's
+    scan.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    tables = [steering_table(-0.5, 0.6), table]
+    scenario.steering(table)
+    scenario.setup(2, forgetting=31000, delta=1500)
+    scene = Scene(rng, table, 2, echoes=1, amplitude=(200, 800))
+    for step in range(HELD_SCAN_END_STEPS):
+        scenario.dwell(scene, 16)
+        scenario.wait_output_beats(-HELD_SCAN_END_BEATS)
+        scenario.mode(MODE_OUTPUT_PAUSE, HELD_SCAN_END_FIRST_PAUSE + step)
+        scenario.dwell(scene, 16)
+        scenario.steering(tables[step % 2])
+        scenario.wait_output()
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -744,13 +781,14 @@ RUNS = {
     "scan_handover": scan_handover,
     "same_gate": same_gate,
     "small_back_to_back": small_back_to_back,
+    "held_scan_end": held_scan_end,
 }
 
 # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
 # vectors change.
 RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
              "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
-             "same_gate", "small_back_to_back"]
+             "same_gate", "small_back_to_back", "held_scan_end"]
 
 
 def main():
