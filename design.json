@@ -57,7 +57,7 @@
     "plusargs": [
       "+test=workload",
       "+test=back_to_back",
-      "+test=configuration",
+      "+test=configuration +append=held_scan_end",
       "+test=malformed +append=scan_handover",
       "+test=reset_core +seed=1",
       "+test=reset_input +seed=2",
