@@ -268,8 +268,56 @@ release 1.1's output buffer and the scan's queue. Release 2.0's output stream ho
 beats, so a held output stops the scan before its last vectors and the end of the scan
 no longer meets the next dwell's last header. The parser's unit bench has a case in
 which the scan ends in the cycle of that header, and it fails on this mutant at every
-seed (``make unit-io``). A top-level case retimed to the new depth is not yet written;
-this is a listed miss of the bench.
+seed (``make unit-io``).
+
+The new case ``held_scan_end`` is timed for the new depth. It sends twelve pairs of
+two-gate dwells and pauses the output once all but the first dwell's last four beats are
+checked. Those beats wait in the output stage and the power FIFO, so the scan has issued
+every column op and freed both gates, and the second dwell runs at full rate during the
+pause. The first scan then ends a fixed number of cycles after the pause, which grows by
+one ``clk_core`` cycle a pair from 1,044 to 1,055 cycles, while the second dwell's last
+header keeps its cycle. A table is written behind that header and must wait for the second
+dwell's scan. The testbench appends the case to the configuration run
+(``+test=configuration +append=held_scan_end``), which had no appended case, and
+``scan_handover`` stays in the malformed run as it was.
+
+We found both events with a ``$display`` in a copy of the parser, which is not kept. In
+the unchanged RTL the header comes 6 cycles after the scan end at the first pair and 5
+cycles before it at the last, and the two fall in the same cycle at the 7th pair with
+seeds 1 to 16. Mutant 2 was applied by hand to a copy of ``rtl/packet_parser.sv``, with
+the decrement's condition ``scan_done && !(pulse_start && next_pulse_last)`` cut to
+``scan_done``. All twelve runs passed on it before the new case. With the case the table
+lands during the second dwell's scan, and the configuration run fails with seeds 1 to 8,
+while the other eleven still pass::
+
+    BENCH FAIL test=configuration seed=1 at 313972.196 ns: output beat 312 (expected word 313) is 4414840044180780 last 0, expected 4441f98044695700 last 0
+
+The run times below come from two passes of each run list on one build, and from
+sign-off's bench check on commit ``a1b29d9`` (before) and ``a5cb1fa`` (with the case):
+
+================================== ================ ================
+Measure                            Before           With the case
+================================== ================ ================
+configuration run, ``make bench``  0.5 to 0.6 s     1.8 to 2.7 s
+twelve runs, ``make bench``        22.5 to 25.9 s   24.0 to 27.4 s
+sign-off bench check, ``-j 4``     16.5 s           19.1 s
+configuration run, simulated time  135 us           480 us
+================================== ================ ================
+
+Commands::
+
+    make vectors-check model-test
+    make bench
+    make bench BENCH_DIR=build/mut2/bench BENCH_RTL="(design.json's files, the parser replaced by the mutated copy)"
+    signoff run signoff/capon_bf.toml --only lock,design,bench --out build/so_bench -j 4
+
+Sign-off's mutant check was not rerun with the new case, so the draw above is still the
+one of commit ``3aac937``. ``unit-io`` and ``unit-engine`` were not rerun, since no RTL
+changed. In the four-state simulator (``make bench-four-state``) the appended run checks
+every beat and prints BENCH PASS, but exits 1 on the engine's three lane-plan assertions
+at 21.3 and 29.8 ns, before the power-on reset. The plain configuration, malformed and
+workload runs fail the same way at commit ``a1b29d9``, so this is not from the new case,
+and it is left open.
 
 **11, read enable of the steering macro.** The same mutant as survivor 12 of release
 1.1's draw, with the same argument: a table write never meets a scan read in flight.
