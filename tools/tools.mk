@@ -6,13 +6,14 @@ export OPENROAD_EXE
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, which left the
 # routed block 1.11 ns short. CTS_ARGS replaces the flow's cluster settings, so they are
-# read from flow/config.mk and passed on.
+# read from flow/config.mk and passed on, the buffer distance too.
 flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # The tree's cells (CTS_BUF_LIST, flow/config.mk) are passed as its list; the first
 # drives the sink clusters and the last the root, and inverters are left out.
 cts_buffers = $(call flow_setting,CTS_BUF_LIST)
 export CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15 \
+                  -distance_between_buffers $(call flow_setting,CTS_BUF_DISTANCE) \
                   -buf_list {$(cts_buffers)} -sink_clustering_buffer $(firstword $(cts_buffers)) \
                   -root_buf $(lastword $(cts_buffers)) -no_inverters
 
