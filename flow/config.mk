@@ -46,6 +46,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement only weights nets. The buffers of its repair passes
+# were laid at overflows of 0.3 and 0.18 and then pulled apart, so that run 27
+# kept 13,567 of them, many as chains of inv_1 with 1 ns slews on the read data.
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_release.tcl
 export SCAN_CHAINS = 12
 # Reset and scan enable trees, built before the repair buffers the rest. The
@@ -55,6 +59,8 @@ export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 # The repair after placement keeps a tenth of each slew bar in hand (0.77 ns of
 # the data bar of 0.85 ns), for the wire that routing adds to the estimates.
 export SLEW_MARGIN = 10
+# Setup repair on the placed design, before the clock tree
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 
 # CLOCK TREE
 # Read from the tree of release 1.0 (make clock-report): 12 to 16 levels on
@@ -67,6 +73,11 @@ export SLEW_MARGIN = 10
 # 100 um, where 60 um of extra leaf wire costs a few ps of skew.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
+# Without a buffer distance the builder left trunk wires of up to 1,300 um
+# (0.27 pF) above the leaves, whose far ends missed the 0.2 ns clock slew bar
+# on global routes. At 300 um the tree grew to 14 to 16 levels and a mean
+# insertion of 2.37 ns; 600 um keeps 9 to 13 levels.
+export CTS_BUF_DISTANCE = 600
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -45,16 +45,11 @@ set before [misses]
 report_misses "Routed design" $before
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 1 -fields {slew cap fanout}
-if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
-    [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
-  utl::info FLW 972 "Nothing to repair; the routed design is written unchanged."
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  exit 0
-}
 
 # PINS OF EVERY NET
-# Nets whose pins are moved or changed by the repair lose their wires, so that
-# the router connects them afresh. The others keep their routes.
+# Nets whose pins are moved or changed by the repair, or whose cells change
+# size, lose their wires, so that the router connects them afresh. The others
+# keep their routes.
 proc pin_places {block} {
   set places [dict create]
   foreach net [$block getNets] {
@@ -64,13 +59,72 @@ proc pin_places {block} {
     set pins {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
     }
     dict set places [$net getName] [lsort $pins]
   }
   return $places
 }
 set places_before [pin_places $block]
+
+# MACRO CLOCKS ON EXTRACTED WIRES
+# The placed estimates of the tree put the read registers' clocks up to 0.23 ns
+# later than the routed ones, and the macro branches less so, so a macro clock
+# aimed 0.13 ns early came out up to 0.07 ns late (run 28). Each macro clock
+# buffer, and the delay buffer ahead of it where there is one, is sized here to
+# bring the pin back to that aim. A size change keeps every net, so the
+# extracted wires still hold while the sizes are tried.
+source $::env(FLOW_DIR)/macro_clock_paths.tcl
+set aim 0.13                  ;# ns ahead of the earliest read register, as when the tree was built
+set band 0.10                 ;# ns either side of the aim that needs no change
+set trim_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set trimmed 0
+foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}}     [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}}]] {
+  set pin [clock_pin $macro]
+  set registers [read_registers $macro 3]
+  if {$pin eq "NULL" || [llength $registers] == 0} {
+    continue
+  }
+  set buffers [list [[driver_of [$pin getNet]] getInst]]
+  set ahead [driver_of [[lindex [input_pins [lindex $buffers 0]] 0] getNet]]
+  if {$ahead ne "NULL" && [string match *_delay* [[$ahead getInst] getName]]} {
+    lappend buffers [$ahead getInst]
+  }
+  set offset [expr {[arrival $pin] - [earliest_arrival $registers]}]
+  if {abs($offset + $aim) <= $band} {
+    continue
+  }
+  set sizes [lmap buffer $buffers {[$buffer getMaster] getName}]
+  set best [list $offset $sizes]
+  set trials [lmap cell $trim_cells {list $cell}]
+  if {[llength $buffers] == 2} {
+    set trials [concat {*}[lmap cell $trim_cells {lmap other $trim_cells {list $cell $other}}]]
+  }
+  foreach trial $trials {
+    foreach buffer $buffers cell $trial {
+      $buffer swapMaster [[ord::get_db] findMaster $cell]
+    }
+    set trial_offset [expr {[arrival $pin] - [earliest_arrival $registers]}]
+    if {$trial_offset <= 0 && abs($trial_offset + $aim) < abs([lindex $best 0] + $aim)} {
+      set best [list $trial_offset $trial]
+    }
+  }
+  foreach buffer $buffers cell [lindex $best 1] {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+  }
+  if {[lindex $best 1] ne $sizes} {
+    incr trimmed
+  }
+  utl::info FLW 974 [format "%s clock %+.3f -> %+.3f ns from its earliest read register, %s -> %s" \
+    [$macro getName] $offset [lindex $best 0] [join $sizes /] [join [lindex $best 1] /]]
+}
+
+if {$trimmed == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+    [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
+  utl::info FLW 972 "Nothing to repair; the routed design is written unchanged."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit 0
+}
 
 # REPAIR ON EXTRACTED PARASITICS
 remove_fillers

@@ -17,7 +17,7 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
   lappend options -routability_driven
 }
 if {$::env(GPL_TIMING_DRIVEN)} {
-  lappend options -timing_driven
+  lappend options -timing_driven -keep_resize_below_overflow $::env(GPL_KEEP_OVERFLOW)
 }
 global_placement {*}$options
 

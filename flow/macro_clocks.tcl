@@ -2,115 +2,21 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # A buf_1 on a macro clock pin gained 0.105 ns in routing, and a buf_4 -0.022 to
-# +0.061 ns, so buf_1 is left out and the margin covers the buf_4 branches.
-set leaf_cells {sg13g2_buf_4 sg13g2_buf_2}   ;# strongest first
-set window 0.2                ;# ns, how far ahead of its read registers a macro clock may arrive
-set margin 0.10               ;# ns kept in hand for what routing adds to the macro's own branch
+# +0.061 ns, so buf_1 is left out. Routing has also moved the read registers up
+# to 0.12 ns later than the macro (run 27), so each macro clock aims at the middle
+# of the band that the clock report allows, 0 to 0.25 ns ahead of its registers.
+set leaf_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# strongest first
+set aim 0.13                  ;# ns ahead of the earliest read register
+set band 0.06                 ;# ns either side of the aim
+set window 0.2                ;# ns, the earliest that the flow accepts
 set read_depth 3              ;# gates between DOUT and a read register, the rank mux and its buffers
 set fanout_limit 8            ;# the library's, on clock nets too
+set tap_reach 200.0           ;# um from the macro clock pin to the driver of its tap
+set far_penalty 0.1           ;# ns counted against a tap beyond that reach
+# The bank channels and their mouths come from flow/channel_clocks.tcl, sourced before this
 set keepout 5.0               ;# um, as along the pin edges in the floorplan
 
-# NETLIST WALKS
-proc output_pins {inst} {
-  return [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
-}
-
-proc input_pins {inst} {
-  return [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_register {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master getType] ne "BLOCK" && [$master isSequential]}]
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
-}
-
-proc clock_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Registers that the macro's data outputs reach through a few gates
-proc read_registers {macro depth} {
-  set registers [dict create]
-  set frontier [list $macro]
-  set seen [dict create]
-  for {set level 0} {$level <= $depth} {incr level} {
-    set next {}
-    foreach inst $frontier {
-      foreach output [output_pins $inst] {
-        set net [$output getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-          continue
-        }
-        foreach load [$net getITerms] {
-          set target [$load getInst]
-          if {![$load isInputSignal] || [dict exists $seen $target]} {
-            continue
-          }
-          dict set seen $target 1
-          if {[is_register $target]} {
-            dict set registers $target 1
-          } elseif {[[$target getMaster] getType] ne "BLOCK"} {
-            lappend next $target
-          }
-        }
-      }
-    }
-    set frontier $next
-  }
-  return [dict keys $registers]
-}
-
-# Clock nets above a register, nearest first, each with an even number of inversions
-proc clock_ancestors {register} {
-  set found {}
-  set net [[clock_pin $register] getNet]
-  set inverted 0
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      break
-    }
-    set inst [$driver getInst]
-    if {!$inverted} {
-      lappend found [list $net $driver]
-    }
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-      break
-    }
-    if {[string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-      set inverted [expr {!$inverted}]
-    }
-    set net [[lindex [input_pins $inst] 0] getNet]
-  }
-  return $found
-}
-
-proc earliest_arrival {registers} {
-  return [tcl::mathfunc::min {*}[lmap register $registers {arrival [clock_pin $register]}]]
-}
+source $::env(FLOW_DIR)/macro_clock_paths.tcl
 
 # MACRO LEAVES
 # Each macro clock pin gets a buffer of its own, hung on the clock net above its
@@ -130,22 +36,35 @@ foreach macro $macros {
   set target [earliest_arrival $registers]
   set before [arrival $pin]
 
-  # A tap must have room for one more load
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+
+  # A tap must have room for one more load. A tap whose driver is far from the
+  # pin, counted through the channel mouth, is taken only where it comes closer
+  # to the aim than every near one by the far penalty: in run 28 such taps gave
+  # the macro clock wires of 0.3 pF, 0.4 ns slews and, once routed, clocks up to
+  # 0.2 ns later than their placed estimate.
   set candidates [dict create]
   foreach register $registers {
     foreach entry [clock_ancestors $register] {
       lassign $entry net driver
-      if {[llength [$net getITerms]] - 1 < $fanout_limit} {
-        dict set candidates [$net getName] [list $net [arrival $driver]]
+      if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
+        continue
       }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set reach [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+      foreach channel $channels {
+        if {[inside $channel [expr {$x * $dbu}] [expr {$y * $dbu}]] && ![inside $channel $driver_x $driver_y]} {
+          set reach [expr {[through_mouth $channel $driver_x $driver_y [expr {$x * $dbu}] [expr {$y * $dbu}]] / double($dbu)}]
+        }
+      }
+      dict set candidates [$net getName] [list $net [arrival $driver] [expr {$reach > $tap_reach}]]
     }
   }
-  # Latest tap first, so that the first one that is not late is the nearest
+  # Latest tap first
   set ordered [lsort -real -decreasing -index 2 [lmap {name entry} $candidates {list $name {*}$entry}]]
 
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set buffer_name "[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]_clock"
   insert_buffer -buffer_cell [lindex $leaf_cells 0] -load_pins [list [pin_name $pin]] -location [list $x $y] \
     -buffer_name $buffer_name -net_name "${buffer_name}_net"
@@ -162,37 +81,65 @@ foreach macro $macros {
     $buffer setLocation $pin_x [expr {[$macro_box yMin] - round($keepout * $dbu) - [[$buffer getMaster] getHeight]}]
   }
 
-  # Taps from the latest down, each with the strongest buffer first. The
-  # registers' own arrival moves with the load that the tap takes, so it is
-  # measured again with each trial.
+  # Each tap with each leaf cell, latest tap first. The registers' own arrival
+  # moves with the load that the tap takes, so it is measured with each trial.
+  # Where no tap puts the pin inside the band, a second buffer ahead of the
+  # leaf adds one stage of delay and the taps are tried again.
   set best {}
-  foreach candidate $ordered {
-    lassign $candidate name net tap
-    if {$tap + $margin > $target} {
-      continue
+  set earliest_trial {}
+  foreach stages {1 2} {
+    if {$stages == 2} {
+      if {[llength $ordered] == 0 || ($best ne "" && [lindex $best 4] <= $band)} {
+        break
+      }
+      set delay_name "${buffer_name}_delay"
+      insert_buffer -buffer_cell [lindex $leaf_cells end] -load_pins [list [pin_name $input]] \
+        -location [list $x $y] -buffer_name $delay_name -net_name "${delay_name}_net"
+      set delay [[driver_of [$input getNet]] getInst]
+      $delay setLocation {*}[$buffer getLocation]
+      set tap_pin [lindex [input_pins $delay] 0]
+    } else {
+      set tap_pin $input
     }
-    $input disconnect
-    $input connect $net
-    foreach cell $leaf_cells {
-      $buffer swapMaster [[ord::get_db] findMaster $cell]
-      estimate_parasitics -placement
-      set after [arrival $pin]
-      set earliest [earliest_arrival $registers]
-      set offset [expr {$after - $earliest}]
-      if {$offset <= -$margin && ($best eq "" || $offset > [lindex $best 0])} {
-        set best [list $offset $net $cell $earliest $after]
+    foreach candidate $ordered {
+      lassign $candidate name net tap far
+      if {$tap > $target} {
+        continue
+      }
+      $tap_pin disconnect
+      $tap_pin connect $net
+      foreach cell $leaf_cells {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set offset [expr {[arrival $pin] - [earliest_arrival $registers]}]
+        set score [expr {abs($offset + $aim) + $far * $far_penalty}]
+        if {$offset <= 0 && ($best eq "" || $score < [lindex $best 4])} {
+          set best [list $offset $net $cell $stages $score]
+        }
+        if {$stages == 1 && ($earliest_trial eq "" || $offset < [lindex $earliest_trial 0])} {
+          set earliest_trial [list $offset $net $cell $stages 0]
+        }
       }
     }
-    if {$best ne "" && [lindex $best 0] >= -$window} {
-      break
+    if {$stages == 2 && ($best eq "" || [lindex $best 3] == 1)} {
+      # The single stage stays the better one
+      set delay_output [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $delay_output
+      set tap_pin $input
     }
   }
+  # With every trial late, the earliest one stands and is reported
+  if {$best eq ""} {
+    set best $earliest_trial
+  }
   if {$best ne ""} {
-    lassign $best offset net cell
-    $input disconnect
-    $input connect $net
+    lassign $best offset net cell stages
+    $tap_pin disconnect
+    $tap_pin connect $net
     $buffer swapMaster [[ord::get_db] findMaster $cell]
-    set chosen [$net getName]
+    set chosen "[$net getName] in $stages stage[expr {$stages > 1 ? {s} : {}}]"
   } else {
     set chosen "its first net"
   }
