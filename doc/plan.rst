@@ -371,7 +371,8 @@ The channel was widened from the planned 80 um to 110 um at global route, where 
 overflowed by 1,728 tracks and 110 um by 117. Each bank's own cells are placed in a
 region over its channel, because the read path leaves about 0.6 ns for wires and skew and
 the read register drifted 1.65 ns away from its pins without it. The regions are removed
-before the clock tree so that clock and repair buffers can enter the channels. A strip of
+after the design repair and before legalization, because the legalizer keeps every other
+cell out of a region and moved repair buffers and a read mux gate past the macro (run 28). A strip of
 die beside the macros is blocked for routing, so that the bank nets leave the channels
 through the spine instead of round the macros' outer ends.
 
@@ -379,11 +380,13 @@ In release 2.0 the engine's middle region holds the post word, the new diagonal 
 operand word, where the bank read data meet and the write data leave, with the lanes
 two on each side. On the first global route of the new outline (run 27) 76 gcell edges
 exceed their adjusted capacity by one track each, all with free tracks, and the routed
-block has no router DRC marker. Placed timing before the clock tree is -3.18 ns at the slow
-corner, on the path from a north bank's read register through the first rounding op of a
-landed word into the post word: about 5.9 ns of it is a chain of small inverters that
-global placement put on the wire across the spine, and 4.9 ns is the rounding. The clock
-tree's and global route's repair meet it (worst slack 0.00, TNS 0 at global route).
+block has no router DRC marker. Placed timing before the clock tree was -3.18 ns at the
+slow corner in run 27. About 5.9 ns of that path was a chain of inv_1 cells on the read
+data wire across the spine, which timing-driven placement had inserted at an early overflow
+and then pulled apart, and 4.9 ns was the rounding of a landed word. Placement now keeps
+none of those buffers, and a setup repair runs on the placed design before legalization. In
+run 33 the placed design meets the clock by 0.66 ns (WNS), the tree by 0.47 ns and the global
+routes by 0.09 ns, with 54 gcell edges over their adjusted capacity by at most 2 tracks.
 
 Pins follow the edges of the requirements: the input stream and ``clk_in`` on the west
 edge within the middle band, the output stream on the east edge within the middle band,
@@ -405,12 +408,25 @@ Clock trees
 -----------
 
 ``clk_core`` enters at the south centre and its tree is built with leaves of at most 8
-sinks. Each macro clock pin gets a buffer of its own at the pin edge, hung on the clock
-net above the macro's read registers so that it arrives 0.1 to 0.2 ns before the earliest
-of them. ``clk_in`` has its own tree at the west for the FIFO's write side and its input
-register. ``scan_en`` and the two synchronised resets get buffer trees of their own. After
-the tree the constraints are read again with the propagated clocks, and setup and hold are
-repaired.
+sinks and at most 600 um between tree cells. ``clk_in`` has its own tree at the west for
+the FIFO's write side and its input register. ``scan_en`` and the two synchronised resets
+get buffer trees of their own.
+
+A bank channel opens only to the spine, because the die margin beside the macros is closed
+to routing. The tree builder does not see this, and a clock net whose driver and loads lie on
+the two sides of a channel mouth is routed round through it, up to four times its span
+(2,080 um for a net of 500 um in run 30). Such nets missed the 0.2 ns clock slew bar, and the
+slew repair then split single branches by up to 0.3 ns. After the tree, every clock net whose
+path through a mouth exceeds 500 um gets a buffer at the mouth for the loads on the far
+side (22 nets in run 33).
+
+Each macro clock pin then gets a buffer of its own at the pin edge. It is hung on a clock
+net above the macro's read registers, preferring taps within 200 um of the pin counted
+through the mouth, so that it arrives about 0.13 ns before the earliest of them. That is the
+middle of the band of 0 to 0.25 ns that the clock report allows. Where no tap lands within
+0.06 ns of the aim, a second buffer adds one stage. The ECO sizes these buffers again on the
+extracted wires. After the tree the constraints are read again with the propagated
+clocks, and setup and hold are repaired.
 
 Scan
 ----

@@ -45,6 +45,12 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 25  D       ECO, GDS     +0.123     0          +0.062   41       0                      `<review_1_0.rst>`_
 26  D       global route +0.28      0          repaired 39                              `<placement_repair.rst>`_
 27  E       ECO, GDS     +0.106     0          +0.070   76       0                      `<outline_2_0.rst>`_
+28  E       ECO, GDS     +0.128     0          -0.035            0                      `<layout_2_0.rst>`_
+29  E       ECO, GDS     +0.248     0          +0.041            0                      `<layout_2_0.rst>`_
+30  E       ECO, GDS     +0.375     0          +0.073            0                      `<layout_2_0.rst>`_
+31  E       ECO, GDS     +0.207     0          +0.072            0                      `<layout_2_0.rst>`_
+32  E       clock tree                                                                  `<layout_2_0.rst>`_
+33  E       ECO, GDS     +0.216     0          +0.073   54       0     1.43 mm2, 59.4 % `<layout_2_0.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -98,6 +104,16 @@ What changed from run to run:
 26. The design repair after placement holds every net that meets its limits less
     the margins: 278 buffers for 335 misses, where run 25 put in 1,251. Taken
     through global route only.
+27. Release 2.0's outline, netlist E (``outline_2_0.rst``).
+28. Global placement keeps none of its repair buffers; setup repair on the placed
+    design. With the bank regions kept through legalization, placed -2.75 ns; with
+    them removed before it, +0.66 ns. Macro clocks aimed 0.13 ns ahead: four late.
+29. Macro clock taps within 200 um; tree nets at double width; tree buffer distances
+    of 300 and 600 um, and 600 um with a tighter slew aim. Figures are the 600 um run.
+30. A buffer at the channel mouth for clock loads inside a channel.
+31. Mouth buffers on both sides of the mouth: no pin over either slew bar.
+32. Macro clock taps with a new fallback. Stopped after the tree.
+33. Taps beyond 200 um weighed 0.1 ns against nearer ones; committed settings.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
