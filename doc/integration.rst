@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``capon_bf`` is a hard block of 2,640.48 x 1,886.22 um. The receiver top places four
+``capon_bf`` is a hard block of 2,540.16 x 1,814.40 um. The receiver top places four
 copies of it, and each copy owns a quarter of the 1,024 range gates. A copy takes the
 down-converter's stream on its west edge and sends Capon powers to the moment estimator
 from its east edge. ``clk_core``, the resets and the scan ports are on the south edge,
@@ -9,29 +9,33 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-These notes and the committed hand-off views are those of release 1.1. Release 2.0,
-not yet signed off, keeps the ports, pin edges, clocks and modes and shrinks the block
-to 2,540.16 x 1,814.40 um; its views will replace these when it is signed off.
+These notes and the committed hand-off views are those of release 2.0. It keeps the
+ports, pin edges, clocks and modes of release 1.1 and shrinks the block from
+2,640.48 x 1,886.22 um to 2,540.16 x 1,814.40 um. Every pin has moved with the shorter
+edges and each supply net has one strap fewer, so a top planned for release 1.1 must
+take the new abstract and pin order file.
 
-The figures below were measured on the routed layout of run 25, which ``make signoff``
-rebuilds from the committed files of release 1.1. The README gives the sign-off verdict
-of that release. Where a figure of release 1.0 (run 21) is kept beside it, it says so.
+The figures below were measured on the routed layout of run 33, which the committed flow
+builds at commit 949942f, or come from the sign-off of run 33 on a clean clone of that
+commit, as each says. That sign-off (``make signoff``) rebuilt the same routed DEF and
+gave SIGNOFF PASS, and the project's own checks that it runs afterwards passed as well.
+Where a figure of release 1.1 (run 25) is kept beside one of release 2.0, it says so.
 
 Pins
 ----
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 25 (the pins are those of run 21).
+the hand-off writes from the routed DEF of run 33.
 
 ===========================  =====  =========  ============================================
 Pins                         Edge   Layer      Position (um)
 ===========================  =====  =========  ============================================
-``s_axis_*``, ``clk_in``     west   Metal3     y = 680.40 to 1,205.82, ``clk_in`` at 939.12
-``m_axis_*``                 east   Metal3     y = 738.78 to 1,220.52
-``clk_core``                 south  Metal4     x = 1,320.48
-resets, scan, test controls  south  Metal4     x = 1,004.64 to 1,635.84
-``VDD``, ``VSS``             top    TopMetal1  35 straps each (see *Supplies and layout*)
+``s_axis_*``, ``clk_in``     west   Metal3     y = 666.12 to 1,148.28, ``clk_in`` at 903.42
+``m_axis_*``                 east   Metal3     y = 724.50 to 1,162.98
+``clk_core``                 south  Metal4     x = 1,270.08
+resets, scan, test controls  south  Metal4     x = 984.96 to 1,555.20
+``VDD``, ``VSS``             top    TopMetal1  34 straps each (see *Supplies and layout*)
 ===========================  =====  =========  ============================================
 
 On the west edge ``clk_in`` sits between ``s_axis_tdata[32]`` and ``s_axis_tdata[33]``, so
@@ -63,21 +67,27 @@ west edge. The insertion delay from the pin to the registers is:
 ==========================================  ======================  ======================
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
-registers and macros on the tree            10,256                  545
-insertion, slow, min / mean / max (ns)      1.702 / 1.975 / 2.146   0.934 / 1.086 / 1.110
-insertion, fast, min / mean / max (ns)      0.739 / 0.857 / 0.924   0.419 / 0.463 / 0.474
-levels from the pin, min / max              9 / 11                  5 / 6
-mean arrival at sign-off, slow (ns)         2.020                   1.059
-mean arrival at sign-off, typical (ns)      1.283                   0.671
-mean arrival at sign-off, fast (ns)         0.866                   0.447
-port registers, largest offset, slow (ns)   0.137                   0.114
+registers and macros on the tree            8,458                   541
+insertion, slow, min / mean / max (ns)      1.578 / 1.745 / 2.075   1.028 / 1.074 / 1.103
+insertion, fast, min / mean / max (ns)      0.693 / 0.761 / 0.923   0.433 / 0.463 / 0.476
+levels from the pin, min / max              9 / 13                  5 / 6
+mean arrival at sign-off, slow (ns)         1.777                   1.056
+mean arrival at sign-off, typical (ns)      1.135                   0.672
+mean arrival at sign-off, fast (ns)         0.771                   0.450
+port registers, largest offset, slow (ns)   0.131                   0.030
 ==========================================  ======================  ======================
 
-The insertion figures and levels come from ``make clock-report`` on the layout of run 25
-(late arrivals, the flow's extraction). Release 1.0 had 1.591 / 1.800 / 1.994 ns on
-``clk_core`` at the slow corner with 12 to 16 levels (``runs/review_1_0.rst``). The mean arrivals, and the offsets of the port
-registers from their mean, come from the clocks check of the sign-off run on the same
-layout. The port budgets count from these mean arrivals.
+The insertion figures and levels come from ``make clock-report`` on the layout of run 33
+(late arrivals, the flow's extraction). The mean arrivals, and the offsets of the port
+registers from their mean, come from the clocks check of the sign-off of run 33. The port
+budgets count from these mean arrivals.
+
+Release 1.1 (run 25) had 1.702 / 1.975 / 2.146 ns on ``clk_core`` at the slow corner with
+9 to 11 levels. Its mean arrivals at sign-off were 2.020, 1.283 and 0.866 ns on
+``clk_core`` and 1.059, 0.671 and 0.447 ns on ``clk_in`` (slow, typical, fast). In release
+2.0 ``clk_core`` reaches its registers 0.24 ns earlier at the slow corner, and ``clk_in``
+within 0.003 ns of its old figures, so a top timed against release 1.1 must take the new
+Liberty models.
 
 The port budgets below count from the mean arrival at the block's registers, not from
 the clock pin. The top must therefore treat each copy's clock pins as sinks that already
@@ -86,11 +96,11 @@ carry this delay:
 * A top register that faces a copy's stream ports should be clocked later than that
   copy's clock pin by the mean arrival above, at every corner.
 * A top register clocked together with the pin loses that delay from its budget. At the
-  slow corner it has about 2.15 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  slow corner it has about 2.22 ns instead of 4.0 ns for the path from ``m_axis_*``.
   Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
-  0.90 ns at the slow corner and 0.42 ns at the fast corner) against a hold budget of
+  1.06 ns at the slow corner and 0.45 ns at the fast corner) against a hold budget of
   0.0 ns, and it must cover that with delay.
-* The delay scales with the corner (1.85 ns slow, 0.80 ns fast on ``clk_core``), so a
+* The delay scales with the corner (1.78 ns slow, 0.77 ns fast on ``clk_core``), so a
   fixed offset in the top's tree fits one corner only. The top's timing must use the
   hand-off Liberty of each corner.
 * The four copies get the same treatment. Their trees are identical, so their insertion
@@ -135,19 +145,19 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 25, and the shift simulation through every chain passed on that
+routed netlist of run 33, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
 Chains                 Clock         Flops each
 =====================  ============  ===========
-0, 2, 4, 6, 8          ``clk_core``  931
-1, 3, 5, 7, 9, 10      ``clk_core``  932
-11                     ``clk_in``    545
+0 to 9                 ``clk_core``  768
+10                     ``clk_core``  769
+11                     ``clk_in``    541
 =====================  ============  ===========
 
-Together they hold all 10,792 flops. The longest chain needs 932 shift cycles, which is
-37.3 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
+Together they hold all 8,990 flops. The longest chain needs 769 shift cycles, which is
+30.8 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
 
 ===========  ===========  =============  ==============================================
 Mode         ``scan_en``  ``scan_mode``  Effect
@@ -284,41 +294,41 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 25 timed every port path at the three
+Sign-off's slack check on the layout of run 33 timed every port path at the three
 corners in all three modes, and every one meets its budget. In ``func`` the least setup
-slack of an output is 3.552 ns at the slow corner (``scan_out[0]``) and the least hold
-slack of an output 0.125 ns at the fast corner (``m_axis_tdata[36]``); at the fast corner
-the least setup slack of the block is an input path, 3.372 ns from ``m_axis_tready``.
-The block's least hold slack, 0.077 ns at the fast corner, is inside it, into a macro's
-read enable. In ``capture`` the reset pins' least removal slack is 0.122 ns at the fast
-corner (``rst_in_n``). The hand-off's model check found the Liberty models within 2% of
-the block at every corner (60 figures of 14 ports).
+slack of an output is 2.301 ns at the slow corner (``scan_out[10]``) and the least hold
+slack of an output 0.162 ns at the fast corner (``m_axis_tdata[29]``). At the fast corner
+the least setup slack of the block is an input path, 3.568 ns from ``m_axis_tready``.
+The block's least hold slack, 0.073 ns at the fast corner, is inside it, into a macro's
+enable (``A_MEN``). In ``capture`` the reset pins' least removal slack is 0.099 ns at the
+fast corner (``rst_core_n``). The hand-off's model check on run 33 found the Liberty
+models within 2% of the block at every corner (60 figures of 14 ports).
 
 Supplies and layout
 -------------------
 
-``VDD`` and ``VSS`` are the block's TopMetal1 straps, 35 a net, 2.2 um wide and running
-north to south from about y = 11.1 to 1,875.1 um. ``VDD`` straps lie at x = 23.68 + 75.6 k um
-(k = 0 to 34), and each ``VSS`` strap lies 5.2 um east of its ``VDD`` strap. The macros'
+``VDD`` and ``VSS`` are the block's TopMetal1 straps, 34 a net, 2.2 um wide and running
+north to south from about y = 11.1 to 1,803.3 um. ``VDD`` straps lie at x = 23.68 + 75.6 k um
+(k = 0 to 33), and each ``VSS`` strap lies 5.2 um east of its ``VDD`` strap. The macros'
 array and periphery supplies are tied to ``VDD`` inside the block. The block draws
 nothing on TopMetal2, which belongs to the chip's grid. The top joins the straps from
 TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off run on run 25
-fed each rail at 875 points, where TopMetal2 straps of the top cross the block's straps
+The block's locked limits hold it alone to the full 3.0%. The sign-off of run 33
+fed each rail at 816 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.061% (0.734 mV) on ``VDD`` and 0.070% (0.843 mV) on ``VSS`` at
-65.0 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+drop measured 0.072% (0.869 mV) on ``VDD`` and 0.066% (0.787 mV) on ``VSS`` at
+62.2 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
 top grid on another pitch moves the feed points, so it must be given to us.
 
-The power from the sustained workload (bench run ``test=workload``) is 65.0 mW at the
-typical corner (1.20 V, 25 C), from the power check of the sign-off run on run 25. Of
-this the clock network takes 11.2 mW, the nine macros 0.91 mW and leakage 0.03 mW. The
+The power from the sustained workload (bench run ``test=workload``) is 62.2 mW at the
+typical corner (1.20 V, 25 C), from the power check of the sign-off of run 33. Of
+this the clock network takes 10.9 mW, the nine macros 2.08 mW and leakage 0.02 mW. The
 activity comes from a simulation without cell delays, so glitch power is left out. Four
-copies draw about 260 mW, or about 54 mA a copy at 1.2 V.
+copies draw about 249 mW, or about 52 mA a copy at 1.2 V.
 
 The outline is a hard boundary for the top:
 
@@ -332,9 +342,9 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 25). The router also placed antenna diodes on
-5 input nets, ``scan_in[1]``, ``[2]``, ``[3]``, ``[8]`` and ``[9]``, counted in the
-routed DEF of run 25. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 33). The router also placed antenna diodes on
+6 input nets, ``scan_in[0]``, ``[2]``, ``[8]``, ``[9]``, ``[10]`` and ``[11]``, counted in
+the routed DEF of run 33. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
 
@@ -367,4 +377,6 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 25 by ``make signoff`` on a clean clone of release 1.1.
+the layout of run 33 and committed at 949942f. The sign-off of run 33 on a clean clone of
+that commit rebuilt them, found them equal to the committed ones and repeated the model
+check with the same result.
