@@ -311,8 +311,17 @@ Commands::
     make bench BENCH_DIR=build/mut2/bench BENCH_RTL="(design.json's files, the parser replaced by the mutated copy)"
     signoff run signoff/capon_bf.toml --only lock,design,bench --out build/so_bench -j 4
 
-Sign-off's mutant check was not rerun with the new case, so the draw above is still the
-one of commit ``3aac937``. ``unit-io`` and ``unit-engine`` were not rerun, since no RTL
+The draw above is the one of commit ``3aac937``. The sign-off of run 33 (``make signoff``
+on a clean clone of commit ``949942f``) draws again with the new case and catches
+mutant 2 in the configuration run. It passes with 29 of 30 caught in the whole draw (one
+more proved equivalent) and 18 of 20 in the control draw (mutant 97 set aside by rule),
+and three survivors::
+
+    2,all,caught,"test=configuration,append=held_scan_end","rtl/packet_parser.sv:190: '!(pulse_start && next_pulse_last)' stuck at 1, in the logic of u_parser.scans_open"
+    note: survivor 11 (all): rtl/sram_64x64.sv:15: 'enable & ~write' stuck at 1, in the logic of u_steering.u_ram.read_data
+    note: survivor 104 (control): rtl/steering_scan.sv:460: u_scan.form_valid stuck at 1 as the condition of 'if (form_valid) begin', in the logic of u_scan.recip_shift
+    note: survivor 110 (control): rtl/update_engine.sv:1988: u_engine.peak_first is never reset
+ ``unit-io`` and ``unit-engine`` were not rerun, since no RTL
 changed. In the four-state simulator (``make bench-four-state``) the appended run checks
 every beat and prints BENCH PASS, but exits 1 on the engine's three lane-plan assertions
 at 21.3 and 29.8 ns, before the power-on reset. The plain configuration, malformed and
@@ -330,3 +339,9 @@ issues, and the lane plan puts the quadratic ops of two vectors at least 18 cycl
 apart, while the reciprocal returns within 7 cycles of its request (one cycle more when
 the chain takes it first). The context is therefore read before it changes. Counted as
 equivalent under the lane plan, not proved.
+
+**110, reset of the first-peak flag.** ``peak_first`` copies ``post_start`` at every
+``clk_core`` edge, and its only reader is the peak register, whose clock is gated by
+``peak_load``. That enable needs ``post_active``, which is reset and cannot rise before the
+second edge after reset, while the first edge already gives ``peak_first`` its value. The
+reset value is therefore never read. Counted as equivalent, not proved.
