@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is built from commit 949942f on a clean clone, with ``build/`` empty at the
+start, by
+
+::
+
+    make signoff SIGNOFF_ARGS="--record -j 14"
+
+which built the kit, synthesis, the flow to GDS with its ECO, the hand-off views and the
+power feed points, ran the whole sign-off with the figures written to
+``runs/signoff.csv``, and then every own check on the same layout: 58 minutes in all,
+DRC 2,839 s of it. The routed DEF (sha256 ``487d1991cc0bb37e...``) is the one of run 33
+in the working tree, and the rebuilt hand-off views equal the committed ones (sign-off's
+rebuilt check).
+
+``make signoff``::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 22 s
+    PASS  equiv        6 of 6 items passed, 181 s
+    PASS  electrical   28 of 28 items passed, 243 s
+    PASS  slack        60 of 60 items passed, 247 s
+    PASS  clocks       24 of 24 items passed, 394 s
+    PASS  mutants      2 of 2 items passed, 542 s
+    PASS  ir           2 of 2 items passed, 776 s
+    PASS  lvs          11 of 11 items passed, 892 s
+    PASS  rtl          7 of 7 items passed, 962 s
+    PASS  drc          3 of 3 items passed, 2839 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS capon_bf: 30 passed; not applicable: frozen, levels, faults, record
+    PASS scan-shift: build/verify/capon_bf.final.v, 12 chains, 929 shift cycles at 40.0 ns (1 s)
+    PASS equiv-final: the routed netlist equals the RTL
+    PASS four-state: no stream control output unknown from each reset assertion on (0 s)
+    PASS latency: at most 53 cycles with the engine idle, bound 56 (1 s)
+    CHECK utilization: 56.04 %
+    CHECK utilization: 59.43 %
+    CHECK clocks: 2 clocks, 9 macros at or before their read registers
+    TIMING func slow setup 0.216 ns, TNS 0.0 ns at 0 ends; hold 0.247 ns at 0 ends
+    TIMING func fast setup 3.568 ns, TNS 0.0 ns at 0 ends; hold 0.073 ns at 0 ends
+    check-layout-checks: every check refused its broken input
+
+The other 17 checks of the run passed as well (placement, structure, grid, antenna,
+coverage, crossings, macros, parasitics, corners, gatesim, constrained, exceptions, sdc,
+power, routing, size, design). The goals check reads the die at 4.6089e+06 um2 against the
+locked goal of release 1.1's outline (4.9805e+06 um2).
+
+Figures of release 2.0 beside release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures unless marked. WNS is the least slack of the mode at the corner; TNS is 0
+in every mode at every corner in both releases.
+
+=============================================== ========================= =========================
+Figure                                          Release 1.1 (run 25)      Release 2.0 (run 33)
+=============================================== ========================= =========================
+setup WNS, ``func``, slow / typical / fast (ns) +0.124 / +2.874 / +3.372  +0.217 / +3.196 / +3.568
+hold WNS, ``func``, slow / typical / fast (ns)  +0.252 / +0.140 / +0.077  +0.246 / +0.146 / +0.073
+setup WNS, ``shift``, slow / typ. / fast (ns)   +2.827 / +5.000 / +6.220  +2.645 / +4.951 / +6.254
+hold WNS, ``shift``, slow / typ. / fast (ns)    +0.252 / +0.140 / +0.077  +0.246 / +0.146 / +0.073
+setup WNS, ``capture``, slow / typ. / fast (ns) +2.827 / +5.000 / +6.220  +2.645 / +4.951 / +6.254
+hold WNS, ``capture``, slow / typ. / fast (ns)  +0.252 / +0.140 / +0.077  +0.246 / +0.146 / +0.073
+reset removal, ``capture``, fast corner (ns)    +0.122                    +0.099
+TNS, every mode and corner                      0                         0
+placed WNS before the tree, slow (flow)         +0.07                     +0.66
+worst data slew, slow, bar 0.85 ns (ns)         0.844 (none over)         0.831 (none over)
+worst clock slew, slow, bar 0.2 ns (ns)         0.197 (none over)         0.187 (none over)
+clock pin slew, typical, sign-off bar 150 ps    94.4 ps                   98.2 ps
+``clk_core`` insertion, slow, min / mean / max  1.702 / 1.975 / 2.146 ns  1.578 / 1.745 / 2.075 ns
+``clk_core`` levels, min / max                  9 / 11                    9 / 13
+``clk_core`` skew, slow / fast                  0.444 / 0.185 ns          0.497 / 0.230 ns
+``clk_in`` insertion, slow, min / mean / max    0.934 / 1.086 / 1.110 ns  1.028 / 1.074 / 1.103 ns
+``clk_in`` levels, min / max                    5 / 6                     5 / 6
+``clk_in`` skew, slow / fast                    0.176 / 0.055 ns          0.075 / 0.042 ns
+mean clock arrival at sign-off, slow, core / in 2.020 / 1.059 ns          1.777 / 1.056 ns
+cells, synthesized / placed / final             87,900 / 107,670 /        75,841 / 90,441 /
+                                                111,899                   95,008
+clock tree cells / hold buffers                 3,678 / 1,201             2,320 / 990
+standard cells at synthesis / final (mm2)       1.274 / 1.694             1.089 / 1.432
+die / core (mm2)                                4.981 / 4.883             4.609 / 4.515
+IR drop, VDD / VSS (feed points a rail)         0.061 % / 0.070 % (875)   0.072 % / 0.066 % (816)
+                                                0.734 / 0.843 mV          0.869 / 0.787 mV
+power, sustained workload, typical corner       65.0 mW                   62.2 mW
+update interval / dwell / latency (cycles)      32 / 38,355 / 53          32 / 38,544 / 53
+back-to-back dwell / same-gate loop, 1 and 2    40,170 / 48, 33           39,792 / 42, 32
+starting / routed utilization                   56.37 % / 60.33 %         56.04 % / 59.43 %
+=============================================== ========================= =========================
+
+Slews against the bars come from ``make slew-report``; insertion, levels and skew from
+``make clock-report``; cells from ``make cell-growth`` (placed after the repair that follows
+placement, final after the ECO) and sign-off's size and synth_cells. The die is 2,540.16 x
+1,814.40 um around a core of 2,520.00 x 1,791.72 um (release 1.1: 2,640.48 x 1,886.22 um).
+The placed WNS is the flow's, of run 24 for release 1.1 (``outline_2_0.rst``) and of run 33
+for release 2.0 (``layout_2_0.rst``).
+
 Release 1.1
 -----------
 
