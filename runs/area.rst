@@ -268,3 +268,12 @@ cells, input FIFO 1,157 to 1,069, configuration 1,530 to 1,068, parser 410 uncha
 The locked bench passes with these changes, and a trace of the stream ports over the
 twelve bench runs found 10 runs identical cycle for cycle and the two back-pressure runs
 different only after their first stalled beat, with the same beats.
+
+Released netlist
+----------------
+
+The attempts above end at commit ``b2e1a86``. Commit ``3aac937`` then computed the update
+engine's op tables as constants, so that the mutation front end could read the engine,
+and synthesis of the released RTL gives 75,841 cells, 8,990 flops and 1,089,405 um2 of
+standard cells (``make area-report`` at commit ``949942f``, and sign-off's synth_cells). The
+function and the cycle counts are unchanged, and the 527 further cells were not traced.

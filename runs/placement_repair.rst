@@ -202,3 +202,20 @@ Not run
   change comes after global placement, so these checks could not have told it apart.
 - The larger cell count of run 26 after global route was not traced beyond the log of
   its setup repair.
+
+Release 2.0, runs 28 to 33
+--------------------------
+
+From run 28 on, timing-driven global placement keeps none of its own repair buffers, which
+in run 27 came to 13,567 cells, many of them chains of small inverters with 1 ns slews
+(``layout_2_0.rst``). The design repair after placement then meets the misses that the
+placer used to buffer. In run 33 it finds 5,834 nets over the limits less the margins
+(5,620 by slew, 497 by capacitance, 773 by fanout) and holds the 68,997 that meet them::
+
+    [INFO FLW-0944] Design repair, round 1: 5834 nets (5620 by slew, 497 by capacitance, 773 by fanout) over the limits less the margins, 68997 nets held.
+    [INFO RSZ-0038] Inserted 7283 buffers in 4591 nets.
+    [INFO FLW-0945] Design repair, round 1: 2 nets (2 by slew, 0 by capacitance, 0 by fanout) left, 1 of them held in the round.
+
+That is 7,283 buffers in 4,591 nets for 5,834 nets that miss, and no net that misses no
+limit is buffered. Placement and its repair together add 15,127 cells in run 33 (75,841 to
+90,441, after ties and the scan trees), against 19,770 in run 25.
