@@ -217,5 +217,5 @@ placer used to buffer. In run 33 it finds 5,834 nets over the limits less the ma
     [INFO FLW-0945] Design repair, round 1: 2 nets (2 by slew, 0 by capacitance, 0 by fanout) left, 1 of them held in the round.
 
 That is 7,283 buffers in 4,591 nets for 5,834 nets that miss, and no net that misses no
-limit is buffered. Placement and its repair together add 15,127 cells in run 33 (75,841 to
+limit is buffered. Placement and its repair together add 14,600 cells in run 33 (75,841 to
 90,441, after ties and the scan trees), against 19,770 in run 25.
