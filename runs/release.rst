@@ -45,6 +45,39 @@ rebuilt check).
     TIMING func fast setup 3.568 ns, TNS 0.0 ns at 0 ends; hold 0.073 ns at 0 ends
     check-layout-checks: every check refused its broken input
 
+The release run was made on the same clean clone, brought to commit ``d54e1f7`` (the
+commits after ``949942f`` change only documents and records). ``make layout handoff
+power-sources`` kept every flow stage, since no input's content had changed, rebuilt the
+hand-off views with their model check passing at all three corners, and gave the same routed
+DEF (sha256 ``487d1991cc0bb37e...``). Then
+
+::
+
+    signoff run signoff/capon_bf.toml --release -j 14 --out build/signoff_release
+
+gave SIGNOFF PASS in 16.5 minutes, with ``signoff/pending`` empty and the recorded figures
+equal to ``runs/signoff.csv`` (the record check). DRC ended at 864 s here, against
+2,839 s in the ``make signoff`` run above at the same core count. The cause of the
+difference was not looked into.
+
+``signoff run --release``::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  equiv        6 of 6 items passed, 164 s
+    PASS  electrical   28 of 28 items passed, 220 s
+    PASS  slack        60 of 60 items passed, 225 s
+    PASS  clocks       24 of 24 items passed, 335 s
+    PASS  mutants      2 of 2 items passed, 475 s
+    PASS  ir           2 of 2 items passed, 696 s
+    PASS  drc          3 of 3 items passed, 864 s
+    PASS  lvs          11 of 11 items passed, 882 s
+    PASS  rtl          7 of 7 items passed, 932 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS capon_bf: 31 passed; not applicable: frozen, levels, faults
+
 The other 17 checks of the run passed as well (placement, structure, grid, antenna,
 coverage, crossings, macros, parasitics, corners, gatesim, constrained, exceptions, sdc,
 power, routing, size, design). The goals check reads the die at 4.6089e+06 um2 against the
