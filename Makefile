@@ -33,9 +33,11 @@ unit-engine:
 	sh tests/unit/engine/run.sh
 
 # SIGN-OFF
-# Function checks on the sources, as every landing runs them
+# Function checks on the sources, as every landing runs them. In CI they share the
+# machine with synthesis and placement of 8 threads, so they take 6 jobs.
+SIGNOFF_CI_JOBS ?= 6
 signoff-ci: kit
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CI_JOBS) --out build/signoff_ci
 
 # Constraints and taps on the CI placement
 signoff-early: ci-place
@@ -63,7 +65,7 @@ signoff: layout power-sources handoff
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-# The steps in CI_BACKGROUND (synthesis and placement for the CI, about 11 minutes)
+# The steps in CI_BACKGROUND (synthesis and placement for the CI, about 5 minutes)
 # start in the background once the kit is set up, and share the time of the steps
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
