@@ -72,7 +72,8 @@ max = 32
 figure = "bench_dwell_cycles"   # FIGURE dwell_cycles: 16-pulse dwell of 48 gates, scan and output included
 max = 40000
 
-# Outline fixed at RTL freeze: die 2,640.48 x 1,886.22 um (1.4:1) from 56% starting utilization.
+# Outline of release 2.0, fixed at its RTL freeze: die 2,540.16 x 1,814.40 um (1.4:1) from 56%
+# starting utilization.
 [[goal]]
 figure = "die_area_um2"
-max = 4980530
+max = 4608867
