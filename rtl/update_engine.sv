@@ -966,12 +966,15 @@ module update_engine #(
     assign quadratic_op = quadratic_plan[0];
 
     // Ops of the chain, of state words and of the scan's quadratic form never share a
-    // cycle, and every chain op was planned
+    // cycle, and every chain op was planned. Each check waits for its own op flag, so
+    // that nothing is checked against state that no reset has defined yet.
     always_ff @(posedge clk) begin
-        if (rst_n) begin
-            assert (!(chain_uses_lanes && (word_op || quadratic_op)));
-            assert (!(word_op && quadratic_op));
-            assert (!chain_uses_lanes || lane_plan[0]);
+        if (rst_n && chain_uses_lanes) begin
+            assert (!word_op && !quadratic_op);
+            assert (lane_plan[0]);
+        end
+        if (rst_n && word_op) begin
+            assert (!quadratic_op);
         end
     end
 
