@@ -309,3 +309,89 @@ reviewed again, from the requirements and the plan only, and its findings are th
      - Kept: LANES was fixed at 4 at trial synthesis and three lanes miss the interval.
        The interface specification says elaboration stops at any other value.
      - ``make unit-engine`` checks that elaboration stops at three lanes.
+
+Release 2.1: clock tree and power
+---------------------------------
+
+The plan for release 2.1 (plan, section Release 2.1: clock tree and power) was reviewed
+from the requirements and the whole plan, across operation, limits, mode changes and
+budgets. Its findings are the CP rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - CP-1
+     - serious
+     - A coarse gate on the steering scan that is open only up to a dwell's last pulse.
+       In back-to-back dwells of 48 gates, four or five gates still wait for or are in
+       their scan when the next dwell's pulse 0 begins. The gate shuts, their powers are
+       never written, the packet is short of ``gate_count`` x 8 beats, and their pulse 0
+       updates wait for a scan that never frees them. Gate count 1 (one scan of 288
+       cycles) and ``m_axis_tready`` held low across the boundary fail the same way.
+     - The enable comes from the scan's own state: a gate waits for or is in its scan,
+       or a power is not yet in the output buffer. It stays open in the cycle in which
+       the scan frees its gate. Each coarse gate asserts that every load and fine-gate
+       enable beneath it implies its enable.
+     - ``make formal-gates`` (one proof per coarse gate); bench cases of back-to-back
+       dwells at gate counts 1, 2 and 48 with ``m_axis_tready`` held low across the
+       boundary, powers and beat count against the model.
+   * - CP-2
+     - serious
+     - A coarse gate on the configuration registers that is open only at dwell starts.
+       d_n steps at every pulse and the pending registers take a configuration packet in
+       mid-dwell, so d_n freezes after pulse 0 (every Q entry from pulse 1 is wrong) and a
+       gate count written during pulse 5 is lost, and the next packet has the wrong
+       length.
+     - The configuration registers keep their fine gates and get no coarse gate.
+     - Bench cases with configuration packets in mid-dwell and between dwells, d_n at
+       every pulse and the next dwell's packet length against the model.
+   * - CP-3
+     - serious
+     - Meeting every target of release 2.0 again would include its 64,000-cell and
+       0.95 mm2 targets, which it missed, while this release adds synthesized cells (gate
+       enables, duplicated registers).
+     - Every target that release 2.0 met is met again. Its missed area targets stay
+       listed with their figures and are not tried again. Sign-off's size check is 1.5
+       times the locked count, on the synthesized netlist. Starting utilization on the
+       same outline at most 56.5 %.
+     - ``make area-report`` and ``make utilization`` on the release netlist; sign-off's
+       size check.
+   * - CP-4
+     - minor
+     - A target on cell growth from synthesis is met by moving repair buffers into
+       synthesis through a fanout bar, with the final count unchanged.
+     - The target is on the final count (at most 89,500 cells), with the added cells
+       reported by class and the area no larger than 1.432 mm2.
+     - ``make cell-growth`` on the routed block.
+   * - CP-5
+     - minor
+     - Synthesis merges duplicated registers with equal inputs, so the high-fanout net
+       returns to the repair while equivalence still passes. A duplicated ``reset_sync``
+       output gives copies of a second stage that sample one possibly metastable first
+       stage and release their loads in different cycles.
+     - Duplicates are kept from merging and counted in the netlist. Synchroniser outputs
+       are never duplicated and are driven by a placed buffer tree.
+     - The netlist count of the kept copies; sign-off's crossings check.
+   * - CP-6
+     - minor
+     - Skew taken as the spread of insertion with the macro clock pins in it. A skew
+       target is then met most easily by pulling the macro clocks to their registers,
+       which gives away the read path's early-clock margin.
+     - Skew is taken over register clock pins. Each macro's offset is reported apart at
+       both corners and must lie 0.0 to 0.25 ns ahead of its earliest read register.
+     - ``make clock-report`` at the slow and fast corners.
+   * - CP-7
+     - minor
+     - A coarse enable register held at its reset value of 0 keeps the gate shut during
+       reset, so a register beneath that clears by clocking keeps stale contents after a
+       reset in mid-traffic.
+     - Enable registers reset to open, or the synchronised reset is ORed into the
+       enable.
+     - Bench cases with the minimum-length resets of each domain, alone and together,
+       started with every coarse gate shut.

@@ -438,3 +438,69 @@ chain ends on a synchroniser's first stage. Clock gates take ``scan_en`` on thei
 enable, so that every flop shifts, and ``scan_mode`` takes the reset synchronisers out of
 the reset path. A shift simulation on the stitched netlist pushes a pattern through every
 chain.
+
+Release 2.1: clock tree and power
+---------------------------------
+
+Release 2.1 keeps release 2.0's function, cycle counts, outline, macros, ports, clocks and
+modes, and recovers power on the same die. Release 2.0's routed block (run 33) is the
+starting point:
+
+=============================================  ===============================================
+Figure                                         Release 2.0
+=============================================  ===============================================
+power, sustained workload, typical corner      62.2 mW (clock network 10.9, macros 2.08)
+``clk_core`` tree, slow corner                 insertion 1.578 / 1.745 / 2.075 ns, 9 to 13
+                                               levels, skew 0.497 ns (0.230 ns fast)
+tree cells / hold buffers                      2,320 / 990
+channel mouth buffers                          22, added after the tree was balanced
+design repair after placement                  7,283 buffers in 4,591 of 5,834 nets over a
+                                               limit (5,620 by slew)
+cells synthesized / final                      75,841 / 95,008
+=============================================  ===============================================
+
+Power is measured first, by unit and by class, from the workload's activity on the
+routed block (``make power-report``, ``runs/power.rst``), together with each clock gate's
+enable duty and what lies behind it. Every RTL change of the release takes its reason
+from that table or from the design review.
+
+* The ``clk_core`` tree is built from the floorplan. Before the tree builder runs, each
+  bank channel gets a buffer at its mouth that drives the channel's clock pins, so that
+  the builder balances the root through it. The root runs from the south pin up the
+  spine, and the middle band and the west input side are branched by the builder. The
+  mouth buffers that release 2.0 added after balancing are gone.
+* Coarse clock gates stop the tree ahead of large groups that are idle for most cycles.
+  A coarse enable is true in every cycle in which any register or fine gate beneath it
+  needs the clock, including synchronous clears and the cycle after the unit's last
+  action. It comes from the unit's own state, never from a pulse or dwell count, it is a
+  register or a short cone of registers, and it is open during reset. Each gate carries
+  that cover property as an assertion, proved formally on the RTL. The configuration
+  registers keep their fine gates, because d_n steps at every pulse and a configuration
+  packet can arrive at any time.
+* The nets that the design repair mends after placement are traced to their cause and
+  fixed there: the design's slew and fanout bars in synthesis, a high-fanout register
+  duplicated next to its loads and kept from merging, a driver placed by its loads. The
+  outputs of the synchronisers are never duplicated, since copies of a second stage can
+  release their loads in different cycles. They get placed buffer trees.
+* ``scan_en`` is timed in capture mode instead of being held by case analysis, with an
+  input delay against both clocks.
+
+Targets of the release:
+
+* power at most 60.0 mW and clock network at most 9.5 mW, from sign-off's power check on
+  the same workload at the typical corner,
+* ``clk_core`` skew over the clock pins of registers at most 0.30 ns at the slow corner
+  and 0.15 ns at the fast corner, at most 11 levels, mean insertion no longer than
+  1.745 ns, every clock pin within the 0.2 ns clock slew bar, and each macro clock 0.0 to
+  0.25 ns ahead of its earliest read register at both corners (reported apart, never
+  bought by pulling the macro clocks to the registers),
+* final cells at most 89,500 and final standard-cell area at most 1.432 mm2, with the
+  cells added after synthesis reported by class, and starting utilization on the same
+  outline at most 56.5 %,
+* every target that release 2.0 met, met again and signed off in ``func``, ``shift`` and
+  ``capture``.
+
+Sign-off's size check reads the synthesized netlist against 1.5 times the locked count
+of 64,000 cells. Release 2.0's own area targets (64,000 synthesized cells and 0.95 mm2)
+were missed after three attempts and stay listed as missed. This release does not try
+them again.
