@@ -133,11 +133,13 @@ if {[info exists ::env(FLOW_CLOCK_EDIT)]} {
 }
 
 # SINKS BY CLOCK
+# Registers only: each macro clock is set ahead of its read registers on purpose
+# and is reported apart below.
 set sinks [dict create]
 set unclocked 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {!([$master isSequential] || [$master getType] eq "BLOCK") || [is_clock_gate $inst]} {
+  if {![$master isSequential] || [$master getType] eq "BLOCK" || [is_clock_gate $inst]} {
     continue
   }
   set pin [clock_pin $inst]
@@ -328,10 +330,6 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set latest [tcl::mathfunc::max {*}$arrivals]
   set offset [expr {[late $pin] - $earliest}]
   puts [format "%-28s %-6s %9.3f %9.3f %9.3f %+9.3f" [$inst getName] $corner [late $pin] $earliest $latest $offset]
-  # The read path binds at the slow corner; at the fast one the offsets are shown only
-  if {$corner ne "slow"} {
-    continue
-  }
   if {$offset > 0.0005} {
     fail "[$inst getName]: its clock arrives [format %.3f $offset] ns after its earliest read register"
   } elseif {$offset < -$window} {
@@ -347,5 +345,5 @@ if {$failures > 0} {
   puts "FAIL $failures checks failed"
   exit 1
 }
-puts "CHECK clocks: [dict size $sinks] clocks, $macros macros[expr {$corner eq {slow} ? { at or before their read registers} : {}}]"
+puts "CHECK clocks: [dict size $sinks] clocks, $macros macros at or before their read registers"
 exit 0

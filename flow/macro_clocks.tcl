@@ -13,7 +13,7 @@ set read_depth 3              ;# gates between DOUT and a read register, the ran
 set fanout_limit 8            ;# the library's, on clock nets too
 set tap_reach 200.0           ;# um from the macro clock pin to the driver of its tap
 set far_penalty 0.1           ;# ns counted against a tap beyond that reach
-# The bank channels and their mouths come from flow/channel_clocks.tcl, sourced before this
+# The bank channels and their mouths come from flow/bank_channels.tcl, sourced before this
 set keepout 5.0               ;# um, as along the pin edges in the floorplan
 
 source $::env(FLOW_DIR)/macro_clock_paths.tcl

@@ -24,7 +24,7 @@ foreach net [$block getNets] {
   utl::info FLW 955 "[llength $moved] clock pins of [$net getName] moved behind a buffer of their own."
 }
 
-source $::env(FLOW_DIR)/channel_clocks.tcl
+source $::env(FLOW_DIR)/bank_channels.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -39,7 +39,7 @@ CAUSES = [
     ("port", "port buffers", "name", re.compile(r"(input|output)\d+$|scan_out_\d+__buffer$")),
     ("control", "reset and scan enable trees", "name", re.compile(r".+_tree(_inverted)?_(l\d+_\d+|root)$|.+_inverted$")),
     ("clock", "clock tree buffers and gates", "name",
-     re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock(_delay)?\d*$|.+_split\d*$|.+_mouth\d*$")),
+     re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock(_delay)?\d*$|.+_split\d*$|.+_mouth\d*$|clk_\w+_channel_\d+$")),
     ("hold", "hold buffers", "name", re.compile(r"hold\d+$")),
     ("setup", "setup repair buffers", "name", re.compile(r"(rebuffer|split)\d+$")),
     ("electrical", "slew, capacitance and fanout buffers", "name", re.compile(r"(fanout|load_slew|max_cap|wire|max_length|slew_repeater)\d*$")),
