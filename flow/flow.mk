@@ -59,7 +59,7 @@ floorplan: flow-netlist
 	  $(ORFS) do-floorplan)
 
 global-place: floorplan
-	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/global_place_release.tcl flow/scan_stitch.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/global_place_release.tcl flow/scan_stitch.tcl flow/tie_merge.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: global-place

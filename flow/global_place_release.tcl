@@ -22,3 +22,4 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 global_placement {*}$options
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
+source $::env(FLOW_DIR)/tie_merge.tcl
