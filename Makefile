@@ -12,8 +12,10 @@ all: place
 include tools/tools.mk
 include flow/flow.mk
 include flow/handoff.mk
+-include flow/power.mk
 -include tools/verify.mk
 -include tools/bench.mk
+-include tools/power.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
