@@ -40,4 +40,4 @@ foreach pin [get_pins -of_objects [get_cells *]] {
 }
 close $output
 
-report_power
+report_power -digits 5

@@ -291,6 +291,8 @@ def main():
         for index in parent:
             sinks_below(index)
 
+        leaves = [index for index in parent if klass[index] == "clock tree"
+                  and any(klass[child] in ("flops", "macros") for child in children[index])]
         idle_tree = sorted(instances[index].name for index in parent
                            if klass[index] == "clock tree" and not sum(below[index].values()))
 
@@ -392,6 +394,8 @@ def main():
     totals = [sum(by_class[name][column] for name in by_class) for column in range(4)]
     rows.append(["total", sum(counts.values())] + [milliwatts(value) for value in totals] + ["100.0%"])
     lines += table(["class", "cells", "internal", "switching", "leakage", "total", "share"], rows, "lrrrrrr")
+    lines.append(f"of the clock tree, the leaf cells that drive clock pins of flops and macros: {len(leaves)} cells, "
+                 f"{sum(power[instances[index].name][4] for index in leaves) * 1e3:.3f} mW")
     lines.append("")
 
     lines.append("BY UNIT (mW)")
@@ -420,7 +424,7 @@ def main():
 
     gate_rows.sort(key=lambda row: (-(row[5] + row[6]), row[0]))
     lines.append(f"CLOCK GATES ({len(gate_rows)}), by the power of the gate and all behind it")
-    rows = [[name, gate_unit, f"{duty:.3f}", flops, tree, milliwatts(gate_power), milliwatts(below_power)]
+    rows = [[name, gate_unit, f"{duty:.4f}", flops, tree, milliwatts(gate_power), milliwatts(below_power)]
             for name, gate_unit, duty, flops, tree, gate_power, below_power in gate_rows]
     lines += table(["gate", "unit", "duty", "flops", "tree cells", "gate", "behind"], rows, "llrrrrr")
     lines.append("")
@@ -432,7 +436,7 @@ def main():
         if not members:
             continue
         duties = [row[2] for row in members]
-        rows.append([name, len(members), f"{sum(duties) / len(duties):.3f}", f"{max(duties):.3f}",
+        rows.append([name, len(members), f"{sum(duties) / len(duties):.4f}", f"{max(duties):.4f}",
                      sum(1 for duty in duties if duty == 0.0), sum(row[3] for row in members),
                      sum(row[4] for row in members), milliwatts(sum(row[5] for row in members)),
                      milliwatts(sum(row[6] for row in members))])
