@@ -379,7 +379,7 @@ def main():
     lines.append("report_power groups (mW): " + ", ".join(f"{name} {value * 1e3:.3f}" for name, value in groups.items()))
     if idle_tree:
         lines.append(f"clock tree cells with no clock pin below them: {len(idle_tree)}, "
-                     f"{sum(power[name][4] for name in idle_tree) * 1e3:.3f} mW ({', '.join(idle_tree[:3])}, ...)")
+                     f"{sum(power[name][4] for name in idle_tree) * 1e3:.3f} mW (listed at the end)")
     if strays:
         lines.append(f"clock network loads that are no clock pin: {len(strays)} "
                      f"({', '.join(f'{name}/{pin}' for name, pin in strays[:4])})")
@@ -443,6 +443,11 @@ def main():
     lines += table(["unit", "gates", "mean duty", "max duty", "never open", "flops", "tree cells", "gates",
                     "behind"], rows, "lrrrrrrrr")
     lines.append("")
+    if idle_tree:
+        lines.append("CLOCK TREE CELLS WITH NO CLOCK PIN BELOW THEM")
+        lines += table(["cell", "master", "power"], [[name, power[name][0], milliwatts(power[name][4])]
+                                                     for name in idle_tree], "llr")
+        lines.append("")
     lines.append(f"report written in {time.time() - started:.0f} s")
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
