@@ -32,7 +32,7 @@ The classes are:
 * clock gates: the ``sg13g2_slgcp_1`` cells (335),
 * flops, and macros (the nine SRAMs),
 * logic: everything else, with the repair, hold, reset tree and scan enable tree
-  buffers, ties, antenna cells and fill.
+  buffers, ties, antenna cells and the 166,812 fill cells, which take no power.
 
 Leakage is a column of its own. Flops, gates and macros belong to the unit in the first
 part of their name, and the reset synchronisers to the top level. A logic cell whose name
@@ -52,15 +52,18 @@ a sign-off ``report.json`` given as ``POWER_SIGNOFF_REPORT``).
 Results
 -------
 
-By class, in mW::
+By class, in mW:
 
-    class         cells  internal  switching   leakage     total   share
-    clock tree     2320     4.832      5.450     0.001    10.284   16.6%
-    clock gates     335     0.614      0.016     0.000     0.629    1.0%
-    flops          8990    21.987      1.789     0.006    23.782   38.3%
-    logic        250175     7.269     18.027     0.012    25.307   40.8%
-    macros            9     2.056      0.000     0.003     2.059    3.3%
-    total        261829    36.758     25.281     0.023    62.062  100.0%
+===========  =======  ========  =========  =======  ======  =====
+Class        Cells    Internal  Switching  Leakage  Total   Share
+===========  =======  ========  =========  =======  ======  =====
+clock tree   2,320    4.832     5.450      0.001    10.284  16.6%
+clock gates  335      0.614     0.016      0.000    0.629   1.0%
+flops        8,990    21.987    1.789      0.006    23.782  38.3%
+logic        250,175  7.269     18.027     0.012    25.307  40.8%
+macros       9        2.056     0.000      0.003    2.059   3.3%
+total        261,829  36.758    25.281     0.023    62.062
+===========  =======  ========  =========  =======  ======  =====
 
 The clock network is 10.91 mW. The 1,795 leaf cells of the tree, which drive the clock
 pins of flops and macros, take 5.09 mW of it.
@@ -152,9 +155,10 @@ Run time and fault run
 ----------------------
 
 With four threads: the simulator built the netlist in 4 s and ran the workload in
-236 s on one thread. The power run took 46 to 55 s and the table 10 s. ``make
-power-report`` took 59 to 74 s with the activity kept, since writing the final netlist
-comes first, and takes about 4 minutes more when the activity is made anew.
+236 s on one thread. The power run took 46 to 81 s and the table 10 to 15 s, as the
+load of the machine varied. ``make power-report`` took 59 to 99 s with the activity
+kept, since writing the final netlist comes first, and takes about 4 minutes more when
+the activity is made anew.
 
 ``make power-report-fault`` reruns the report and then gives the script three bad
 inputs, each of which it refuses with exit 1::
