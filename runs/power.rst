@@ -90,19 +90,20 @@ total       10.284      0.629  23.782  25.307  2.059   0.023    62.062
 ==========  ==========  =====  ======  ======  ======  =======  ======
 
 Leakage is included in the other columns and shown apart. Free-running flops, with no
-clock gate ahead of them:
+clock gate ahead of them, and their share of the clock tree (each tree cell shared by
+the flops and macro clock pins below it):
 
-==========  =====  ==========  =====================
-Unit        Flops  Power (mW)  Q transitions a cycle
-==========  =====  ==========  =====================
-u_engine    1,405  9.930       0.301
-u_scan      958    4.224       0.005
-u_bank0..3  608    2.840       0.080
-u_steering  72     0.295       0.035
-u_fifo      37     0.135       0.012
-others      25     0.119
-total       3,105  17.543
-==========  =====  ==========  =====================
+==========  =====  ========  =======  =====================
+Unit        Flops  Flops mW  Tree mW  Q transitions a cycle
+==========  =====  ========  =======  =====================
+u_engine    1,405  9.930     3.393    0.301
+u_scan      958    4.224     2.230    0.005
+u_bank0..3  608    2.840     1.575    0.080
+u_steering  72     0.295     0.206    0.035
+u_fifo      37     0.135     0.110    0.012
+others      25     0.119     0.094
+total       3,105  17.543    7.608
+==========  =====  ========  =======  =====================
 
 Clock gates by unit. The power behind a gate is that of its flops and the tree cells
 between them and the gate:
@@ -128,8 +129,9 @@ followed by the 16 lane accumulator slot gates (duty 0.150, 72 flops each, 0.24 
 
 What the table shows for the release:
 
-* The free-running flops take 17.5 mW. The 958 of the steering scan change state 0.005
-  times a cycle and take 4.2 mW, and the 1,405 of the engine take 9.9 mW.
+* The free-running flops take 17.5 mW, and the tree cells that clock them 7.6 mW more.
+  The 958 of the steering scan change state 0.005 times a cycle and take 6.5 mW with
+  their tree, about 6.7 uW a flop. The 1,405 of the engine take 13.3 mW.
 * The exponent store's 256 row gates are shut in almost every cycle, so its flops take
   0.03 mW, but the gates themselves (0.45 mW) and the tree that feeds them (0.88 mW)
   still run at the full clock rate.

@@ -270,7 +270,15 @@ def main():
             else:
                 unit.append(unit_of_label(group[index][0]))
 
-        # Sinks below each clock network node, by unit
+        def gate_of(index):
+            driver = parent.get(index)
+            while driver is not None and klass[driver] != "clock gates":
+                driver = parent.get(driver)
+            return driver
+
+        owners = {index: gate_of(index) for index in parent}
+
+        # Sinks below each clock network node, by unit and by whether they are free-running flops
         children = defaultdict(list)
         for index, driver in parent.items():
             children[driver].append(index)
@@ -279,7 +287,8 @@ def main():
         def sinks_below(index):
             if index not in below:
                 if klass[index] in ("flops", "macros"):
-                    below[index] = Counter({unit[index]: 1})
+                    free = klass[index] == "flops" and owners[index] is None
+                    below[index] = Counter({(unit[index], free): 1})
                 else:
                     total = Counter()
                     for child in children[index]:
@@ -298,13 +307,16 @@ def main():
 
         # Tree cells are shared among the units of the flops and macros that they clock
         share = {}
+        free_tree = Counter()
         for index, instance in enumerate(instances):
-            if klass[index] == "clock tree":
-                sinks = below[index]
-                count = sum(sinks.values())
-                share[index] = {name: value / count for name, value in sinks.items()} if count else {unit[index]: 1.0}
-            else:
-                share[index] = {unit[index]: 1.0}
+            share[index] = {unit[index]: 1.0}
+            if klass[index] == "clock tree" and sum(below[index].values()):
+                count = sum(below[index].values())
+                share[index] = defaultdict(float)
+                for (name, free), value in below[index].items():
+                    share[index][name] += value / count
+                    if free:
+                        free_tree[name] += power[instance.name][4] * value / count
 
         by_class = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
         by_unit = defaultdict(lambda: defaultdict(float))
@@ -327,14 +339,7 @@ def main():
                 raise Refused(f"the {label} add up to {value * 1e3:.3f} mW, the instances to {instance_total * 1e3:.3f} mW")
 
         # CLOCK GATES
-        def gate_of(index):
-            driver = parent.get(index)
-            while driver is not None and klass[driver] != "clock gates":
-                driver = parent.get(driver)
-            return driver
-
         gates = [index for index in parent if klass[index] == "clock gates"]
-        owners = {index: gate_of(index) for index in parent}
         behind = {index: [0, 0, 0.0] for index in gates}        # flops, tree cells, their power
         free_flops = Counter()
         free_power = Counter()
@@ -412,14 +417,15 @@ def main():
     lines += table(["unit", "clock tree", "gates", "flops", "logic", "macros", "leakage", "total"], rows, "lrrrrrrr")
     lines.append("")
 
-    lines.append("FREE-RUNNING FLOPS (no clock gate ahead)")
+    lines.append("FREE-RUNNING FLOPS (no clock gate ahead), with their share of the clock tree")
     rows = []
     for name in order:
         if free_flops[name]:
-            rows.append([name, free_flops[name], milliwatts(free_power[name]),
+            rows.append([name, free_flops[name], milliwatts(free_power[name]), milliwatts(free_tree[name]),
                          f"{free_toggles[name] / free_flops[name]:.4f}"])
-    rows.append(["total", sum(free_flops.values()), milliwatts(sum(free_power.values())), ""])
-    lines += table(["unit", "flops", "power", "Q transitions a cycle"], rows, "lrrr")
+    rows.append(["total", sum(free_flops.values()), milliwatts(sum(free_power.values())),
+                 milliwatts(sum(free_tree.values())), ""])
+    lines += table(["unit", "flops", "flops mW", "tree mW", "Q transitions a cycle"], rows, "lrrrr")
     lines.append("")
 
     gate_rows.sort(key=lambda row: (-(row[5] + row[6]), row[0]))
