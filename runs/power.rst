@@ -153,6 +153,10 @@ steering scan's registers (about 0.07 mW) and the nine SRAMs (0.023 mW). OpenROA
 1,158 pins are 0.36 % of the 325,823, and the switching of their nets is missing from
 the total.
 
+The router's own power engine, given the same script and inputs, read 54.01 mW with
+the same activity on every pin, because it gave the flops 7.97 mW less internal power.
+That is 13 % under sign-off, so the open OpenROAD runs this step (``tools/README.rst``).
+
 Run time and fault run
 ----------------------
 
