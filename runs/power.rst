@@ -147,8 +147,8 @@ A run of sign-off's power check alone on the same layout gives 62.224 mW, with
 sequential 23.905, combinational 25.323, clock 10.913 and macros 2.082 mW. report_power
 in our run gives 23.782, 25.307, 10.913 and 2.059 mW. Compared instance by instance,
 most of the 0.16 mW lies in the steering store's read data register (0.039 mW), the
-steering scan's registers (about 0.07 mW) and the nine SRAMs (0.023 mW). OpenROAD leaves the
-576 read data pins of the SRAMs (``A_DOUT``) without activity, even when
+steering scan's registers (about 0.07 mW) and the nine SRAMs (0.023 mW). OpenROAD
+leaves the 576 read data pins of the SRAMs (``A_DOUT``) without activity, even when
 ``set_power_activity`` names them, and with them the 582 inputs that they drive. These
 1,158 pins are 0.36 % of the 325,823, and the switching of their nets is missing from
 the total.
