@@ -12,8 +12,8 @@ set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_in}]
 # MODE
 # Scan capture: every register takes its functional input and the clock gates
 # follow their functional enables, while the reset pins reach the registers past
-# the synchronisers as in shift.
-set_case_analysis 0 [get_ports scan_en]
+# the synchronisers as in shift. scan_en is timed as an input (below), since the
+# tester changes it between the last shift edge and the capture edge.
 set_case_analysis 1 [get_ports scan_mode]
 
 # DERATES
@@ -63,6 +63,15 @@ set_input_delay {*}$in_clock -min 0.0 [get_ports {scan_in[11]}]
 set_output_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports {scan_out[11]}]
 set_output_delay {*}$in_clock -min 0.0 [get_ports {scan_out[11]}]
 
+# SCAN ENABLE
+# scan_en reaches the scan flops and clock gates of both domains, so it has a
+# delay against each clock, and its paths into clk_in registers are timed at
+# clk_in rather than under the crossing bound below.
+set_input_delay {*}$core_clock -max [expr {0.4 * $core_period}] [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
+set_input_delay {*}$in_clock -max [expr {0.4 * $in_period}] -add_delay [get_ports scan_en]
+set_input_delay {*}$in_clock -min 0.0 -add_delay [get_ports scan_en]
+
 # RESETS
 # In capture the tester drives each reset pin as a data input of its own domain:
 # rst_core_n reaches the clk_core registers and rst_in_n the clk_in registers,
@@ -75,7 +84,8 @@ set_input_delay {*}$in_clock -max [expr {0.4 * $in_period}] [get_ports rst_in_n]
 set_input_delay {*}$in_clock -min 0.0 [get_ports rst_in_n]
 
 # INPUT FIFO CROSSING
-# Every path between the two clocks belongs to the input FIFO, and no scan chain
+# Apart from scan_en (below), every path between the two clocks belongs to the
+# input FIFO, and no scan chain
 # crosses. The tester pulses one of the two clocks in each capture cycle, as for
 # any two unrelated clocks: a crossing path is then launched at the last shift
 # edge and captured by the other clock while its launching register holds, so it
@@ -85,3 +95,11 @@ set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk_in] -to [get_cloc
 set_max_delay -ignore_clock_latency 8.51 -from [get_clocks clk_core] -to [get_clocks clk_in]
 set_false_path -hold -from [get_clocks clk_in] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_in]
+
+# scan_en reaches the scan flops and clock gates of both domains, and its delay
+# against either clock reaches the registers of the other too. Its paths are
+# bounded by one capture period, input delay included, at the registers of each
+# clock, and not by the FIFO's bound above, which its 16 ns input delay alone
+# would exceed. Hold into each domain is checked against that domain's delay.
+set_max_delay -ignore_clock_latency $in_period -from [get_ports scan_en] -to [get_clocks clk_in]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports scan_en] -to [get_clocks clk_core]
