@@ -85,8 +85,7 @@ set_input_delay {*}$in_clock -min 0.0 [get_ports rst_in_n]
 
 # INPUT FIFO CROSSING
 # Apart from scan_en (below), every path between the two clocks belongs to the
-# input FIFO, and no scan chain
-# crosses. The tester pulses one of the two clocks in each capture cycle, as for
+# input FIFO, and no scan chain crosses. The tester pulses one of the two clocks in each capture cycle, as for
 # any two unrelated clocks: a crossing path is then launched at the last shift
 # edge and captured by the other clock while its launching register holds, so it
 # has no hold race. The paths keep their functional bound of one clk_core period
