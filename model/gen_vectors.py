@@ -766,6 +766,241 @@ def held_scan_end(scenario):
         scenario.wait_output()
 
 
+# Output holds across a dwell boundary, in clk_core cycles, by the gate count of the dwell that
+# ends there. Each hold outlasts the time that the next dwell's pulse 0 takes to reach a gate
+# whose scan is stalled behind it.
+HELD_BOUNDARY_PAUSE = {48: 2500, 2: 1000, 1: 1000}
+
+# With 48 gates the last pulse's updates wait for their scans, so a hold from the dwell's last
+# beat stalls the scans before the next header is taken and ends before it. The hold starts
+# instead once six beats of the next pulse 0 are offered and all but the dwell's last 20 output
+# beats are checked, about 126 clk_core cycles ahead of the header and after the last gate has
+# its context. With 16 beats left the hold starts after the header, and with 24 the header
+# waits until the hold ends.
+HELD_BOUNDARY_BEATS = 6
+HELD_BOUNDARY_LEFT = 20
+
+# With 1 and 2 gates the hold starts at the dwell's last beat and the next dwell follows after
+# these clk_in cycles, so that its header is taken before the scan starts, while the scan is
+# stalled, and while the second gate waits for it.
+HELD_BOUNDARY_OFFSETS = [0, 60, 160, 300]
+
+
+def held_boundary(scenario):
+    """Back-to-back dwells of 48, 2 and 1 gates with m_axis_tready held low across every boundary.
+
+    The run starts from both resets, so that the bench can append it to another run. The
+    hold stalls the last scans of a dwell behind two output beats while the next dwell's
+    pulse 0 begins, so its updates of those gates must wait for them. The gate count of the
+    next group is written during pulse 5 of the last dwell before it.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    scenario.steering(table)
+    scenario.setup(48, forgetting=31800, delta=2800)
+    scenario.idle(200)
+
+    def dwell(gates, next_gates=None, held_gates=None):
+        scene = Scene(rng, table, gates)
+        for position in range(16):
+            words = [header(stream.TYPE_PULSE)] + [word for sample in scene.samples() for word in stream.beats_of(sample)]
+            for index, word in enumerate(words):
+                if position == 0 and held_gates and index == HELD_BOUNDARY_BEATS:
+                    scenario.wait_output_beats(-HELD_BOUNDARY_LEFT)
+                    scenario.mode(MODE_OUTPUT_PAUSE, HELD_BOUNDARY_PAUSE[held_gates])
+                scenario.beat(word, index == len(words) - 1)
+            if position == 5 and next_gates:
+                scenario.configuration((1, next_gates))
+
+    def hold(gates, offset=0):
+        scenario.mode(MODE_OUTPUT_PAUSE, HELD_BOUNDARY_PAUSE[gates])
+        if offset:
+            scenario.idle(offset)
+
+    dwell(48)
+    dwell(48, next_gates=2, held_gates=48)
+    dwell(2, held_gates=48)
+    for offset in HELD_BOUNDARY_OFFSETS:
+        hold(2, offset)
+        dwell(2, next_gates=1 if offset == HELD_BOUNDARY_OFFSETS[-1] else None)
+    hold(2)
+    dwell(1)
+    for offset in HELD_BOUNDARY_OFFSETS:
+        hold(1, offset)
+        dwell(1)
+    scenario.wait_output()
+
+
+def isolated_pulse(rng, gates, pulse, noise):
+    """Samples of one pulse in which only gate number pulse is not zero."""
+    zero = [(0, 0)] * stream.CHANNELS
+    result = [zero] * gates
+    if pulse < gates:
+        result[pulse] = [(clip12(rng.gauss(0, noise)), clip12(rng.gauss(0, noise))) for _ in range(stream.CHANNELS)]
+    return result
+
+
+def check_scalar_per_pulse(dwell, pulses):
+    """Giving any one pulse the scalar of a neighbouring pulse must change a power of the dwell.
+
+    pulses holds each pulse's samples by gate. Only gates with a sample on the altered pulse
+    are run again, since a zero sample leaves the state as it is.
+    """
+    d_values = arith.d_sequence(dwell.config["delta"], dwell.config["lambda"], dwell.pulses)
+    vectors = stream.vectors_of(dwell.table)
+    gates = range(len(pulses[0]))
+
+    def powers(gate, scalars):
+        state = arith.identity_state()
+        for samples, scalar in zip(pulses, scalars):
+            state, _ = arith.update(state, samples[gate], scalar)
+        return arith.scan(state, vectors, dwell.scalar)
+
+    assert [powers(gate, d_values) for gate in gates] == dwell.powers
+    for pulse, samples in enumerate(pulses):
+        for other in (pulse - 1, pulse + 1):
+            if 0 <= other < len(d_values):
+                scalars = list(d_values)
+                scalars[pulse] = d_values[other]
+                moved = [gate for gate in gates if any(any(pair) for pair in samples[gate])
+                         and powers(gate, scalars) != dwell.powers[gate]]
+                assert moved, f"no power of the dwell shows the scalar of pulse {pulse}"
+
+
+def pending_configuration(scenario):
+    """Configuration written in mid-dwell, behind a dwell's last pulse and while the block is idle.
+
+    The run starts from both resets, so that the bench can append it to another run. In the
+    first dwell gate n has a sample on pulse n alone, so its powers show the scalar d_n of
+    that pulse; the generator checks that every pulse's scalar shows in the second dwell too.
+    Writes during pulse 5 and pulse 9 are held for the next dwell, and a write behind the
+    last pulse lands while the scan runs. Each dwell's packet length is the gate count that
+    was pending at its pulse 0.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    scenario.steering(table)
+    scenario.setup(16, dwell=16, forgetting=29000, delta=20000)
+    scenario.idle(200)
+
+    # One updated gate a pulse, then four gates over 20 pulses
+    number = len(scenario.model.dwells)
+    pulses = []
+    for pulse in range(16):
+        pulses.append(isolated_pulse(rng, 16, pulse, noise=22.0))
+        scenario.pulse(pulses[-1])
+        if pulse == 5:
+            scenario.configuration((1, 4), (2, 20), (3, 30500), (4, 9000))
+        if pulse == 9:
+            scenario.configuration((3, 27500))
+    scenario.configuration((4, 26000))
+    check_scalar_per_pulse(scenario.model.dwells[number], pulses)
+
+    pulses = []
+    scene = Scene(rng, table, 4)
+    for pulse in range(20):
+        pulses.append(scene.samples())
+        scenario.pulse(pulses[-1])
+        if pulse == 5:
+            scenario.configuration((1, 3), (2, 16))
+    check_scalar_per_pulse(scenario.model.dwells[number + 1], pulses)
+
+    # Written with the block idle between dwells, and then a gate count during pulse 5
+    scenario.wait_output()
+    scenario.idle(300)
+    scenario.configuration((3, 31000), (4, 5000))
+    scenario.idle(300)
+    scene = Scene(rng, table, 3)
+    for pulse in range(16):
+        scenario.pulse(scene.samples())
+        if pulse == 5:
+            scenario.configuration((1, 1), (4, 3500))
+    scenario.dwell(Scene(rng, table, 1), 16)
+    scenario.wait_output()
+
+
+# clk_in cycles with no input before each reset of the idle resets run, and more for each scan
+# of 288 clk_core cycles that a stopped last pulse leaves running, since gates are scanned as
+# their last-pulse update ends. The scan, the exponent store and the state banks have then
+# been idle for at least 150 clk_core cycles before every reset.
+IDLE_RESET_WAIT = 300
+IDLE_RESET_SCAN_WAIT = 200
+
+IDLE_RESET_EVENTS = [
+    (RESET_CORE, ORDER_TOGETHER, 0, "after_dwell"),
+    (RESET_CORE, ORDER_TOGETHER, 0, "between_pulses"),
+    (RESET_CORE, ORDER_TOGETHER, 0, "inside_pulse"),
+    (RESET_INPUT, ORDER_TOGETHER, 0, "after_dwell"),
+    (RESET_INPUT, ORDER_TOGETHER, 0, "between_pulses"),
+    (RESET_INPUT, ORDER_TOGETHER, 0, "inside_last_pulse"),
+    (RESET_BOTH, ORDER_TOGETHER, 0, "after_dwell"),
+    (RESET_BOTH, ORDER_TOGETHER, 0, "between_pulses"),
+    (RESET_BOTH, ORDER_INPUT_FIRST, 3, "inside_pulse"),
+    (RESET_BOTH, ORDER_CORE_FIRST, 3, "after_dwell"),
+]
+
+
+def idle_resets(scenario):
+    """Minimum-length resets of each domain, alone and together, each with the block idle after traffic.
+
+    The run starts from both resets, so that the bench can append it to another run. Each
+    reset comes after a dwell's output, between two pulses of a dwell, or inside a pulse
+    packet whose source has stopped, once the block has had nothing to do for a while. The
+    traffic after it finishes the dwell that an input reset leaves running, or runs a new
+    one, and every power is checked. That dwell's output is also the traffic ahead of the
+    next reset that comes after a dwell.
+    """
+    rng = scenario.rng
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    table = steering_table()
+    scenario.steering(table)
+    settings = [(3, 31000, 1800), (2, 30000, 2500), (3, 32000, 1200)]
+    scenario.setup(*settings[-1])
+    scenario.dwell(Scene(rng, table, 3), 16)
+    scenario.wait_output()
+
+    for number, (kind, order, gap, place) in enumerate(IDLE_RESET_EVENTS):
+        gates, forgetting, delta = settings[number % len(settings)]
+        scene = Scene(rng, table, gates)
+        if place != "after_dwell":
+            scenario.setup(gates, forgetting=forgetting, delta=delta)
+            scenario.dwell(scene, 15 if place == "inside_last_pulse" else 6)
+        if place in ("inside_pulse", "inside_last_pulse"):
+            # The source stops one beat into the pulse's last gate, with no tlast
+            words = [word for sample in scene.samples() for word in stream.beats_of(sample)]
+            for word in [header(stream.TYPE_PULSE)] + words[:3 * (gates - 1) + 1]:
+                scenario.beat(word)
+        scenario.idle(IDLE_RESET_WAIT + (IDLE_RESET_SCAN_WAIT * (gates - 1) if place == "inside_last_pulse" else 0))
+
+        scenario.reset(kind, order=order, gap=gap)
+        scenario.apply_reset(kind)
+        if kind & RESET_INPUT:
+            scenario.resume()
+        scenario.resync(number % 3)
+
+        # A core reset starts a new dwell with the reset values; an input reset alone keeps the dwell
+        if kind & RESET_CORE:
+            scenario.setup(gates, forgetting=forgetting, delta=delta)
+            scenario.dwell(scene, 16)
+        elif scenario.model.pulse:
+            scenario.dwell(scene, scenario.model.active["dwell_length"] - scenario.model.pulse)
+        else:
+            scenario.setup(gates, forgetting=forgetting, delta=delta)
+            scenario.dwell(scene, 16)
+        scenario.wait_output()
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -782,13 +1017,17 @@ RUNS = {
     "same_gate": same_gate,
     "small_back_to_back": small_back_to_back,
     "held_scan_end": held_scan_end,
+    "held_boundary": held_boundary,
+    "pending_configuration": pending_configuration,
+    "idle_resets": idle_resets,
 }
 
 # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
 # vectors change.
 RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
              "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
-             "same_gate", "small_back_to_back", "held_scan_end"]
+             "same_gate", "small_back_to_back", "held_scan_end", "held_boundary", "pending_configuration",
+             "idle_resets"]
 
 
 def main():
