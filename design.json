@@ -56,15 +56,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=back_to_back",
+      "+test=back_to_back +append=held_boundary",
       "+test=configuration +append=held_scan_end",
       "+test=malformed +append=scan_handover",
-      "+test=reset_core +seed=1",
+      "+test=reset_core +seed=1 +append=idle_resets",
       "+test=reset_input +seed=2",
       "+test=reset_both +seed=3",
       "+test=small_gates +append=same_gate",
       "+test=full_gates",
-      "+test=backpressure +seed=4",
+      "+test=backpressure +seed=4 +append=pending_configuration",
       "+test=strong_source",
       "+test=reset_both +seed=6 +append=small_back_to_back"
     ],
