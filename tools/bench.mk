@@ -4,9 +4,10 @@ BENCH_TOP := capon_bf_tb
 BENCH_FILES := tb/capon_bf_tb.sv
 BENCH_PERIOD_NS ?= 8.51
 BENCH_SECONDS ?= 40
-BENCH_RUNS ?= test=workload test=back_to_back test=configuration,append=held_scan_end test=malformed,append=scan_handover \
-	test=reset_core,seed=1 test=reset_input,seed=2 test=reset_both,seed=3 test=small_gates,append=same_gate \
-	test=full_gates test=backpressure,seed=4 test=strong_source test=reset_both,seed=6,append=small_back_to_back
+BENCH_RUNS ?= test=workload test=back_to_back,append=held_boundary test=configuration,append=held_scan_end \
+	test=malformed,append=scan_handover test=reset_core,seed=1,append=idle_resets test=reset_input,seed=2 \
+	test=reset_both,seed=3 test=small_gates,append=same_gate test=full_gates \
+	test=backpressure,seed=4,append=pending_configuration test=strong_source test=reset_both,seed=6,append=small_back_to_back
 
 # RTL in the order of design.json, else every file in rtl/
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
