@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/handoff.mk
 -include tools/verify.mk
 -include tools/bench.mk
+-include tools/conditions.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
