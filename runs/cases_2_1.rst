@@ -15,10 +15,15 @@ case, because the power check reads its activity.
 
 The locked bench can drive all three. ``m_axis_tready`` is held low by its output pause
 word, which starts when the source program reaches it. Combined with the wait for a
-number of checked output beats, this places the hold at a chosen point of the stream. The
-bench cannot see inside the block, so whether a hold really straddles a dwell boundary or
-a reset really meets an idle block was read once from a probe, a scratch copy of the bench
-with ``$display`` lines on internal signals. The probe is not kept in the repository.
+number of checked output beats, this places the hold at a chosen point of the stream.
+
+What the locked bench cannot do is see inside the block, so it cannot tell whether a hold
+really straddles a dwell boundary or a reset really meets an idle block. A case whose
+timing drifts keeps passing without reaching its state. ``make case-conditions`` therefore
+runs the three cases in the four-state simulator with a monitor
+(``tests/conditions/case_conditions.sv``) bound into the unchanged bench, and fails where a
+case misses its state. The detailed figures below were read once from a probe, a scratch
+copy of the bench with ``$display`` lines, which is not kept.
 
 Cases
 -----
@@ -215,6 +220,36 @@ The first fault is the review's own failing case, and the back-to-back runs of t
 list already catch it. What the new case adds is the output held across the boundary of
 back-to-back dwells, which no locked run gives at 48 gates or at one gate.
 
+Case conditions
+---------------
+
+``make case-conditions`` passes on today's RTL, and ``make case-conditions-fault`` sees each
+of its checks refuse a run without the state:
+
+======================== =============================================== ====================================
+Check                    Today's case                                    Refused run
+======================== =============================================== ====================================
+held boundaries          11 of 11 pulse 0 headers taken with             ``back_to_back``: header 2 taken with
+                         ``m_axis_tready`` low and a scan outstanding,   ``m_axis_tready`` 1
+                         each dwell then waiting for that scan
+idle resets              12 of 12 resets with the scan, engine,          ``reset_core`` seed 1: reset with the
+                         exponent store and banks idle for 100 cycles    engine idle 1 cycle
+pending configuration    9 writes in a dwell, 1 behind a last pulse      ``workload``: a kind of write is
+                         during its scan, 6 with the block idle          missing
+======================== =============================================== ====================================
+
+The hazard that it guards against was seen once. With ``held_boundary`` generated to hold
+the 48-gate boundaries when 16 output beats are left instead of 20, the bench still prints
+BENCH PASS, and the check refuses the run::
+
+    CONDITIONS MISS at clk_core cycle 38368: pulse 0 header 2 taken with m_axis_tready 1 and scan outstanding 1
+    CONDITIONS MISS at clk_core cycle 79223: pulse 0 header 3 taken with m_axis_tready 1 and scan outstanding 1
+    CONDITIONS held: 9 of 11 pulse 0 headers taken under a hold
+
+The monitor names internal signals of today's RTL (the scan's gate flag, the engine's
+scan holds and chain flag, the configuration unit's pulse count). A later RTL that renames
+them must carry the monitor along, and the check fails until it does.
+
 Bench time
 ----------
 
@@ -238,14 +273,14 @@ Commands::
     make bench-four-state BENCH_RUNS="test=back_to_back,append=held_boundary \
         test=reset_core,seed=1,append=idle_resets test=backpressure,seed=4,append=pending_configuration"
     signoff run signoff/capon_bf.toml --only lock,design,bench -j 3 --out build/signoff_bench
+    make case-conditions case-conditions-fault
 
 Open
 ----
 
 - The holds of ``held_boundary`` are timed on today's RTL. A change that moves the 48-gate
-  boundary by more than about three output beats, or the start of a one-gate scan by more
-  than about 150 cycles, leaves the case passing without a held boundary. The probe must
-  be repeated on the RTL with coarse clock gates.
+  boundary by more than about three output beats leaves the case passing without a held
+  boundary, which ``make case-conditions`` shows. It is not in ``make ci``.
 - The cases have not been run on that RTL, which had no commits when they were written.
 - Coverage and the mutant draw were not rerun with the new cases.
 - With the simulator's random start seeds 3 and 8 (``+verilator+seed+3``), every run,
