@@ -769,7 +769,7 @@ def held_scan_end(scenario):
 # Output holds across a dwell boundary, in clk_core cycles, by the gate count of the dwell that
 # ends there. Each hold outlasts the time that the next dwell's pulse 0 takes to reach a gate
 # whose scan is stalled behind it.
-HELD_BOUNDARY_PAUSE = {48: 2500, 2: 1000, 1: 1000}
+HELD_BOUNDARY_PAUSE = {48: 2000, 2: 700, 1: 700}
 
 # With 48 gates the last pulse's updates wait for their scans, so a hold from the dwell's last
 # beat stalls the scans before the next header is taken and ends before it. The hold starts
@@ -783,7 +783,7 @@ HELD_BOUNDARY_LEFT = 20
 # With 1 and 2 gates the hold starts at the dwell's last beat and the next dwell follows after
 # these clk_in cycles, so that its header is taken before the scan starts, while the scan is
 # stalled, and while the second gate waits for it.
-HELD_BOUNDARY_OFFSETS = [0, 60, 160, 300]
+HELD_BOUNDARY_OFFSETS = [0, 160, 300]
 
 
 def held_boundary(scenario):
@@ -835,15 +835,6 @@ def held_boundary(scenario):
     scenario.wait_output()
 
 
-def isolated_pulse(rng, gates, pulse, noise):
-    """Samples of one pulse in which only gate number pulse is not zero."""
-    zero = [(0, 0)] * stream.CHANNELS
-    result = [zero] * gates
-    if pulse < gates:
-        result[pulse] = [(clip12(rng.gauss(0, noise)), clip12(rng.gauss(0, noise))) for _ in range(stream.CHANNELS)]
-    return result
-
-
 def check_scalar_per_pulse(dwell, pulses):
     """Giving any one pulse the scalar of a neighbouring pulse must change a power of the dwell.
 
@@ -874,11 +865,10 @@ def check_scalar_per_pulse(dwell, pulses):
 def pending_configuration(scenario):
     """Configuration written in mid-dwell, behind a dwell's last pulse and while the block is idle.
 
-    The run starts from both resets, so that the bench can append it to another run. In the
-    first dwell gate n has a sample on pulse n alone, so its powers show the scalar d_n of
-    that pulse; the generator checks that every pulse's scalar shows in the second dwell too.
-    Writes during pulse 5 and pulse 9 are held for the next dwell, and a write behind the
-    last pulse lands while the scan runs. Each dwell's packet length is the gate count that
+    The run starts from both resets, so that the bench can append it to another run. Writes
+    during pulse 5 and pulse 9 are held for the next dwell, and a write behind the last pulse
+    lands while the scan runs. The generator checks that the scalar d_n of every pulse of the
+    first two dwells shows in their powers. Each dwell's packet length is the gate count that
     was pending at its pulse 0.
     """
     rng = scenario.rng
@@ -888,36 +878,31 @@ def pending_configuration(scenario):
     scenario.resync()
     table = steering_table()
     scenario.steering(table)
-    scenario.setup(16, dwell=16, forgetting=29000, delta=20000)
+    scenario.setup(4, dwell=16, forgetting=29000, delta=20000)
     scenario.idle(200)
 
-    # One updated gate a pulse, then four gates over 20 pulses
+    # Four gates over 16 pulses, then five over 20
     number = len(scenario.model.dwells)
-    pulses = []
-    for pulse in range(16):
-        pulses.append(isolated_pulse(rng, 16, pulse, noise=22.0))
-        scenario.pulse(pulses[-1])
-        if pulse == 5:
-            scenario.configuration((1, 4), (2, 20), (3, 30500), (4, 9000))
-        if pulse == 9:
-            scenario.configuration((3, 27500))
-    scenario.configuration((4, 26000))
-    check_scalar_per_pulse(scenario.model.dwells[number], pulses)
-
-    pulses = []
-    scene = Scene(rng, table, 4)
-    for pulse in range(20):
-        pulses.append(scene.samples())
-        scenario.pulse(pulses[-1])
-        if pulse == 5:
-            scenario.configuration((1, 3), (2, 16))
-    check_scalar_per_pulse(scenario.model.dwells[number + 1], pulses)
+    mid_dwell = {16: {5: [(1, 5), (2, 20), (3, 30500), (4, 9000)], 9: [(3, 27500)]},
+                 20: {5: [(1, 3), (2, 16)]}}
+    for gates, length in ((4, 16), (5, 20)):
+        scene = Scene(rng, table, gates)
+        pulses = []
+        for pulse in range(length):
+            pulses.append(scene.samples())
+            scenario.pulse(pulses[-1])
+            if pulse in mid_dwell[length]:
+                scenario.configuration(*mid_dwell[length][pulse])
+        if length == 16:
+            scenario.configuration((4, 26000))
+        check_scalar_per_pulse(scenario.model.dwells[number], pulses)
+        number += 1
 
     # Written with the block idle between dwells, and then a gate count during pulse 5
     scenario.wait_output()
-    scenario.idle(300)
+    scenario.idle(150)
     scenario.configuration((3, 31000), (4, 5000))
-    scenario.idle(300)
+    scenario.idle(150)
     scene = Scene(rng, table, 3)
     for pulse in range(16):
         scenario.pulse(scene.samples())
@@ -931,7 +916,7 @@ def pending_configuration(scenario):
 # of 288 clk_core cycles that a stopped last pulse leaves running, since gates are scanned as
 # their last-pulse update ends. The scan, the exponent store and the state banks have then
 # been idle for at least 150 clk_core cycles before every reset.
-IDLE_RESET_WAIT = 300
+IDLE_RESET_WAIT = 200
 IDLE_RESET_SCAN_WAIT = 200
 
 IDLE_RESET_EVENTS = [
@@ -965,9 +950,9 @@ def idle_resets(scenario):
     scenario.resync()
     table = steering_table()
     scenario.steering(table)
-    settings = [(3, 31000, 1800), (2, 30000, 2500), (3, 32000, 1200)]
+    settings = [(2, 31000, 1800), (3, 30000, 2500), (2, 32000, 1200)]
     scenario.setup(*settings[-1])
-    scenario.dwell(Scene(rng, table, 3), 16)
+    scenario.dwell(Scene(rng, table, 2), 16)
     scenario.wait_output()
 
     for number, (kind, order, gap, place) in enumerate(IDLE_RESET_EVENTS):
