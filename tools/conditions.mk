@@ -4,12 +4,12 @@
 # timed for. The bench's own verdict must pass as well.
 CONDITIONS_DIR ?= build/conditions
 CONDITIONS_FILES := tests/conditions/case_conditions.sv
-CONDITIONS_RUNS ?= test=held_boundary,conditions=held,held_headers=11 \
+CONDITIONS_RUNS ?= test=held_boundary,conditions=held,held_headers=9 \
 	test=idle_resets,seed=1,conditions=idle,idle_resets=12 \
 	test=pending_configuration,conditions=pending
 
 # Runs without the state that each check looks for, which it must refuse
-CONDITIONS_FAULT_RUNS ?= test=back_to_back,conditions=held,held_headers=11 \
+CONDITIONS_FAULT_RUNS ?= test=back_to_back,conditions=held,held_headers=9 \
 	test=reset_core,seed=1,conditions=idle,idle_resets=12 \
 	test=workload,conditions=pending
 
