@@ -41,20 +41,20 @@ Cases
    * - ``held_boundary``
      - CP-1
      - ``+test=back_to_back +append=held_boundary``
-     - 103,823
-     - 3.3 to 3.9 s
+     - 96,682
+     - 3.3 to 3.8 s
      - pass
    * - ``pending_configuration``
      - CP-2
      - ``+test=backpressure +seed=4 +append=pending_configuration``
-     - 23,528
-     - 0.8 s
+     - 14,390
+     - 0.5 s
      - pass
    * - ``idle_resets``
      - CP-7
      - ``+test=reset_core +seed=1 +append=idle_resets``
-     - 35,590
-     - 1.1 to 1.3 s
+     - 29,170
+     - 1.0 s
      - pass
 
 Every beat of every case is compared with the model's word, ``tlast`` included, so a packet
@@ -65,7 +65,7 @@ runs pass in the four-state simulator (``make bench-four-state`` with those thre
 held_boundary (CP-1)
 ~~~~~~~~~~~~~~~~~~~~
 
-Twelve dwells of 16 pulses are sent back to back: two of 48 gates, five of 2 gates and five
+Ten dwells of 16 pulses are sent back to back: two of 48 gates, four of 2 gates and four
 of 1 gate, with the next gate count written during pulse 5 of the last dwell before it.
 Every boundary is crossed with ``m_axis_tready`` held low, so the last scans of a dwell
 stall behind the two-beat output stage while the next dwell's pulse 0 begins.
@@ -76,60 +76,58 @@ comes. The hold starts instead when all but the dwell's last 20 output beats are
 with six beats of the next pulse 0 already offered. With 16 beats left it starts after the
 header, and with 24 the header waits for the end of the hold, so the window is about three
 beats wide on today's RTL. At 1 and 2 gates the hold starts at the dwell's last beat, and
-the next dwell follows after 0, 60, 160 or 300 idle ``clk_in`` cycles.
+the next dwell follows after 0, 160 or 300 idle ``clk_in`` cycles.
 
-What the probe saw at each header of a pulse 0 in the appended run (hold length 2,500
-cycles at 48 gates, 1,000 at 1 and 2 gates):
+What the probe saw at each header of a pulse 0 in the appended run (holds of 2,000 cycles
+at 48 gates and 700 at 1 and 2 gates):
 
 ============ ====== ================ ========================================== ============
 Boundary     Idle   Hold ahead of    At the header                              Pulse 0 held
                     the header                                                  by the scan
 ============ ====== ================ ========================================== ============
-48 to 48     0      126 cycles       scan stalled, gates 46 and 47 wait         2,496 cycles
-48 to 2      0      126 cycles       scan stalled, gates 46 and 47 wait         2,372 cycles
-2 to 2       0      60 cycles        scan not started, gates 0 and 1 wait       938 cycles
-2 to 2       60     90 cycles        scan not started, gates 0 and 1 wait       907 cycles
-2 to 2       160    237 cycles       scan on gate 0, gate 1 waits               760 cycles
-2 to 2       300    443 cycles       scan on gate 0 stalled, gate 1 waits       555 cycles
-2 to 1       0      61 cycles        scan not started                           937 cycles
-1 to 1       0      93 cycles        scan not started                           813 cycles
-1 to 1       60     94 cycles        scan not started                           863 cycles
-1 to 1       160    238 cycles       scan on gate 0                             1,019 cycles
-1 to 1       300    443 cycles       scan on gate 0 stalled                     557 cycles
+48 to 48     0      126 cycles       scan stalled, gates 46 and 47 wait         1,996 cycles
+48 to 2      0      126 cycles       scan stalled, gates 46 and 47 wait         1,872 cycles
+2 to 2       0      60 cycles        scan not started, gates 0 and 1 wait       638 cycles
+2 to 2       160    237 cycles       scan on gate 0, gate 1 waits               460 cycles
+2 to 2       300    443 cycles       scan on gate 0 stalled, gate 1 waits       254 cycles
+2 to 1       0      60 cycles        scan not started                           638 cycles
+1 to 1       0      93 cycles        scan not started                           564 cycles
+1 to 1       160    237 cycles       scan on gate 0                             719 cycles
+1 to 1       300    443 cycles       scan on gate 0 stalled                     257 cycles
 ============ ====== ================ ========================================== ============
 
 The last column counts the cycles with ``m_axis_tready`` low in which the next dwell's
 pulse 0 waited for a scan. At 2 and 48 gates these are cycles in which a sample was refused
 while both contexts were held for the scan, and at one gate cycles in which the update of
-gate 0 was held by the scan of the same gate. With 1 and 2
-gates the input FIFO runs two pulses ahead, so an idle gap of 60 cycles moves the header
-little against the hold.
+gate 0 was held by the scan of the same gate. With 1 and 2 gates the input FIFO runs two
+pulses ahead, so the header comes 60 to 93 cycles into a hold even with no idle gap.
 
 pending_configuration (CP-2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first dwell has 16 gates and 16 pulses, and gate n has a sample on pulse n alone. A
-zero sample leaves the state unchanged, so the powers of gate n show the scalar d_n of its
-own pulse. The generator checks that giving any one pulse the scalar of a neighbouring
-pulse changes a power of the dwell, in this dwell and in the second one (4 gates, 20
-pulses), and the check was seen to fail on a dwell whose delta of 2^31 hides d_n. The
-writes land as follows (pulses left as the configuration unit counts them):
+Four dwells are sent, the first two of 4 gates over 16 pulses and 5 gates over 20 pulses.
+The generator checks that giving any one pulse of these two dwells the scalar of a
+neighbouring pulse changes a power of the dwell, so the bench's comparison covers d_n at
+every pulse. That check was seen to fail on a dwell in which one pulse has only zero
+samples (``no power of the dwell shows the scalar of pulse 7``). The writes land as follows
+(pulses left as the configuration unit counts them):
 
 ======================================= ================================= ==============
 Write                                   Taken                             Used by
 ======================================= ================================= ==============
-gate count 4, dwell 20, lambda 30500,   after pulse 5, 10 pulses left,    second dwell
-delta 9000                              the engine busy
+gate count 5, dwell 20, lambda 30500,   after pulse 5, 10 pulses left     second dwell
+delta 9000
 lambda 27500                            after pulse 9, 6 pulses left      second dwell
 delta 26000                             behind the last pulse, during     second dwell
                                         the scan, one cycle ahead of the
                                         next header
-gate count 3, dwell 16                  pulse 5 of the second dwell       third dwell
+gate count 3, dwell 16                  after pulse 5 of the second       third dwell
+                                        dwell, 14 pulses left
 lambda 31000, delta 5000                idle between dwells               third dwell
-gate count 1, delta 3500                pulse 5 of the third dwell        fourth dwell
+gate count 1, delta 3500                after pulse 5 of the third dwell  fourth dwell
 ======================================= ================================= ==============
 
-The four packets have 128, 32, 24 and 8 beats.
+The four packets have 32, 40, 24 and 8 beats.
 
 idle_resets (CP-7)
 ~~~~~~~~~~~~~~~~~~
@@ -144,16 +142,16 @@ been idle at each assertion (seed 1):
 ======================= ====================== ===== ====== ======== =====
 Reset                   Block state            Scan  Engine Exponent Banks
 ======================= ====================== ===== ====== ======== =====
-core                    after a dwell          443   1,022  1,018    467
-core                    between pulses 5 and 6 749   321    317      317
-core                    inside pulse 6         1,007 317    313      313
-input                   after a dwell          444   1,023  1,019    468
-input                   between pulses 5 and 6 749   321    317      317
-input                   inside the last pulse  314   909    905      338
-both together           after a dwell          443   1,022  1,018    467
-both together           between pulses 5 and 6 749   317    313      313
-both, input 3 first     inside pulse 6         1,006 317    313      313
-both, core 3 first      after a dwell          443   1,022  1,018    467
+core                    after a dwell          297   888    884      321
+core                    between pulses 5 and 6 767   142    138      138
+core                    inside pulse 6         636   171    167      167
+input                   after a dwell          297   892    888      321
+input                   between pulses 5 and 6 767   142    138      138
+input                   inside the last pulse  147   467    463      171
+both together           after a dwell          297   888    884      321
+both together           between pulses 5 and 6 767   142    138      138
+both, input 3 first     inside pulse 6         636   171    167      167
+both, core 3 first      after a dwell          296   891    887      320
 ======================= ====================== ===== ====== ======== =====
 
 Figures are idle ``clk_core`` cycles. A pulse is stopped one beat into its last gate, with
@@ -177,12 +175,12 @@ flipped                                             464c06804586d180 last 0, exp
 ``held_boundary``, second 48-gate packet one beat   output beat 1534 (expected word 1535) is
 short                                               4579770044b82a00 last 0, expected
                                                     4579770044b82a00 last 1
-``pending_configuration``, expected word 100        output beat 403 (expected word 404) is
-                                                    43c8630043eebd00 last 0, expected
-                                                    43c8630043febd00 last 0
-``idle_resets``, expected word 150                  output beat 385 (expected word 440) is
-                                                    45106f804461b380 last 0, expected
-                                                    45106f804471b380 last 0
+``pending_configuration``, expected word 60         output beat 363 (expected word 364) is
+                                                    439c4c0043bbde80 last 0, expected
+                                                    439c4c0043abde80 last 0
+``idle_resets``, expected word 150                  output beat 384 (expected word 440) is
+                                                    4432fb8044220c00 last 0, expected
+                                                    4432fb8044320c00 last 0
 =================================================== ===========================================
 
 We also planted each review row's failing case in a scratch copy of ``rtl/`` and ran
@@ -229,7 +227,7 @@ of its checks refuse a run without the state:
 ======================== =============================================== ====================================
 Check                    Today's case                                    Refused run
 ======================== =============================================== ====================================
-held boundaries          11 of 11 pulse 0 headers taken with             ``back_to_back``: header 2 taken with
+held boundaries          9 of 9 pulse 0 headers taken with               ``back_to_back``: header 2 taken with
                          ``m_axis_tready`` low and a scan outstanding,   ``m_axis_tready`` 1
                          each dwell then waiting for that scan
 idle resets              12 of 12 resets with the scan, engine,          ``reset_core`` seed 1: reset with the
@@ -243,8 +241,8 @@ the 48-gate boundaries when 16 output beats are left instead of 20, the bench st
 BENCH PASS, and the check refuses the run::
 
     CONDITIONS MISS at clk_core cycle 38368: pulse 0 header 2 taken with m_axis_tready 1 and scan outstanding 1
-    CONDITIONS MISS at clk_core cycle 79223: pulse 0 header 3 taken with m_axis_tready 1 and scan outstanding 1
-    CONDITIONS held: 9 of 11 pulse 0 headers taken under a hold
+    CONDITIONS MISS at clk_core cycle 78723: pulse 0 header 3 taken with m_axis_tready 1 and scan outstanding 1
+    CONDITIONS held: 7 of 9 pulse 0 headers taken under a hold
 
 The monitor names internal signals of today's RTL (the scan's gate flag, the engine's
 scan holds and chain flag, the configuration unit's pulse count). A later RTL that renames
@@ -253,17 +251,21 @@ them must carry the monitor along, and the check fails until it does.
 Bench time
 ----------
 
-======================================================== ============== ==============
-Measure                                                  Before         After
-======================================================== ============== ==============
-simulated ``clk_core`` cycles, twelve runs               678,886        835,672
-``make bench``, sum of the runs (two passes each, other  26.2, 28.1 s   32.1, 31.9 s
-work on the machine, load about 12)
-sign-off bench check, ``--only lock,design,bench -j 3``  21 s           21 to 22 s
-======================================================== ============== ==============
+=========================================================== ============== ==============
+Measure                                                     Before         After
+=========================================================== ============== ==============
+simulated ``clk_core`` cycles, twelve runs                  678,886        812,971
+``make bench``, CPU time of the runs added up               21.0 to 22.7 s 25.2 to 29.1 s
+``make bench``, wall time of the runs added up (load 3 to   21.7 to 23.6 s 26.5 to 30.4 s
+7 from other work on the machine)
+sign-off bench check, ``--only lock,design,bench -j 3``     21 s           21 to 23 s
+=========================================================== ============== ==============
 
-The design's limit is 40 s. The appended back-to-back run now takes 5.7 to 6.7 s, close to
-the full-gates run (6.5 to 9.3 s).
+The design's limit is 40 s for the runs together. The new cases add about a fifth to the
+simulated cycles, most of it the two 48-gate dwells of ``held_boundary``, and the appended
+back-to-back run now takes about as long as the full-gates run. A first version of the
+cases with 835,672 cycles gave 35.4 s and 39.3 s of wall time under a load of about 12, so
+they were shortened to the figures above, and the margin is still thin on a busy machine.
 
 Commands::
 
@@ -281,7 +283,8 @@ Open
 - The holds of ``held_boundary`` are timed on today's RTL. A change that moves the 48-gate
   boundary by more than about three output beats leaves the case passing without a held
   boundary, which ``make case-conditions`` shows. It is not in ``make ci``.
-- The cases have not been run on that RTL, which had no commits when they were written.
+- The cases have not been run on the RTL with coarse clock gates, whose clone had no
+  commits when they were written.
 - Coverage and the mutant draw were not rerun with the new cases.
 - With the simulator's random start seeds 3 and 8 (``+verilator+seed+3``), every run,
   the workload included, stops on the assertion at ``rtl/steering_scan.sv`` line 413 at
