@@ -277,14 +277,25 @@ Commands::
     signoff run signoff/capon_bf.toml --only lock,design,bench -j 3 --out build/signoff_bench
     make case-conditions case-conditions-fault
 
+On the RTL with coarse clock gates
+----------------------------------
+
+The clone with the coarse clock gates had no commits of its own RTL when the cases were
+finished. We copied its working files of ``rtl/`` at that time (coarse gates ahead of the
+exponent store, the state banks and the steering scan, 184 lines added in five files) into
+a scratch clone of these cases. ``make bench`` passed all twelve runs there in 29.8 s, and
+``make case-conditions`` passed with 9 of 9 held headers, 12 of 12 idle resets and every
+kind of configuration write. That RTL was still being edited, so the result is an early
+reading, not a check of what will be merged.
+
 Open
 ----
 
 - The holds of ``held_boundary`` are timed on today's RTL. A change that moves the 48-gate
   boundary by more than about three output beats leaves the case passing without a held
   boundary, which ``make case-conditions`` shows. It is not in ``make ci``.
-- The cases have not been run on the RTL with coarse clock gates, whose clone had no
-  commits when they were written.
+- The cases must be run again, with ``make case-conditions``, on the coarse-gated RTL as
+  it is merged.
 - Coverage and the mutant draw were not rerun with the new cases.
 - With the simulator's random start seeds 3 and 8 (``+verilator+seed+3``), every run,
   the workload included, stops on the assertion at ``rtl/steering_scan.sv`` line 413 at
