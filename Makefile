@@ -16,6 +16,7 @@ include flow/handoff.mk
 -include tools/verify.mk
 -include tools/bench.mk
 -include tools/power.mk
+-include tools/conditions.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
