@@ -338,9 +338,11 @@ budgets. Its findings are the CP rows.
        or a power is not yet in the output buffer. It stays open in the cycle in which
        the scan frees its gate. Each coarse gate asserts that every load and fine-gate
        enable beneath it implies its enable.
-     - ``make formal-gates`` (one proof per coarse gate); bench cases of back-to-back
-       dwells at gate counts 1, 2 and 48 with ``m_axis_tready`` held low across the
-       boundary, powers and beat count against the model.
+     - ``make formal-gates`` (one proof per coarse gate); case ``held_boundary``,
+       appended to ``test=back_to_back``: ten dwells back to back at gate counts 48, 2
+       and 1 with ``m_axis_tready`` held low across every boundary, powers and beat
+       counts against the model; ``make case-conditions`` checks that every boundary
+       was held.
    * - CP-2
      - serious
      - A coarse gate on the configuration registers that is open only at dwell starts.
@@ -349,8 +351,9 @@ budgets. Its findings are the CP rows.
        gate count written during pulse 5 is lost, and the next packet has the wrong
        length.
      - The configuration registers keep their fine gates and get no coarse gate.
-     - Bench cases with configuration packets in mid-dwell and between dwells, d_n at
-       every pulse and the next dwell's packet length against the model.
+     - Case ``pending_configuration``, appended to ``test=backpressure +seed=4``:
+       configuration written in pulses 5 and 9, behind a dwell's last pulse and while
+       idle, with every power and packet length against the model.
    * - CP-3
      - serious
      - Meeting every target of release 2.0 again would include its 64,000-cell and
@@ -393,5 +396,7 @@ budgets. Its findings are the CP rows.
        reset in mid-traffic.
      - Enable registers reset to open, or the synchronised reset is ORed into the
        enable.
-     - Bench cases with the minimum-length resets of each domain, alone and together,
-       started with every coarse gate shut.
+     - Case ``idle_resets``, appended to ``test=reset_core +seed=1``: ten
+       minimum-length resets of each domain, alone, together and in both orders, each
+       with the block idle for at least 138 cycles, then traffic against the model;
+       ``make case-conditions`` checks that the block was idle at each reset.
