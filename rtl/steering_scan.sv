@@ -51,6 +51,8 @@ module steering_scan #(
     localparam int SLOTS   = (8 + LANES - 1) / LANES;
     localparam int CREDITS = 4;
 
+    logic scan_clk;                 // coarse-gated clock of every register of the unit
+
     // GATE SEQUENCE
     // The engine reads the gate's state and issues the column ops of each vector;
     // the scan counts the vectors by their last column op.
@@ -64,7 +66,7 @@ module steering_scan #(
     assign final_ready = !gate_active;
     assign take_gate   = final_valid && final_ready;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             gate_active <= 1'b0;
             y_vector    <= 4'd0;
@@ -81,7 +83,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (take_gate) begin
             gate_last     <= final_gate_last;
             gate_exponent <= final_exponent;
@@ -124,7 +126,7 @@ module steering_scan #(
     logic [2:0][1:0] land_word;
     logic [2:0]      land_bank;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             fetch_active     <= 1'b0;
             fetch_word       <= 2'd0;
@@ -155,7 +157,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (fetch_start) begin
             fetching_vector    <= fetch_vector;
             steer_read_address <= {fetch_vector, 2'd0};
@@ -165,7 +167,7 @@ module steering_scan #(
     end
 
     // Landing three cycles after the address is presented
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             land_valid[0] <= 1'b0;
             land_valid[1] <= 1'b0;
@@ -177,20 +179,27 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        land_word[0] <= steer_read_address[1:0];
-        land_bank[0] <= steer_read_address[2];
-        land_word[1] <= land_word[0];
-        land_bank[1] <= land_bank[0];
-        land_word[2] <= land_word[1];
-        land_bank[2] <= land_bank[1];
+    // Each stage loads with its valid, so that the stages hold still once the reads end
+    always_ff @(posedge scan_clk) begin
+        if (steer_read_valid) begin
+            land_word[0] <= steer_read_address[1:0];
+            land_bank[0] <= steer_read_address[2];
+        end
+        if (land_valid[0]) begin
+            land_word[1] <= land_word[0];
+            land_bank[1] <= land_bank[0];
+        end
+        if (land_valid[1]) begin
+            land_word[2] <= land_word[1];
+            land_bank[2] <= land_bank[1];
+        end
     end
 
     for (genvar b = 0; b < 2; b++) begin : g_element_bank
         for (genvar j = 0; j < 8; j++) begin : g_element
             logic [31:0] value;
 
-            always_ff @(posedge clk) begin
+            always_ff @(posedge scan_clk) begin
                 if (land_valid[2] && (land_bank[2] == 1'(b)) && (land_word[2] == 2'(j / 2))) begin
                     value <= steer_read_data[32 * (j % 2) +: 32];
                 end
@@ -216,7 +225,7 @@ module steering_scan #(
     logic [4:0]         norm_exponent;
     logic [23:0]        norm_d;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             column_done <= '0;
         end else begin
@@ -250,7 +259,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (column_done[2]) begin
             shift_y <= shift_now;
         end
@@ -282,7 +291,7 @@ module steering_scan #(
         assign load = column_done[2 + s];
 
         clock_gate u_gate (
-            .clk         (clk),
+            .clk         (scan_clk),
             .enable      (load),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
@@ -305,7 +314,7 @@ module steering_scan #(
     end
 
     // A new gate may be taken before the vector is normalised, so its context is kept here
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (scan_column_done) begin
             norm_vector    <= y_vector;
             norm_bank      <= y_vector[0];
@@ -340,7 +349,7 @@ module steering_scan #(
 
     // Bank flags
     for (genvar b = 0; b < 2; b++) begin : g_bank_flags
-        always_ff @(posedge clk or negedge rst_n) begin
+        always_ff @(posedge scan_clk or negedge rst_n) begin
             if (!rst_n) begin
                 bank_loaded[b]   <= 1'b0;
                 bank_fetching[b] <= 1'b0;
@@ -374,7 +383,7 @@ module steering_scan #(
     logic        form_valid;
     logic        quadratic_open;    // the vector's quadratic ops are still to issue
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             reserved       <= 3'd0;
             in_flight      <= 3'd0;
@@ -414,7 +423,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (scan_quadratic_issue && !scan_quadratic_step) begin
             form_vector    <= norm_vector;
             form_shift     <= shift_y;
@@ -441,7 +450,7 @@ module steering_scan #(
     logic [4:0]  recip_exponent;
     logic [23:0] recip_d;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             recip_wait <= 1'b0;
         end else begin
@@ -456,7 +465,7 @@ module steering_scan #(
     assign scan_recip_valid = recip_wait;
 
     // q floored at 1 and normalised to 16 bits by truncation
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (form_valid) begin
             logic [37:0] q;
             logic [5:0]  width;
@@ -488,7 +497,7 @@ module steering_scan #(
     logic        product_gate_last;
     logic signed [9:0] product_exponent;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             product_valid <= 1'b0;
         end else begin
@@ -496,7 +505,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge scan_clk) begin
         if (scan_recip_done) begin
             product           <= 31'(recip_d[15:0] * {1'b0, scan_recip_value});
             product_vector    <= recip_vector;
@@ -544,7 +553,7 @@ module steering_scan #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge scan_clk or negedge rst_n) begin
         if (!rst_n) begin
             fifo_head  <= 2'd0;
             fifo_tail  <= 2'd0;
@@ -566,7 +575,7 @@ module steering_scan #(
         logic [31:0] word;
         logic        last;
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge scan_clk) begin
             if (fifo_push && (fifo_tail == 2'(n))) begin
                 word <= power_word;
                 last <= product_gate_last && (product_vector == 4'd15);
@@ -575,6 +584,76 @@ module steering_scan #(
 
         assign fifo_word[n] = word;
         assign fifo_last[n] = last;
+    end
+
+    // COARSE CLOCK GATE
+    // Scan work outlives the dwell's last pulse, so the gate follows the unit's own state: a
+    // gate offered or in its scan, a steering vector loaded or on its way, and each step of a
+    // vector's quadratic form, reciprocal and power up to the output buffer, with the
+    // engine's scan events as they arrive. The engine reserves quadratic ops only for a
+    // loaded vector, so a loaded bank covers the reservations. The synchronised reset holds
+    // the gate open, so that a reset clears the unit as it would without the gate.
+    logic scan_clock_enable;
+
+    assign scan_clock_enable = !rst_n
+                               || final_valid
+                               || gate_active
+                               || fetch_active
+                               || steer_read_valid
+                               || land_valid[0]
+                               || land_valid[1]
+                               || land_valid[2]
+                               || bank_loaded[0]
+                               || bank_loaded[1]
+                               || scan_column_done
+                               || (column_done != 5'd0)
+                               || scan_quadratic_issue
+                               || scan_terms_valid
+                               || form_valid
+                               || recip_wait
+                               || scan_recip_done
+                               || product_valid
+                               || power_valid
+                               || scan_done;
+
+    clock_gate u_coarse_gate (
+        .clk         (clk),
+        .enable      (scan_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (scan_clk)
+    );
+
+    // Cover property
+    // Every load and fine-gate enable of the unit implies the coarse enable. The formal proof
+    // also shows, with the gate open, that no register changes in a cycle it closes.
+    logic coarse_loads;
+
+    assign coarse_loads = take_gate
+                          || fetch_start
+                          || fetch_active
+                          || steer_read_valid
+                          || land_valid[0]
+                          || land_valid[1]
+                          || land_valid[2]
+                          || scan_column_done
+                          || (column_done != 5'd0)
+                          || scan_quadratic_reserve
+                          || scan_quadratic_issue
+                          || scan_terms_valid
+                          || form_valid
+                          || (recip_wait && scan_recip_ready)
+                          || scan_recip_done
+                          || fifo_push
+                          || fifo_pop
+                          || scan_done;
+
+    always_ff @(posedge clk) begin
+        if (rst_n && coarse_loads) begin
+            coarse_covers: assert (scan_clock_enable);
+        end
+        if (rst_n && (column_done[SLOTS+1:2] != '0)) begin
+            fine_within_coarse: assert (scan_clock_enable);
+        end
     end
 
 endmodule

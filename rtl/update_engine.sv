@@ -721,6 +721,13 @@ module update_engine #(
 
     assign scan_quadratic_reserve = word_decide && word_quadratic;
 
+    // The scan's coarse gate counts on this: its reservations come only for a loaded vector
+    always_ff @(posedge clk) begin
+        if (rst_n && scan_quadratic_reserve) begin
+            reserve_loaded: assert (scan_bank_loaded != 2'd0);
+        end
+    end
+
     // A word 0 decided before the third beat plans its first two ops at once and its
     // last two once the beat is in, from the cycle the word lands at the earliest. No
     // other word is decided until then.
