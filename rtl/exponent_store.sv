@@ -14,16 +14,42 @@ module exponent_store (
 
     localparam int GATES = 256;
 
-    logic [4:0] rows [GATES];
+    logic [4:0]       rows [GATES];
+    logic [GATES-1:0] row_enable;
+
+    // COARSE CLOCK GATE
+    // About one write in 32 cycles, so the 256 row gates take the clock only through this
+    // one. The synchronised reset holds it open, as at the other coarse gates, although the
+    // rows clear without a clock.
+    logic rows_clk;
+    logic rows_clock_enable;
+
+    assign rows_clock_enable = !rst_n || write_valid;
+
+    clock_gate u_coarse_gate (
+        .clk         (clk),
+        .enable      (rows_clock_enable),
+        .test_enable (scan_en),
+        .gated_clk   (rows_clk)
+    );
+
+    // Every row gate opens only inside the coarse gate
+    always_ff @(posedge clk) begin
+        if (rst_n && (row_enable != '0)) begin
+            fine_within_coarse: assert (rows_clock_enable);
+        end
+    end
 
     // ROWS
     for (genvar g = 0; g < GATES; g++) begin : g_row
         logic       row_clk;
         logic [4:0] row;
 
+        assign row_enable[g] = write_valid && (write_gate == 8'(g));
+
         clock_gate u_gate (
-            .clk         (clk),
-            .enable      (write_valid && (write_gate == 8'(g))),
+            .clk         (rows_clk),
+            .enable      (row_enable[g]),
             .test_enable (scan_en),
             .gated_clk   (row_clk)
         );
