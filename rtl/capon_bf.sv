@@ -152,6 +152,7 @@ module capon_bf #(
     state_bank u_bank0 (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .read_valid  (state_read_valid),
         .read_gate   (state_read_gate),
         .read_word   (state_read_word),
@@ -165,6 +166,7 @@ module capon_bf #(
     state_bank u_bank1 (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .read_valid  (state_read_valid),
         .read_gate   (state_read_gate),
         .read_word   (state_read_word),
@@ -178,6 +180,7 @@ module capon_bf #(
     state_bank u_bank2 (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .read_valid  (state_read_valid),
         .read_gate   (state_read_gate),
         .read_word   (state_read_word),
@@ -191,6 +194,7 @@ module capon_bf #(
     state_bank u_bank3 (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .scan_en     (scan_en),
         .read_valid  (state_read_valid),
         .read_gate   (state_read_gate),
         .read_word   (state_read_word),

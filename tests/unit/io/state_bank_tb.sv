@@ -20,6 +20,7 @@ module state_bank_tb;
     state_bank dut (
         .clk         (clk),
         .rst_n       (rst_n),
+        .scan_en     (1'b0),
         .read_valid  (read_valid),
         .read_gate   (read_gate),
         .read_word   (read_word),
