@@ -56,3 +56,34 @@ formal-gates-fault:
 		fi; \
 	done; \
 	exit $$failed
+
+# DUTY OF THE COARSE GATES
+# The locked bench with a counter of each coarse enable around it, in the simulator
+DUTY_DIR ?= build/duty
+DUTY_RUNS ?= test=workload test=back_to_back test=backpressure,seed=4 test=small_gates,append=same_gate
+DUTY_SEED ?= 2
+
+.PHONY: gate-duty
+
+$(DUTY_DIR)/verilator/duty: $(BENCH_RTL) $(BENCH_FILES) tests/power/gate_duty.sv
+	mkdir -p $(DUTY_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
+		--x-initial unique --x-assign unique \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MODDUP \
+		-j 2 --top-module gate_duty --Mdir $(DUTY_DIR)/verilator -o duty \
+		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) tests/power/gate_duty.sv > $(DUTY_DIR)/verilator.log 2>&1 \
+		|| (tail -n 20 $(DUTY_DIR)/verilator.log; exit 1)
+
+gate-duty: $(DUTY_DIR)/verilator/duty
+	@failed=0; \
+	for run in $(DUTY_RUNS); do \
+		log=$(DUTY_DIR)/$$run.log; \
+		$(DUTY_DIR)/verilator/duty +$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS) \
+			+verilator+rand+reset+2 +verilator+seed+$(DUTY_SEED) > $$log 2>&1; \
+		if grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+			echo "$$run: $$(grep '^DUTY' $$log | sed 's/^DUTY //' | tr '\n' ' ')"; \
+		else \
+			echo "FAIL $$run: $$(grep -m 1 'BENCH FAIL\|%Error' $$log)"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
