@@ -214,6 +214,7 @@ Run                                                   Result
 ``make unit-io``, ``make unit-engine``                pass
 sign-off on lock, design, bench and coverage          4 of 4 pass (SIGNOFF PARTIAL)
 ``make formal-gates``, ``make formal-gates-fault``    pass
+``make four-state``, ``make latency``                 pass, latency 53 cycles
 ====================================================  ======================================
 
 Synthesis (``make synth``, ``build/synth/summary.rpt``) against the netlist of release
@@ -233,7 +234,9 @@ The six new clock gates are the coarse gates. The extra flop is
 ``u_scan.column_done[4]``, which nothing used before and synthesis removed, and which
 now feeds the scan's enable. The logic came out 522 cells smaller, which we have not
 traced. The 20 worst paths at synthesis end in the lanes, the reciprocal and the
-configuration registers, and none of them at a clock gate. Timing at synthesis uses
+configuration registers, and none of them at a clock gate. The equivalence checker finds
+the synthesized netlist equal to the RTL in 17 s, with the same job as the first step of
+``make equiv``, which we ran alone because the second step needs a placement. Timing at synthesis uses
 ideal clocks and wires by fanout alone, so the change in total negative slack says
 little until the block is placed.
 
@@ -256,4 +259,5 @@ Open points
   ``make gate-duty``, whose build differs from the bench's only by the counters. The
   duty counts above use seed 2, where neither fires.
 * Synthesis timing of the new enables was not looked at beyond the 20 worst paths, and
-  ``make equiv`` was not run on the new netlist.
+  no placement or layout was run. The mutants check was not run either, and the
+  enables add mutant sites that a test may not reach.
