@@ -5,7 +5,10 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set fanout_limit 8            ;# the library's limit, also on these nets
-set smallest_tree 64          ;# sinks below which the repair is left to buffer a net
+# Every reset root over the fanout limit gets a placed tree, the small clk_in
+# reset too. The repair would otherwise buffer that net, and a synchroniser
+# output must never be split by copying its register.
+set smallest_tree [expr {$fanout_limit + 1}]
 set group_span 500.0          ;# um, half perimeter of the pins that one repeater drives
 # The span doubles at each level, up to this. Above it the top of a tree took
 # the whole die: in run 23 the reset tree's level-4 buffer drove four level-3
