@@ -1414,7 +1414,6 @@ module update_engine #(
     logic [4:0]  chain_exponent;
     logic [15:0] chain_spread;
     logic [3:0]  shift_k;
-    logic [3:0]  shift_k_lane [LANES];   // copies beside each lane's shifters
     logic [19:0] magnitude_sum;
     logic [16:0] magnitude_max;
     logic signed [33:0] alpha_sum;
@@ -1477,9 +1476,6 @@ module update_engine #(
         chain_first     <= ctx_first[chain_pointer];
         chain_spread    <= ctx_spread[chain_pointer];
         shift_k         <= normalise_shift();
-        for (int l = 0; l < LANES; l++) begin
-            shift_k_lane[l] <= normalise_shift();
-        end
     end
 
     // k_hat = k >> sk, one slot a step from step 1. The context keeps its
@@ -1496,8 +1492,8 @@ module update_engine #(
                     row = k_row[l + LANES * s];
                 end
             end
-            khat_lane_re[l] = 16'(signed'(row[35:0]) >>> shift_k_lane[l]);
-            khat_lane_im[l] = 16'(signed'(row[71:36]) >>> shift_k_lane[l]);
+            khat_lane_re[l] = 16'(signed'(row[35:0]) >>> shift_k);
+            khat_lane_im[l] = 16'(signed'(row[71:36]) >>> shift_k);
         end
     end
 
@@ -1865,7 +1861,6 @@ module update_engine #(
     logic [31:0]       diag_fixed [8];
     logic [31:0]       diag_peak;
     logic signed [4:0] step;
-    logic signed [4:0] step_lane [LANES];   // copies beside each lane's rounders
 
     logic post_start;
 
@@ -2057,15 +2052,9 @@ module update_engine #(
         if (!found && (post_exponent != 5'd0)) begin
             step        <= -5'sd1;
             diag_offset <= (34'sd1 <<< 14) - 34'sd1 + ((post_bias != 16'd0) ? 34'sd40960 : 34'sd0);
-            for (int l = 0; l < LANES; l++) begin
-                step_lane[l] <= -5'sd1;
-            end
         end else begin
             step        <= chosen;
             diag_offset <= (34'sd1 <<< (13 - chosen)) - 34'sd1;
-            for (int l = 0; l < LANES; l++) begin
-                step_lane[l] <= chosen;
-            end
         end
     end
 
@@ -2131,8 +2120,8 @@ module update_engine #(
         always_comb begin
             // slots 4 to 7 for ops 0, 2, 4 and 6, slots 0 to 3 for the others
             old = post_off_index[0] ? post_source[32 * l +: 32] : post_source[32 * (4 + l) +: 32];
-            first_re  = widen_old(old[15:0], step_lane[l]);
-            first_im  = widen_old(old[31:16], step_lane[l]);
+            first_re  = widen_old(old[15:0], step);
+            first_im  = widen_old(old[31:16], step);
             second_re = 34'(post_scaled_re[l]);
             second_im = 34'(post_scaled_im[l]);
             if (diag_phase) begin
@@ -2143,8 +2132,8 @@ module update_engine #(
             end
         end
 
-        assign round_re[l]  = round_value(first_re, second_re, step_lane[l], diag_phase);
-        assign round_im[l]  = round_value(first_im, second_im, step_lane[l], diag_phase);
+        assign round_re[l]  = round_value(first_re, second_re, step, diag_phase);
+        assign round_im[l]  = round_value(first_im, second_im, step, diag_phase);
         assign off_round[l] = {round_im[l], round_re[l]};
     end
 
