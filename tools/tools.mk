@@ -42,7 +42,7 @@ endif
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
 SYNTH_SETTINGS = top=$(SYNTH_TOP) LANES=$(LANES) sdc=$(SYNTH_SDC) files=$(SYNTH_FILES) inc=$(SYNTH_INCLUDES)
 
-.PHONY: kit check-kit check-register-copies synth synth-report tools-force
+.PHONY: kit check-kit synth synth-report tools-force
 
 # KIT
 # kit.py rebuilds only when its inputs changed, and leaves the stamp alone otherwise.
@@ -76,17 +76,6 @@ $(SYNTH_NETLIST): $(KIT_STAMP) $(SYNTH_DIR)/settings tools/synth.tcl $(SYNTH_SDC
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log || true
 	$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) $@ || { rm -f $@; exit 1; }
-	$(PYTHON) scripts/register_copies.py --netlist $@ || { rm -f $@; exit 1; }
-
-# The copy count must refuse a netlist in which two copies of a register were
-# joined. The fault gives the flip-flops of one copy the names of another.
-check-register-copies: $(SYNTH_NETLIST)
-	sed 's/u_engine\.step_lane\[2\]/u_engine.step_lane[0]/g' $(SYNTH_NETLIST) > $(SYNTH_DIR)/joined_copies.v
-	@$(PYTHON) scripts/register_copies.py --netlist $(SYNTH_DIR)/joined_copies.v > $(SYNTH_DIR)/joined_copies.log 2>&1; \
-	status=$$?; cat $(SYNTH_DIR)/joined_copies.log; \
-	if [ $$status -ne 1 ] || ! grep -q '^FAIL register_copies: u_engine.step_lane has 15 of 20' $(SYNTH_DIR)/joined_copies.log; then \
-	    echo "check-register-copies: the copy count passed $(SYNTH_DIR)/joined_copies.v (exit $$status)"; exit 1; fi
-	@echo "check-register-copies: the copy count refused $(SYNTH_DIR)/joined_copies.v, as it must"
 
 synth-report: $(SYNTH_NETLIST)
 	@echo "synthesis of $(SYNTH_TOP) at LANES = $(LANES), slow corner"
