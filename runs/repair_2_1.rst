@@ -75,12 +75,13 @@ One buffer of the 7,283 traced back to a net that the repair itself had made.
 - **Margin.** 823 nets miss only the slew bar less the margin (0.765 to 0.85 ns). They
   took 528 buffers. They are counted under the causes above.
 
-Fixes
------
+Fixes tried
+-----------
 
-Each trial ran ``make place FLOW_THREADS=4`` from synthesis. Placed cells are the
-components of ``build/flow/capon_bf.place.def`` (macros included), and the placed WNS is
-the slow corner's, from ``3_detailed_place.rpt``.
+Each trial ran ``make place FLOW_THREADS=4``, from synthesis where the netlist changed.
+Placed cells are the components of ``build/flow/capon_bf.place.def`` (macros included),
+and the placed WNS is the slow corner's, from ``3_detailed_place.rpt``. Four trials also
+went on through ``make layout``.
 
 - **Fanout bar in synthesis.** ``set_max_fanout 8`` on the design, which synthesis reads
   from the design alone, gave a netlist equal byte for byte to release 2.0's. Synthesis
@@ -95,61 +96,107 @@ the slow corner's, from ``3_detailed_place.rpt``.
   cells. The DEF comes from an earlier layout, so this was not kept (see Not tried).
 - **Copies of two registers.** ``shift_k`` drives the k-hat shifters of all four lanes,
   and ``step`` the rounders of all four lanes, two lanes on each side of the band. Each
-  now has one copy a lane in ``rtl/update_engine.sv`` (``shift_k_lane`` and
-  ``step_lane``, 36 flops), loaded by the same clock gate as its source, so that no
-  shift or step bit runs across the band. Synthesis keeps equal registers (its register
-  settings, in ``tools/``), and ``scripts/register_copies.py`` counts the copies in the
-  netlist after every synthesis. It fails if a copy has lost a flip-flop: ``make
-  check-register-copies`` joins one copy into another in a copy of the netlist and sees it
-  refused, and release 2.0's netlist, which has no copies, is refused as well. The copies
-  sit behind the clock gates of their sources, so they take the clock only in the cycles
-  in which those load. This is the count that the design review asks for in CP-5.
-- **Placed tree for the ``clk_in`` reset.** ``flow/control_trees.tcl`` built trees only for
-  roots of 64 pins or more, so the 15 reset pins behind ``u_rst_in`` went to the repair.
-  Every reset and scan enable root over the fanout limit now gets a placed tree, and no
-  synchroniser output is copied (the design review, CP-5).
+  got one copy a lane in ``rtl/update_engine.sv`` (``shift_k_lane`` and ``step_lane``,
+  36 flops behind the clock gates of their sources), so that no shift or step bit runs
+  across the band. Synthesis keeps equal registers by its register settings, and a count
+  of the copies after every synthesis (``scripts/register_copies.py``) refused a netlist
+  with two copies joined and release 2.0's netlist, which has none. The locked testbench
+  passed (12 of 12 runs) and ``make equiv`` proved the netlists equal to the RTL. The
+  copies left the repair about where it was, and they were taken out again (see below).
+- **Placed tree for the ``clk_in`` reset.** ``flow/control_trees.tcl`` built trees only
+  for roots of 64 pins or more, so the 15 reset pins behind ``u_rst_in`` went to the
+  repair. Every reset and scan enable root over the fanout limit now gets a placed tree,
+  and no synchroniser output is copied (the design review, CP-5). This is kept.
+- **Placement density.** ``PLACE_DENSITY`` of 0.70 in place of 0.60, which also shrinks
+  the engine regions, since they take three quarters of it. It was not kept (see below).
 
-Results at placement
---------------------
+Results
+-------
 
-====================================== ============ ============ ============ ============
-figure                                 run 33       fanout bar   floorplan    copies and
-                                                                              reset tree
-====================================== ============ ============ ============ ============
-synthesized cells                      75,841       75,841       76,499       74,427
-nets over a limit less the margin      5,834        5,834        5,297        5,350
-  by slew                              5,620        5,620        5,055        5,028
-  by capacitance                       497          497          530          447
-  by fanout                            773          773          781          863
-repair buffers (nets)                  7,283        7,283        7,104        7,199
-                                       (4,591)      (4,591)      (4,295)      (4,653)
-placed WNS before the setup repair     -1.150 ns    -1.150 ns    -1.100 ns    -1.656 ns
-cells after placement                  90,441       90,441       90,187       88,340
-placed WNS, slow corner                +0.66 ns     +0.66 ns     +0.77 ns     +0.62 ns
-====================================== ============ ============ ============ ============
+At placement:
 
-The fanout bar gave release 2.0's netlist byte for byte, and the placement stage then gave
-run 33's figures again, which also shows that the stage repeats at 4 threads. The
-floorplan trial is not kept. The last column is the committed state, with the copies in
-the RTL and the tree for the ``clk_in`` reset::
+================================= ======== ======== ========== ======== ======== ======== ========
+figure                            run 33   fanout   floorplan  copies,  copies,  tree,    tree,
+                                           bar      in synth.  tree,    tree,    0.70     0.60
+                                                               0.60     0.70              (kept)
+================================= ======== ======== ========== ======== ======== ======== ========
+synthesized cells                 75,841   75,841   76,499     74,427   74,427   75,841   75,841
+nets over a limit less margin     5,834    5,834    5,297      5,350    4,876    5,745    5,833
+  by slew                         5,620    5,620    5,055      5,028    4,528    5,536    5,619
+  by capacitance                  497      497      530        447      448      473      497
+  by fanout                       773      773      781        863      863      772      772
+repair buffers                    7,283    7,283    7,104      7,199    6,813    7,208    7,281
+nets given buffers                4,591    4,591    4,295      4,653    4,293    4,558    4,590
+WNS before the setup repair (ns)  -1.150   -1.150   -1.100     -1.656   -1.993   -1.581   -1.150
+WNS after the setup repair (ns)   +0.568   +0.568   +0.604     +0.570   +0.671   +0.632   -0.179
+cells after placement             90,441   90,441   90,187     88,340   88,122   90,617   89,418
+placed WNS, slow corner (ns)      +0.66    +0.66    +0.77      +0.62    +0.72    +0.80    +0.21
+================================= ======== ======== ========== ======== ======== ======== ========
 
-    [INFO FLW-0941] Tree u_rst_in_reset on _009445_: 15 pins, 2 levels and a root buffer, 4 buffers, 0 earlier repeaters removed.
-    [INFO FLW-0944] Design repair, round 1: 5350 nets (5028 by slew, 447 by capacitance, 863 by fanout) over the limits less the margins, 68049 nets held.
-    [INFO RSZ-0038] Inserted 7199 buffers in 4653 nets.
+After routing and the ECO (``make layout``, then ``make timing-report``, ``make
+cell-growth``, ``make utilization``, ``make clock-report``, ``make check-floorplan`` and
+``make ci-place``), against run 33:
 
-With the copies the netlist has 36 more flops and 1,415 fewer logic cells, 1.0 % less
-cell area (1.078 mm2). Synthesis draws its cells anew on any change of the text, by about
-2 % either way, so most of that change, and the 2,101 fewer cells after placement, are a
-new draw and not the copies' doing. Growth from synthesis to placement went from 14,600
-to 13,913 cells. The repair count fell by 484 nets and 84 buffers, but the fanout misses
-rose by 90, and placed timing before the setup repair is 0.5 ns worse, though the setup
-repair mends it to within 0.04 ns of run 33. The copies leave the
-cell count of the repair about where it was. They keep the shift and step bits off the
-wires across the band, which the setup repair and the routed block would have to show.
+===================================== ========== ========== ========== ========== ==========
+figure                                run 33     copies,    copies,    tree,      tree,
+                                                 tree, 0.60 tree, 0.70 0.70       0.60 (kept)
+===================================== ========== ========== ========== ========== ==========
+final cells (89,500)                  95,008     93,432     93,470     95,611     96,550
+final cell area, mm2 (1.432)          1.432      1.424      1.420      1.442      1.450
+starting utilization (56.5 %)         56.04 %    55.82 %    55.82 %    56.04 %    56.04 %
+utilization at global placement       55.7 %     55.4 %     55.4 %     55.7 %     55.7 %
+routed setup, func, slow (ns)         +0.216     +0.127     +0.568     +0.124     +0.106
+routed hold, func, fast (ns)          +0.073     +0.045     +0.074     +0.073     +0.071
+global route overflow, tracks (edges) 82 (82)    not read   21 (21)    42 (41)    119 (119)
+detailed route violations             0          0          0          0          0
+macro clocks at or before registers   yes        no (2)     yes        yes        yes
+``clk_core`` skew, slow (ns)          0.497      0.803      0.649      0.541      0.589
+floorplan check of the placed block   pass       not run    pass       fails (1)  pass
+===================================== ========== ========== ========== ========== ==========
 
-The locked testbench passes on the RTL with the copies (``make bench``, 12 of 12 runs),
-and ``make equiv`` proves the synthesized netlist equal to the RTL and the netlist after
-global placement equal to the synthesized one (21 s).
+Overflow is the global router's last report in ``5_1_grt.log``. The run 33 column is read
+from its own databases and logs, copied from the release build.
+
+The design repair's own change is small in every trial. The placed tree for the
+``clk_in`` reset took 4 buffers where the repair had put 3, and the repair then found one
+net fewer, as expected::
+
+    [INFO FLW-0941] Tree u_rst_in_reset on _009881_: 15 pins, 2 levels and a root buffer, 4 buffers, 0 earlier repeaters removed.
+    [INFO FLW-0944] Design repair, round 1: 5833 nets (5619 by slew, 497 by capacitance, 772 by fanout) over the limits less the margins, 68998 nets held.
+    [INFO RSZ-0038] Inserted 7281 buffers in 4590 nets.
+
+The setup repair that follows, however, took another course on this near-equal input.
+In run 33 it inserted 10,250 buffers and removed 5,425, and ended at +0.568 ns. Here it
+inserted 1,752, rebuilt 3,750 cones of logic and ended at -0.179 ns, and the block
+finished with 1,542 more cells than run 33 and 0.11 ns less routed setup slack. A change of
+a few cells before the setup repair thus moves the final count by more than a thousand
+cells either way. No single run can tell a fix of a few hundred cells from that spread,
+and the final figures in the tables are draws of it as much as results of the fixes.
+
+Within that spread the trials still show two things:
+
+- **Placement density.** Taken in pairs on the same netlist, 0.70 beat 0.60 almost
+  everywhere. On release 2.0's netlist the repair found 88 fewer nets, the placed WNS rose
+  from +0.21 to +0.80 ns, and the block ended with 939 fewer cells, 0.008 mm2 less cell
+  area, 0.018 ns more routed slack and less overflow. On the netlist with copies the
+  repair found 474 fewer nets and the block ended with 0.44 ns more routed slack and the
+  macro clocks back in their band, for 38 more cells. Against run 33, though, the block on
+  release 2.0's netlist ended with 603 more cells and 1.442 mm2, over the 1.432 mm2 of the
+  release. Its placed layout also failed ``make check-floorplan`` (1): the repair had put
+  a delay cell (``sg13g2_dlygate4sd1_1``, named ``load_slew``) on the scan path of chain 0
+  after ``u_bank2.din[3]``, and the check follows a chain through buffers and inverters
+  only, so it found 70 flops on chain 0 and 698 flops on no chain. The delay cell stands
+  in the wire of the chain and does not cut it, but that was not traced further. The repair takes such delay cells for slew in every run (one in run 33, two in
+  the kept state), and holding them off with ``set_dont_use`` around the repair did not
+  keep them out. The density stays at 0.60 until the check or the repair is mended.
+- **Copies.** With the copies the netlist has 36 more flops and 1,415 fewer logic cells
+  (1.0 % less cell area). Synthesis draws its cells anew on any change of the text, so
+  this is mostly a new draw and not the copies' doing. The repair found 484 fewer nets but
+  90 more fanout misses, and placed timing before the setup repair was 0.5 ns worse. At
+  0.60 the routed block then had two macro clocks of bank 1 arriving 0.036 and 0.029 ns
+  after their earliest read registers, which ``make clock-report`` refuses, and the
+  smaller netlist put global placement at 55.4 % of the core, under the 55.5 % that the
+  floorplan check of ``make ci-place`` allows. The copies were therefore taken out again.
 
 Not tried
 ---------
@@ -175,5 +222,7 @@ Not tried
 - **Slew margin.** A smaller ``SLEW_MARGIN`` would drop the 823 nets that miss only the
   margin, but routing adds wire to every net, and the routed block of release 2.0 reached
   0.831 ns against the bar of 0.85 ns. It was left at 10 %.
-- The routed block, the clock tree, power and sign-off were not run on any trial, and the
-  final cell count and area of the committed state are therefore not known.
+- **Runs with other seeds.** Each setting was run once. Repeats of global placement with
+  other seeds (``OR_SEED``) would show the spread of the final figures and let the
+  density be judged against it. They were not run.
+- Sign-off, power and the mutants were not run on any trial.
