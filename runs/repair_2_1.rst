@@ -198,14 +198,41 @@ Within that spread the trials still show two things:
   smaller netlist put global placement at 55.4 % of the core, under the 55.5 % that the
   floorplan check of ``make ci-place`` allows. The copies were therefore taken out again.
 
+Synthesized trees held through global placement
+-----------------------------------------------
+
+One more trial ran in a scratch copy of the flow folder, on release 2.0's netlist with
+the reset tree, at a density of 0.60. A script at the flow's hook before global placement
+(``PRE_GLOBAL_PLACE_TCL``) set the 2,036 synthesized buffers don't-touch, so that global
+placement kept them, and the hook after it released them before the project's second
+global placement and scan stitch. Nothing of it is committed, because it needs a flow
+script of its own::
+
+    [INFO RSZ-0026] Removed 0 buffers.
+    [INFO FLW-0944] Design repair, round 1: 4604 nets (4565 by slew, 272 by capacitance, 110 by fanout) over the limits less the margins, 72249 nets held.
+    [INFO RSZ-0038] Inserted 4908 buffers in 4203 nets.
+
+=========================================== ================ ================
+figure                                      buffers removed  buffers held
+                                            (kept state)
+=========================================== ================ ================
+nets over a limit less the margin           5,833            4,604
+  by fanout                                 772              110
+repair buffers (nets)                       7,281 (4,590)    4,908 (4,203)
+cells after the design repair               86,085           85,702
+WNS after the setup repair (ns)             -0.179           +0.494
+cells after placement                       89,418           90,915
+placed WNS, slow corner (ns)                +0.21            +0.54
+=========================================== ================ ================
+
+Holding the trees removes most fanout misses and 2,373 repair buffers. Since the 2,036
+held buffers stay, the design repair leaves 383 cells fewer. The setup repair then again
+took its own course, so the placed count says little either way. This is the largest cut
+of the design repair that any trial found.
+
 Not tried
 ---------
 
-- **Keeping the synthesized trees.** Most fanout misses are trees that synthesis built and
-  global placement removed. The synthesized buffers could be held (don't-touch) by a
-  script at the flow's hook before global placement (``PRE_GLOBAL_PLACE_TCL``), which runs
-  before they are removed, and released before the repair. Whether the placer then puts
-  them where the repair adds no more was not tried.
 - **A floorplan for synthesis from the outline.** The floorplan trial used a DEF of an
   earlier layout. A DEF of the die, pins, macros and regions alone could be written by the
   floorplan script from the frozen outline and read by synthesis, so that the build keeps
@@ -222,7 +249,8 @@ Not tried
 - **Slew margin.** A smaller ``SLEW_MARGIN`` would drop the 823 nets that miss only the
   margin, but routing adds wire to every net, and the routed block of release 2.0 reached
   0.831 ns against the bar of 0.85 ns. It was left at 10 %.
-- **Runs with other seeds.** Each setting was run once. Repeats of global placement with
-  other seeds (``OR_SEED``) would show the spread of the final figures and let the
-  density be judged against it. They were not run.
+- **Repeated runs.** Each setting was run once. The flow's only seed (``OR_SEED``) acts on
+  detailed routing alone, so the spread of the final figures could be measured only by
+  repeating each setting beside small changes of no function. That was not done, and the
+  density is judged on two pairs only.
 - Sign-off, power and the mutants were not run on any trial.
