@@ -3,10 +3,10 @@ Design repair after placement, traced to its causes
 
 Release 2.0 (run 33) leaves the design repair after global placement 5,834 nets over a
 limit less its margin, and the repair puts 7,283 buffers into 4,591 of them. The
-architecture plan (section Release 2.1: clock tree and power, Direction) asks for these nets to be traced to
-their cause and fixed there, and for the final block to stay within 89,500 cells. This
-record sorts the nets by cause, gives each fix that was tried and its effect at
-placement, and says what was left.
+architecture plan (section Release 2.1: clock tree and power, Direction) asks for these
+nets to be traced to their cause and fixed there, and for the final block to stay within
+89,500 cells. This record sorts the nets by cause, gives each fix that was tried and
+its effect at placement, and says what was left.
 
 How the nets were sorted
 ------------------------
@@ -55,23 +55,23 @@ One buffer of the 7,283 traced back to a net that the repair itself had made.
   already, most of them 9 to 16 (``u_parser.sample_data``, ``u_steering.read_data``, the
   lane operands ``a_re`` and ``a_im``, ``u_scan.recip_d``). A few registers reach hundreds
   of pins through an inverter or a gate: ``u_engine.exp_write_value`` (256 pins a bit),
-  ``u_engine.shift_k`` (about 400 over four bits) and ``u_engine.step[2]`` (143). Synthesis
-  leaves a net to the data pins of 16 registers or more to the layout.
+  ``u_engine.shift_k`` (about 400 over four bits) and ``u_engine.step[2]`` (143).
+  Synthesis leaves a net to the data pins of 16 registers or more to the layout.
 - **Crossing nets.** These are the bank read registers into the band (256 nets, 425
   buffers), the post word and the fixed-point diagonal (462 nets, 512 buffers), the bank
   write data and the k-hat registers. 1,046 of them are driven by ``sdfrbpq_1``, half of
-  these on wires of 718 to 1,242 um (half perimeter). The floorplan sets their length, so their
-  buffers mend a placement and stay the repair's.
+  these on wires of 718 to 1,242 um (half perimeter). The floorplan sets their length, so
+  their buffers mend a placement and stay the repair's.
 - **Long wires inside one place.** The band is 2,520 um wide and the four lanes stand two
   on each side of the post word. 1,746 of these nets have their loads spread over 300 um
   or more. In 571 the loads lie close together and the driver stands away from them, most
   often a single-size gate (``nand4_1``, ``a22oi_1``, ``xnor2_1``), placed next to its own
   inputs.
-- **Short nets.** Most carry the slew of a missed net before them into a small load, and
-  1,052 of them are driven by a cell that the library has in one size only
-  (``a22oi_1``, ``a221oi_1``, ``o21ai_1``, ``nand4_1``, ``xnor2_1`` and others), so the
-  repair cannot size it. 1,168 nets of all causes got no buffer, because a buffer or a
-  larger cell before them mended their slew.
+- **Short nets.** 1,121 of them are driven by a cell whose own input net also misses, so
+  they carry its slew into a small load, and 973 got no buffer. 1,052 are driven by a cell
+  that the library has in one size only (``a22oi_1``, ``a221oi_1``, ``o21ai_1``,
+  ``nand4_1``, ``xnor2_1`` and others), so the repair cannot size it. 1,168 nets of all
+  causes got no buffer, because a buffer or a larger cell before them mended their slew.
 - **Margin.** 823 nets miss only the slew bar less the margin (0.765 to 0.85 ns). They
   took 528 buffers. They are counted under the causes above.
 
@@ -165,11 +165,11 @@ net fewer, as expected::
     [INFO FLW-0944] Design repair, round 1: 5833 nets (5619 by slew, 497 by capacitance, 772 by fanout) over the limits less the margins, 68998 nets held.
     [INFO RSZ-0038] Inserted 7281 buffers in 4590 nets.
 
-The setup repair that follows, however, took another course on this near-equal input.
-In run 33 it inserted 10,250 buffers and removed 5,425, and ended at +0.568 ns. Here it
+The setup repair that follows, however, took another course on this near-equal input. In
+run 33 it inserted 10,250 buffers and removed 5,425, and ended at +0.568 ns. Here it
 inserted 1,752, rebuilt 3,750 cones of logic and ended at -0.179 ns, and the block
-finished with 1,542 more cells than run 33 and 0.11 ns less routed setup slack. A change of
-a few cells before the setup repair thus moves the final count by more than a thousand
+finished with 1,542 more cells than run 33 and 0.11 ns less routed setup slack. A change
+of a few cells before the setup repair thus moves the final count by more than a thousand
 cells either way. No single run can tell a fix of a few hundred cells from that spread,
 and the final figures in the tables are draws of it as much as results of the fixes.
 
@@ -186,9 +186,10 @@ Within that spread the trials still show two things:
   a delay cell (``sg13g2_dlygate4sd1_1``, named ``load_slew``) on the scan path of chain 0
   after ``u_bank2.din[3]``, and the check follows a chain through buffers and inverters
   only, so it found 70 flops on chain 0 and 698 flops on no chain. The delay cell stands
-  in the wire of the chain and does not cut it, but that was not traced further. The repair takes such delay cells for slew in every run (one in run 33, two in
-  the kept state), and holding them off with ``set_dont_use`` around the repair did not
-  keep them out. The density stays at 0.60 until the check or the repair is mended.
+  in the wire of the chain and does not cut it, but that was not traced further. The
+  repair takes such delay cells for slew in every run (one in run 33, two in the kept
+  state), and holding them off with ``set_dont_use`` around the repair did not keep them
+  out. The density stays at 0.60 until the check or the repair is mended.
 - **Copies.** With the copies the netlist has 36 more flops and 1,415 fewer logic cells
   (1.0 % less cell area). Synthesis draws its cells anew on any change of the text, so
   this is mostly a new draw and not the copies' doing. The repair found 484 fewer nets but
