@@ -172,8 +172,10 @@ def check_outline(design, cells, settings, report, tolerance):
             continue
         area += cell["width"] * cell["height"]
     utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+    # The ties split one per pin at the floorplan are joined again at global
+    # placement, which takes up to 1.3 % of the core off the start.
     target = float(settings["FLOORPLAN_UTILIZATION"])
-    report.check("utilization", target - 0.5 <= utilization <= target + 8.0,
+    report.check("utilization", target - 2.0 <= utilization <= target + 8.0,
                  f"{utilization:.1f} % of the core, cells plus macros, against a start of {target} % and at most {target + 8.0} %")
     return core
 
