@@ -127,6 +127,11 @@ if {$trimmed == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >=
 }
 
 # REPAIR ON EXTRACTED PARASITICS
+# The data slew bar is held 0.01 ns tighter here than in the constraints, since
+# the nets that are routed again come out a little different from their
+# estimate: in run 41 one pin that the estimate passed read 0.8501 ns at
+# sign-off.
+set_max_transition 0.84 [current_design]
 remove_fillers
 global_route -start_incremental
 # Slew misses get stronger drivers first; the design repair takes what is left.
