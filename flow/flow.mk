@@ -69,7 +69,7 @@ place: global-place
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
 
 # CLOCK TREE
-CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/bank_channels.tcl flow/gate_clones.tcl flow/clock_branches.tcl flow/macro_clocks.tcl flow/macro_clock_paths.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
+CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/bank_channels.tcl flow/clock_branches.tcl flow/macro_clocks.tcl flow/macro_clock_paths.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\

@@ -1,3 +1,2 @@
 source $::env(FLOW_DIR)/corner_rc.tcl
-source $::env(FLOW_DIR)/gate_clones.tcl
 source $::env(FLOW_DIR)/clock_branches.tcl
