@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/capon_bf.toml
 
-.PHONY: all ci model-test vectors-check unit-io unit-engine signoff-ci signoff-early signoff clean
+.PHONY: all ci model-test vectors-check unit-io unit-engine mutant-proofs mutant-proofs-fault signoff-ci signoff-early signoff clean
 
 all: place
 
@@ -31,6 +31,24 @@ unit-io:
 
 unit-engine:
 	sh tests/unit/engine/run.sh
+
+# MUTANT PROOFS
+# Each survivor of the sign-off draw is proved equal to the RTL at the ports of its
+# unit, from a patched copy (tests/mutants/NUMBER). Only a finished proof passes.
+MUTANT_PROOFS ?= 11 104 110
+MUTANT_DIR ?= build/mutants
+
+mutant-proofs:
+	@status=0; \
+	for mutant in $(MUTANT_PROOFS); do \
+	  $(PYTHON) tests/mutants/prove.py tests/mutants/$$mutant --work $(MUTANT_DIR)/$$mutant || status=1; \
+	done; \
+	test $$status -eq 0
+
+# peak_first held at 0 changes the exponent step, and the proof must find it
+mutant-proofs-fault:
+	$(PYTHON) tests/mutants/prove.py tests/mutants/110 --patch stuck_at_0.patch --expect different \
+	  --work $(MUTANT_DIR)/110_stuck_at_0
 
 # SIGN-OFF
 # Function checks on the sources, as every landing runs them. In CI they share the
