@@ -45,10 +45,10 @@ mutant-proofs:
 	done; \
 	test $$status -eq 0
 
-# peak_first held at 0 changes the exponent step, and the proof must find it
+# recip_shift never loaded changes the exponent of every power, and the job must find it
 mutant-proofs-fault:
-	$(PYTHON) tests/mutants/prove.py tests/mutants/110 --patch stuck_at_0.patch --expect different \
-	  --work $(MUTANT_DIR)/110_stuck_at_0
+	$(PYTHON) tests/mutants/prove.py tests/mutants/104 --patch stuck_at_0.patch --expect different \
+	  --work $(MUTANT_DIR)/104_stuck_at_0
 
 # SIGN-OFF
 # Function checks on the sources, as every landing runs them. In CI they share the

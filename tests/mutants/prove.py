@@ -28,11 +28,10 @@ def unit_netlist(job, source, folder, side):
     """Elaborates one side of the proof and turns its clock gates into enables."""
     models = [str(ROOT / os.path.expandvars(name)) for name in job.get("models", [])]
     files = [str(HERE / "clock_gate_cell.sv")] + models + [str(source / name) for name in job["files"]]
-    defines = "".join(f" -D {name}" for name in job.get("defines", []))
     held = "\n".join(f"connect -set {port} 1'b{value}\ndelete -port {job['top']}/{port}"
                      for port, value in job.get("hold", {}).items())
     script = folder / f"{side}.ys"
-    script.write_text(f"""read_slang{defines} --top {job['top']} {' '.join(files)}
+    script.write_text(f"""read_slang --top {job['top']} {' '.join(files)}
 hierarchy -top {job['top']}
 proc
 flatten
