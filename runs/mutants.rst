@@ -345,3 +345,86 @@ equivalent under the lane plan, not proved.
 ``peak_load``. That enable needs ``post_active``, which is reset and cannot rise before the
 second edge after reset, while the first edge already gives ``peak_first`` its value. The
 reset value is therefore never read. Counted as equivalent, not proved.
+
+Release 2.1: proofs of the three survivors
+------------------------------------------
+
+Each survivor is stated as a patch of the RTL in ``tests/mutants/NUMBER``, with a job
+that names the unit at whose ports it is compared. ``make mutant-proofs`` copies
+``rtl/`` twice, applies the patch to one copy, and compares the two copies with every
+register free. ``tests/mutants/prove.py`` runs two steps on the unit:
+
+* A bounded search from a start of zeros, with every input free (``rst_n`` too) and
+  ``scan_en`` held at 0, as sign-off's own proofs do. The outputs are compared in
+  every cycle. A difference ends the job as NOT EQUAL.
+* An induction over every signal of one name in both copies, except the mutated
+  register: once the pairs have been equal for two cycles, they stay equal. The
+  bounded search covers those first cycles. Only a finished induction with every pair
+  proved gives EQUAL.
+
+Clock gates are turned into clock enables of the registers behind them before the
+comparison, which is exact while ``scan_en`` is 0. The steering macro is modelled by
+the kit's behavioural core. The equivalence checker was tried first and did not
+decide the update engine against its own netlist (``tools/README.rst``).
+
+Results so far:
+
+====== ================== ============================== ===================================
+Mutant Unit               Verdict                        Run
+====== ================== ============================== ===================================
+11     ``steering_store`` NOT EQUAL in cycle 3           4 s
+104    ``steering_scan``  NOT EQUAL in cycle 8           85 s
+110    ``update_engine``  UNDECIDED                      1,345 s, induction stopped at 1,200 s
+====== ================== ============================== ===================================
+
+None of the three is settled, so ``make mutant-proofs`` fails. No new test case was
+written, and no RTL was changed.
+
+``make mutant-proofs-fault`` applies ``tests/mutants/104/stuck_at_0.patch``, in which
+``recip_shift`` is never loaded, and passes only if the job comes out NOT EQUAL. It
+does, in cycle 2 and 3 s. A copy of ``steering_scan`` that differs only in a comment
+showed no difference over the 11 cycles that the bounded search reached in its 600 s
+(a run by hand, not kept as a job).
+
+**11, read enable of the steering macro.** At the ports of ``steering_store`` the
+mutant is not equal. A write to the table also drives the written word onto the
+macro's output, and the read register shows it two cycles later. That is expected,
+since ``steering_store`` leaves the order of reads and writes to its users. The scan
+takes the read register only three cycles after one of its own reads, and the parser
+holds table writes while a scan is open. An argument at the block's ports therefore
+needs the parser's count of open scans, the scan's reads and the engine's hand-over of
+final gates together, which is the whole ``clk_core`` domain. That proof was not run.
+The argument above and in the release 2.0 section stands, and the mutant stays an
+argued survivor.
+
+**104, shift of y for the reciprocal.** At the ports of ``steering_scan`` the mutant is
+not equal. With the engine's signals free, the next vector's first quadratic op can
+issue while the reciprocal of the current vector is still out, and the power then
+takes the next vector's shift. In the block the engine plans those ops and the
+reciprocal's return, so the smallest unit with a meaningful output is the engine and
+the scan together, which only ``capon_bf`` holds. That proof was not run. By our reading of
+the lane plan, a vector's quadratic ops can come as few as about seven cycles after the
+previous vector's, if the previous vector's ops were placed late in their window, while
+the reciprocal returns about ten cycles after the ops. We have not found that such a
+placement is reachable, or that the two shifts then differ, so a test that kills the
+mutant may exist. This is the first item to answer.
+
+**110, reset of the first-peak flag.** The engine is the smallest unit, since both the
+flag and its only reader, the peak register, are inside it. The bounded search found
+no difference in the first 4 cycles, which cover the 2 that the induction takes as
+equal, in under a second. Of the
+21,297 pairs of signals, equal structure and short proofs settled all but 3,439, and
+the induction over those had not finished when the job stopped it at 1,200 s. A copy
+with ``peak_first`` held at 0, which is not equal, was not told apart either: the
+bounded search reached only 9 cycles of the engine in its 600 s, short of the
+first post step of an update. The argument of the release 2.0 section stands:
+the flag is read only while ``post_active`` is high, which needs a clock edge after
+the reset, and that edge loads the flag from ``post_start``. The next attempt should
+put cut points at the outputs of the engine's lanes, proved equal on their own, since
+the lanes' products are the bulk of the model.
+
+Commands::
+
+    make mutant-proofs
+    make mutant-proofs-fault
+    python3 tests/mutants/prove.py tests/mutants/104 --work build/mutants/104
