@@ -417,7 +417,12 @@ equal, in under a second. Of the
 the induction over those had not finished when the job stopped it at 1,200 s. A copy
 with ``peak_first`` held at 0, which is not equal, was not told apart either: the
 bounded search reached only 9 cycles of the engine in its 600 s, short of the
-first post step of an update. The argument of the release 2.0 section stands:
+first post step of an update. A second run with an induction of one cycle
+finished in 1,139 s and proved every pair but 52: the bits of ``diag_peak`` (32),
+``diag_offset`` (15) and ``step`` (5), which are the peak register that reads the flag.
+One cycle cannot see that a flag left by a reset is never read, since that needs the
+cycle of the reset too, and two cycles did not finish. The argument of the release 2.0
+section stands:
 the flag is read only while ``post_active`` is high, which needs a clock edge after
 the reset, and that edge loads the flag from ``post_start``. The next attempt should
 put cut points at the outputs of the engine's lanes, proved equal on their own, since
@@ -428,3 +433,4 @@ Commands::
     make mutant-proofs
     make mutant-proofs-fault
     python3 tests/mutants/prove.py tests/mutants/104 --work build/mutants/104
+    python3 tests/mutants/prove.py JOB --work build/mutants/110_seq1    (110 with "induction_steps": 1)
