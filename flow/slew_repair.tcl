@@ -57,11 +57,13 @@ proc sta::is_dont_use_cell {name} {
   return 0
 }
 
-# Nets that miss with a driver of the largest size: the loads farther from the
-# driver than the median move behind a new buffer of the largest size at their
-# centre, so that each of the two nets carries about half the wire. A clock net
-# stays a clock net, and a net of the reset or scan enable trees keeps its
-# cells from the repairs. Returns the number of buffers put in.
+# Nets that miss with a driver of the largest size: the loads nearer to the
+# farthest load than to the driver move behind a new buffer of the largest size
+# at their centre, so that the far group gets a wire of its own. In run 42 the
+# far half by distance alone put a clock leaf 360 um back behind a buffer among
+# loads on the other side of the driver, 0.2 ns after every other register. A
+# clock net stays a clock net, and a net of the reset or scan enable trees keeps
+# its cells from the repairs. Returns the number of buffers put in.
 proc split_slow_nets {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -95,7 +97,17 @@ proc split_slow_nets {} {
       lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $x $y]
     }
     set ranked [lsort -integer -decreasing -index 0 $ranked]
-    set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    lassign [lindex $ranked 0] reach farthest far_x far_y
+    set far {}
+    foreach item $ranked {
+      lassign $item reach iterm x y
+      if {abs($x - $far_x) + abs($y - $far_y) < $reach} {
+        lappend far $item
+      }
+    }
+    if {[llength $far] == [llength $ranked]} {
+      set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
+    }
     set cx 0
     set cy 0
     foreach item $far {
