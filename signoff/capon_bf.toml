@@ -82,7 +82,7 @@ reason = "FIFO words, read only after the synchronised write pointer shows them 
 # The register-by-register comparison with the RTL cannot pair these after synthesis.
 # The equivalence proof of the netlist against the RTL (make equiv) covers them.
 [[retimed]]
-registers = ["u_engine.u_recip.tag", "u_engine.recip_out_tag", "u_engine.chain_time", "u_scan.product", "u_scan.product_exponent", "u_scan.product_gate_last", "u_scan.product_valid", "u_scan.product_vector"]
+registers = ["u_engine.u_recip.*", "u_engine.recip_out_tag", "u_engine.recip_out_valid", "u_engine.chain_time", "u_engine.chain_active", "u_engine.ctx_word", "u_engine.ctx_k_ready", "u_engine.ctx_chained", "u_engine.ctx_busy", "u_engine.exp_capture", "u_scan.product", "u_scan.product_exponent", "u_scan.product_gate_last", "u_scan.product_valid", "u_scan.product_vector", "u_scan.recip_wait", "u_scan.fifo_push", "scan_recip_value", "scan_recip_valid"]
 reason = "synthesis merged or re-encoded these registers; the netlist is proved equal to the RTL by the project's equivalence check"
 
 # HAND-OFF VIEWS
