@@ -380,7 +380,11 @@ budgets. Its findings are the CP rows.
        stage and release their loads in different cycles.
      - Duplicates are kept from merging and counted in the netlist. Synchroniser outputs
        are never duplicated and are driven by a placed buffer tree.
-     - The netlist count of the kept copies; sign-off's crossings check.
+     - No register is duplicated in release 2.1: the trial copies of ``shift_k`` and
+       ``step`` left the repair where it was and were taken out, with the count that held
+       them (``runs/repair_2_1.rst``). Every reset and scan enable root over the fanout
+       limit, the ``clk_in`` reset synchroniser's output among them, gets a placed tree
+       (``flow/control_trees.tcl``); sign-off's crossings check.
    * - CP-6
      - minor
      - Skew taken as the spread of insertion with the macro clock pins in it. A skew

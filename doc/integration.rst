@@ -9,24 +9,24 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-These notes and the committed hand-off views are those of release 2.0. It keeps the
-ports, pin edges, clocks and modes of release 1.1 and shrinks the block from
-2,640.48 x 1,886.22 um to 2,540.16 x 1,814.40 um. Every pin has moved with the shorter
-edges and each supply net has one strap fewer, so a top planned for release 1.1 must
-take the new abstract and pin order file.
+These notes and the committed hand-off views are those of release 2.1. It keeps the
+outline, ports, pin edges, clocks and modes of release 2.0, so the abstract and the pin
+order file are unchanged. Its clock tree and power differ: coarse clock gates stop the
+tree ahead of idle groups, and the ``clk_core`` tree reaches the registers 0.17 ns later
+at the slow corner than in release 2.0, so a top timed against release 2.0 must take the
+new Liberty models.
 
-The figures below were measured on the routed layout of run 33, which the committed flow
-builds at commit 949942f, or come from the sign-off of run 33 on a clean clone of that
-commit, as each says. That sign-off (``make signoff``) rebuilt the same routed DEF and
-gave SIGNOFF PASS, and the project's own checks that it runs afterwards passed as well.
-Where a figure of release 1.1 (run 25) is kept beside one of release 2.0, it says so.
+The figures below were measured on the routed layout of run 43, which the committed flow
+builds at commit 5eccae9, or come from its sign-off, as each says. Where a figure of
+release 2.0 (run 33) is kept beside one of release 2.1, it says so.
 
 Pins
 ----
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 33.
+the hand-off writes from the routed DEF of run 43. The pins have not moved since
+release 2.0.
 
 ===========================  =====  =========  ============================================
 Pins                         Edge   Layer      Position (um)
@@ -67,27 +67,25 @@ west edge. The insertion delay from the pin to the registers is:
 ==========================================  ======================  ======================
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
-registers and macros on the tree            8,458                   541
-insertion, slow, min / mean / max (ns)      1.578 / 1.745 / 2.075   1.028 / 1.074 / 1.103
-insertion, fast, min / mean / max (ns)      0.693 / 0.761 / 0.923   0.433 / 0.463 / 0.476
-levels from the pin, min / max              9 / 13                  5 / 6
-mean arrival at sign-off, slow (ns)         1.777                   1.056
-mean arrival at sign-off, typical (ns)      1.135                   0.672
-mean arrival at sign-off, fast (ns)         0.771                   0.450
-port registers, largest offset, slow (ns)   0.131                   0.030
+registers on the tree                       8,450                   541
+insertion, slow, min / mean / max (ns)      1.766 / 1.914 / 2.076   1.228 / 1.245 / 1.273
+insertion, fast, min / mean / max (ns)      0.772 / 0.827 / 0.892   0.530 / 0.538 / 0.543
+levels from the pin, min / max              9 / 11                  8 / 9
+mean arrival at sign-off, slow (ns)         1.950                   1.216
+mean arrival at sign-off, typical (ns)      1.237                   0.775
+mean arrival at sign-off, fast (ns)         0.827                   0.524
 ==========================================  ======================  ======================
 
-The insertion figures and levels come from ``make clock-report`` on the layout of run 33
-(late arrivals, the flow's extraction). The mean arrivals, and the offsets of the port
-registers from their mean, come from the clocks check of the sign-off of run 33. The port
-budgets count from these mean arrivals.
+The insertion figures and levels come from ``make clock-report`` on the layout of run 43
+(late arrivals, the flow's extraction, register clock pins only). The nine macro clocks
+arrive 0.004 to 0.165 ns ahead of their earliest read register at the slow corner and
+0.004 to 0.073 ns at the fast corner. The mean arrivals come from the clocks check of the
+sign-off of run 43, and the port budgets count from them. The registers at the ports lie
+within 0.135 ns of the mean.
 
-Release 1.1 (run 25) had 1.702 / 1.975 / 2.146 ns on ``clk_core`` at the slow corner with
-9 to 11 levels. Its mean arrivals at sign-off were 2.020, 1.283 and 0.866 ns on
-``clk_core`` and 1.059, 0.671 and 0.447 ns on ``clk_in`` (slow, typical, fast). In release
-2.0 ``clk_core`` reaches its registers 0.24 ns earlier at the slow corner, and ``clk_in``
-within 0.003 ns of its old figures, so a top timed against release 1.1 must take the new
-Liberty models.
+Release 2.0 (run 33) had 1.578 / 1.745 / 2.075 ns on ``clk_core`` at the slow corner with
+9 to 13 levels, and mean arrivals at sign-off of 1.777, 1.135 and 0.771 ns on ``clk_core``
+and 1.056, 0.672 and 0.450 ns on ``clk_in`` (slow, typical, fast).
 
 The port budgets below count from the mean arrival at the block's registers, not from
 the clock pin. The top must therefore treat each copy's clock pins as sinks that already
@@ -96,11 +94,11 @@ carry this delay:
 * A top register that faces a copy's stream ports should be clocked later than that
   copy's clock pin by the mean arrival above, at every corner.
 * A top register clocked together with the pin loses that delay from its budget. At the
-  slow corner it has about 2.22 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  slow corner it has about 2.05 ns instead of 4.0 ns for the path from ``m_axis_*``.
   Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
-  1.06 ns at the slow corner and 0.45 ns at the fast corner) against a hold budget of
+  1.22 ns at the slow corner and 0.52 ns at the fast corner) against a hold budget of
   0.0 ns, and it must cover that with delay.
-* The delay scales with the corner (1.78 ns slow, 0.77 ns fast on ``clk_core``), so a
+* The delay scales with the corner (1.95 ns slow, 0.83 ns fast on ``clk_core``), so a
   fixed offset in the top's tree fits one corner only. The top's timing must use the
   hand-off Liberty of each corner.
 * The four copies get the same treatment. Their trees are identical, so their insertion
@@ -145,18 +143,18 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 33, and the shift simulation through every chain passed on that
+routed netlist of run 43, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
 Chains                 Clock         Flops each
 =====================  ============  ===========
-0 to 9                 ``clk_core``  768
-10                     ``clk_core``  769
+0 to 4, 6 to 9         ``clk_core``  768
+5 and 10               ``clk_core``  769
 11                     ``clk_in``    541
 =====================  ============  ===========
 
-Together they hold all 8,990 flops. The longest chain needs 769 shift cycles, which is
+Together they hold all 8,991 flops. The longest chain needs 769 shift cycles, which is
 30.8 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
 
 ===========  ===========  =============  ==============================================
@@ -294,15 +292,12 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 33 timed every port path at the three
-corners in all three modes, and every one meets its budget. In ``func`` the least setup
-slack of an output is 2.301 ns at the slow corner (``scan_out[10]``) and the least hold
-slack of an output 0.162 ns at the fast corner (``m_axis_tdata[29]``). At the fast corner
-the least setup slack of the block is an input path, 3.568 ns from ``m_axis_tready``.
-The block's least hold slack, 0.073 ns at the fast corner, is inside it, into a macro's
-enable (``A_MEN``). In ``capture`` the reset pins' least removal slack is 0.099 ns at the
-fast corner (``rst_core_n``). The hand-off's model check on run 33 found the Liberty
-models within 2% of the block at every corner (60 figures of 14 ports).
+Sign-off's slack check on the layout of run 43 timed every port path at the three
+corners in all three modes, and every one meets its budget. The block's least setup slack
+in ``func`` is +0.092 ns at the slow corner and its least hold slack +0.066 ns at the fast
+corner in ``capture``. The slack of each port was read for release 2.0 (run 33) and not
+again for release 2.1, whose port budgets and pins are unchanged. The hand-off's model
+check on run 43 found the Liberty models within 2% of the block at every corner.
 
 Supplies and layout
 -------------------
@@ -316,19 +311,22 @@ TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off of run 33
+The block's locked limits hold it alone to the full 3.0%. The sign-off of run 43
 fed each rail at 816 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.072% (0.869 mV) on ``VDD`` and 0.066% (0.787 mV) on ``VSS`` at
-62.2 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+drop measured 0.084% (1.007 mV) on ``VDD`` and 0.075% (0.896 mV) on ``VSS`` at
+56.0 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
 top grid on another pitch moves the feed points, so it must be given to us.
 
-The power from the sustained workload (bench run ``test=workload``) is 62.2 mW at the
-typical corner (1.20 V, 25 C), from the power check of the sign-off of run 33. Of
-this the clock network takes 10.9 mW, the nine macros 2.08 mW and leakage 0.02 mW. The
-activity comes from a simulation without cell delays, so glitch power is left out. Four
-copies draw about 249 mW, or about 52 mA a copy at 1.2 V.
+The power from the sustained workload (bench run ``test=workload``) is 56.0 mW at the
+typical corner (1.20 V, 25 C), from the power check of the sign-off of run 43. Of
+this the clock network takes 8.60 mW, the nine macros 1.89 mW and leakage 0.02 mW. The
+coarse clock gates make the power follow the traffic more than in release 2.0: the
+steering scan's clock runs only while it has work (38 % of the cycles of this workload),
+and a held ``m_axis_tready`` keeps it running. The activity comes from a simulation
+without cell delays, so glitch power is left out. Four copies draw about 224 mW, or about
+47 mA a copy at 1.2 V. Release 2.0 drew 62.2 mW.
 
 The outline is a hard boundary for the top:
 
@@ -342,9 +340,9 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 33). The router also placed antenna diodes on
-6 input nets, ``scan_in[0]``, ``[2]``, ``[8]``, ``[9]``, ``[10]`` and ``[11]``, counted in
-the routed DEF of run 33. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 43). The router also placed antenna diodes on
+7 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[8]``, ``[9]``, ``[10]`` and ``[11]``,
+counted in the routed DEF of run 43. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
 
@@ -377,6 +375,6 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 33 and committed at 949942f. The sign-off of run 33 on a clean clone of
+the layout of run 43 and committed at 5eccae9. The sign-off of run 43 on a clean clone of
 that commit rebuilt them, found them equal to the committed ones and repeated the model
 check with the same result.

@@ -413,12 +413,12 @@ the FIFO's write side and its input register. ``scan_en`` and the two synchronis
 get buffer trees of their own.
 
 A bank channel opens only to the spine, because the die margin beside the macros is closed
-to routing. The tree builder does not see this, and a clock net whose driver and loads lie on
-the two sides of a channel mouth is routed round through it, up to four times its span
-(2,080 um for a net of 500 um in run 30). Such nets missed the 0.2 ns clock slew bar, and the
-slew repair then split single branches by up to 0.3 ns. After the tree, every clock net whose
-path through a mouth exceeds 500 um gets a buffer at the mouth for the loads on the far
-side (22 nets in run 33).
+to routing. Before the tree is built, each channel gets one buffer at its mouth that
+drives every ``clk_core`` pin of the channel, so that the builder balances the root
+through it and no tree net runs round through a mouth. In release 2.0 these buffers came
+after the tree, on 22 nets, and added up to 0.05 ns of skew. The coarse clock gates of
+release 2.1 stand in the tree like the fine ones, and the builder balances the rest of the
+tree against the branches behind them.
 
 Each macro clock pin then gets a buffer of its own at the pin edge. It is hung on a clock
 net above the macro's read registers, preferring taps within 200 um of the pin counted

@@ -11,7 +11,8 @@ The netlists are trial syntheses of the engine as it was being cut down: A has
 102,188 cells, B 92,919 and C 86,178 (12 scan chains). D is the frozen RTL
 synthesized at high effort and aimed at 93 % of the period: 87,900 cells in
 runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. E is
-release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells. From
+release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells (75,841 as
+released). F is release 2.1's RTL with the coarse clock gates, 75,513 cells. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
@@ -51,6 +52,16 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 31  E       ECO, GDS     +0.207     0          +0.072            0                      `<layout_2_0.rst>`_
 32  E       clock tree                                                                  `<layout_2_0.rst>`_
 33  E       ECO, GDS     +0.216     0          +0.073   54       0     1.43 mm2, 59.4 % `<layout_2_0.rst>`_
+34  E       ECO, GDS     +0.158     0          +0.070                                   `<layout_2_1.rst>`_
+35  E       global route                                                                `<layout_2_1.rst>`_
+36  E       ECO, GDS     +0.160                +0.077                                   `<layout_2_1.rst>`_
+37  E       ECO, GDS     +0.143                +0.080                                   `<layout_2_1.rst>`_
+38  F       ECO, GDS     +0.163                +0.089                                   `<layout_2_1.rst>`_
+39  F       ECO, GDS     +0.106                +0.078                                   `<layout_2_1.rst>`_
+40  F       ECO, GDS     +0.126                +0.079                                   `<layout_2_1.rst>`_
+41  F       ECO, GDS     +0.099     0          +0.082            0                      `<layout_2_1.rst>`_
+42  F       ECO, GDS     +0.102                -0.024                                   `<layout_2_1.rst>`_
+43  F       ECO, GDS     +0.092     0          +0.066            0     1.44 mm2, 59.6 % `<layout_2_1.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -114,6 +125,18 @@ What changed from run to run:
 31. Mouth buffers on both sides of the mouth: no pin over either slew bar.
 32. Macro clock taps with a new fallback. Stopped after the tree.
 33. Taps beyond 200 um weighed 0.1 ns against nearer ones; committed settings.
+34. A buffer at each bank channel's mouth before the tree is built; no mouth buffers
+    after it. Sign-off timing from partial sign-off runs.
+35. Setup repair after placement without buffers. Taken through global route only.
+36. Ties of pins within 40 um joined at global placement.
+37. Run 36 with the flow's setup margin at 0.05 ns. Cells only.
+38. Netlist F with the coarse clock gates. Power and slack checks from a partial sign-off run.
+39. Clock gates copied among their loads before the tree.
+40. Run 39 with the ECO's leaf buffers sized towards the median arrival; taken back.
+41. Run 39 with a placed tree on the ``clk_in`` reset. Timing from a partial sign-off run.
+42. The copies taken out. Hold from partial sign-off (-0.024 ns, fast corner).
+43. The ECO's slew split by direction; the release layout of release 2.1. Timing from its
+    sign-off on a clean clone.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -180,6 +180,41 @@ power table with one flop's total doubled, the third a copy of ``runs/signoff.cs
 refused (``no file build/power/missing.tsv``, ``garbage.tsv:1001: cannot parse
 'garbage line'``).
 
+Release 2.1
+-----------
+
+The coarse clock gates of release 2.1 were set where this table showed large idle groups
+(``doc/clock_gating.rst``): the steering scan's 958 free flops and their tree (6.5 mW at
+0.005 transitions a cycle), the exponent store's 256 row gates and the tree feeding them
+(1.3 mW), and the state banks' command, address and write registers. ``make
+power-report`` on the routed block of run 43 (``layout_2_1.rst``) reads 55.870 mW, 0.23 %
+under that layout's sign-off power check (56.001 mW, clock network 8.584 mW)::
+
+    class         cells  internal  switching   leakage     total   share
+    clock tree     2457     4.121      4.267     0.001     8.389   15.0%
+    clock gates     341     0.191      0.023     0.000     0.214    0.4%
+    flops          8991    18.657      1.684     0.006    20.347   36.4%
+    logic        251937     7.153     17.888     0.012    25.053   44.8%
+    macros            9     1.864      0.000     0.003     1.867    3.3%
+    total        263735    31.985     23.862     0.023    55.870  100.0%
+
+=====================================  ============  ============
+Group (mW)                             Release 2.0   Release 2.1
+=====================================  ============  ============
+all                                    62.062        55.870
+clock tree and gates                   10.913        8.603
+flops                                  23.782        20.347
+steering scan, all classes             7.771         3.863
+exponent store, all classes            1.363         0.116
+state banks, all classes               7.127         6.200
+=====================================  ============  ============
+
+The scan's coarse gate passes the clock in 37.7 % of the cycles of the workload and the
+banks' gates in 48.4 %, so the banks save less than the scan. The update engine (44.0 mW)
+is untouched; its 1,405 free flops switch 0.30 times a cycle. The report's check against
+``runs/signoff.csv`` fails on this layout until the release's own sign-off record replaces
+release 2.0's row there.
+
 Not checked
 -----------
 

@@ -1,6 +1,103 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is built from commit 5eccae9 on a clean clone, with ``build/`` empty at the
+start, by
+
+::
+
+    make signoff SIGNOFF_ARGS="--record -j 14"
+
+which built the kit, synthesis, the flow to GDS with its ECO, the hand-off views and the
+power feed points, ran the whole sign-off with the figures written to
+``runs/signoff.csv``, and then every own check on the same layout: 66 minutes in all, DRC
+3,251 s of it. The routed DEF (sha256 ``e82716d89925f668...``) is the one of run 43 in
+the working tree, and the rebuilt hand-off views equal the committed ones (sign-off's
+rebuilt check).
+
+That run gave SIGNOFF FAIL on one check, ``rtl``: synthesis of the new RTL restructured
+registers of the reciprocal, the engine's context and chain state and the scan's
+reciprocal hand-off, which the register-by-register comparison could not pair (198 RTL and
+166 netlist registers), so 1,982 registers' next states were left unmatched or differing.
+Every other check passed. Commit 8a107f5 lists those registers as restructured in the
+sign-off configuration, as release 2.0 did for its own; the routed netlist's equivalence
+to the RTL is proved by ``make equiv-final``, which passed in the same run. ``signoff run
+--only rtl`` then passed on the same layout.
+
+``make signoff``::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 24 s
+    PASS  equiv        6 of 6 items passed, 259 s
+    PASS  electrical   28 of 28 items passed, 297 s
+    PASS  slack        60 of 60 items passed, 328 s
+    PASS  clocks       24 of 24 items passed, 530 s
+    PASS  mutants      2 of 2 items passed, 571 s
+    PASS  power        4 of 4 items passed, 702 s
+    FAIL  rtl          5 of 6 items passed, 903 s
+    PASS  ir           2 of 2 items passed, 990 s
+    PASS  lvs          11 of 11 items passed, 1147 s
+    PASS  drc          3 of 3 items passed, 3251 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL capon_bf (not signed off): 29 passed; failed: rtl; not applicable: frozen, levels, faults, record
+    PASS scan-shift: build/verify/capon_bf.final.v, 12 chains, 929 shift cycles at 40.0 ns (2 s)
+    PASS equiv-final: the routed netlist equals the RTL
+    PASS four-state: no stream control output unknown from each reset assertion on (1 s)
+    PASS latency: at most 53 cycles with the engine idle, bound 56 (0 s)
+    CHECK utilization: 56.05 %
+    CHECK utilization: 59.58 %
+    CHECK clocks: 2 clocks, 9 macros at or before their read registers
+    TIMING func slow setup 0.091 ns, TNS 0.0 ns at 0 ends; hold 0.159 ns at 0 ends
+    TIMING func fast setup 3.608 ns, TNS 0.0 ns at 0 ends; hold 0.071 ns at 0 ends
+    check-layout-checks: every check refused its broken input
+
+The release run was made on the same clean clone, brought to commit @REL_COMMIT@ (the
+commits after 5eccae9 change the sign-off configuration's list of restructured registers,
+documents and records only). ``make layout handoff power-sources`` kept every flow stage
+and gave the same routed DEF. Then
+
+::
+
+    signoff run signoff/capon_bf.toml --release -j 14 --out build/signoff_release
+
+gave @REL_VERDICT@ in @REL_TIME@, with ``signoff/pending`` empty and the recorded figures
+equal to ``runs/signoff.csv`` (the record check).
+
+``signoff run --release``::
+
+@REL_LINES@
+
+Release 2.0 against release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off figures unless marked. TNS is 0 in every mode at every corner in both releases.
+
+=============================================== ========================= =========================
+Figure                                          Release 2.0 (run 33)      Release 2.1 (run 43)
+=============================================== ========================= =========================
+power, typical corner (mW)                      62.2                      56.0
+clock network power (mW)                        10.9                      8.60
+flops / logic / macros (mW)                     23.9 / 25.3 / 2.08        20.4 / 25.1 / 1.89
+func setup, slow / typical / fast (ns)          +0.217 / +3.196 / +3.568  +0.092 / +3.230 / +3.608
+shift and capture setup, slow (ns)              +2.645                    +2.576
+hold, fast, func / shift / capture (ns)         +0.073 / +0.073 / +0.073  +0.071 / +0.071 / +0.066
+clk_core skew, slow / fast (make clock-report)  0.497 / 0.230             0.310 / 0.120
+clk_core levels                                 9 to 13                   9 to 11
+clk_core mean insertion, slow (ns)              1.745                     1.914
+clk_core mean arrival, slow (ns)                1.777                     1.950
+clock pin slew, typical (ps)                    98.2                      100.2
+IR drop VDD / VSS                               0.072 % / 0.066 %         0.084 % / 0.075 %
+synthesized / final cells                       75,841 / 95,008           75,513 / 96,905
+final standard-cell area (mm2)                  1.432                     1.439
+starting / routed utilization                   56.04 % / 59.43 %         56.05 % / 59.58 %
+hold buffers / clock tree cells                 990 / 2,320               1,480 / 2,456
+ties                                            2,865                     1,709
+=============================================== ========================= =========================
+
 Release 2.0
 -----------
 
