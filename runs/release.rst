@@ -55,7 +55,7 @@ to the RTL is proved by ``make equiv-final``, which passed in the same run. ``si
     TIMING func fast setup 3.608 ns, TNS 0.0 ns at 0 ends; hold 0.071 ns at 0 ends
     check-layout-checks: every check refused its broken input
 
-The release run was made on the same clean clone, brought to commit @REL_COMMIT@ (the
+The release run was made on the same clean clone, brought to commit b2f83fe (the
 commits after 5eccae9 change the sign-off configuration's list of restructured registers,
 documents and records only). ``make layout handoff power-sources`` kept every flow stage
 and gave the same routed DEF. Then
@@ -64,12 +64,34 @@ and gave the same routed DEF. Then
 
     signoff run signoff/capon_bf.toml --release -j 14 --out build/signoff_release
 
-gave @REL_VERDICT@ in @REL_TIME@, with ``signoff/pending`` empty and the recorded figures
-equal to ``runs/signoff.csv`` (the record check).
+gave SIGNOFF PASS (31 passed) in about 20 minutes, with ``signoff/pending`` empty and the
+recorded figures equal to ``runs/signoff.csv`` (the record check). DRC took 1,172 s here,
+against 3,251 s in the ``make signoff`` run above; the hand-off model check passed again
+at all three corners.
 
 ``signoff run --release``::
 
-@REL_LINES@
+    PASS  lock         3 of 3 items passed, 2 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 34 s
+    PASS  equiv        6 of 6 items passed, 287 s
+    PASS  electrical   28 of 28 items passed, 334 s
+    PASS  slack        60 of 60 items passed, 372 s
+    PASS  clocks       24 of 24 items passed, 549 s
+    PASS  mutants      2 of 2 items passed, 581 s
+    PASS  power        4 of 4 items passed, 707 s
+    PASS  ir           2 of 2 items passed, 986 s
+    PASS  rtl          7 of 7 items passed, 1159 s
+    PASS  drc          3 of 3 items passed, 1172 s
+    PASS  lvs          11 of 11 items passed, 1175 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS capon_bf: 31 passed; not applicable: frozen, levels, faults
+
+The other 17 checks of the run passed as well (design, size, placement, structure, grid,
+antenna, coverage, crossings, parasitics, macros, corners, gatesim, exceptions,
+constrained, sdc, routing, goals). The goals check reads the die at 4.6089e+06 um2
+against the locked goal of 4,608,867 um2.
 
 Release 2.0 against release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
