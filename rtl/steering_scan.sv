@@ -290,8 +290,10 @@ module steering_scan #(
 
         assign load = column_done[2 + s];
 
+        // The fine gate takes the free-running clock, so its registers sit one gate level
+        // deep. Its enable implies the coarse enable (fine_within_coarse), so no load moves.
         clock_gate u_gate (
-            .clk         (scan_clk),
+            .clk         (clk),
             .enable      (load),
             .test_enable (scan_en),
             .gated_clk   (gated_clk)
