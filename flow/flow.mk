@@ -187,6 +187,43 @@ slew-report: parasitics
 	  grep -vE '^(\[|read |generated-by)' $(SLEW_REPORT); \
 	  test $$status -eq 0 || { echo "slew-report: failed (exit $$status)"; exit 1; }
 
+# CLOCK LEAVES AFTER THE ECO
+# Each register clock pin of the final layout against the routed design before the
+# ECO, both extracted as sign-off extracts them, at the slow corner. Either side can
+# be given apart, so that a later metal change is held to the signed-off layout.
+FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
+FINAL_SPEF_DIR ?= $(FLOW_WORK)/parasitics
+LEAF_REFERENCE_DB ?= $(FLOW_RESULTS)/6_final.odb
+LEAF_REFERENCE_SPEF ?= $(ECO_RESULTS)/parasitics_routed/slow.spef
+LEAF_WORK = $(FLOW_WORK)/clock_leaves
+LEAF_SESSION = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc
+
+.PHONY: clock-leaf-reference clock-leaf-check clock-leaf-check-fault
+
+clock-leaf-reference: eco
+	@mkdir -p $(LEAF_WORK); rm -f $(LEAF_WORK)/reference.txt
+	@$(LEAF_SESSION) FLOW_DB=$(LEAF_REFERENCE_DB) FLOW_SPEF=$(LEAF_REFERENCE_SPEF) FLOW_LEAF_ARRIVALS=$(LEAF_WORK)/reference.txt \
+	  $(FLOW_BATCH) flow/clock_leaves.tcl > $(LEAF_WORK)/reference.log 2>&1; \
+	status=$$?; grep -E '^(arrivals|FAIL)' $(LEAF_WORK)/reference.log; \
+	test $$status -eq 0 || { echo "clock-leaf-reference: no arrivals from $(LEAF_REFERENCE_DB) (exit $$status)"; exit 1; }
+
+clock-leaf-check: clock-leaf-reference parasitics
+	@$(LEAF_SESSION) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF_DIR)/slow.spef FLOW_LEAF_ARRIVALS=$(LEAF_WORK)/final.txt \
+	  FLOW_LEAF_REFERENCE=$(LEAF_WORK)/reference.txt $(FLOW_BATCH) flow/clock_leaves.tcl > $(LEAF_WORK)/final.log 2>&1; \
+	status=$$?; grep -vE '^(\[|read |generated-by)' $(LEAF_WORK)/final.log; \
+	test $$status -eq 0 || { echo "clock-leaf-check: failed (exit $$status)"; exit 1; }
+
+# One leaf buffer of the final layout becomes a delay cell, and the check must name it
+clock-leaf-check-fault: clock-leaf-reference parasitics
+	@$(LEAF_SESSION) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF_DIR)/slow.spef FLOW_LEAF_ARRIVALS=$(LEAF_WORK)/fault.txt \
+	  FLOW_LEAF_REFERENCE=$(LEAF_WORK)/reference.txt FLOW_CLOCK_EDIT=tests/cases/late_clock_leaf.tcl \
+	  $(FLOW_BATCH) flow/clock_leaves.tcl > $(LEAF_WORK)/fault.log 2>&1; \
+	status=$$?; grep -E '^(EDIT|moves|FAIL)' $(LEAF_WORK)/fault.log; \
+	leaf=$$(sed -n 's/^EDIT leaf \([^ ]*\) .*/\1/p' $(LEAF_WORK)/fault.log); \
+	if [ $$status -eq 0 ] || [ -z "$$leaf" ] || ! grep -q "^FAIL leaf $$leaf: " $(LEAF_WORK)/fault.log; then \
+	  echo "clock-leaf-check-fault: clock_leaves.tcl passed a late leaf"; exit 1; fi
+	@echo "clock-leaf-check-fault: the check refused the late leaf"
+
 # CHECKS ON THE ROUTED DESIGN
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
               RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
