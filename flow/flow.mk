@@ -198,7 +198,7 @@ LEAF_REFERENCE_SPEF ?= $(ECO_RESULTS)/parasitics_routed/slow.spef
 LEAF_WORK = $(FLOW_WORK)/clock_leaves
 LEAF_SESSION = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc
 
-.PHONY: clock-leaf-reference clock-leaf-check clock-leaf-check-fault
+.PHONY: clock-leaf-reference clock-leaf-check clock-leaf-check-fault worst-paths
 
 clock-leaf-reference: eco
 	@mkdir -p $(LEAF_WORK); rm -f $(LEAF_WORK)/reference.txt
@@ -223,6 +223,31 @@ clock-leaf-check-fault: clock-leaf-reference parasitics
 	if [ $$status -eq 0 ] || [ -z "$$leaf" ] || ! grep -q "^FAIL leaf $$leaf: " $(LEAF_WORK)/fault.log; then \
 	  echo "clock-leaf-check-fault: clock_leaves.tcl passed a late leaf"; exit 1; fi
 	@echo "clock-leaf-check-fault: the check refused the late leaf"
+
+# WORST PATHS
+# The worst setup path at the slow corner and the worst hold path at the fast
+# corner in each mode, one session each, as short excerpts for the run record
+WORST_PATHS = $(FLOW_WORK)/worst_paths
+
+worst-paths: parasitics
+	@mkdir -p $(WORST_PATHS); rm -f $(WORST_PATHS)/*
+	@failed=0; \
+	for mode in $(TIMING_MODES); do \
+	  for check in slow.setup fast.hold; do \
+	    corner=$${check%.*}; \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(FINAL_DB) FLOW_SPEF=$(FINAL_SPEF_DIR)/$$corner.spef FLOW_CORNER=$$corner \
+	    FLOW_MODE=$$mode FLOW_PATH_CHECK=$${check#*.} FLOW_CHECK_SDC=constraints/$$mode.sdc \
+	    FLOW_PATHS_OUT=$(WORST_PATHS)/$$mode.$$check.txt \
+	      $(FLOW_BATCH) flow/worst_paths.tcl > $(WORST_PATHS)/$$mode.$$check.log 2>&1; \
+	    if [ $$? -eq 0 ] && [ -s $(WORST_PATHS)/$$mode.$$check.txt ]; then \
+	      cat $(WORST_PATHS)/$$mode.$$check.txt; echo; \
+	    else \
+	      grep -hE '^(FAIL|Error)' $(WORST_PATHS)/$$mode.$$check.log; \
+	      echo "worst-paths: no excerpt for $$mode, $${check#*.} at the $$corner corner"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	test $$failed -eq 0
 
 # CHECKS ON THE ROUTED DESIGN
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
