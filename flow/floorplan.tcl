@@ -243,6 +243,19 @@ proc unit_cells {block unit} {
   return [lmap inst [dict keys $members] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [continue] : $inst}}]
 }
 
+# The input FIFO is held by the input stream's pins on the west edge. Left free,
+# placement once split its entries between the west edge and the foot of the
+# spine, which doubled the clk_in tree's wire (run 45).
+set fifo_width 420.0
+set fifo_height 460.0
+
+# The parser, the configuration registers and the output stream are held where
+# release 2.1 placed them (run 43): the foot of the spine, and the east edge by
+# the output pins. A later change in metal is most likely in them, and the
+# denser spare groups stand in these areas (spare_cells.tcl).
+set control_area [list [expr {$core_x0 + 1090.0}] [expr {$core_y0 + 265.0}] [expr {$core_x0 + 1640.0}] [expr {$core_y0 + 545.0}]]
+set output_area [list [expr {$core_x1 - 200.0}] [expr {$core_y0 + 750.0}] $core_x1 [expr {$core_y0 + 1130.0}]]
+
 set top_channel [list [expr {$top_rank1_y + $bank_height + $pin_keepout}] [expr {$top_rank0_y - $pin_keepout}]]
 set bottom_channel [list [expr {$bottom_rank0_y + $bank_height + $pin_keepout}] [expr {$bottom_rank1_y - $pin_keepout}]]
 set areas [dict create \
@@ -250,7 +263,11 @@ set areas [dict create \
   u_bank1 [list $east_x [lindex $top_channel 0] [expr {$east_x + $bank_width}] [lindex $top_channel 1]] \
   u_bank2 [list $west_x [lindex $bottom_channel 0] [expr {$west_x + $bank_width}] [lindex $bottom_channel 1]] \
   u_bank3 [list $east_x [lindex $bottom_channel 0] [expr {$east_x + $bank_width}] [lindex $bottom_channel 1]] \
-  u_steering [list $steering_x [expr {$steering_top + $pin_keepout}] $core_x1 [expr {$steering_top + $pin_keepout + 40.0}]]]
+  u_steering [list $steering_x [expr {$steering_top + $pin_keepout}] $core_x1 [expr {$steering_top + $pin_keepout + 40.0}]] \
+  u_fifo [list $west_x [expr {$band_y0 + $macro_halo}] [expr {$west_x + $fifo_width}] [expr {$band_y0 + $fifo_height}]] \
+  u_parser $control_area \
+  u_config $control_area \
+  u_output $output_area]
 
 set region_cells {}
 dict for {unit area} $areas {

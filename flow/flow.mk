@@ -15,7 +15,7 @@ GLOBAL_PLACED_DEF = $(FLOW_WORK)/capon_bf.global_place.def
 FLOORPLAN_DEF = $(FLOW_WORK)/capon_bf.floorplan.def
 LAYOUT_PICTURE = $(FLOW_WORK)/capon_bf.place.png
 
-FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/engine_regions.tcl flow/scan_swap.tcl flow/pins.tcl \
+FLOW_SCRIPTS = flow/config.mk flow/floorplan.tcl flow/engine_regions.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/pins.tcl \
                flow/tracks.tcl flow/fastroute.tcl flow/pdn.tcl $(LAYOUT_TOOL_SETTINGS)
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \

@@ -24,6 +24,18 @@ foreach net [$block getNets] {
   utl::info FLW 955 "[llength $moved] clock pins of [$net getName] moved behind a buffer of their own."
 }
 
+# SPARE FLOPS
+# The tree builder had to connect their clock pins, so they are held only now,
+# with the tree built, like the spare gates and ties since the floorplan.
+set held 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held
+  }
+}
+utl::info FLW 957 "$held spare flops held."
+
 source $::env(FLOW_DIR)/bank_channels.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 

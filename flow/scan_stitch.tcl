@@ -62,6 +62,88 @@ foreach flop $flops {
   set domain($flop) [clock_port $flop]
 }
 
+# SPARE FLOPS BY DOMAIN
+# Spare flops start on clk_core. Each group now takes the clock and reset of
+# most of the registers to which it is the nearest group, so that groups among
+# the input side's registers join the clk_in tree, its reset and its chain.
+proc centre_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(spare_g\d+)_} [$inst getName] unused group]} {
+    lassign [centre_of $inst] x y
+    dict lappend groups $group [list $inst $x $y]
+  }
+}
+set group_centres {}
+dict for {group members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach member $members {
+    set sum_x [expr {$sum_x + [lindex $member 1]}]
+    set sum_y [expr {$sum_y + [lindex $member 2]}]
+  }
+  lappend group_centres [list $group [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+set votes [dict create]
+foreach flop $flops {
+  if {[string match spare_g* [$flop getName]]} {
+    continue
+  }
+  lassign [centre_of $flop] x y
+  set nearest {}
+  set distance 1e18
+  foreach centre $group_centres {
+    lassign $centre group group_x group_y
+    set d [expr {abs($group_x - $x) + abs($group_y - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $group
+    }
+  }
+  dict lappend votes $nearest $domain($flop)
+}
+
+foreach port {clk_core clk_in} {
+  set resets [dict create]
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set reset [[$iterm getInst] findITerm RESET_B]
+    if {$reset ne "NULL" && [$reset getNet] ne "NULL" && ![string match spare_g* [[$iterm getInst] getName]]} {
+      dict incr resets [[$reset getNet] getName]
+    }
+  }
+  if {[dict size $resets] == 0} {
+    utl::error FLW 938 "No reset net found among the flops on $port."
+  }
+  set reset_of($port) [$block findNet [lindex [lsort -stride 2 -integer -decreasing -index 1 $resets] 0]]
+}
+
+set moved 0
+set spares 0
+dict for {group members} $groups {
+  set ports [expr {[dict exists $votes $group] ? [dict get $votes $group] : {}}]
+  set input_votes [llength [lsearch -all -exact $ports clk_in]]
+  set port [expr {2 * $input_votes > [llength $ports] ? "clk_in" : "clk_core"}]
+  foreach member $members {
+    set spare [lindex $member 0]
+    if {[$spare findITerm SCD] eq "NULL"} {
+      continue
+    }
+    incr spares
+    if {$port ne $domain($spare)} {
+      [$spare findITerm CLK] connect [[$block findBTerm $port] getNet]
+      [$spare findITerm RESET_B] connect $reset_of($port)
+      set domain($spare) $port
+      incr moved
+    }
+  }
+}
+utl::info FLW 939 "$spares spare flops, $moved of them moved to clk_in."
+
 # A flop whose D comes from another domain or from a tie cell is the first
 # stage of a synchroniser, and no chain may end on it.
 foreach flop $flops {

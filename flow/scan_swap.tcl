@@ -49,3 +49,4 @@ if {$left > 0} {
   utl::error FLW 923 "$left sequential cells are left without a scan input."
 }
 utl::info FLW 924 "Swapped $swapped flops to their scan twins."
+source $::env(FLOW_DIR)/spare_cells.tcl

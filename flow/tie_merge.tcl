@@ -16,7 +16,7 @@ foreach {cell port} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set bins [dict create]
   set before 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $cell} {
+    if {[[$inst getMaster] getName] ne $cell || [$inst isDoNotTouch]} {
       continue
     }
     incr before
