@@ -253,6 +253,7 @@ worst-paths: parasitics
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
               RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_64x64_c2_bm_bist.lef)
 START_UTILIZATION = $(shell sed -n 's/^export FLOORPLAN_UTILIZATION = //p' flow/config.mk)
+START_UTILIZATION_LIMIT = 56.5
 CLOCK_REPORT = $(FLOW_WORK)/clock_report
 POWER_SOURCES = $(FLOW_WORK)/power_sources.toml
 
@@ -272,12 +273,14 @@ clock-report: layout
 
 # Starting utilization is taken from the floorplan, which holds the scan-swapped
 # netlist with its clock gates, ties and taps, before any placement. The
-# timing-driven global placement already buffers.
+# timing-driven global placement already buffers. The spare cells, placed at the
+# floorplan, are reported apart and left out of the figure that is checked.
 utilization: layout
 	$(call flow_stage,floorplan_def,$(FLOW_STAMPS)/floorplan.key flow/write_def.tcl,$(FLOORPLAN_DEF),\
 	  FLOW_DB=$(FLOW_RESULTS)/2_floorplan.odb FLOW_DEF=$(FLOORPLAN_DEF) $(FLOW_BATCH) flow/write_def.tcl)
 	@echo "starting utilization, at the floorplan"
-	$(PYTHON) scripts/utilization.py --def $(FLOORPLAN_DEF) --unplaced $(LAYOUT_LEFS) --expect $(START_UTILIZATION) --tolerance 1.0
+	$(PYTHON) scripts/utilization.py --def $(FLOORPLAN_DEF) --unplaced $(LAYOUT_LEFS) --expect $(START_UTILIZATION) --tolerance 1.0 \
+	  --at-most $(START_UTILIZATION_LIMIT)
 	@echo "utilization of the routed design"
 	$(PYTHON) scripts/utilization.py --def $(FINAL_DEF) $(LAYOUT_LEFS)
 

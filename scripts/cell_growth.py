@@ -25,10 +25,12 @@ FLOW_STAGES = [
 ]
 
 # CAUSES
-# First match wins. Masters are tested before names, and a name that the netlist
-# holds is the netlist's own cell, whatever its size now.
+# First match wins. Spares are their own class whatever their master; then
+# masters are tested before names, and a name that the netlist holds is the
+# netlist's own cell, whatever its size now.
 PHYSICAL = "physical"
 CAUSES = [
+    ("spare", "spare cells", "name", re.compile(r"spare_g\d{3}_")),
     ("macro", "SRAM macros", "master", re.compile(r"(?!sg13g2_)")),
     ("fill", "fill and decap (physical only)", "master", re.compile(r"sg13g2_(fill|decap)_\d+$")),
     ("tap", "taps (physical only)", "master", re.compile(r"\w*tap\w*$", re.I)),
@@ -47,6 +49,7 @@ CAUSES = [
     ("clone", "cloned gates", "name", re.compile(r"clone\d+$")),
 ]
 PHYSICAL_CAUSES = {"fill", "tap"}
+APART = PHYSICAL_CAUSES | {"macro", "spare"}
 CAUSE_LABELS = dict((key, label) for key, label, _, _ in CAUSES)
 
 # EVIDENCE
@@ -210,7 +213,7 @@ def main():
         return f"{title:<{width}}" + "".join(f"{value:>{column}}" for value in values)
 
     def logic(tally):
-        return sum(number for cause, number in tally.items() if cause not in PHYSICAL_CAUSES and cause != "macro")
+        return sum(number for cause, number in tally.items() if cause not in APART)
 
     print(f"cells by stage and cause ({args.netlist} to {stages[-1][1]})")
     print()
@@ -219,7 +222,7 @@ def main():
     for key, label, _, _ in CAUSES:
         if any(tally[key] for tally in counts):
             print(row(label, [tally[key] for tally in counts]))
-    print(row("standard cells, no fill", [logic(tally) for tally in counts]))
+    print(row("standard cells, no fill or spares", [logic(tally) for tally in counts]))
     print()
     print("change in each stage")
     print(row("cause", labels[1:]))
@@ -227,7 +230,7 @@ def main():
         changes = [after[key] - before[key] for before, after in zip(counts, counts[1:])]
         if any(changes):
             print(row(label, [f"{change:+d}" for change in changes]))
-    print(row("standard cells, no fill", [f"{logic(after) - logic(before):+d}" for before, after in zip(counts, counts[1:])]))
+    print(row("standard cells, no fill or spares", [f"{logic(after) - logic(before):+d}" for before, after in zip(counts, counts[1:])]))
     print(row("flops swapped for scan", swapped[1:]))
     print(row("cells resized", resized[1:]))
     print()
@@ -239,7 +242,7 @@ def main():
     total = logic(counts[-1]) - logic(counts[0])
     print()
     print(f"CHECK cell_growth: {logic(counts[0])} synthesized cells to {logic(counts[-1])} at {labels[-1]} "
-          f"({total:+d}), every cell classified")
+          f"({total:+d}) without the {counts[-1]['spare']} spare cells, every cell classified")
     return 0
 
 

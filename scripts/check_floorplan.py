@@ -14,6 +14,7 @@ CORE_CLOCK = "clk_core"
 INPUT_CLOCK = "clk_in"
 SIGNAL_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 TOLERANCE = 0.01  # um
+SPARE = re.compile(r"spare_g\d{3}_")
 
 
 class Unreadable(Exception):
@@ -165,18 +166,25 @@ def check_outline(design, cells, settings, report, tolerance):
     frozen_core = [float(value) for value in settings["CORE_AREA"].split()]
     report.check("outline", all(abs(a - b) <= TOLERANCE for a, b in zip(core, frozen_core)),
                  f"core rows {' '.join(f'{value:.2f}' for value in core)} against the frozen {settings['CORE_AREA']}")
-    area = 0.0
-    for component in design["components"].values():
+    area = spare_area = 0.0
+    for name, component in design["components"].items():
         cell = cells[component["master"]]
         if cell["class"] in ("CORE SPACER", "CORE WELLTAP") or re.search(r"_(fill|decap)_", component["master"]):
             continue
-        area += cell["width"] * cell["height"]
-    utilization = 100.0 * area / ((core[2] - core[0]) * (core[3] - core[1]))
+        if SPARE.match(name):
+            spare_area += cell["width"] * cell["height"]
+        else:
+            area += cell["width"] * cell["height"]
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = 100.0 * area / core_area
     # The ties split one per pin at the floorplan are joined again at global
-    # placement, which takes up to 1.3 % of the core off the start.
+    # placement, which takes up to 1.3 % of the core off the start. Spare cells
+    # are left out of the figure and given apart.
     target = float(settings["FLOORPLAN_UTILIZATION"])
     report.check("utilization", target - 2.0 <= utilization <= target + 8.0,
-                 f"{utilization:.1f} % of the core, cells plus macros, against a start of {target} % and at most {target + 8.0} %")
+                 f"{utilization:.1f} % of the core, cells plus macros without the spares "
+                 f"({100.0 * (area + spare_area) / core_area:.1f} % with them), "
+                 f"against a start of {target} % and at most {target + 8.0} %")
     return core
 
 

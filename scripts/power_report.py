@@ -13,14 +13,17 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from area_report import Refused, attribute, read_liberty, read_netlist  # noqa: E402
 
-CLASSES = ("clock tree", "clock gates", "flops", "logic", "macros")
+CLASSES = ("clock tree", "clock gates", "flops", "logic", "macros", "spares")
 TOP_LEVEL = "top level"
 
 # UNITS
 # Module instances by the first part of their flat names. The reset synchronisers
-# count with the top level.
+# count with the top level. Spare cells are a unit and a class of their own, and
+# the clock tree's share for their flops goes to them.
+SPARES = "spares"
+SPARE = re.compile(r"spare_g\d{3}_")
 UNIT_ORDER = ["u_engine", "u_scan", "u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_exponent", "u_fifo",
-              "u_parser", "u_config", "u_output", "u_steering", TOP_LEVEL]
+              "u_parser", "u_config", "u_output", "u_steering", TOP_LEVEL, SPARES]
 
 # Labels that the area report's cone attribution gives, by unit
 AREA_LABELS = [
@@ -48,6 +51,8 @@ def plain(name):
 
 
 def unit_of_name(name):
+    if SPARE.match(name):
+        return SPARES
     if name.startswith("u_rst_") or "." not in name:
         return TOP_LEVEL
     return name.split(".", 1)[0]
@@ -265,7 +270,7 @@ def main():
                 klass.append("clock tree")
             else:
                 klass.append(kind_class.get(kind, "logic"))
-            if kind in ("flops", "macros", "clock_gates") or "." in instance.name:
+            if kind in ("flops", "macros", "clock_gates") or "." in instance.name or SPARE.match(instance.name):
                 unit.append(unit_of_name(instance.name))
             else:
                 unit.append(unit_of_label(group[index][0]))
@@ -318,19 +323,22 @@ def main():
                     if free:
                         free_tree[name] += power[instance.name][4] * value / count
 
+        # The tables put spare cells in a class of their own; the clock network
+        # above keeps their flops as sinks.
         by_class = defaultdict(lambda: [0.0, 0.0, 0.0, 0.0])
         by_unit = defaultdict(lambda: defaultdict(float))
         counts = Counter()
         for index, instance in enumerate(instances):
             _, internal, switching, leakage, total = power[instance.name]
-            sums = by_class[klass[index]]
+            column = SPARES if unit[index] == SPARES else klass[index]
+            sums = by_class[column]
             sums[0] += internal
             sums[1] += switching
             sums[2] += leakage
             sums[3] += total
-            counts[klass[index]] += 1
+            counts[column] += 1
             for name, fraction in share[index].items():
-                by_unit[name][klass[index]] += total * fraction
+                by_unit[name][column] += total * fraction
                 by_unit[name]["leakage"] += leakage * fraction
         class_total = sum(sums[3] for sums in by_class.values())
         unit_total = sum(sum(value for key, value in row.items() if key != "leakage") for row in by_unit.values())
@@ -414,7 +422,8 @@ def main():
         rows.append([name] + [milliwatts(row[key]) for key in CLASSES] + [milliwatts(row["leakage"]), milliwatts(total)])
     rows.append(["total"] + [milliwatts(sum(by_unit[name][key] for name in by_unit)) for key in CLASSES]
                 + [milliwatts(sum(by_unit[name]["leakage"] for name in by_unit)), milliwatts(instance_total)])
-    lines += table(["unit", "clock tree", "gates", "flops", "logic", "macros", "leakage", "total"], rows, "lrrrrrrr")
+    lines += table(["unit", "clock tree", "gates", "flops", "logic", "macros", "spares", "leakage", "total"], rows,
+                   "lrrrrrrrr")
     lines.append("")
 
     lines.append("FREE-RUNNING FLOPS (no clock gate ahead), with their share of the clock tree")

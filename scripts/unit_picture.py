@@ -12,8 +12,10 @@ import klayout.lay as lay
 
 # UNITS
 # First match wins. Synthesis keeps the hierarchy only in the names of registers,
-# clock gates and macros; ties carry the name of the pin that they feed.
+# clock gates and macros; ties carry the name of the pin that they feed. Spare
+# cells are a class of their own, never a unit's logic.
 UNITS = [
+    ("spare", "spare cells", "#00ff00", r"spare_g\d{3}_"),
     ("lane0", "engine lane 0", "#17becf", r"u_engine\.g_lane\[0\]\."),
     ("lane1", "engine lane 1", "#2ca02c", r"u_engine\.g_lane\[1\]\."),
     ("lane2", "engine lane 2", "#9467bd", r"u_engine\.g_lane\[2\]\."),
@@ -41,6 +43,12 @@ PORT_GROUPS = [
     ("core clock", "#d62728", re.compile(r"clk_core$")),
     ("scan and reset", "#000000", re.compile(r"scan_|rst_")),
 ]
+
+# Each spare group is also drawn as a square this much wider than its cells, with
+# a black frame, since its cells alone are a few pixels across.
+SPARE_MARK = 12.0  # um
+SPARE_FRAME = "#000000"
+SPARE_GROUP = re.compile(r"spare_g(\d{3})_")
 
 MACRO_COLOUR = "#707070"
 TEXT_COLOUR = "#000000"
@@ -133,7 +141,7 @@ def assign_units(components, nets, sizes):
     for name, (master, *_) in components.items():
         if sizes[master][2] == "BLOCK" or PHYSICAL_ONLY.match(master):
             continue
-        if name.startswith("u_"):
+        if name.startswith("u_") or SPARE_GROUP.match(name):
             named[name] = unit_of_name(name)
 
     neighbours = defaultdict(list)
@@ -144,14 +152,16 @@ def assign_units(components, nets, sizes):
         for inst in cells:
             neighbours[inst].extend(other for other in cells if other != inst)
 
-    # Each round, a cell without a unit takes the commonest unit among its labelled neighbours
+    # Each round, a cell without a unit takes the commonest unit among its labelled
+    # neighbours. Spares cast no vote, or the hold buffers of their chain would be spares.
     units = dict(named)
     open_cells = [name for name, (master, *_) in components.items()
                   if name not in units and sizes[master][2] != "BLOCK" and not PHYSICAL_ONLY.match(master)]
     while True:
         found = {}
         for name in open_cells:
-            votes = Counter(units[other] for other in neighbours.get(name, ()) if other in units)
+            votes = Counter(units[other] for other in neighbours.get(name, ())
+                            if other in units and units[other] != "spare")
             if votes:
                 found[name] = votes.most_common(1)[0][0]
         if not found:
@@ -205,6 +215,7 @@ def main():
     top = layout.create_cell("units")
     layers = {key: layout.layer(index, 0) for index, (key, *_) in enumerate(UNITS)}
     macro_layer = layout.layer(100, 0)
+    spare_mark_layer = layout.layer(103, 0)
     die_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
     port_layers = {label: layout.layer(110 + index, 0) for index, (label, *_) in enumerate(PORT_GROUPS)}
@@ -213,13 +224,20 @@ def main():
     top.shapes(die_layer).insert(db.Region(die_box.enlarged(round(3.0 * scale))) - db.Region(die_box))
 
     macros = []
+    groups = defaultdict(db.Box)
     for name, (master, x, y, orient) in components.items():
         if sizes[master][2] == "BLOCK":
             box = cell_box(master, x, y, orient, sizes, scale)
             top.shapes(macro_layer).insert(box)
             macros.append((name, box))
         elif name in units:
-            top.shapes(layers[units[name]]).insert(cell_box(master, x, y, orient, sizes, scale))
+            box = cell_box(master, x, y, orient, sizes, scale)
+            top.shapes(layers[units[name]]).insert(box)
+            group = SPARE_GROUP.match(name)
+            if group:
+                groups[group.group(1)] += box
+    for box in groups.values():
+        top.shapes(spare_mark_layer).insert(box.enlarged(round(SPARE_MARK * scale)))
 
     # Macro labels: bank and rank, or the steering store
     label_height = 60.0
@@ -288,6 +306,8 @@ def main():
         view.insert_layer(view.end_layers(), node)
 
     show(die_layer, "#000000")
+    spare_colour = next(colour for key, _, colour, _ in UNITS if key == "spare")
+    show(spare_mark_layer, spare_colour, SPARE_FRAME)
     for key, _, colour, _ in UNITS:
         show(layers[key], colour)
     show(macro_layer, MACRO_COLOUR, "#000000")
@@ -310,6 +330,7 @@ def main():
     for key, label, colour, _ in UNITS:
         print(f"{colour:<9} {label:<26} {placed[key]:>7} {by_name[key]:>8}")
     print(f"{MACRO_COLOUR:<9} {'SRAM macros':<26} {len(macros):>7}")
+    print(f"{len(groups)} spare groups, each marked by a square {SPARE_MARK:.0f} um wider than its cells")
     print(f"{sum(placed.values())} cells without fill: {len(named)} placed by hierarchy name, "
           f"{sum(placed.values()) - len(named)} by the units that their nets reach")
     return 0

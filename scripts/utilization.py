@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Utilization of a placed or routed DEF: standard cells plus macros over the core."""
+"""Utilization of a placed or routed DEF: standard cells plus macros over the core, spares apart."""
 
 import argparse
 import re
@@ -8,6 +8,9 @@ from pathlib import Path
 
 # Cells that fill rows or protect pins do not count as logic
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap|antennanp)\w*$")
+
+# Spare cells are counted apart, and the utilization that is checked leaves them out
+SPARE = re.compile(r"spare_g\d{3}_")
 
 
 class Unreadable(Exception):
@@ -77,8 +80,8 @@ def main():
         print(f"FAIL utilization: {error}")
         return 1
 
-    cell_area = macro_area = physical_area = 0.0
-    cells = macros = 0
+    cell_area = macro_area = physical_area = spare_area = 0.0
+    cells = macros = spares = 0
     for name, master, placement in components:
         if master not in masters:
             print(f"FAIL utilization: {name} is a {master}, which no LEF defines")
@@ -92,31 +95,37 @@ def main():
             macros += 1
         elif PHYSICAL_ONLY.match(master):
             physical_area += area
+        elif SPARE.match(name):
+            spare_area += area
+            spares += 1
         else:
             cell_area += area
             cells += 1
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     utilization = 100.0 * (cell_area + macro_area) / core_area
+    with_spares = 100.0 * (cell_area + macro_area + spare_area) / core_area
 
     rows = [
         ("core", f"{core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um", f"{core_area:.0f} um2"),
         ("standard cells", f"{cells}", f"{cell_area:.0f} um2"),
+        ("spare cells", f"{spares}", f"{spare_area:.0f} um2"),
         ("macros", f"{macros}", f"{macro_area:.0f} um2"),
         ("fill, decap, diodes", "", f"{physical_area:.0f} um2"),
-        ("utilization", "cells plus macros", f"{utilization:.2f} %"),
+        ("utilization", "cells, macros, no spares", f"{utilization:.2f} %"),
+        ("with the spares", "", f"{with_spares:.2f} %"),
     ]
     for row in rows:
         print(f"{row[0]:<22} {row[1]:>24} {row[2]:>16}")
 
     failed = False
     if args.expect is not None and abs(utilization - args.expect) > args.tolerance:
-        print(f"FAIL utilization: {utilization:.2f} % is not within {args.tolerance} of {args.expect} %")
+        print(f"FAIL utilization: {utilization:.2f} % without the spares is not within {args.tolerance} of {args.expect} %")
         failed = True
     if args.at_most is not None and utilization > args.at_most:
-        print(f"FAIL utilization: {utilization:.2f} % is over {args.at_most} %")
+        print(f"FAIL utilization: {utilization:.2f} % without the spares is over {args.at_most} %")
         failed = True
     if not failed:
-        print(f"CHECK utilization: {utilization:.2f} %")
+        print(f"CHECK utilization: {utilization:.2f} % without the spares ({with_spares:.2f} % with them)")
     return 1 if failed else 0
 
 
