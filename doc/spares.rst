@@ -93,11 +93,12 @@ which it is the nearest group, with the largest of their distances. It then chec
      - no gate output connected to anything
    * - Flops
      - ``D`` on a tie-low of the group, ``CLK`` traced through buffers and clock gates
-       to ``clk_core`` or ``clk_in`` (both flops on the same clock), ``RESET_B`` traced
-       to the source that resets most of that domain's registers, ``SCE`` to
-       ``scan_en``, and the flop on a chain from ``scan_in[k]`` to ``scan_out[k]``
-       whose registers are on the same clock, with ``Q`` reaching nothing but the next
-       ``SCD`` or ``scan_out[k]``
+       to ``clk_core`` or ``clk_in`` (both flops on the same clock, and on the clock of
+       most registers to which the group is nearest, if most of them share one),
+       ``RESET_B`` traced to the source that resets most of that domain's registers,
+       ``SCE`` to ``scan_en``, and the flop on a chain from ``scan_in[k]`` to
+       ``scan_out[k]`` whose registers are on the same clock, with ``Q`` reaching
+       nothing but the next ``SCD`` or ``scan_out[k]``
    * - Reach
      - every register within 150 um of a group centre, Manhattan, centre to centre
    * - Dense units
@@ -127,8 +128,8 @@ can't parse, and on a master that no LEF defines.
 
 ``make spare-report-fault`` runs the script on ``tests/cases/spare_bad.def``, two small
 groups with planted faults (a foreign tie, a connected output, a flop output off the
-chain, a wrong master, a register out of reach and a FIFO read register too far from a
-drive-2 group), and on copies of it without spares, with a broken net line and with an
+chain, a wrong master, flops on ``clk_in`` among ``clk_core`` registers, a register out
+of reach and a FIFO read register too far from a drive-2 group), and on copies of it without spares, with a broken net line and with an
 unknown master. It passes only if every planted fault gets its own FAIL line while the
 checks that hold there still pass, and if each copy is refused. It runs in CI.
 

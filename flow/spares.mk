@@ -24,6 +24,7 @@ SPARE_PLANTED = 'spare_g002_nand2_1/B is on spare_g001_tie_2' \
 	'spare_g001_xor2_0/X is connected to' \
 	'spare_g001_flop_1/Q drives .* besides the chain' \
 	'group 002 (drive 1) is not a full group: mux2_0' \
+	'group 002: its flops are on clk_in, but 2 of the 3 registers nearest to it are on clk_core' \
 	'7 of 8 registers within 150 um of a group; the farthest, u_engine.post_word\[0\]\$$_DFF_P_, is 440.2 um' \
 	'FIFO read side: .* u_fifo.read_gray'
 

@@ -493,8 +493,19 @@ def main():
     # REACH
     nearest_of = {name: nearest(design.centres[name], centres) for name in registers}
     served = defaultdict(list)
+    served_clocks = defaultdict(Counter)
     for name, (distance, number) in nearest_of.items():
         served[number].append(distance)
+        served_clocks[number][clock_of[name]] += 1
+
+    # A group's flops take the clock of most registers around it, so the input
+    # side's groups are on clk_in
+    for number in sorted(groups):
+        count = sum(served_clocks[number].values())
+        for clock, members in served_clocks[number].items():
+            if clock != clocks[number] and clocks[number] is not None and 2 * members > count:
+                problems.append(f"group {number:03d}: its flops are on {clocks[number]}, but {members} of the "
+                                f"{count} registers nearest to it are on {clock}")
 
     print()
     print(f"spare groups of {args.def_file}")
