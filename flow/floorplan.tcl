@@ -253,6 +253,11 @@ set fifo_height 460.0
 # release 2.1 placed them (run 43): the foot of the spine, and the east edge by
 # the output pins. A later change in metal is most likely in them, and the
 # denser spare groups stand in these areas (spare_cells.tcl).
+# The exponent store's 1,280 registers sit two clock gates deep, the deepest
+# branch of the tree, so the store is held at the foot of the spine beside the
+# clk_core pin. Left free, placement once put it at the top of the spine, and
+# its branch ran 1,600 um from the root to 13 levels (run 47).
+set exponent_area [list [expr {$core_x0 + 980.0}] $core_y0 [expr {$core_x0 + 1380.0}] [expr {$core_y0 + 260.0}]]
 set control_area [list [expr {$core_x0 + 1090.0}] [expr {$core_y0 + 265.0}] [expr {$core_x0 + 1640.0}] [expr {$core_y0 + 545.0}]]
 set output_area [list [expr {$core_x1 - 200.0}] [expr {$core_y0 + 750.0}] $core_x1 [expr {$core_y0 + 1130.0}]]
 
@@ -265,6 +270,7 @@ set areas [dict create \
   u_bank3 [list $east_x [lindex $bottom_channel 0] [expr {$east_x + $bank_width}] [lindex $bottom_channel 1]] \
   u_steering [list $steering_x [expr {$steering_top + $pin_keepout}] $core_x1 [expr {$steering_top + $pin_keepout + 40.0}]] \
   u_fifo [list $west_x [expr {$band_y0 + $macro_halo}] [expr {$west_x + $fifo_width}] [expr {$band_y0 + $fifo_height}]] \
+  u_exponent $exponent_area \
   u_parser $control_area \
   u_config $control_area \
   u_output $output_area]
@@ -281,6 +287,26 @@ dict for {unit area} $areas {
   }
   lappend region_cells [format "%-12s %6d cells in %8.2f %8.2f %8.2f %8.2f" $unit [llength $cells] $x0 $y0 $x1 $y1]
 }
+
+# FIFO READ SIDE
+# The FIFO's clk_core registers (read pointer, write-pointer synchronisers and
+# link state) are held at the east side of the FIFO, facing the parser, where
+# the drive-2 spare groups of the read side stand.
+set read_side [list [expr {$west_x + $fifo_width - 160.0}] [expr {$band_y0 + 150.0}] [expr {$west_x + $fifo_width}] [expr {$band_y0 + 310.0}]]
+lassign $read_side x0 y0 x1 y1
+set region [odb::dbRegion_create $block u_fifo_read]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [to_dbu $block $x0] [to_dbu $block $y0] [to_dbu $block $x1] [to_dbu $block $y1]
+set core_clock [[$block findBTerm clk_core] getNet]
+set cells 0
+foreach inst [$block getInsts] {
+  set clock [$inst findITerm CLK]
+  if {[string match u_fifo.* [$inst getName]] && $clock ne "NULL" && [$clock getNet] eq $core_clock} {
+    $region addInst $inst
+    incr cells
+  }
+}
+lappend region_cells [format "%-12s %6d cells in %8.2f %8.2f %8.2f %8.2f" u_fifo_read $cells $x0 $y0 $x1 $y1]
 
 source $::env(FLOW_DIR)/engine_regions.tcl
 

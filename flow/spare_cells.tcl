@@ -10,7 +10,7 @@ set dbu [$block getDbUnitsPerMicron]
 # from the start, because a metal change cannot add a leaf to a full tree.
 set reach 150.0               ;# um, Manhattan, from any register to a group centre
 set lattice_pitch 138.0       ;# um, between lattice rows; each point covers this far
-set dense_pitch 110.0         ;# um, square grid where a change is most likely
+set dense_pitch 100.0         ;# um, square grid where a change is most likely
 set edge_margin 12.0          ;# um, clear of the pin rows along the core edge
 set read_rows 28.0            ;# um, a bank channel's read-register rows beside each pin edge
 set site_width 0.48
@@ -19,9 +19,7 @@ set row_height 3.78
 # Where a small change is most likely: the packet parser and the configuration
 # registers, the FIFO read side and the output stream's control. The floorplan
 # holds these units in regions, and their groups stand denser there, with
-# drive-2 cells. The FIFO's read side is the corner of its region that faces
-# the parser.
-set fifo_read_side 160.0      ;# um, square at the FIFO region's south-east corner
+# drive-2 cells.
 proc region_box {block name} {
   foreach region [$block getRegions] {
     if {[$region getName] eq $name} {
@@ -33,10 +31,9 @@ proc region_box {block name} {
   }
   utl::error FLW 964 "No region $name in the floorplan."
 }
-lassign [region_box $block u_fifo] fifo_x0 fifo_y0 fifo_x1 fifo_y1
 set windows [list \
   [list parser_config {*}[region_box $block u_parser]] \
-  [list fifo_read [expr {$fifo_x1 - $fifo_read_side}] $fifo_y0 $fifo_x1 [expr {$fifo_y0 + $fifo_read_side}]] \
+  [list fifo_read {*}[region_box $block u_fifo_read]] \
   [list output_control {*}[region_box $block u_output]]]
 
 # Cells of a group by row: kind, count, drive-1 master, drive-2 master
