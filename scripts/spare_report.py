@@ -26,6 +26,7 @@ TIE_PINS = {"tielo": "L_LO", "tiehi": "L_HI"}
 
 # REACH
 REACH = 150.0        # um, Manhattan, register centre to group centre
+MAJORITY_REGISTERS = 3  # a group nearest to fewer may take either clock
 DENSE_REACH = 100.0  # um, dense unit register to the nearest drive-2 group
 
 # Registers of the units where a metal change is most likely. The FIFO counts
@@ -499,9 +500,13 @@ def main():
         served_clocks[number][clock_of[name]] += 1
 
     # A group's flops take the clock of most registers around it, so the input
-    # side's groups are on clk_in
+    # side's groups are on clk_in. The flow assigns the clock after global
+    # placement, and registers move after that, so a group nearest to only a
+    # few registers may take either clock.
     for number in sorted(groups):
         count = sum(served_clocks[number].values())
+        if count < MAJORITY_REGISTERS:
+            continue
         for clock, members in served_clocks[number].items():
             if clock != clocks[number] and clocks[number] is not None and 2 * members > count:
                 problems.append(f"group {number:03d}: its flops are on {clocks[number]}, but {members} of the "
