@@ -93,7 +93,7 @@ signoff: layout power-sources handoff
 # start in the background once the kit is set up, and share the time of the steps
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
-CI_STEPS ?= model-test vectors-check unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault spare-report-fault \
+CI_STEPS ?= model-test vectors-check unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
 CI_BACKGROUND ?= ci-place
 
