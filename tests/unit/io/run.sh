@@ -1,7 +1,8 @@
 #!/bin/sh
 set -e
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/unit_io
+out=${UNIT_OUT:-$root/build/unit_io}
+rtl=${RTL_DIR:-rtl}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 macros=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
@@ -44,10 +45,10 @@ bench() {
 cd "$root"
 for name in ${BENCHES:-input_fifo_tb packet_parser_tb state_bank_tb steering_store_tb output_stream_tb}; do
     case $name in
-        input_fifo_tb)     bench $name rtl/input_fifo.sv tests/unit/io/sync_cell_late.sv rtl/reset_sync.sv rtl/clock_gate.sv ;;
-        packet_parser_tb)  bench $name rtl/packet_parser.sv rtl/config_regs.sv rtl/clock_gate.sv ;;
-        state_bank_tb)     bench $name rtl/state_bank.sv rtl/sram_512x64.sv rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ;;
-        steering_store_tb) bench $name rtl/steering_store.sv rtl/sram_64x64.sv rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_64x64_c2_bm_bist.v" ;;
-        output_stream_tb)  bench $name rtl/output_stream.sv rtl/clock_gate.sv ;;
+        input_fifo_tb)     bench $name $rtl/input_fifo.sv tests/unit/io/sync_cell_late.sv $rtl/reset_sync.sv $rtl/clock_gate.sv ;;
+        packet_parser_tb)  bench $name $rtl/packet_parser.sv $rtl/config_regs.sv $rtl/clock_gate.sv ;;
+        state_bank_tb)     bench $name $rtl/state_bank.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ;;
+        steering_store_tb) bench $name $rtl/steering_store.sv $rtl/sram_64x64.sv $rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_64x64_c2_bm_bist.v" ;;
+        output_stream_tb)  bench $name $rtl/output_stream.sv $rtl/clock_gate.sv ;;
     esac
 done

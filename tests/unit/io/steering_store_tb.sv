@@ -29,6 +29,7 @@ module steering_store_tb;
 
     int errors = 0;
     int reads_checked = 0;
+    logic [5:0] directed_address;
 
     task automatic fail(input string message);
         errors++;
@@ -40,9 +41,14 @@ module steering_store_tb;
     endtask
 
     // REFERENCE
+    // Between reads the read data holds the last word read, whatever is written, so
+    // it is checked in every cycle once the first read has come due.
     logic [63:0] reference [64];
     logic [63:0] due [4];
     bit          due_valid [4];
+    logic [63:0] held;
+    bit          held_valid = 1'b0;
+    int          held_checked = 0;
 
     always @(posedge clk) begin
         for (int i = 0; i < 3; i++) begin
@@ -55,6 +61,13 @@ module steering_store_tb;
                 fail($sformatf("read data %h, expected %h", read_data, due[0]));
             end
             reads_checked++;
+            held       = due[0];
+            held_valid = 1'b1;
+        end else if (held_valid) begin
+            if (read_data !== held) begin
+                fail($sformatf("read data changed to %h with no read, expected %h held", read_data, held));
+            end
+            held_checked++;
         end
         if (read_valid) begin
             due[2]       <= reference[read_address];
@@ -111,7 +124,29 @@ module steering_store_tb;
         read_valid = 1'b0;
         repeat (5) @(posedge clk);
 
-        $display("reads checked %0d", reads_checked);
+        // Read one word, then write it and its neighbour with new data
+        directed_address = 6'($urandom_range(62));
+        @(posedge clk);
+        #0.5;
+        read_valid   = 1'b1;
+        read_address = directed_address;
+        @(posedge clk);
+        #0.5;
+        read_valid = 1'b0;
+        repeat (4) @(posedge clk);
+        for (int i = 0; i < 2; i++) begin
+            @(posedge clk);
+            #0.5;
+            write_valid   = 1'b1;
+            write_address = directed_address + 6'(i);
+            write_data    = ~reference[directed_address + 6'(i)];
+        end
+        @(posedge clk);
+        #0.5;
+        write_valid = 1'b0;
+        repeat (6) @(posedge clk);
+
+        $display("reads checked %0d, held cycles checked %0d", reads_checked, held_checked);
         if (errors == 0 && reads_checked > 5000) begin
             $display("BENCH PASS");
         end else begin
