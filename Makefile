@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/capon_bf.toml
 
-.PHONY: all ci model-test vectors-check unit-io unit-engine mutant-proofs mutant-proofs-fault signoff-ci signoff-early signoff clean
+.PHONY: all ci model-test vectors-check unit-io unit-engine unit-scan mutant-proofs mutant-proofs-fault signoff-ci signoff-early signoff clean
 
 all: place
 
@@ -35,6 +35,9 @@ unit-io:
 
 unit-engine:
 	sh tests/unit/engine/run.sh
+
+unit-scan:
+	sh tests/unit/scan/run.sh
 
 # MUTANT PROOFS
 # Each survivor of the sign-off draw is proved equal to the RTL at the ports of its

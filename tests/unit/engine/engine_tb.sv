@@ -410,6 +410,27 @@ module engine_tb;
         end
     end
 
+    // MARGIN OF THE SCAN'S RECIPROCAL
+    // Cycles from a vector's reciprocal return to the next vector's first quadratic op,
+    // which loads the shift of y that the reciprocal's context replaced
+    int recip_returns [MAX_POWERS * 2];
+    int first_issues  [MAX_POWERS * 2];
+    int returned = 0;
+    int issued = 0;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            if (scan_recip_done) begin
+                recip_returns[returned] = int'(cycle);
+                returned++;
+            end
+            if (scan_quadratic_issue && !scan_quadratic_step) begin
+                first_issues[issued] = int'(cycle);
+                issued++;
+            end
+        end
+    end
+
     // FIGURES AND END
     initial begin
         rst_n = 1'b0;
@@ -452,6 +473,16 @@ module engine_tb;
         end
         if (dwells == 1) begin
             $display("FIGURE dwell_cycles %0d", end_time - start_time + 1);
+        end
+        begin
+            int margin;
+            margin = 1 << 30;
+            for (int v = 0; (v + 1 < issued) && (v < returned); v++) begin
+                if (first_issues[v + 1] - recip_returns[v] < margin) begin
+                    margin = first_issues[v + 1] - recip_returns[v];
+                end
+            end
+            $display("FIGURE recip_margin %0d", margin);
         end
 
         if (errors == 0) begin
