@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/capon_bf.toml
 
-.PHONY: all ci model-test vectors-check unit-io unit-engine unit-scan mutant-proofs mutant-proofs-fault signoff-ci signoff-early signoff clean
+.PHONY: all ci model-test vectors-check unit-io unit-engine unit-scan mutant-tests-fault mutant-proofs mutant-proofs-fault \
+	signoff-ci signoff-early signoff clean
 
 all: place
 
@@ -39,11 +40,21 @@ unit-engine:
 unit-scan:
 	sh tests/unit/scan/run.sh
 
-# MUTANT PROOFS
-# Each survivor of the sign-off draw is proved equal to the RTL at the ports of its
-# unit, from a patched copy (tests/mutants/NUMBER). Only a finished proof passes.
-MUTANT_PROOFS ?= 11 104 110
+# MUTANT SURVIVORS
+# Survivors of the sign-off draw that no bench run catches. Those in MUTANT_TESTS are
+# killed by a unit bench case: the bench named in tests/mutants/NUMBER/kill must pass on
+# the RTL and fail on a patched copy. Those in MUTANT_PROOFS are proved equal to the RTL
+# at the ports of their unit from a patched copy, and only a finished proof passes.
+MUTANT_TESTS ?= 11 104
+MUTANT_PROOFS ?= 110
 MUTANT_DIR ?= build/mutants
+
+mutant-tests-fault:
+	@status=0; \
+	for mutant in $(MUTANT_TESTS); do \
+	  sh tests/mutants/kill.sh $$mutant $(MUTANT_DIR)/kill_$$mutant || status=1; \
+	done; \
+	test $$status -eq 0
 
 mutant-proofs:
 	@status=0; \
