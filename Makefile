@@ -63,10 +63,16 @@ mutant-proofs:
 	done; \
 	test $$status -eq 0
 
-# recip_shift never loaded changes the exponent of every power, and the job must find it
+# recip_shift never loaded changes the exponent of every power, and the bounded search
+# must find it. peak_first never set changes the first peak of every update, and the
+# step from equal registers must fail on it.
 mutant-proofs-fault:
+	@status=0; \
 	$(PYTHON) tests/mutants/prove.py tests/mutants/104 --patch stuck_at_0.patch --expect different \
-	  --work $(MUTANT_DIR)/104_stuck_at_0
+	  --work $(MUTANT_DIR)/104_stuck_at_0 || status=1; \
+	$(PYTHON) tests/mutants/prove.py tests/mutants/110 --patch stuck_at_0.patch --expect unproved \
+	  --work $(MUTANT_DIR)/110_stuck_at_0 || status=1; \
+	test $$status -eq 0
 
 # SIGN-OFF
 # Function checks on the sources, as every landing runs them. In CI they share the

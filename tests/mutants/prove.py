@@ -47,12 +47,79 @@ write_json {side}.json
         sys.exit(f"FAIL {job['name']}: the clock gates of the {side} side were not turned into enables")
 
 
+def register_induction(job, work, top, start, expect):
+    """Proves one step from equal registers equal, which a start of zeros begins."""
+    # REGISTERS CUT
+    # Resets are made synchronous first, so that a reset copy holds its register behind
+    # the reset mux and pairs it with the copy that has no reset.
+    for side in ("gold", "gate"):
+        (work / f"{side}.sync.ys").write_text(f"""read_json {side}.enabled.json
+memory_map
+opt_clean
+async2sync
+write_json {side}.sync.json
+""")
+        if run(["yosys", "-q", "-l", f"{side}.sync.log", f"{side}.sync.ys"], work / f"{side}.sync.run.log", 600, work) != 0:
+            sys.exit(f"FAIL {job['name']}: the resets of the {side} side were not made synchronous")
+        if run([sys.executable, str(HERE / "registers.py"), f"{side}.sync.json", f"{side}.cut.json"],
+               work / f"{side}.cut.log", 600, work) != 0:
+            sys.exit(f"FAIL {job['name']}: the registers of the {side} side were not cut ({work / (side + '.cut.log')})")
+    ports = []
+    for side in ("gold", "gate"):
+        design = json.loads((work / f"{side}.cut.json").read_text())
+        ports.append({name: len(port["bits"]) for name, port in design["modules"][top]["ports"].items()})
+    if ports[0] != ports[1]:
+        differing = sorted(set(ports[0].items()) ^ set(ports[1].items()))[:5]
+        sys.exit(f"FAIL {job['name']}: the two sides do not have the same registers ({differing})")
+
+    # ONE STEP
+    # Both sides read the same registers and inputs. Their outputs and next states are
+    # compared, and the logic that the two sides share is merged before it is mapped.
+    (work / "step.ys").write_text(f"""read_json gold.cut.json
+rename {top} gold
+read_json gate.cut.json
+rename {top} gate
+miter -equiv -flatten -make_assert gold gate step
+hierarchy -top step
+opt -fast
+setundef -undriven -zero
+techmap
+opt_clean
+aigmap
+setundef -zero
+opt_clean
+write_aiger step.aig
+""")
+    if run(["yosys", "-q", "-l", "step.log", "step.ys"], work / "step.run.log", 900, work) != 0:
+        sys.exit(f"FAIL {job['name']}: the step was not built ({work / 'step.log'})")
+    result = run(["yosys-abc", "-c", "read_aiger step.aig; print_stats; iprove"], work / "iprove.log",
+                 job["induction_seconds"], work)
+    seconds = round(time.time() - start)
+    text = (work / "iprove.log").read_text() if (work / "iprove.log").exists() else ""
+    registers = sum(1 for name in ports[0] if name.startswith("state:"))
+    if result == 0 and "UNSATISFIABLE" in text:
+        verdict = (f"{job['name']}: EQUAL at the ports of {top}: one step from {registers} equal registers "
+                   f"keeps them equal, from a start of zeros ({seconds} s)")
+        print(("PASS " if expect == "equal" else "FAIL ") + verdict)
+        sys.exit(0 if expect == "equal" else 1)
+    if result == 0 and "SATISFIABLE" in text:
+        verdict = f"{job['name']}: NOT PROVED, a step from equal registers can part them ({seconds} s)"
+        print(("PASS " if expect == "unproved" else "FAIL ") + verdict)
+        sys.exit(0 if expect == "unproved" else 1)
+    if result is None:
+        print(f"FAIL {job['name']}: UNDECIDED, the step was not decided in {job['induction_seconds']} s ({seconds} s)")
+    else:
+        print(f"FAIL {job['name']}: UNDECIDED, no verdict from the step ({work / 'iprove.log'})")
+    sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("job", help="folder with mutant.patch and job.json")
     parser.add_argument("--patch", default="mutant.patch", help="patch in the job folder")
     parser.add_argument("--work", required=True, help="scratch folder")
-    parser.add_argument("--expect", choices=["equal", "different"], default="equal")
+    parser.add_argument("--expect", choices=["equal", "different", "unproved"], default="equal",
+                        help="different: the bounded search finds a difference; unproved: the register step fails")
     args = parser.parse_args()
 
     job_folder = pathlib.Path(args.job).resolve()
@@ -79,6 +146,8 @@ def main():
     unit_netlist(job, gold, work, "gold")
     unit_netlist(job, gate, work, "gate")
     top = job["top"]
+    if job.get("induction") == "registers":
+        register_induction(job, work, top, start, args.expect)
     (work / "blacklist.txt").write_text("".join(name + "_n\n" for name in job.get("unpaired", [])))
 
     # BOUNDED SEARCH FROM A START OF ZEROS
