@@ -321,7 +321,8 @@ and three survivors::
     note: survivor 11 (all): rtl/sram_64x64.sv:15: 'enable & ~write' stuck at 1, in the logic of u_steering.u_ram.read_data
     note: survivor 104 (control): rtl/steering_scan.sv:460: u_scan.form_valid stuck at 1 as the condition of 'if (form_valid) begin', in the logic of u_scan.recip_shift
     note: survivor 110 (control): rtl/update_engine.sv:1988: u_engine.peak_first is never reset
- ``unit-io`` and ``unit-engine`` were not rerun, since no RTL
+
+``unit-io`` and ``unit-engine`` were not rerun, since no RTL
 changed. In the four-state simulator (``make bench-four-state``) the appended run checks
 every beat and prints BENCH PASS, but exits 1 on the engine's three lane-plan assertions
 at 21.3 and 29.8 ns, before the power-on reset. The plain configuration, malformed and
@@ -434,3 +435,154 @@ Commands::
     make mutant-proofs-fault
     python3 tests/mutants/prove.py tests/mutants/104 --work build/mutants/104
     python3 tests/mutants/prove.py JOB --work build/mutants/110_seq1    (110 with "induction_steps": 1)
+
+Release 2.2: survivors 11, 104 and 110 settled
+-----------------------------------------------
+
+Mutants 11 and 104 are now killed by unit bench cases, and 110 is proved equal to the
+RTL at the ports of the update engine. No RTL was changed.
+
+====== ================== ===================================== =================================== ======
+Mutant Unit               Result                                Check                               Time
+====== ================== ===================================== =================================== ======
+11     ``steering_store`` killed, seed 1 fails at 2,319 ns      ``make unit-io``                    29 s
+104    ``steering_scan``  killed by the tight run               ``make unit-scan``                  8 s
+110    ``update_engine``  EQUAL, one step from equal registers  ``make mutant-proofs``              41 s
+====== ================== ===================================== =================================== ======
+
+The times are for the whole target from an empty build folder, with the build of the
+bench (``unit-io`` runs all five I/O benches). The kill evidence is
+``make mutant-tests-fault`` (27 s): for each of 11 and 104 it runs the bench
+on the RTL, where it must pass, and on a copy patched with ``tests/mutants/NUMBER/mutant.patch``,
+where it must fail with the message named in ``tests/mutants/NUMBER/kill``.
+``make mutant-proofs-fault`` (45 s) shows both proof methods refusing a copy that differs.
+
+**11, read enable of the steering macro.** The steering store's bench checked the read
+data only in the cycle that each read comes due. It now checks every cycle: between
+reads the register must hold the last word read, whatever is written meanwhile. The
+random sequence writes a burst after every burst of reads, and the bench ends with a
+directed case that reads one word and then writes it and its neighbour with the
+complement. The mutant drives each written word through the macro's output, so the
+first write after a read burst fails::
+
+    2318.97 ns: ERROR read data changed to cf5e8ff677ea77a0 with no read, expected 566df998835b1b9d held
+
+**104, shift of y for the reciprocal.** The scan has a unit bench of its own now
+(``tests/unit/scan``). The bench stands in the engine's place: it offers final states,
+reserves and issues the column and quadratic ops, returns the lanes' quadratic terms
+three cycles after each op and the reciprocal four cycles after it is taken, and models
+the steering store. Every power is checked against ``arith.scan_detail`` of the model,
+with final states from 16 updates of each gate. Rows of y, terms and reciprocals are
+noise outside their own cycles.
+
+Its schedule keeps to these rules:
+
+* a vector's column ops start once its elements are loaded, and its last column op comes
+  7 to 11 cycles after the reservation of its quadratic ops and 19 or more after the
+  first word;
+* the two quadratic ops lie in the eight cycles from five after the last column op;
+* the next vector's last column op comes after this vector's second quadratic op, which is
+  the scan's own assertion (``rtl/steering_scan.sv``, checked in the bench);
+* the engine's chain takes the reciprocal for one cycle at most once in 13 cycles.
+
+We call the margin the number of cycles from a vector's reciprocal return to the next
+vector's first quadratic op. The mutant reloads ``recip_shift`` from the form in every
+cycle, and the form takes the next vector's shift at that op, so the mutant gives a wrong
+exponent when the margin is -2 or less and the two shifts of y differ. The RTL takes the
+reciprocal's context when the form completes and keeps it until the next form completes,
+which these rules put after the return, so it passes at every margin they allow.
+
+The ``tight`` run alternates two kinds of vector. An even vector places its quadratic
+ops at the end of their window, and the odd vector after it ends its column ops in the
+next cycle and issues its own at once. The margin is -2 or less at all 48 such pairs and
+-3 at the least, and 24 of the pairs change the shift of y. The bench fails the run if the margin does not reach -2.
+The random runs reach -1, 1 and 0. On the mutant the tight run fails at the first power
+beat, while the three random runs pass::
+
+    cycle 62: ERROR power beat 0: 472b030046c8a980 last 0, expected 472b03004748a980 last 0
+
+**110, reset of the first-peak flag.** The induction of release 2.1 left ``peak_first``
+out of its pairs, so nothing tied the two flags together, and the 52 bits of the peak
+register that reads the flag stayed unproved. The invariant is now stated over register
+states: every register holds the same value in both copies, ``peak_first`` included,
+where the reset copy's value is the one behind the mux that ``async2sync`` puts at its
+output. Only that mux differs, and its output differs only while ``rst_n`` is low.
+
+* ``tests/mutants/registers.py`` cuts every register of each side into a state input and
+  a next-state output, and names a register behind a reset mux after the mux, so that
+  the two sides have the same 311 registers.
+* Both sides then read the same states and inputs, and one step compares their outputs
+  and next states. Yosys merges the logic that they share, and ABC's ``iprove`` decides
+  the 4,928 AND nodes left in 0.08 s: UNSATISFIABLE.
+* A start of zeros satisfies the invariant, so the copies are equal at the engine's ports
+  in every cycle.
+
+The step holds because the flag's only reader, the peak register, loads only with
+``peak_load``, which needs ``post_active``, and ``post_start`` is low while ``rst_n`` is low,
+so the flag's next state is the same on both sides. As in the other proofs, the reset
+is modelled as ``async2sync`` does and ``scan_en`` is held at 0. A copy whose
+``peak_first`` is never set (``tests/mutants/110/stuck_at_0.patch``) is refused::
+
+    PASS 110/mutant.patch: EQUAL at the ports of update_engine: one step from 311 equal registers keeps them equal, from a start of zeros (40 s)
+    PASS 110/stuck_at_0.patch: NOT PROVED, a step from equal registers can part them (38 s)
+
+As a cross-check we ran Yosys's ``equiv_struct`` and ``equiv_simple`` on the same cut
+sides by hand. With the flag's output unpaired it proved all 17,969 pairs in 263 s, and
+with it paired that output was the one pair left unproved. This run is not kept as a
+job.
+
+Block level
+~~~~~~~~~~~
+
+The unit cases kill 11 and 104 at their units' ports. At the block's ports both stay
+unseen, and sign-off's mutant check runs the block's bench alone, so a draw that picks
+them will still list them as survivors. A unit bench cannot be an ``[[extra_bench]]``,
+which must have the same top.
+
+* 11: the argument of the earlier sections stands. Table writes and scan reads never meet
+  in the block.
+* 104: the engine decides a vector's first state word only when the ops of the word
+  before it are four cycles ahead or less. The next vector's sixteen column ops, and the
+  two quadratic ops of the vector before it, all come after that, so the margin stays
+  well above -2. The engine's bench now prints it (``FIGURE recip_margin``), 8 cycles in
+  all twelve runs of ``make unit-engine``. A probe bound into the scan of the locked
+  bench, built outside the project and not kept, gave 8 over the 13,893 vector pairs of
+  the twelve runs.
+
+Sign-off's draw on the present RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran sign-off's mutant check once on this branch (``--only mutants -j 3``, 409 s). It
+passes, 2 of 2 items, with 27 of 30 caught and one proved equivalent in the whole draw,
+and 18 of 20 caught, one equivalent and one set aside by rule in the control draw. The
+draw renumbers two of the three survivors (103 is our 104, 106 is our 110) and adds two
+new ones in the whole draw::
+
+    note: survivor 7 (all): rtl/state_bank.sv:107: u_bank3.read_rank is never reset
+    note: survivor 9 (all): rtl/exponent_store.sv:48: 'write_gate == 8'(g)' inverted in 'write_valid && (write_gate == 8'(g))', in the logic of u_exponent.row_enable
+    note: survivor 11 (all): rtl/sram_64x64.sv:15: 'enable & ~write' stuck at 1, in the logic of u_steering.u_ram.read_data
+    note: survivor 103 (control): rtl/steering_scan.sv:471: u_scan.form_valid stuck at 1 as the condition of 'if (form_valid) begin', in the logic of u_scan.recip_shift
+    note: survivor 106 (control): rtl/update_engine.sv:1998: u_engine.peak_first is never reset
+
+11, 103 and 106 are still listed, as expected, since the check runs only the block's
+bench and proves nothing at a unit's ports. Survivors 7 and 9 were not looked at here
+and stay open.
+
+Other findings
+~~~~~~~~~~~~~~
+
+* The patch of 104 no longer applied once the scan's registers moved to the coarse-gated
+  clock. On the release 2.1 tree (``ef2cab3``) one of its two hunks fails, so
+  ``make mutant-proofs`` gave "the patch does not apply" for 104 there. It is remade on
+  the present RTL with the same change.
+* The unit job of 104 (``tests/mutants/104``) on the present RTL reaches 6 cycles of the
+  bounded search in 600 s with no difference, against cycle 8 in 85 s before the coarse
+  gate. Job 11 is still NOT EQUAL in cycle 3. Neither is in ``MUTANT_PROOFS`` now.
+
+Commands::
+
+    make unit-io unit-engine unit-scan
+    make mutant-tests-fault mutant-proofs mutant-proofs-fault
+    signoff run signoff/capon_bf.toml --only mutants --out build/signoff_mut -j 3
+    make mutant-proofs MUTANT_PROOFS="11 104" MUTANT_DIR=build/mutants_unit
+    make bench BENCH_DIR=(a folder outside the project) BENCH_FILES="tb/capon_bf_tb.sv (the margin probe)"
