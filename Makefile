@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/capon_bf.toml
 
-.PHONY: all ci model-test vectors-check unit-io unit-engine mutant-proofs mutant-proofs-fault signoff-ci signoff-early signoff clean
+.PHONY: all ci model-test vectors-check unit-io unit-engine unit-scan mutant-tests-fault mutant-proofs mutant-proofs-fault \
+	signoff-ci signoff-early signoff clean
 
 all: place
 
@@ -37,11 +38,24 @@ unit-io:
 unit-engine:
 	sh tests/unit/engine/run.sh
 
-# MUTANT PROOFS
-# Each survivor of the sign-off draw is proved equal to the RTL at the ports of its
-# unit, from a patched copy (tests/mutants/NUMBER). Only a finished proof passes.
-MUTANT_PROOFS ?= 11 104 110
+unit-scan:
+	sh tests/unit/scan/run.sh
+
+# MUTANT SURVIVORS
+# Survivors of the sign-off draw that no bench run catches. Those in MUTANT_TESTS are
+# killed by a unit bench case: the bench named in tests/mutants/NUMBER/kill must pass on
+# the RTL and fail on a patched copy. Those in MUTANT_PROOFS are proved equal to the RTL
+# at the ports of their unit from a patched copy, and only a finished proof passes.
+MUTANT_TESTS ?= 11 104
+MUTANT_PROOFS ?= 110
 MUTANT_DIR ?= build/mutants
+
+mutant-tests-fault:
+	@status=0; \
+	for mutant in $(MUTANT_TESTS); do \
+	  sh tests/mutants/kill.sh $$mutant $(MUTANT_DIR)/kill_$$mutant || status=1; \
+	done; \
+	test $$status -eq 0
 
 mutant-proofs:
 	@status=0; \
@@ -50,10 +64,16 @@ mutant-proofs:
 	done; \
 	test $$status -eq 0
 
-# recip_shift never loaded changes the exponent of every power, and the job must find it
+# recip_shift never loaded changes the exponent of every power, and the bounded search
+# must find it. peak_first never set changes the first peak of every update, and the
+# step from equal registers must fail on it.
 mutant-proofs-fault:
+	@status=0; \
 	$(PYTHON) tests/mutants/prove.py tests/mutants/104 --patch stuck_at_0.patch --expect different \
-	  --work $(MUTANT_DIR)/104_stuck_at_0
+	  --work $(MUTANT_DIR)/104_stuck_at_0 || status=1; \
+	$(PYTHON) tests/mutants/prove.py tests/mutants/110 --patch stuck_at_0.patch --expect unproved \
+	  --work $(MUTANT_DIR)/110_stuck_at_0 || status=1; \
+	test $$status -eq 0
 
 # SIGN-OFF
 # Function checks on the sources, as every landing runs them. In CI they share the
