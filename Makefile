@@ -114,6 +114,7 @@ signoff: layout power-sources handoff
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
 CI_STEPS ?= model-test vectors-check unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
+	unit-scan mutant-tests-fault mutant-proofs mutant-proofs-fault \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
 CI_BACKGROUND ?= ci-place
 
