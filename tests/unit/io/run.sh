@@ -43,11 +43,12 @@ bench() {
 }
 
 cd "$root"
-for name in ${BENCHES:-input_fifo_tb packet_parser_tb state_bank_tb steering_store_tb output_stream_tb}; do
+for name in ${BENCHES:-input_fifo_tb packet_parser_tb state_bank_tb exponent_store_tb steering_store_tb output_stream_tb}; do
     case $name in
         input_fifo_tb)     bench $name $rtl/input_fifo.sv tests/unit/io/sync_cell_late.sv $rtl/reset_sync.sv $rtl/clock_gate.sv ;;
         packet_parser_tb)  bench $name $rtl/packet_parser.sv $rtl/config_regs.sv $rtl/clock_gate.sv ;;
         state_bank_tb)     bench $name $rtl/state_bank.sv $rtl/sram_512x64.sv $rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" ;;
+        exponent_store_tb) bench $name $rtl/exponent_store.sv $rtl/clock_gate.sv ;;
         steering_store_tb) bench $name $rtl/steering_store.sv $rtl/sram_64x64.sv $rtl/clock_gate.sv "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_1P_64x64_c2_bm_bist.v" ;;
         output_stream_tb)  bench $name $rtl/output_stream.sv $rtl/clock_gate.sv ;;
     esac

@@ -140,6 +140,35 @@ module state_bank_tb;
         issue(1'b0, 0, 1'b0, 0);
         repeat (5) @(posedge clk);
 
+        // RESET WITH AN ODD READ GATE
+        // Read data shows a rank in every cycle, and both rank selects reset to rank 0.
+        // Each rank holds a different last read, and read_gate stays odd through the
+        // reset with the clock running, as the engine may leave it. After the release
+        // the data must come from rank 0 for two cycles and from rank 1 in the third.
+        issue(1'b0, 0, 1'b1, 0);
+        issue(1'b0, 0, 1'b1, 4);
+        write_data = ~reference[0];
+        issue(1'b1, 4, 1'b0, 0);
+        issue(1'b1, 0, 1'b0, 0);
+        issue(1'b0, 4, 1'b0, 0);
+        repeat (5) @(posedge clk);
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        for (int i = 1; i <= 3; i++) begin
+            logic [63:0] expected;
+            @(posedge clk);
+            #0.5;
+            expected = (i < 3) ? reference[0] : reference[4];
+            if (read_data !== expected) begin
+                fail($sformatf("read data %h in cycle %0d after reset, expected %h from rank %0d",
+                               read_data, i, expected, (i < 3) ? 0 : 1));
+            end
+        end
+        issue(1'b0, 0, 1'b0, 0);
+        repeat (5) @(posedge clk);
+
         $display("reads checked %0d", reads_checked);
         if (reads_checked < 50000) begin
             fail("too few reads checked");
