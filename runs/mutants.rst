@@ -565,8 +565,97 @@ new ones in the whole draw::
     note: survivor 106 (control): rtl/update_engine.sv:1998: u_engine.peak_first is never reset
 
 11, 103 and 106 are still listed, as expected, since the check runs only the block's
-bench and proves nothing at a unit's ports. Survivors 7 and 9 were not looked at here
-and stay open.
+bench and proves nothing at a unit's ports. Survivors 7 and 9 are answered below.
+
+Survivors 7 and 9
+~~~~~~~~~~~~~~~~~
+
+Both mutants change what their unit shows at its ports, so each is now killed by a
+unit bench case. Only 9 can also reach the block's ports. No RTL was changed.
+
+====== ================== ===================================== =================================== ======
+Mutant Unit               Result                                Check                               Time
+====== ================== ===================================== =================================== ======
+7      ``state_bank``     killed, seed 1 fails at 539,122 ns    ``make unit-io``                    10 s
+9      ``exponent_store`` killed, seed 1 fails at 5,485 ns      ``make unit-io``                    27 s
+====== ================== ===================================== =================================== ======
+
+The times are those of ``make mutant-tests-fault`` for each mutant, the bench built and
+run on the RTL and on the patched copy. ``make unit-io`` now runs six benches in 46 s
+from an empty build folder, and ``make mutant-tests-fault`` takes 59 s for 7, 9, 11
+and 104. We checked both patches against sign-off's mutated netlist. In mutant 9 the
+inverted compare is the one of the registered write gate with 127, so the patch inverts
+the compare for ``g == 127`` alone.
+
+**7, reset of the rank select.** ``read_rank`` copies ``read_gate[0]`` in every cycle,
+and ``mux_rank`` takes it one cycle later. Without its reset the register goes on
+loading while ``rst_n`` is low and the clock runs. If the read gate is odd then,
+``mux_rank`` selects rank 1 at the first edge after the release, and the read register
+shows rank 1's held output at the second edge instead of rank 0's. No read is due in
+that cycle. Sign-off counts an output in every cycle, though, and the RTL resets both
+selects to rank 0, so the state bank bench now checks it. It ends with a directed case:
+
+* gate 0 and gate 1 (one word in each rank) are written with a word and its complement,
+  and both are read, so that the two macros hold different outputs;
+* ``read_gate`` is left odd with no read, and ``rst_n`` is low for three cycles with the
+  clock running;
+* after the release the read data must come from rank 0 for two cycles and from rank 1
+  in the third.
+
+Seeds 1 to 3 pass on the RTL. On the mutant seed 1 fails in the second cycle, and the
+run stops there::
+
+    539121.77 ns: ERROR read data 07d55307faef0e43 in cycle 2 after reset, expected f82aacf80510f1bc from rank 0
+
+At the block's ports the mutant is not seen, by the following argument, which is not a
+proof. The engine's ``state_read_gate`` has no reset and loads only with a read, so
+after a core reset in mid-run it can hold an odd gate, and the differing cycle does
+occur in the block. The engine takes ``state_read_data`` only in cycles timed from one
+of its own reads: the hold register and the first op of a word with ``land_valid``, and
+the post unit's loads of a chain's words. ``state_read_valid`` is reset, so the first
+read after the release reaches the bank's command registers at the second edge and
+lands in the read register at the fourth, two edges after the one that differs. The
+locked bench cannot see the mutant for the same reason, and no bench case could, so a
+draw that picks 7 will list it as a survivor.
+
+**9, row enable of gate 127.** Every write to another gate also lands in row 127, and
+a write to gate 127 does not, so row 127 holds the last exponent written to any other
+gate. The exponent store now has a unit bench (``tests/unit/io/exponent_store_tb.sv``,
+run by ``make unit-io``). It checks the read register in every cycle against a model of
+the 256 rows, in which a read of the row being written returns the old value. It
+reads every row after reset, writes each gate once in order and reads them back, then
+runs eight rounds of the engine's order (gate g read while gate g - 1 is written) and of
+random reads and writes, with a reset after the fourth round. Every gate must be read at
+least 20 times. The ordered values are ``7g + g/32 + 3`` modulo 32, which differ between
+neighbours and between gates g and g + 128. A first version wrote ``7g + 3``, which gives
+gates 127 and 255 the same value, and the read-back passed on the mutant. Seeds 1 to 3
+pass on the RTL, and on the mutant the read-back fails::
+
+    5484.69 ns: ERROR read of gate 127 gave 3, expected 31
+
+At the block's ports the mutant changes the powers of gate 127 whenever that gate is in
+use and the last exponent written before its read differs from its own. Only
+``full_gates`` has more than 127 gates, and there the exponents of all gates move
+together. A probe in a copy of the exponent store, built outside the project, saw 15
+reads of gate 127 in that run, with row 127 the same on both sides at every one.
+
+We generated a case outside the project from the model: a dwell of 128 gates at
+lambda 24576 (0.75) and delta 4000, with one echo per gate as in ``full_gates``, in
+which gate 127 receives zero samples. Gate 127's exponent then stays at 0 while the
+others rise to 4, and all 15 reads differ. The RTL passes the case (1,024 beats, 3.2 s)
+and the mutant fails it at gate 127's first beat::
+
+    BENCH FAIL test=gate127 seed=1 at 873113.236 ns: output beat 1016 (expected word 1016) is 42a0590042a05900 last 0, expected 40a0590040a05900 last 0
+
+The case was not added. The bench and the twelve runs' own cases are locked, and every
+run has its slot. It could be appended to ``full_gates`` (``+append=``), as other cases
+are, with the run list in ``design.json`` and ``BENCH_RUNS``, the scenario in
+``model/gen_vectors.py`` and its files in ``tests/cases``, none of which the lock
+compares. That would add about 3 s to the bench runs. Until then a draw that picks 9
+lists it as a survivor.
+
+Not run for this answer: a whole sign-off or the mutants check on this branch, and
+``unit-engine`` and ``unit-scan``, since no file that they read changed.
 
 Other findings
 ~~~~~~~~~~~~~~
@@ -585,4 +674,7 @@ Commands::
     make mutant-tests-fault mutant-proofs mutant-proofs-fault
     signoff run signoff/capon_bf.toml --only mutants --out build/signoff_mut -j 3
     make mutant-proofs MUTANT_PROOFS="11 104" MUTANT_DIR=build/mutants_unit
+    make unit-io mutant-tests-fault
+    make bench BENCH_DIR=(a folder outside the project) BENCH_RTL="(design.json's files, the exponent store with a probe or patched)" BENCH_RUNS=test=full_gates
+    (that bench) +test=gate127 +period_ns=8.51, run from a folder that holds the generated case under tests/cases
     make bench BENCH_DIR=(a folder outside the project) BENCH_FILES="tb/capon_bf_tb.sv (the margin probe)"
