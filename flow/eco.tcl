@@ -115,6 +115,42 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   if {[lindex $best 1] ne $sizes} {
     incr trimmed
   }
+
+  # A pin still late, or within the late limit, moves its tap up the tree. The
+  # new offset is taken as the old one less the arrival gained at the tap; the
+  # wire to the new tap is not yet routed, so the move aims at the far side of
+  # the band. The steering macro, aimed 0.116 ns early at the tree, came out
+  # 0.200 ns late (run 51).
+  set late_limit 0.03          ;# ns ahead of the earliest read register
+  set retap_aim 0.18           ;# ns ahead, from the arrivals at the taps
+  set offset [lindex $best 0]
+  set head [lindex $buffers end]
+  set tap_pin [lindex [input_pins $head] 0]
+  if {$offset > -$late_limit} {
+    set tap_net [$tap_pin getNet]
+    set tap_arrival [arrival [driver_of $tap_net]]
+    set chosen {}
+    foreach entry [lrange [clock_ancestors_of_net $tap_net] 1 end] {
+      lassign $entry net driver
+      if {[llength [$net getITerms]] - 1 >= 8} {
+        continue
+      }
+      set predicted [expr {$offset - ($tap_arrival - [arrival $driver])}]
+      if {$predicted < -0.25} {
+        break
+      }
+      if {$chosen eq {} || abs($predicted + $retap_aim) < abs([lindex $chosen 1] + $retap_aim)} {
+        set chosen [list $net $predicted]
+      }
+    }
+    if {$chosen ne {}} {
+      $tap_pin disconnect
+      $tap_pin connect [lindex $chosen 0]
+      incr trimmed
+      utl::info FLW 975 [format "%s clock tap moved up from %s to %s, %+.3f ns from its earliest read register by the tap arrivals" \
+        [$macro getName] [$tap_net getName] [[lindex $chosen 0] getName] [lindex $chosen 1]]
+    }
+  }
   utl::info FLW 974 [format "%s clock %+.3f -> %+.3f ns from its earliest read register, %s -> %s" \
     [$macro getName] $offset [lindex $best 0] [join $sizes /] [join [lindex $best 1] /]]
 }

@@ -96,6 +96,24 @@ proc clock_ancestors {register} {
   return $found
 }
 
+# Nets from a clock net up through its buffers, each with its driver
+proc clock_ancestors_of_net {net} {
+  set found {}
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    lappend found [list $net $driver]
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[lindex [input_pins $inst] 0] getNet]
+  }
+  return $found
+}
+
 proc earliest_arrival {registers} {
   return [tcl::mathfunc::min {*}[lmap register $registers {arrival [clock_pin $register]}]]
 }

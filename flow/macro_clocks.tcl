@@ -9,10 +9,14 @@ set leaf_cells {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}   ;# strongest first
 set aim 0.13                  ;# ns ahead of the earliest read register
 set band 0.06                 ;# ns either side of the aim
 set window 0.2                ;# ns, the earliest that the flow accepts
+# A pin that the tree put less than 0.06 ns ahead came out late once routed: the
+# steering macro's -0.052 and -0.042 ns became +0.051 and +0.097 ns (runs 46 and
+# 49). Such a trial is taken only where no other lies between the two limits.
+set late_limit 0.06           ;# ns ahead of the earliest read register
 set read_depth 3              ;# gates between DOUT and a read register, the rank mux and its buffers
 set fanout_limit 8            ;# the library's, on clock nets too
 set tap_reach 200.0           ;# um from the macro clock pin to the driver of its tap
-set far_penalty 0.1           ;# ns counted against a tap beyond that reach
+set far_penalty 1.0           ;# ns counted against a tap beyond that reach
 # The bank channels and their mouths come from flow/bank_channels.tcl, sourced before this
 set keepout 5.0               ;# um, as along the pin edges in the floorplan
 
@@ -41,12 +45,30 @@ foreach macro $macros {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
   # A tap must have room for one more load. A tap whose driver is far from the
-  # pin, counted through the channel mouth, is taken only where it comes closer
-  # to the aim than every near one by the far penalty: in run 28 such taps gave
-  # the macro clock wires of 0.3 pF, 0.4 ns slews and, once routed, clocks up to
-  # 0.2 ns later than their placed estimate.
+  # pin, counted through the channel mouth, is taken only where no near one is
+  # left: in run 28 such taps gave the macro clock wires of 0.3 pF, 0.4 ns slews
+  # and, once routed, clocks up to 0.2 ns later than their placed estimate, and
+  # in run 51 a tap 433 um away, aimed 0.116 ns early, came out 0.200 ns late.
+  # Registers near the pin on the same branch as the read registers offer their
+  # taps too: a strip of read registers can hang on few leaves, whose ancestors
+  # were all too late or too early for the steering macro (runs 46 and 49).
+  set roots [lsort -unique [lmap register $registers {lindex [clock_ancestors $register] end 0}]]
+  set tap_registers $registers
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getType] eq "BLOCK" || [$inst findITerm GCLK] ne "NULL" || [clock_pin $inst] eq "NULL"} {
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {abs($inst_x / double($dbu) - $x) + abs($inst_y / double($dbu) - $y) > $tap_reach} {
+      continue
+    }
+    if {[lindex [clock_ancestors $inst] end 0] in $roots} {
+      lappend tap_registers $inst
+    }
+  }
   set candidates [dict create]
-  foreach register $registers {
+  foreach register [lsort -unique $tap_registers] {
     foreach entry [clock_ancestors $register] {
       lassign $entry net driver
       if {[llength [$net getITerms]] - 1 >= $fanout_limit} {
@@ -54,8 +76,14 @@ foreach macro $macros {
       }
       lassign [$driver getAvgXY] found driver_x driver_y
       set reach [expr {abs($driver_x / double($dbu) - $x) + abs($driver_y / double($dbu) - $y)}]
+      # A wire between a channel and the outside runs through the channel's mouth,
+      # either way. The placed estimate does not see that detour: a tap in bank 3's
+      # channel, 433 um from the steering macro's pin in a straight line, came
+      # out 0.2 ns later once routed (run 51).
       foreach channel $channels {
-        if {[inside $channel [expr {$x * $dbu}] [expr {$y * $dbu}]] && ![inside $channel $driver_x $driver_y]} {
+        set pin_inside [inside $channel [expr {$x * $dbu}] [expr {$y * $dbu}]]
+        set driver_inside [inside $channel $driver_x $driver_y]
+        if {$pin_inside != $driver_inside} {
           set reach [expr {[through_mouth $channel $driver_x $driver_y [expr {$x * $dbu}] [expr {$y * $dbu}]] / double($dbu)}]
         }
       }
@@ -112,7 +140,7 @@ foreach macro $macros {
         $buffer swapMaster [[ord::get_db] findMaster $cell]
         estimate_parasitics -placement
         set offset [expr {[arrival $pin] - [earliest_arrival $registers]}]
-        set score [expr {abs($offset + $aim) + $far * $far_penalty}]
+        set score [expr {abs($offset + $aim) + $far * $far_penalty + ($offset > -$late_limit || $offset < -$window ? 0.5 : 0.0)}]
         if {$offset <= 0 && ($best eq "" || $score < [lindex $best 4])} {
           set best [list $offset $net $cell $stages $score]
         }
