@@ -414,19 +414,21 @@ get buffer trees of their own.
 
 A bank channel opens only to the spine, because the die margin beside the macros is closed
 to routing. Before the tree is built, each channel gets one buffer at its mouth that
-drives every ``clk_core`` pin of the channel, so that the builder balances the root
-through it and no tree net runs round through a mouth. In release 2.0 these buffers came
-after the tree, on 22 nets, and added up to 0.05 ns of skew. The coarse clock gates of
-release 2.1 stand in the tree like the fine ones, and the builder balances the rest of the
-tree against the branches behind them.
+drives every ``clk_core`` pin of the channel, the clock pins of its two macros included,
+so that the builder balances the root through it and no tree net runs round through a
+mouth. In release 2.0 these buffers came after the tree, on 22 nets, and added up to
+0.05 ns of skew. The coarse clock gates of release 2.1 stand in the tree like the fine
+ones, and the builder balances the rest of the tree against the branches behind them. A gated
+tree's root buffer that stands more than 40 um from its gate is placed beside it.
 
 Each macro clock pin then gets a buffer of its own at the pin edge. It is hung on a clock
 net above the macro's read registers, preferring taps within 200 um of the pin counted
 through the mouth, so that it arrives about 0.13 ns before the earliest of them. That is the
 middle of the band of 0 to 0.25 ns that the clock report allows. Where no tap lands within
-0.06 ns of the aim, a second buffer adds one stage. The ECO sizes these buffers again on the
-extracted wires. After the tree the constraints are read again with the propagated
-clocks, and setup and hold are repaired.
+0.06 ns of the aim, a second buffer adds one stage. The leaf that the builder gave the pin
+is then removed. The ECO sizes these buffers again on the extracted wires. After the tree
+the constraints are read again with the propagated clocks, and setup and hold are
+repaired.
 
 Scan
 ----

@@ -7,18 +7,23 @@ set dbu [$block getDbUnitsPerMicron]
 # mouth before the tree is built, so that the tree builder balances the root
 # against the delay behind it. Built after balancing, as in release 2.0, such
 # buffers added up to two levels and 0.05 ns of skew.
+# The clock pins of the two macros on the channel's edges join the branch too.
+# Left on the root, each got a leaf of the main tree deep in the channel, which
+# drove nothing once macro_clocks.tcl had moved the pin to its tap, and in run 43
+# the two of bank 3 kept a tree net of 1,712 um routed through the mouth.
 set mouth_inset 10.0          ;# um from the mouth into the channel
+set edge_margin 5.0           ;# um beyond the channel's edges, where the macro pins lie
 set root [[$block findBTerm clk_core] getNet]
 set index 0
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1 mouth_x
   set loads {}
   foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
+    if {![$iterm isInputSignal]} {
       continue
     }
     lassign [$iterm getAvgXY] found x y
-    if {[inside $channel $x $y]} {
+    if {[inside [list $x0 [expr {$y0 - $edge_margin * $dbu}] $x1 [expr {$y1 + $edge_margin * $dbu}]] $x $y]} {
       lappend loads $iterm
     }
   }

@@ -96,6 +96,26 @@ proc clock_ancestors {register} {
   return $found
 }
 
+# Takes out the buffers of a clock net that drives nothing, and those above it
+# that are left with nothing; returns their names
+proc remove_unloaded_buffers {net} {
+  set removed {}
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0
+         && [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] == 0} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set above [[lindex [input_pins $inst] 0] getNet]
+    lappend removed [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+  return $removed
+}
+
 proc earliest_arrival {registers} {
   return [tcl::mathfunc::min {*}[lmap register $registers {arrival [clock_pin $register]}]]
 }

@@ -26,6 +26,7 @@ source $::env(FLOW_DIR)/macro_clock_paths.tcl
 set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
   [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]}}]]
 set report {}
+set removed {}
 foreach macro $macros {
   set pin [clock_pin $macro]
   set registers [read_registers $macro $read_depth]
@@ -65,6 +66,7 @@ foreach macro $macros {
   # Latest tap first
   set ordered [lsort -real -decreasing -index 2 [lmap {name entry} $candidates {list $name {*}$entry}]]
 
+  set first_net [$pin getNet]
   set buffer_name "[regsub -all {[^A-Za-z0-9]+} [$macro getName] _]_clock"
   insert_buffer -buffer_cell [lindex $leaf_cells 0] -load_pins [list [pin_name $pin]] -location [list $x $y] \
     -buffer_name $buffer_name -net_name "${buffer_name}_net"
@@ -143,6 +145,11 @@ foreach macro $macros {
   } else {
     set chosen "its first net"
   }
+  # The tree builder gave the macro pin a leaf of its own, which drives nothing
+  # once the pin hangs on another tap.
+  foreach name [remove_unloaded_buffers $first_net] {
+    lappend removed $name
+  }
   estimate_parasitics -placement
   set after [arrival $pin]
   set target [earliest_arrival $registers]
@@ -156,3 +163,4 @@ foreach macro $macros {
 foreach line $report {
   utl::info FLW 953 $line
 }
+utl::info FLW 954 "[llength $removed] clock buffers left without loads removed: [join $removed {, }]"

@@ -24,6 +24,39 @@ foreach net [$block getNets] {
   utl::info FLW 955 "[llength $moved] clock pins of [$net getName] moved behind a buffer of their own."
 }
 
+# CLOCK GATE ROOTS
+# The tree builder places the root buffer of a gated tree among the gate's
+# loads. A gate of drive 1 into a buf_16 95 um away reached 0.22 ns at the slow
+# corner, over the clock bar, and 0.15 ns at 40 um, so a root farther off than
+# that is placed beside its gate and left to the legalizer.
+set gate_reach 40.0           ;# um
+set dbu [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm GCLK]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [[$output getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  if {![string match sg13g2_buf_* [[$root getMaster] getName]] || [$root isFixed]} {
+    continue
+  }
+  lassign [$output getAvgXY] found gate_x gate_y
+  lassign [[lindex $loads 0] getAvgXY] found root_x root_y
+  if {abs($root_x - $gate_x) + abs($root_y - $gate_y) <= $gate_reach * $dbu} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  $root setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+  incr moved
+}
+estimate_parasitics -placement
+utl::info FLW 957 "$moved clock gate roots placed beside their gates."
+
 source $::env(FLOW_DIR)/bank_channels.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 
