@@ -11,9 +11,13 @@ flow_setting = $(shell sed -n 's/^export $(1) = //p' flow/config.mk)
 # The tree's cells (CTS_BUF_LIST, flow/config.mk) are passed as its list; the first
 # drives the sink clusters and the last the root, and inverters are left out.
 cts_buffers = $(call flow_setting,CTS_BUF_LIST)
+# The builder aims at the clock slew bar of the constraints by its placed estimates,
+# and the routed tree of a release 2.2 trial came out at up to 0.211 ns on a 0.2 ns
+# aim, so it aims at 85 % of the bar.
+cts_slew_aim = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/flow.sdc | awk '{print $$1 * 0.85}')
 export CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
                   -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15 \
-                  -distance_between_buffers $(call flow_setting,CTS_BUF_DISTANCE) \
+                  -max_slew $(cts_slew_aim) -distance_between_buffers $(call flow_setting,CTS_BUF_DISTANCE) \
                   -buf_list {$(cts_buffers)} -sink_clustering_buffer $(firstword $(cts_buffers)) \
                   -root_buf $(lastword $(cts_buffers)) -no_inverters
 
