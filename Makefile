@@ -70,7 +70,7 @@ signoff-early: ci-place
 # layout. Every step runs even when one before it fails; only SIGNOFF PASS and all
 # checks passing give exit 0.
 SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-state latency \
-	check-floorplan utilization clock-report timing-report power-sources check-layout-checks
+	check-floorplan utilization clock-report timing-report slew-report power-sources check-layout-checks
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=

@@ -172,20 +172,32 @@ timing-report: parasitics
 	test $$failed -eq 0
 
 # SLEW AGAINST THE DESIGN'S TRANSITION BARS
-# The final layout, extracted as sign-off extracts it, at the slow corner in
-# func mode. The bars default to those of the constraints, and can be given
-# apart to read an older layout against them.
-SLEW_REPORT = $(FLOW_WORK)/slew_report.log
-SLEW_DATA_BAR ?= $(shell sed -n 's/^set_max_transition \([0-9.]*\) \[current_design\].*/\1/p' constraints/func.sdc)
-SLEW_CLOCK_BAR ?= $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/func.sdc)
+# The final layout, extracted as sign-off extracts it, in every mode at every
+# corner. The bars are read from each mode's constraints, and can be given apart
+# to read an older layout against other bars.
+SLEW_REPORT = $(FLOW_WORK)/slew
+SLEW_MODES = func shift capture
+SLEW_CORNERS = slow typ fast
+slew_bar = $(or $(2),$$(sed -n 's/^set_max_transition \([0-9.]*\) $(1).*/\1/p' constraints/$$mode.sdc))
 
 slew-report: parasitics
-	@test -n "$(SLEW_DATA_BAR)" -a -n "$(SLEW_CLOCK_BAR)" || { echo "slew-report: no transition bars in constraints/func.sdc"; exit 1; }
-	@FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/slow.spef \
-	  FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc SLEW_DATA_BAR=$(SLEW_DATA_BAR) SLEW_CLOCK_BAR=$(SLEW_CLOCK_BAR) \
-	  $(FLOW_BATCH) flow/slew_report.tcl > $(SLEW_REPORT) 2>&1; status=$$?; \
-	  grep -vE '^(\[|read |generated-by)' $(SLEW_REPORT); \
-	  test $$status -eq 0 || { echo "slew-report: failed (exit $$status)"; exit 1; }
+	@mkdir -p $(SLEW_REPORT); rm -f $(SLEW_REPORT)/*.log; failed=0; \
+	printf 'SLEW %-8s %-6s %-6s %8s %8s %8s %8s  %s\n' mode corner kind pins "bar (ns)" over nets "worst (ns) at"; \
+	for mode in $(SLEW_MODES); do \
+	  data_bar=$(call slew_bar,\[current_design\],$(SLEW_DATA_BAR)); \
+	  clock_bar=$(call slew_bar,-clock_path,$(SLEW_CLOCK_BAR)); \
+	  if [ -z "$$data_bar" ] || [ -z "$$clock_bar" ]; then echo "slew-report: no transition bars in constraints/$$mode.sdc"; failed=1; continue; fi; \
+	  for corner in $(SLEW_CORNERS); do \
+	    log=$(SLEW_REPORT)/$$mode.$$corner.log; \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/$$corner.spef \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_CHECK_SDC=constraints/$$mode.sdc SLEW_DATA_BAR=$$data_bar SLEW_CLOCK_BAR=$$clock_bar \
+	      $(FLOW_BATCH) flow/slew_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -q '^SLEW' $$log || { echo "slew-report: no figures in $$log"; failed=1; }; \
+	    grep -h '^SLEW' $$log; \
+	  done; \
+	done; \
+	for log in $(SLEW_REPORT)/*.log; do sed -n '/pins over the bar/,/^FAIL/p' $$log; grep -h '^FAIL [a-z]*:' $$log | grep -v '^FAIL slew'; done; \
+	test $$failed -eq 0 || { echo "slew-report: failed"; exit 1; }
 
 # CHECKS ON THE ROUTED DESIGN
 LAYOUT_LEFS = $(addprefix --lef $(FLOW_PLATFORM)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
@@ -274,13 +286,20 @@ check-kit-layout: final-netlist
 	  echo "check-kit-layout: the kit check did not refuse a GDS with the withdrawn shape (exit $$status)"; exit 1; fi
 
 # Each check must refuse its broken input
-check-layout-checks: layout
+check-layout-checks: layout parasitics
 	@FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_CHECK_SDC=constraints/func.sdc \
 	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=slow FLOW_CLOCK_EDIT=tests/cases/late_macro_clock.tcl \
 	  $(FLOW_BATCH) flow/clock_report.tcl > $(CLOCK_REPORT).late.log 2>&1; \
 	status=$$?; grep '^FAIL' $(CLOCK_REPORT).late.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'after its earliest read register' $(CLOCK_REPORT).late.log; then \
 	  echo "check-layout-checks: clock_report.tcl passed a late macro clock"; exit 1; fi
+	@mode=func; FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/slow.spef \
+	  FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/$$mode.sdc FLOW_SLEW_EDIT=tests/cases/slow_clock_pin.tcl \
+	  SLEW_DATA_BAR=$(call slew_bar,\[current_design\]) SLEW_CLOCK_BAR=$(call slew_bar,-clock_path) \
+	  $(FLOW_BATCH) flow/slew_report.tcl > $(FLOW_WORK)/slew_report_bad.log 2>&1; \
+	status=$$?; grep '^FAIL' $(FLOW_WORK)/slew_report_bad.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^  0.500 .*/CLK$$' $(FLOW_WORK)/slew_report_bad.log; then \
+	  echo "check-layout-checks: slew_report.tcl passed a clock pin of 0.5 ns"; exit 1; fi
 	@$(PYTHON) scripts/utilization.py --def tests/cases/layout_bad.def $(LAYOUT_LEFS) > $(FLOW_WORK)/utilization_bad.log 2>&1; \
 	status=$$?; cat $(FLOW_WORK)/utilization_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL utilization: u_unknown' $(FLOW_WORK)/utilization_bad.log; then \
