@@ -53,14 +53,28 @@ set over [dict create data {} clock {}]
 set worst [dict create data {0.0 {}} clock {0.0 {}}]
 set nets [dict create data [dict create] clock [dict create]]
 set read 0
+# An open pin, such as a spare gate's output, has no slew to read, and the
+# timer gives it a net that names nothing, so open pins are taken from the
+# database and passed over.
+set open_pins [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      dict set open_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
 foreach pin [get_pins -of_objects [get_cells -hierarchical *]] {
+  if {[dict exists $open_pins [get_full_name $pin]]} {
+    continue
+  }
+  set net_name [get_full_name [get_net -of_objects $pin]]
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew eq "INF"} {
     continue
   }
   incr read
-  set net [get_net -quiet -of_objects $pin]
-  set kind [expr {$net ne "" && [dict exists $clock_nets [get_full_name $net]] ? "clock" : "data"}]
+  set kind [expr {[dict exists $clock_nets $net_name] ? "clock" : "data"}]
   set bar [expr {$kind eq "clock" ? $clock_bar : $data_bar}]
   dict incr counts $kind
   if {$slew > [lindex [dict get $worst $kind] 0]} {
@@ -68,9 +82,7 @@ foreach pin [get_pins -of_objects [get_cells -hierarchical *]] {
   }
   if {$slew > $bar} {
     dict lappend over $kind [list $slew [get_full_name $pin]]
-    if {$net ne ""} {
-      dict set nets $kind [get_full_name $net] 1
-    }
+    dict set nets $kind $net_name 1
   }
 }
 if {$read == 0 || [dict get $counts clock] == 0} {
