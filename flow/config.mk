@@ -76,8 +76,11 @@ export CTS_CLUSTER_DIAMETER = 100
 # Without a buffer distance the builder left trunk wires of up to 1,300 um
 # (0.27 pF) above the leaves, whose far ends missed the 0.2 ns clock slew bar
 # on global routes. At 300 um the tree grew to 14 to 16 levels and a mean
-# insertion of 2.37 ns; 600 um keeps 9 to 13 levels.
-export CTS_BUF_DISTANCE = 600
+# insertion of 2.37 ns; 600 um kept 9 to 13 levels. The builder now holds its
+# own slew limit (tools/), and at 600 um the trunk from the clk_core pin on the
+# south edge to the top banks took three repeaters of fanout 1 and the bank
+# registers 12 levels (run 56), so the distance only bounds the trunk's wires.
+export CTS_BUF_DISTANCE = 750
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
