@@ -59,7 +59,10 @@ proc sta::is_dont_use_cell {name} {
 
 # Nets that miss with a driver of the largest size: the loads nearer to the
 # farthest load than to the driver move behind a new buffer of the largest size
-# at their centre, so that the far group gets a wire of its own. In run 42 the
+# halfway between the driver and their centre, so that the far group gets a wire
+# of its own and the buffer's input a short one. Placed at the far centre, a
+# buffer for one far load of a reset tree net kept the whole wire ahead of it
+# and read 0.896 ns at its input (run 58). In run 42 the
 # far half by distance alone put a clock leaf 360 um back behind a buffer among
 # loads on the other side of the driver, 0.2 ns after every other register. A
 # clock net stays a clock net, and a net of the reset or scan enable trees keeps
@@ -114,8 +117,8 @@ proc split_slow_nets {} {
       incr cx [lindex $item 2]
       incr cy [lindex $item 3]
     }
-    set cx [expr {double($cx) / [llength $far] / $dbu}]
-    set cy [expr {double($cy) / [llength $far] / $dbu}]
+    set cx [expr {(double($cx) / [llength $far] + $dx) / 2 / $dbu}]
+    set cy [expr {(double($cy) / [llength $far] + $dy) / 2 / $dbu}]
     set pins [lmap item $far {set iterm [lindex $item 1]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
