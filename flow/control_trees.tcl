@@ -274,6 +274,49 @@ dict for {name entry} $roots {
   }
 }
 
+# CHANNEL MOUTHS
+# A bank channel opens only to the spine, so a tree net from a repeater outside a
+# channel to pins inside it is routed round through the mouth. In run 59 such a
+# scan-enable net read 0.993 ns at a repeater deep in bank 0's channel in capture
+# mode. The pins inside get a buffer of their own just inside the mouth.
+source $::env(FLOW_DIR)/bank_channels.tcl
+set mouth_inset 10.0          ;# um from the mouth into the channel
+set mouths 0
+foreach inst $::control_tree_cells {
+  set net [[output_of $inst] getNet]
+  lassign [pin_location [output_of $inst]] driver_x driver_y
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1 mouth_x
+    if {[inside $channel $driver_x $driver_y]} {
+      incr index
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [pin_location $iterm] x y
+        if {[inside $channel $x $y]} {
+          lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+    if {[llength $pins] > 0} {
+      set x [expr {$mouth_x + ($mouth_x == $x1 ? -1 : 1) * round($mouth_inset * $dbu)}]
+      set name "[$inst getName]_mouth_$index"
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+        -location [list [expr {double($x) / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] -buffer_name $name -net_name "${name}_net"]
+      if {[catch {get_full_name $buffer} buffer_name]} {
+        set buffer_name [$buffer getName]
+      }
+      lappend ::control_tree_cells [$block findInst $buffer_name]
+      incr mouths
+    }
+    incr index
+  }
+}
+utl::info FLW 942 "$mouths channel mouth buffers on the reset and scan enable trees."
+
 # The trees are finished here, so the later repairs are kept off their cells and nets
 foreach inst $::control_tree_cells {
   $inst setDoNotTouch 1

@@ -63,13 +63,13 @@ global-place: floorplan
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 place: global-place
-	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/pre_resize.tcl flow/post_resize.tcl flow/control_trees.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/3_place.odb,\
+	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/pre_resize.tcl flow/post_resize.tcl flow/control_trees.tcl flow/bank_channels.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/3_place.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call flow_stage,place_def,$(FLOW_STAMPS)/place.key flow/write_def.tcl,$(PLACED_DEF),\
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
 
 # CLOCK TREE
-CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/bank_channels.tcl flow/clock_branches.tcl flow/macro_clocks.tcl flow/macro_clock_paths.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
+CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/bank_channels.tcl flow/control_mouths.tcl flow/clock_branches.tcl flow/macro_clocks.tcl flow/macro_clock_paths.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\

@@ -70,6 +70,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 957 "$held spare flops held."
 
 source $::env(FLOW_DIR)/bank_channels.tcl
+source $::env(FLOW_DIR)/control_mouths.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 
 repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
