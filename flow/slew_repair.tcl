@@ -57,12 +57,44 @@ proc sta::is_dont_use_cell {name} {
   return 0
 }
 
+# A point part of the way along a Manhattan path from one place to another,
+# across first or up first, that lies on no macro; empty if none does
+proc path_point {block from_x from_y to_x to_y} {
+  set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getBBox] : [continue]}}]
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  foreach fraction {0.5 0.4 0.6 0.3 0.7} {
+    foreach across_first {1 0} {
+      set step [expr {$fraction * $length}]
+      set first [expr {$across_first ? abs($to_x - $from_x) : abs($to_y - $from_y)}]
+      if {$across_first} {
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * min($step, $first)}]
+        set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * max(0.0, $step - $first)}]
+      } else {
+        set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * min($step, $first)}]
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * max(0.0, $step - $first)}]
+      }
+      set clear 1
+      foreach box $macros {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+  }
+  return {}
+}
+
 # Nets that miss with a driver of the largest size: the loads nearer to the
 # farthest load than to the driver move behind a new buffer of the largest size
-# halfway between the driver and their centre, so that the far group gets a wire
-# of its own and the buffer's input a short one. Placed at the far centre, a
-# buffer for one far load of a reset tree net kept the whole wire ahead of it
-# and read 0.896 ns at its input (run 58). In run 42 the
+# halfway along the way from the driver to their centre, so that the far group
+# gets a wire of its own and the buffer's input a short one. Placed at the far
+# centre, a buffer for one far load of a reset tree net kept the whole wire ahead
+# of it and read 0.896 ns at its input (run 58); halfway in a straight line, one
+# landed on a macro and was moved away from its net (run 61). In run 42 the
 # far half by distance alone put a clock leaf 360 um back behind a buffer among
 # loads on the other side of the driver, 0.2 ns after every other register. A
 # clock net stays a clock net, and a net of the reset or scan enable trees keeps
@@ -117,8 +149,12 @@ proc split_slow_nets {} {
       incr cx [lindex $item 2]
       incr cy [lindex $item 3]
     }
-    set cx [expr {(double($cx) / [llength $far] + $dx) / 2 / $dbu}]
-    set cy [expr {(double($cy) / [llength $far] + $dy) / 2 / $dbu}]
+    set place [path_point $block $dx $dy [expr {double($cx) / [llength $far]}] [expr {double($cy) / [llength $far]}]]
+    if {$place eq {}} {
+      set place [list [expr {double($cx) / [llength $far]}] [expr {double($cy) / [llength $far]}]]
+    }
+    set cx [expr {[lindex $place 0] / $dbu}]
+    set cy [expr {[lindex $place 1] / $dbu}]
     set pins [lmap item $far {set iterm [lindex $item 1]; format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
     set kept [$net isDoNotTouch]
     $net setDoNotTouch 0
