@@ -105,11 +105,15 @@ endef
 
 # Netlist of the layout against the synthesized netlist, register by register
 #   $(1) folder, $(2) synthesized netlist, $(3) netlist of the layout
+# The layout's spare cells have no partner in the synthesized netlist. They are
+# dropped from the layout's copy, and the scan data pins behind a spare flop take
+# 0, which scan_en at 0 leaves unread. The chains are shifted by scan-shift.
 define equiv_layout
 	@rm -rf $(1) && mkdir -p $(1)/inputs
 	@test -s $(2) -a -s $(3) || { echo "FAIL equivalence: no netlist $(2) or $(3)"; exit 1; }
 	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(2) $(1)/inputs/synthesized.v
-	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(3) $(1)/inputs/net.v
+	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(3) $(1)/inputs/with_spares.v
+	$(PYTHON) scripts/drop_spares.py $(1)/inputs/with_spares.v $(1)/inputs/net.v
 	@{ echo "input_paths: ['inputs/synthesized.v', 'inputs/net.v']"; \
 	$(equiv_keys) } > $(1)/job.yaml
 	$(call equiv_run,$(1))
