@@ -404,3 +404,100 @@ budgets. Its findings are the CP rows.
        minimum-length resets of each domain, alone, together and in both orders, each
        with the block idle for at least 138 cycles, then traffic against the model;
        ``make case-conditions`` checks that the block was idle at each reset.
+
+Release 2.2 and 2.3: spare cells, and restart of a dwell
+--------------------------------------------------------
+
+The plan for releases 2.2 and 2.3 (plan, sections Release 2.2: spare cells and Release
+2.3: restart of a dwell, as a metal-only change) was reviewed from the requirements, the
+whole plan and the released block, across operation, limits, mode changes and budgets.
+Its findings are the SC rows. Rows SC-4 and SC-8 to SC-10 are covered in release 2.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - SC-1
+     - serious
+     - Moving the scan's fine gates off the coarse gate with the coarse enable ORed into
+       each fine enable reloads the y-hat registers, whose only enable is their gate,
+       in every cycle of the scan, and every power of every dwell is wrong.
+     - Only the fine gates' clock input moves to the free-running clock. Their enables
+       stay, and ``fine_within_coarse`` (each fine enable implies the coarse enable)
+       stays as the assertion that makes the move exact.
+     - Locked bench (workload and back-to-back powers against the model);
+       ``make formal-gates`` proves ``fine_within_coarse`` on the moved RTL.
+   * - SC-2
+     - serious
+     - A spare flop used later needs a clock, a reset and a scan enable. Hung on the
+       nearest full leaf it makes fanout 9, which sign-off's electrical check fails,
+       and metal alone cannot add a leaf buffer.
+     - Spare flops are loads of their domain's clock, reset and scan-enable trees from
+       the start and are stitched into that domain's chains, with D tied and Q driving
+       only the chain.
+     - ``make clock-report`` and sign-off's electrical check on release 2.2; scan shift
+       through every chain with the spares in it (``make scan-shift-final``).
+   * - SC-3
+     - serious
+     - A restart decoded as a 41-input compare of value and address is about 50 cells,
+       six groups over 300 um, whose nets between far drive-1 spares break the 0.85 ns
+       data slew bar.
+     - The restart reads bit 0 of the value and reuses the address decode, about a
+       dozen cells. The lattice is denser, with drive-2 groups, around the parser, the
+       configuration registers, the FIFO read side and the output control.
+     - ``make spare-report`` (every register of these units within 100 um of a
+       drive-2 group); release 2.3's ECO record and electrical check; bench cases with
+       values 0, 2 and 3.
+   * - SC-4
+     - serious
+     - Changing the RTL in place and rebuilding the base from release 2.2's commit
+       leaves the release 2.3 tree either with a base from the new RTL or failing
+       sign-off's RTL check, and a shallow clone has no release 2.2 commit.
+     - The frozen design stays at release 2.2; the restart is a patch in ``eco/``
+       applied to a copy, with a configuration of its own.
+     - Release 2.3: sign-off of ``capon_bf.toml`` and ``capon_bf_eco.toml`` from a clean
+       clone.
+   * - SC-5
+     - serious
+     - About 100 to 145 spare groups of about 254 um2 add 0.56 points to the starting
+       utilization, over the 56.5 % that release 2.1 met.
+     - The 56.5 % bar applies to the design without its spares; the figure with them
+       is reported apart.
+     - ``make utilization`` on release 2.2, with and without spares.
+   * - SC-6
+     - minor
+     - About 100 groups cannot put every register within 150 um on a square grid, and a
+       group with its ties is about 17 cells, so the spares are about 2 %, not 1.3 %.
+     - The lattice and the count follow from the 150 um rule (``doc/spares.rst``).
+     - ``make spare-report``.
+   * - SC-7
+     - minor
+     - A final cell count within 1 % of 96,905 is narrower than the 1,500-cell spread
+       that release 2.1 measured between runs with the same settings.
+     - An upper bound of 98,400 cells other than spares.
+     - ``make cell-growth``.
+   * - SC-8
+     - minor
+     - A restart flag ORed into the dwell start but not into the next-to-last pulse
+       raises the steering hold at the new pulse 0 and never lowers it. At gate counts
+       1 and 2 a pulse 0 can follow an unfinished update of the same gate.
+     - Everything that follows the pulse count follows the restart; the count is
+       cleared at the write.
+     - Release 2.3 bench cases.
+   * - SC-9
+     - minor
+     - The bench is at its 12-run limit, and cases in an extra bench do not count at a
+       release run.
+     - Restart cases are appended to existing runs.
+     - Release 2.3: sign-off bench and mutants in the ECO configuration.
+   * - SC-10
+     - minor
+     - Antenna repair by diode insertion in the ECO adds a base cell and fails the
+       frozen base-layer check.
+     - ECO antenna repair by layer changes only.
+     - Release 2.3: sign-off antenna and frozen checks on the ECO layout.

@@ -506,3 +506,55 @@ Sign-off's size check reads the synthesized netlist against 1.5 times the locked
 of 64,000 cells. Release 2.0's own area targets (64,000 synthesized cells and 0.95 mm2)
 were missed after three attempts and stay listed as missed. This release does not try
 them again.
+
+Release 2.2: spare cells
+------------------------
+
+Release 2.2 keeps release 2.1's function, result bits, cycle counts, outline, macros and
+their places, ports and pin edges, clocks and modes, and designs spare cells into the
+same outline, so that a later change can be made in metal and vias alone. The spares are
+described in ``doc/spares.rst``; in short:
+
+* A group holds two inverters, two NAND2, two NOR2, an AOI21, an OAI21, an XOR2, a MUX2 and
+  two scan flops with asynchronous reset, with four tie-low and one tie-high cell (17
+  cells). Gate inputs hang on the group's own ties and gate outputs are open.
+* Groups are placed and fixed at the floorplan, before global placement, on a 45-degree
+  lattice with 138 um between rows, clear of the pin rows and of the bank channels'
+  read-register rows. A coverage pass samples the free area every 10 um and adds a group
+  wherever a sample lies more than 140 um from every group, so that every register ends
+  within 150 um of a group centre.
+* The parser and configuration registers, the FIFO read side and the output stream are
+  held in regions where release 2.1 placed them, and their groups stand on a 100 um grid
+  with drive-2 cells. The exponent store and the whole FIFO are held too, since left free
+  placement moved them far from their clock pins (runs 45 and 47).
+* Spare flops are loads of the trees from the start. They start on ``clk_core``, and after
+  global placement each group takes the clock and reset of most registers to which it is
+  the nearest group. Their scan enables are loads of the scan-enable tree and they are
+  stitched into their domain's chains. Gates and ties are dont-touch from the floorplan,
+  the flops from the clock tree on, since the tree builder must connect their clock pins.
+
+The scan's fine gates take the free-running clock instead of the coarse-gated clock, so
+their 256 y-hat registers sit one gate level deep. Their enables stay, and the proved
+property that each fine enable implies the coarse enable keeps the move exact (review row
+SC-1).
+
+The review of release 2.1 also asked for a tree with no long net left for the ECO's slew
+repair, and for a flow check that catches a clock leaf that the ECO moves after the tree
+is set. The macro clock pins of each bank now join their channel's branch, the leaves that
+the tree builder gave them are removed once the pins hang on their taps, and the builder
+holds its own slew limit (``runs/clock_slew.rst``). ``make clock-leaf-check`` holds every
+register clock pin of the final layout within 50 ps of the routed design before the ECO.
+
+Targets of the release:
+
+* every target that release 2.1 met, met again and signed off in ``func``, ``shift`` and
+  ``capture`` at every corner: power at most 60.0 mW, clock network at most 9.5 mW,
+  ``clk_core`` levels at most 11, macro clocks 0.0 to 0.25 ns ahead of their read
+  registers at both corners, TNS 0, IR drop, DRC, LVS, antenna, and no pin over a slew
+  bar in ``make slew-report``,
+* final cells other than spares at most 98,400 (release 2.1's 96,905 and its spread of
+  1,500 cells between runs), with the spares reported apart,
+* starting utilization of the design without its spares at most 56.5 %, with them
+  reported apart,
+* skew of 0.30 / 0.15 ns and mean insertion of 1.745 ns, missed in release 2.1, tried with
+  the fine gates moved.
