@@ -23,7 +23,8 @@ Gates
      - Duty, workload
    * - ``u_scan.u_coarse_gate``
      - every register of the steering scan (975 bits in the RTL, 959 flops after
-       synthesis) and its two fine gates (256 flops)
+       synthesis); from release 2.2 its two fine gates (256 flops) take the
+       free-running clock beside it
      - ``scan_clock_enable``: reset, a gate offered or in its scan, steering reads in
        flight, a loaded element bank, and each step from a column op to a power offered
        to the output buffer
@@ -134,7 +135,12 @@ Each coarse gate carries its cover property in the RTL, as assertions on ``clk``
 the simulator checks in every bench run:
 
 * ``coarse_covers``: every load enable beneath the gate implies the coarse enable,
-* ``fine_within_coarse``: every fine-gate enable beneath it implies the coarse enable,
+* ``fine_within_coarse``: every fine-gate enable beneath it implies the coarse enable.
+  In release 2.2 the scan's two fine gates take the free-running clock instead of the
+  coarse-gated one, so that their 256 y-hat registers sit one gate level deep. Their
+  enables are unchanged, and this property makes the move exact: a fine gate opens
+  only in a cycle in which the coarse gate is open too. An enable widened to the coarse
+  one instead would reload the y-hat registers in every scan cycle.
 * ``reserve_loaded`` in the engine: a reservation of quadratic ops comes only with a
   loaded element bank.
 

@@ -54,9 +54,18 @@ Groups
      - the same
 
 A drive-1 group is 67.2 um of row (254 um2), and a drive-2 group 74.9 um (283 um2). A
-Manhattan reach of 150 um covers a diamond of 2 x 150^2 = 45,000 um2, so the 4.52 mm2
-core needs about 100 groups on the 45-degree lattice. Groups near macros and the dense
-units add to that count.
+group takes two rows, 37.4 um wide. A Manhattan reach of 150 um covers a diamond of
+2 x 150^2 = 45,000 um2, so the 4.52 mm2 core needs about 100 groups on the 45-degree
+lattice. ``flow/spare_cells.tcl`` spaces the lattice rows 138 um apart, so that a group's
+move to a legal place still leaves every point within 140 um of a lattice point. A point
+on a macro moves to the nearest free place within one pitch, clear of the pin rows along
+the core's edge and of the read-register rows beside each bank macro's pins. A coverage
+pass then samples the free area every 10 um and adds a group wherever a sample lies more
+than 140 um from every group; a register centre lies within 10 um of a sample. Where the
+floorplan holds the parser and configuration registers, the FIFO's read side and the
+output stream in regions, the lattice gives way to a 100 um grid of drive-2 groups. The
+release layout has 95 groups from the lattice, 30 of drive 2 and 34 from the coverage
+pass (``runs/spares_2_2.rst``).
 
 Gate inputs hang on the ties of their own group and gate outputs stay open. The flops
 are loads of the trees from the start, because metal alone can't add a leaf buffer to a
@@ -94,7 +103,9 @@ which it is the nearest group, with the largest of their distances. It then chec
    * - Flops
      - ``D`` on a tie-low of the group, ``CLK`` traced through buffers and clock gates
        to ``clk_core`` or ``clk_in`` (both flops on the same clock, and on the clock of
-       most registers to which the group is nearest, if most of them share one),
+       most registers to which the group is nearest, if most of them share one and
+       there are three or more; the flow assigns the clock after global placement,
+       and registers move after that),
        ``RESET_B`` traced to the source that resets most of that domain's registers,
        ``SCE`` to ``scan_en``, and the flop on a chain from ``scan_in[k]`` to
        ``scan_out[k]`` whose registers are on the same clock, with ``Q`` reaching

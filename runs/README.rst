@@ -5,14 +5,16 @@ Back-end runs of ``capon_bf`` from placement to GDS. Timing is the flow's own
 (``constraints/flow.sdc``, slow corner for setup, fast for hold) unless marked
 as sign-off. Overflow is the global router's, in tracks, after its last repair.
 DRC counts the detailed router's violations. Area is standard cells without
-fill, and utilization is cells plus macros over the core.
+fill, and utilization is cells plus macros over the core; from run 44 on both leave
+the spare cells out.
 
 The netlists are trial syntheses of the engine as it was being cut down: A has
 102,188 cells, B 92,919 and C 86,178 (12 scan chains). D is the frozen RTL
 synthesized at high effort and aimed at 93 % of the period: 87,900 cells in
 runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. E is
 release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells (75,841 as
-released). F is release 2.1's RTL with the coarse clock gates, 75,513 cells. From
+released). F is release 2.1's RTL with the coarse clock gates, 75,513 cells. G is release 2.2's RTL
+with the scan's fine gates on the free-running clock, 75,579 cells. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
@@ -62,6 +64,25 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 41  F       ECO, GDS     +0.099     0          +0.082            0                      `<layout_2_1.rst>`_
 42  F       ECO, GDS     +0.102                -0.024                                   `<layout_2_1.rst>`_
 43  F       ECO, GDS     +0.092     0          +0.066            0     1.44 mm2, 59.6 % `<layout_2_1.rst>`_
+44  F       ECO, GDS     +0.155     0          +0.079                                   `<layout_2_2.rst>`_
+45  G       ECO, GDS                0                                                   `<layout_2_2.rst>`_
+46  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+47  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+48  G       ECO, GDS     +0.124     0          +0.087                                   `<layout_2_2.rst>`_
+49  G       ECO, GDS     +0.100     0          +0.069                                   `<layout_2_2.rst>`_
+50  G       clock tree                                                                  `<layout_2_2.rst>`_
+51  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+52  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+53  G       clock tree                                                                  `<layout_2_2.rst>`_
+54  G       clock tree                                                                  `<layout_2_2.rst>`_
+55  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+56  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+57  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
+58  G       ECO, GDS     +0.117     0          +0.064                                   `<layout_2_2.rst>`_
+59  G       ECO, GDS     +0.117     0          +0.065                                   `<layout_2_2.rst>`_
+60  G       ECO, GDS     +0.155     0          +0.075                                   `<layout_2_2.rst>`_
+61  G       ECO, GDS     +0.304     0          +0.081                                   `<layout_2_2.rst>`_
+62  G       ECO, GDS     +0.303     0          +0.081                  1.46 mm2, 60.1 % `<layout_2_2.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -137,6 +158,28 @@ What changed from run to run:
 42. The copies taken out. Hold from partial sign-off (-0.024 ns, fast corner).
 43. The ECO's slew split by direction; the release layout of release 2.1. Timing from its
     sign-off on a clean clone.
+44. 157 spare groups on netlist F.
+45. Netlist G, release 2.2's RTL with the scan's fine gates on the free-running clock. The
+    FIFO split between the west edge and the spine.
+46. The FIFO, parser, configuration registers and output stream held in regions.
+47. Spare clocks by the group's nearest registers. The exponent store moved to the top.
+48. The exponent store held by the clock pin. 100,133 final cells.
+49. The FIFO's read side held in a region of its own; 159 groups.
+50. Macro clock taps of nearby registers. Read at the tree only.
+51. Macro clock trials less than 0.06 ns ahead taken last. Steering macro 0.200 ns late.
+52. The ECO moves a late macro clock up its branch; it found no branch in the band.
+53. Far taps weighed 1.0 ns. Read at the tree only.
+54. Taps across a channel mouth counted far. Read at the tree only.
+55. Late and early trials weighed 0.5 ns; the ECO moved the steering macro's tap.
+56. The clock slew fix: macro pins in their channel's branch, dead leaves removed,
+    builder slew limit.
+57. Buffer distance 900 um.
+58. Buffer distance 750 um.
+59. The ECO's slew split halfway to the far loads.
+60. Channel mouth buffers on the reset and scan enable trees when they are built.
+61. The same once the tree cells are legal.
+62. The ECO's slew split along a path clear of the macros; the release layout of release
+    2.2. Timing from the flow's extraction.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
