@@ -7,16 +7,16 @@ capon_bf,bench_update_cycles,32
 capon_bf,bench_update_cycles_two_gates,32
 capon_bf,bench_workload_end_ns,331733
 capon_bf,bench_workload_start_ns,3722
-capon_bf,cell_area_um2,1.43889e+06
+capon_bf,cell_area_um2,1.50288e+06
 capon_bf,core_area_um2,4.51513e+06
 capon_bf,die_area_um2,4.60887e+06
-capon_bf,excepted_endpoints,34524
+capon_bf,excepted_endpoints,36114
 capon_bf,exceptions,23
-capon_bf,hold_slack_ns,0.066169
+capon_bf,hold_slack_ns,0.080739
 capon_bf,max_delays_ns,48.51
 capon_bf,period_ns,8.51
-capon_bf,power_mw,56.0009
-capon_bf,setup_slack_ns,0.092004
-capon_bf,synth_cells,75513
-capon_bf,timed_endpoints,74239
-capon_bf,wire_length_um,7.69438e+06
+capon_bf,power_mw,60.9179
+capon_bf,setup_slack_ns,0.302825
+capon_bf,synth_cells,75579
+capon_bf,timed_endpoints,76465
+capon_bf,wire_length_um,8.80764e+06
