@@ -9,23 +9,21 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-These notes and the committed hand-off views are those of release 2.1. It keeps the
-outline, ports, pin edges, clocks and modes of release 2.0, so the abstract and the pin
-order file are unchanged. Its clock tree and power differ: coarse clock gates stop the
-tree ahead of idle groups, and the ``clk_core`` tree reaches the registers 0.17 ns later
-at the slow corner than in release 2.0, so a top timed against release 2.0 must take the
-new Liberty models.
+These notes and the committed hand-off views are those of release 2.2. It keeps the
+outline, ports, pin edges, clocks and modes of releases 2.0 and 2.1, so the pin order file
+is unchanged. It adds 159 groups of spare cells (Spare cells, below) and rebuilds the
+tree, so a top timed against release 2.1 must take the new Liberty models.
 
-The figures below were measured on the routed layout of run 43, which the committed flow
-builds at commit 5eccae9, or come from its sign-off, as each says. Where a figure of
-release 2.0 (run 33) is kept beside one of release 2.1, it says so.
+The figures below were measured on the routed layout of run 62, which the committed flow
+builds at commit 2c5c0fc, or come from its sign-off, as each says. Where a figure of
+release 2.1 (run 43) is kept beside one of release 2.2, it says so.
 
 Pins
 ----
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 43. The pins have not moved since
+the hand-off writes from the routed DEF of run 62. The pins have not moved since
 release 2.0.
 
 ===========================  =====  =========  ============================================
@@ -67,25 +65,25 @@ west edge. The insertion delay from the pin to the registers is:
 ==========================================  ======================  ======================
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
-registers on the tree                       8,450                   541
-insertion, slow, min / mean / max (ns)      1.766 / 1.914 / 2.076   1.228 / 1.245 / 1.273
-insertion, fast, min / mean / max (ns)      0.772 / 0.827 / 0.892   0.530 / 0.538 / 0.543
-levels from the pin, min / max              9 / 11                  8 / 9
-mean arrival at sign-off, slow (ns)         1.950                   1.216
-mean arrival at sign-off, typical (ns)      1.237                   0.775
-mean arrival at sign-off, fast (ns)         0.827                   0.524
+registers on the tree, spares included      8,746                   563
+insertion, slow, min / mean / max (ns)      1.852 / 1.984 / 2.110   1.100 / 1.136 / 1.163
+insertion, fast, min / mean / max (ns)      0.805 / 0.859 / 0.920   0.474 / 0.493 / 0.505
+levels from the pin, min / max              9 / 11                  7 / 7
+mean arrival at sign-off, slow (ns)         2.028                   1.117
+mean arrival at sign-off, typical (ns)      1.285                   0.714
+mean arrival at sign-off, fast (ns)         0.860                   0.485
 ==========================================  ======================  ======================
 
-The insertion figures and levels come from ``make clock-report`` on the layout of run 43
+The insertion figures and levels come from ``make clock-report`` on the layout of run 62
 (late arrivals, the flow's extraction, register clock pins only). The nine macro clocks
-arrive 0.004 to 0.165 ns ahead of their earliest read register at the slow corner and
-0.004 to 0.073 ns at the fast corner. The mean arrivals come from the clocks check of the
-sign-off of run 43, and the port budgets count from them. The registers at the ports lie
+arrive 0.049 to 0.123 ns ahead of their earliest read register at the slow corner and
+0.017 to 0.055 ns at the fast corner. The mean arrivals come from the clocks check of the
+sign-off of run 62, and the port budgets count from them. The registers at the ports lie
 within 0.135 ns of the mean.
 
-Release 2.0 (run 33) had 1.578 / 1.745 / 2.075 ns on ``clk_core`` at the slow corner with
-9 to 13 levels, and mean arrivals at sign-off of 1.777, 1.135 and 0.771 ns on ``clk_core``
-and 1.056, 0.672 and 0.450 ns on ``clk_in`` (slow, typical, fast).
+Release 2.1 (run 43) had 1.766 / 1.914 / 2.076 ns on ``clk_core`` at the slow corner with
+9 to 11 levels, and mean arrivals at sign-off of 1.950, 1.237 and 0.827 ns on ``clk_core``
+and 1.216, 0.775 and 0.524 ns on ``clk_in`` (slow, typical, fast).
 
 The port budgets below count from the mean arrival at the block's registers, not from
 the clock pin. The top must therefore treat each copy's clock pins as sinks that already
@@ -94,11 +92,11 @@ carry this delay:
 * A top register that faces a copy's stream ports should be clocked later than that
   copy's clock pin by the mean arrival above, at every corner.
 * A top register clocked together with the pin loses that delay from its budget. At the
-  slow corner it has about 2.05 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  slow corner it has about 1.97 ns instead of 4.0 ns for the path from ``m_axis_*``.
   Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
-  1.22 ns at the slow corner and 0.52 ns at the fast corner) against a hold budget of
+  1.12 ns at the slow corner and 0.49 ns at the fast corner) against a hold budget of
   0.0 ns, and it must cover that with delay.
-* The delay scales with the corner (1.95 ns slow, 0.83 ns fast on ``clk_core``), so a
+* The delay scales with the corner (2.03 ns slow, 0.86 ns fast on ``clk_core``), so a
   fixed offset in the top's tree fits one corner only. The top's timing must use the
   hand-off Liberty of each corner.
 * The four copies get the same treatment. Their trees are identical, so their insertion
@@ -143,19 +141,19 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 43, and the shift simulation through every chain passed on that
+routed netlist of run 62, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
 Chains                 Clock         Flops each
 =====================  ============  ===========
-0 to 4, 6 to 9         ``clk_core``  768
-5 and 10               ``clk_core``  769
-11                     ``clk_in``    541
+0 to 9                 ``clk_core``  795
+10                     ``clk_core``  796
+11                     ``clk_in``    563
 =====================  ============  ===========
 
-Together they hold all 8,991 flops. The longest chain needs 769 shift cycles, which is
-30.8 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
+Together they hold all 8,991 flops of the design and the 318 spare flops. The longest
+chain needs 796 shift cycles, which is 31.8 us at 25 MHz. Chain 11 shifts on ``clk_in``, so the tester must drive both clocks.
 
 ===========  ===========  =============  ==============================================
 Mode         ``scan_en``  ``scan_mode``  Effect
@@ -292,12 +290,12 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 43 timed every port path at the three
+Sign-off's slack check on the layout of run 62 timed every port path at the three
 corners in all three modes, and every one meets its budget. The block's least setup slack
-in ``func`` is +0.092 ns at the slow corner and its least hold slack +0.066 ns at the fast
-corner in ``capture``. The slack of each port was read for release 2.0 (run 33) and not
-again for release 2.1, whose port budgets and pins are unchanged. The hand-off's model
-check on run 43 found the Liberty models within 2% of the block at every corner.
+in ``func`` is +0.303 ns at the slow corner and its least hold slack +0.081 ns at the fast
+corner. The slack of each port was read for release 2.0 (run 33) and not again since,
+since the port budgets and pins are unchanged. The hand-off's model check on run 62 found
+the Liberty models within 2% of the block at every corner.
 
 Supplies and layout
 -------------------
@@ -311,22 +309,23 @@ TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off of run 43
+The block's locked limits hold it alone to the full 3.0%. The sign-off of run 62
 fed each rail at 816 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.084% (1.007 mV) on ``VDD`` and 0.075% (0.896 mV) on ``VSS`` at
-56.0 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+drop measured 0.066% (0.793 mV) on ``VDD`` and 0.075% (0.895 mV) on ``VSS`` at
+60.9 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
 top grid on another pitch moves the feed points, so it must be given to us.
 
-The power from the sustained workload (bench run ``test=workload``) is 56.0 mW at the
-typical corner (1.20 V, 25 C), from the power check of the sign-off of run 43. Of
-this the clock network takes 8.60 mW, the nine macros 1.89 mW and leakage 0.02 mW. The
+The power from the sustained workload (bench run ``test=workload``) is 60.9 mW at the
+typical corner (1.20 V, 25 C), from the power check of the sign-off of run 62. Of
+this the clock network takes 9.93 mW, the spare flops' clock pins 1.61 mW, the nine
+macros 1.89 mW and leakage 0.02 mW. The
 coarse clock gates make the power follow the traffic more than in release 2.0: the
 steering scan's clock runs only while it has work (38 % of the cycles of this workload),
 and a held ``m_axis_tready`` keeps it running. The activity comes from a simulation
-without cell delays, so glitch power is left out. Four copies draw about 224 mW, or about
-47 mA a copy at 1.2 V. Release 2.0 drew 62.2 mW.
+without cell delays, so glitch power is left out. Four copies draw about 244 mW, or about
+51 mA a copy at 1.2 V. Release 2.1 drew 56.0 mW and release 2.0 62.2 mW.
 
 The outline is a hard boundary for the top:
 
@@ -340,11 +339,22 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 43). The router also placed antenna diodes on
-7 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[8]``, ``[9]``, ``[10]`` and ``[11]``,
-counted in the routed DEF of run 43. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 62). The router also placed antenna diodes on
+9 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[3]``, ``[7]``, ``[8]``, ``[9]``, ``[10]``
+and ``[11]``, counted in the routed DEF of run 62. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
+
+Spare cells
+-----------
+
+Release 2.2 holds 159 groups of spare cells for a later change in metal and vias alone
+(``doc/spares.rst``). They draw no dynamic power but their flops' clock pins, and the top
+needs to do nothing for them. Every group is fixed and dont-touch, its gate inputs are on
+its own tie cells and its gate outputs are open, so the netlist shows 1,590 unconnected
+gate outputs by design. The spare flops hold 0 after reset, their outputs reach only the
+next flop's scan input, and they lengthen the chains as the Scan section gives. A change
+that uses them keeps the block's placement, its base layers, its pins and its outline.
 
 Hand-off views
 --------------
@@ -375,6 +385,6 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 43 and committed at 5eccae9. The sign-off of run 43 on a clean clone of
-that commit rebuilt them, found them equal to the committed ones and repeated the model
-check with the same result.
+the layout of run 62 and committed at ed3d819. The sign-off of run 62 on a clean clone of
+2c5c0fc rebuilt them, found them equal to the committed ones and repeated the model check
+with the same result.
