@@ -83,6 +83,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 60  G       ECO, GDS     +0.155     0          +0.075                                   `<layout_2_2.rst>`_
 61  G       ECO, GDS     +0.304     0          +0.081                                   `<layout_2_2.rst>`_
 62  G       ECO, GDS     +0.303     0          +0.081                  1.46 mm2, 60.1 % `<layout_2_2.rst>`_
+63  G       ECO, GDS                                                                `<layout_2_2.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -180,6 +181,8 @@ What changed from run to run:
 61. The same once the tree cells are legal.
 62. The ECO's slew split along a path clear of the macros; the release layout of release
     2.2. Timing from the flow's extraction.
+63. Spare flops kept out of the tree builder and hung on the nearest leaf after it. Power
+    from a partial sign-off run; not taken.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

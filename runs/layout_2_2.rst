@@ -1,4 +1,4 @@
-Runs 44 to 62: the layout of release 2.2
+Runs 44 to 63: the layout of release 2.2
 ========================================
 
 Release 2.2 puts spare groups into release 2.1's outline, moves the scan's fine clock
@@ -104,6 +104,21 @@ final cells, no spares        96,905   100,133  n/r      98,113   96,673   97,48
 "n/r" marks a figure not read on that run. Run 43's slew is ``func`` at the slow corner
 only, as the report then read; the others are the worst over every mode. Run 62 is the
 release layout of release 2.2; its sign-off figures are in ``runs/release.rst``.
+
+Power
+-----
+
+Sign-off's power check on run 62 reads 60.9 mW against the target of 60.0 mW, and a
+clock network of 9.93 mW against 9.5 mW. The spare flops take 1.61 mW on their own clock
+pins (318 flops of about 5.1 uW each), and the 91 leaf buffers that drive spares alone
+0.49 mW. Run 63, made after the release build, keeps the spare flops out of the tree
+builder and hangs each on the nearest leaf of its domain with room once the tree is
+built. Its power check reads 60.07 mW with a clock network of 9.41 mW, and the tree has 8
+to 10 levels and 1.910 ns of mean insertion, but 0.363 / 0.212 ns of skew: the spares'
+load moves the leaves they join, and the fast-corner skew target, met in run 62, is lost.
+It was not taken into the release. A clock gate ahead of each group's two flops, with its
+enable tied low, would take most of the spares' 1.61 mW and add about 0.28 mW of clock
+gates; it was not tried.
 
 Not done
 --------

@@ -1,6 +1,143 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is built from commit 2c5c0fc on a clean clone, with ``build/`` empty at the
+start, by
+
+::
+
+    make signoff SIGNOFF_ARGS="--record -j 14"
+
+which built the kit, synthesis, the flow to GDS with its ECO, the hand-off views and the
+power feed points, ran the whole sign-off with the figures written to
+``runs/signoff.csv``, and then every own check on the same layout: 59 minutes in all, DRC
+2,891 s of it. The routed DEF before the ECO (sha256 ``8f66075355d76a8b...``) equals the
+one of run 62 in the working tree, and the rebuilt hand-off views equal the committed
+ones (sign-off's rebuilt check). Every check passed, and the sign-off needed no entry
+for the spare cells: its structure, equivalence, ``rtl`` and crossing checks passed with
+the configuration of release 2.1.
+
+``make signoff``::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 13 s
+    PASS  bench        16 of 16 items passed, 16 s
+    PASS  placement    3 of 3 items passed, 44 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  antenna      1 of 1 items passed, 100 s
+    PASS  coverage     3 of 3 items passed, 112 s
+    PASS  crossings    9 of 9 items passed, 162 s
+    PASS  equiv        6 of 6 items passed, 194 s
+    PASS  parasitics   3 of 3 items passed, 221 s
+    PASS  electrical   28 of 28 items passed, 226 s
+    PASS  slack        60 of 60 items passed, 235 s
+    PASS  corners      15 of 15 items passed, 241 s
+    PASS  macros       11 of 11 items passed, 245 s
+    PASS  gatesim      24 of 24 items passed, 390 s
+    PASS  constrained  26 of 26 items passed, 437 s
+    PASS  clocks       24 of 24 items passed, 439 s
+    PASS  exceptions   3 of 3 items passed, 440 s
+    PASS  sdc          30 of 30 items passed, 442 s
+    PASS  mutants      2 of 2 items passed, 460 s
+    PASS  power        4 of 4 items passed, 502 s
+    PASS  routing      6 of 6 items passed, 704 s
+    PASS  ir           2 of 2 items passed, 759 s
+    PASS  rtl          7 of 7 items passed, 913 s
+    PASS  lvs          11 of 11 items passed, 914 s
+    PASS  drc          3 of 3 items passed, 2891 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS capon_bf: 30 passed; not applicable: frozen, levels, faults, record
+    PASS scan-shift: build/verify/capon_bf.final.v, 12 chains, 956 shift cycles at 40.0 ns (1 s)
+    PASS equiv-final: the routed netlist equals the RTL
+    PASS four-state: no stream control output unknown from each reset assertion on (0 s)
+    PASS latency: at most 53 cycles with the engine idle, bound 56 (0 s)
+    CHECK utilization: 58.2 % of the core, cells plus macros without the spares (59.1 % with them), against a start of 56.0 % and at most 64.0 %
+    CHECK utilization: 56.00 % without the spares (56.92 % with them)
+    CHECK utilization: 60.08 % without the spares (61.00 % with them)
+    CHECK clocks: 2 clocks, 9 macros at or before their read registers
+    CHECK leaves: 9309 register clock pins within 0.050 ns of the reference at the slow corner
+    TIMING func slow setup 0.303 ns, TNS 0.0 ns at 0 ends; hold 0.226 ns at 0 ends
+    TIMING func fast setup 3.464 ns, TNS 0.0 ns at 0 ends; hold 0.081 ns at 0 ends
+    CHECK spares: 159 groups complete and fixed, gate inputs on their own ties, outputs open, flops on their domain's clock, reset, scan enable and chain
+    PASS spare_report: 0 misses
+    check-layout-checks: every check refused its broken input
+
+The release run was made on the same clean clone, brought to commit 18da9af (the
+commits after 2c5c0fc hold the recorded figures and the integration notes only).
+``make layout handoff power-sources`` kept every flow stage and gave the same routed DEF,
+and the hand-off model check passed again at all three corners. Then
+
+::
+
+    signoff run signoff/capon_bf.toml --release -j 14 --out build/signoff_release
+
+gave SIGNOFF PASS (31 passed) with ``signoff/pending`` empty and the recorded figures
+equal to ``runs/signoff.csv`` (the record check), 16 minutes with the layout step. DRC
+took 919 s here, against 2,891 s in the ``make signoff`` run above.
+
+``signoff run --release``::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  bench        16 of 16 items passed, 23 s
+    PASS  coverage     3 of 3 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 67 s
+    PASS  structure    6 of 6 items passed, 69 s
+    PASS  grid         7 of 7 items passed, 120 s
+    PASS  antenna      1 of 1 items passed, 122 s
+    PASS  crossings    9 of 9 items passed, 198 s
+    PASS  macros       11 of 11 items passed, 211 s
+    PASS  equiv        6 of 6 items passed, 212 s
+    PASS  parasitics   3 of 3 items passed, 269 s
+    PASS  electrical   28 of 28 items passed, 279 s
+    PASS  slack        60 of 60 items passed, 284 s
+    PASS  corners      15 of 15 items passed, 286 s
+    PASS  mutants      2 of 2 items passed, 365 s
+    PASS  gatesim      24 of 24 items passed, 386 s
+    PASS  constrained  26 of 26 items passed, 439 s
+    PASS  clocks       24 of 24 items passed, 439 s
+    PASS  exceptions   3 of 3 items passed, 442 s
+    PASS  sdc          30 of 30 items passed, 444 s
+    PASS  power        4 of 4 items passed, 531 s
+    PASS  routing      6 of 6 items passed, 744 s
+    PASS  ir           2 of 2 items passed, 778 s
+    PASS  rtl          7 of 7 items passed, 918 s
+    PASS  drc          3 of 3 items passed, 919 s
+    PASS  lvs          11 of 11 items passed, 926 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS capon_bf: 31 passed; not applicable: frozen, levels, faults
+
+Release 2.1 against release 2.2
+-------------------------------
+
+=============================================== ========================= =========================
+Figure (sign-off unless marked)                 Release 2.1 (run 43)      Release 2.2 (run 62)
+=============================================== ========================= =========================
+power, typical corner                           56.0 mW                   60.9 mW
+clock network power                             8.60 mW                   9.93 mW
+setup, slow, ``func`` / ``shift`` / ``capture`` +0.092 / +2.576 / +2.576  +0.303 / +2.543 / +2.543
+hold, fast, ``func`` / ``shift`` / ``capture``  +0.071 / +0.071 / +0.066  +0.081 / +0.081 / +0.081
+IR drop, worse rail                             0.084 %                   0.075 %
+mean clock arrival, ``clk_core``, slow          1.950 ns                  2.028 ns
+clock pin slew, typical                         100.2 ps                  107.8 ps
+``clk_core`` skew, slow / fast (clock report)   0.310 / 0.120 ns          0.258 / 0.115 ns
+``clk_core`` levels (clock report)              9 to 11                   9 to 11
+synthesized cells                               75,513                    75,579
+final cells other than spares (cell growth)     96,905                    97,480
+spare cells                                     none                      2,703 in 159 groups
+routed utilization without / with spares        59.58 %                   60.08 / 61.00 %
+DRC, LVS, antenna                               pass                      pass
+=============================================== ========================= =========================
+
 Release 2.1
 -----------
 
