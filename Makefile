@@ -20,6 +20,7 @@ include flow/spares.mk
 -include tools/power.mk
 -include tools/conditions.mk
 include tests/formal/formal.mk
+include eco/eco.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
@@ -113,7 +114,8 @@ signoff: layout power-sources handoff
 # start in the background once the kit is set up, and share the time of the steps
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
-CI_STEPS ?= model-test vectors-check unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
+CI_STEPS ?= model-test vectors-check eco-cases-check eco-cases-check-fault eco-source eco-source-fault eco-model-test eco-vectors-check \
+	unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
 	unit-scan mutant-tests-fault mutant-proofs mutant-proofs-fault \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
 CI_BACKGROUND ?= ci-place
