@@ -138,6 +138,26 @@ no order between them, and the four copies may share their reset nets.
 In scan mode the reset pins bypass the synchronisers and reach every register of their
 domain directly. The tester must hold both high while it shifts.
 
+Restart of a dwell
+------------------
+
+The block counts the pulses of each dwell itself. Release 2.3 lets the top bring that
+count back into step with the receiver's schedule without a reset: a configuration write
+of an odd value to ``dwell_restart`` (address 0x08) makes the next pulse packet pulse 0
+of a new dwell. The dwell in progress ends without a scan or an output packet, and the
+configuration written so far is kept and loaded at the new pulse 0. The *Interface
+specification*, sections *Configuration packet*, *Dwells and pulses* and *Ordering*,
+gives the exact rules.
+
+* Release 2.3 is a change in metal and vias on release 2.2's layout. The pins, the pin
+  order, the outline and the ports are those of release 2.2.
+* Release 2.2 has no restart and ignores a write to 0x08. A top that may receive blocks of
+  either release must not depend on the command.
+* A restart written behind the last pulse of a dwell changes nothing, so the top may send
+  one at every sector start without checking where the dwell stands.
+* A core reset also starts a new dwell but returns every configuration register to its
+  reset value.
+
 Scan
 ----
 

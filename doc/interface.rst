@@ -95,6 +95,20 @@ active registers when the header of the first pulse of a dwell is accepted, so a
 always runs with one set of values, and writes never stall the parser. A read-back path
 does not exist.
 
+Release 2.3 adds one command at address 0x08. It holds no value and has no reset value,
+and like the registers it is not read back.
+
+=======  =================  ====  =====================================================
+Address  Command            Bits  Effect
+=======  =================  ====  =====================================================
+0x08     ``dwell_restart``  0     1: the next pulse packet is pulse 0 of a new dwell
+=======  =================  ====  =====================================================
+
+Bits 31:1 of the value are ignored, so any odd value restarts, and a write with bit 0
+clear does nothing. Addresses 0x05 to 0x07 remain unknown. Release 2.2 does not have the
+command and ignores a write to 0x08 like any unknown address. *Dwells and pulses*
+describes what a restart does.
+
 Steering packet
 ~~~~~~~~~~~~~~~
 
@@ -122,11 +136,35 @@ d_n = delta x lambda^(n+1), formed as the arithmetic section defines.
   and its 16 powers are queued for output.
 * The pulse after pulse L-1 is pulse 0 of the next dwell.
 
+Restart of a dwell
+~~~~~~~~~~~~~~~~~~
+
+From release 2.3 the source can end a dwell early with a ``dwell_restart`` write, for
+example after a pulse packet was lost upstream or at the start of a new scan sector. A
+core reset would do the same but also returns the configuration to its reset values.
+
+* The dwell in progress ends with the last pulse packet accepted before the write. None of
+  its gates is scanned, and it gives no output packet.
+* The next pulse packet is pulse 0 of a new dwell. Its header loads the pending registers,
+  as at every pulse 0, so the new dwell runs with every write made before that header in
+  stream order, including writes in the restart's own packet before and after it.
+* Everything that follows the pulse count follows the restart: which pulse is first, next
+  to last and last, the hold of the steering table from the last pulse's header, and the
+  scalar, which starts again at d_0 = delta x lambda.
+* A restart written when the next pulse is pulse 0 anyway changes nothing. This is the case
+  after the header of a dwell's last pulse, after a core reset and after another restart.
+  A restart therefore never cancels the scan or the output packet of a dwell whose last
+  pulse has begun, and that scan and its output carry on under the new dwell.
+* A core reset clears a restart that waits for its pulse 0. An input reset alone keeps it,
+  and a restart written before the input reset in a configuration packet that the reset
+  cuts short stands.
+
 Output packet
 -------------
 
-Each dwell gives one output packet of exactly ``gate_count * 8`` beats, in gate order,
-with ``tlast`` on the last beat. Beat i (0 to 7) of a gate holds the power for vector 2i
+Each dwell that reaches its last pulse gives one output packet of exactly
+``gate_count * 8`` beats, in gate order, with ``tlast`` on the last beat. A dwell ended
+by a restart (release 2.3) gives none. Beat i (0 to 7) of a gate holds the power for vector 2i
 in bits 31:0 and for vector 2i+1 in bits 63:32. A power is an IEEE-754 binary32 number as
 the arithmetic section defines: always positive and normal, with the low 7 fraction bits
 zero. The output carries powers only, with no status beat.
@@ -184,6 +222,13 @@ Where two requests meet on one resource the outcome is fixed as follows.
   gate's last word, so every power uses the state of its own dwell. With ``gate_count``
   of 1 or 2 and dwells back to back this can delay the next dwell's first updates by up
   to one scan.
+* **Restart against pulses in flight (release 2.3).** A restart acts at its place in the
+  stream. Every gate of a pulse accepted before it keeps that pulse's context, and the
+  pulse after it is pulse 0. A restart before the header of a dwell's last pulse starts no
+  hold of the steering table, so a steering write behind it goes through at once. With
+  ``gate_count`` of 1 or 2 a pulse 0 after a restart can arrive while updates of the same
+  gate from the ended dwell still have words to write. Pulse 0 reads nothing, and its
+  writes follow those writes in order.
 * **Output order.** Powers leave in gate order, dwell after dwell.
 
 Resets
