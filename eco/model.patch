@@ -1,5 +1,5 @@
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 0ba3359..7ca6a47 100644
+index 0ba3359..8fcebcc 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -158,6 +158,8 @@ class Scenario:
@@ -21,7 +21,7 @@ index 0ba3359..7ca6a47 100644
      def steering(self, words, first=0):
          self.packet([header(stream.TYPE_STEERING, self.ignored(54) << 6 | first)] + list(words))
  
-@@ -986,6 +991,186 @@ def idle_resets(scenario):
+@@ -986,6 +991,189 @@ def idle_resets(scenario):
          scenario.wait_output()
  
  
@@ -73,13 +73,16 @@ index 0ba3359..7ca6a47 100644
 +    scenario.setup(2, forgetting=31000, delta=1500)
 +    scene = Scene(rng, table, 2)
 +
-+    # After pulse 0, and in mid-dwell behind writes that must not restart
++    # After pulse 0, then writes in mid-dwell that must not restart it, since it must end on time
 +    scenario.dwell(scene, 1)
 +    scenario.restart()
 +    scenario.dwell(scene, 7)
 +    scenario.configuration((stream.ADDRESS_RESTART, 0), (stream.ADDRESS_RESTART, 2),
 +                           (stream.ADDRESS_RESTART, 0xFFFFFFFE), *[(address, 0xFFFFFFFF) for address in RESTART_NEIGHBOURS])
-+    scenario.dwell(scene, 3)
++    scenario.dwell(scene, 9)
++
++    # In mid-dwell
++    scenario.dwell(scene, 10)
 +    scenario.restart(3)
 +
 +    # Before the last pulse, then a table that must not wait, since no last pulse has begun
@@ -208,7 +211,7 @@ index 0ba3359..7ca6a47 100644
  RUNS = {
      "workload": workload,
      "back_to_back": back_to_back,
-@@ -1005,6 +1190,9 @@ RUNS = {
+@@ -1005,6 +1193,9 @@ RUNS = {
      "held_boundary": held_boundary,
      "pending_configuration": pending_configuration,
      "idle_resets": idle_resets,
@@ -218,7 +221,7 @@ index 0ba3359..7ca6a47 100644
  }
  
  # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
-@@ -1012,7 +1200,7 @@ RUNS = {
+@@ -1012,7 +1203,7 @@ RUNS = {
  RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
               "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
               "same_gate", "small_back_to_back", "held_scan_end", "held_boundary", "pending_configuration",
