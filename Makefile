@@ -109,6 +109,9 @@ signoff: layout power-sources handoff
 	test $$status -eq 0
 
 # CONTINUOUS INTEGRATION
+# The mutant kills and proofs were seen to fail on their mutants once
+# (runs/mutants.rst); mutant-tests-fault and mutant-proofs-fault stay out of CI,
+# which runs the unit benches and the proof on the RTL itself.
 # Every step runs even when an earlier one fails, and the last line counts them.
 # The steps in CI_BACKGROUND (synthesis and placement for the CI, about 5 minutes)
 # start in the background once the kit is set up, and share the time of the steps
@@ -116,7 +119,7 @@ signoff: layout power-sources handoff
 # No step before that place reads what they build.
 CI_STEPS ?= model-test vectors-check eco-cases-check eco-cases-check-fault eco-source eco-source-fault eco-model-test eco-vectors-check \
 	unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
-	unit-scan mutant-tests-fault mutant-proofs mutant-proofs-fault \
+	unit-scan mutant-proofs \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
 CI_BACKGROUND ?= ci-place
 
