@@ -73,3 +73,30 @@ eco-cases-check-fault:
 		echo "eco-cases-check-fault: the check did not refuse exactly the restart write of tests/cases/restart_write_bad.hex"; exit 1; \
 	fi
 	@echo "eco-cases-check-fault: the check refused tests/cases/restart_write_bad.hex, as it must"
+
+# METAL CHANGE ON THE ROUTED LAYOUT
+# The restart is made on release 2.2's routed database with its spare gates, in a
+# flow variant of its own. The final report and GDS are then made from it as for
+# the base.
+RESTART_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/capon_bf/restart
+RESTART_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/capon_bf/restart
+RESTART_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/capon_bf/restart
+RESTART_DEF = $(FLOW_WORK)/capon_bf.restart.def
+RESTART_GDS = $(FLOW_WORK)/capon_bf.restart.gds
+
+.PHONY: eco-layout
+eco-layout: parasitics
+	$(call flow_stage,restart,$(FLOW_STAMPS)/layout.key $(FLOW_STAMPS)/final_parasitics.key eco/restart_layout.tcl flow/fastroute.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS) scripts/gds_pins.py,$(RESTART_GDS),\
+	  mkdir -p $(RESTART_RESULTS) $(RESTART_LOGS); \
+	  rm -f $(RESTART_RESULTS)/6_1_fill.odb $(RESTART_GDS); \
+	  cp $(ECO_RESULTS)/6_1_fill.sdc $(RESTART_RESULTS)/6_1_fill.sdc; \
+	  FLOW_DB=$(abspath $(ECO_RESULTS)/6_final.odb) FLOW_SPEF_DIR=$(abspath $(FLOW_WORK)/parasitics) \
+	    $(ORFS) FLOW_VARIANT=restart run RUN_SCRIPT=$(CURDIR)/eco/restart_layout.tcl RUN_LOG_NAME_STEM=6_0_restart > /dev/null; \
+	  grep -E 'FLW-098|ERROR|^Error' $(RESTART_LOGS)/6_0_restart.log; \
+	  if grep -qE 'ERROR|^Error' $(RESTART_LOGS)/6_0_restart.log; then exit 1; fi; \
+	  test -f $(RESTART_RESULTS)/6_1_fill.odb; \
+	  $(ORFS) FLOW_VARIANT=restart do-6_report; \
+	  $(ORFS) FLOW_VARIANT=restart do-gds; \
+	  cp $(RESTART_RESULTS)/6_final.def $(RESTART_DEF); \
+	  $(LAYOUT_PYTHON) scripts/gds_pins.py --def $(RESTART_DEF) --gds $(RESTART_RESULTS)/6_final.gds \
+	    --map $(FLOW_PLATFORM)/sg13g2.map --out $(RESTART_GDS))
