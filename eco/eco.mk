@@ -100,3 +100,95 @@ eco-layout: parasitics
 	  cp $(RESTART_RESULTS)/6_final.def $(RESTART_DEF); \
 	  $(LAYOUT_PYTHON) scripts/gds_pins.py --def $(RESTART_DEF) --gds $(RESTART_RESULTS)/6_final.gds \
 	    --map $(FLOW_PLATFORM)/sg13g2.map --out $(RESTART_GDS))
+
+# CHECKS OF THE CHANGED LAYOUT
+# The same scripts as for release 2.2's layout, on the result of the metal change,
+# extracted as sign-off extracts it.
+RESTART_DB = $(RESTART_RESULTS)/6_final.odb
+RESTART_SPEF_DIR = $(FLOW_WORK)/restart_parasitics
+RESTART_TIMING = $(FLOW_WORK)/restart_timing
+RESTART_SLEW = $(FLOW_WORK)/restart_slew
+
+.PHONY: eco-net-report eco-net-report-fault eco-parasitics eco-timing-report eco-slew-report eco-clock-report eco-clock-leaf-check eco-worst-paths eco-net-changes
+
+eco-parasitics: eco-layout
+	$(call flow_stage,restart_parasitics,$(FLOW_STAMPS)/restart.key flow/extract.tcl flow/corner_scale.tcl,$(RESTART_SPEF_DIR)/slow.spef,\
+	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(RESTART_DEF) FLOW_SPEF_DIR=$(RESTART_SPEF_DIR) \
+	    $(EXTRACT) flow/extract.tcl > $(FLOW_WORK)/restart_parasitics.log 2>&1)
+
+eco-timing-report: eco-parasitics
+	@mkdir -p $(RESTART_TIMING)
+	@for mode in $(TIMING_MODES); do \
+	  for corner in slow fast; do \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(RESTART_DB) FLOW_SPEF=$(RESTART_SPEF_DIR)/$$corner.spef \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_CHECK_SDC=constraints/$$mode.sdc \
+	      $(FLOW_BATCH) flow/timing_report.tcl > $(RESTART_TIMING)/$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait; failed=0; \
+	for mode in $(TIMING_MODES); do for corner in slow fast; do \
+	  grep -q '^TIMING' $(RESTART_TIMING)/$$mode.$$corner.log || { echo "eco-timing-report: no figures in $(RESTART_TIMING)/$$mode.$$corner.log"; failed=1; }; \
+	  grep -h '^TIMING' $(RESTART_TIMING)/$$mode.$$corner.log; \
+	done; done; \
+	test $$failed -eq 0
+
+eco-slew-report: eco-parasitics
+	@mkdir -p $(RESTART_SLEW); rm -f $(RESTART_SLEW)/*.log; failed=0; \
+	printf 'SLEW %-8s %-6s %-6s %8s %8s %8s %8s  %s\n' mode corner kind pins "bar (ns)" over nets "worst (ns) at"; \
+	for mode in $(SLEW_MODES); do \
+	  data_bar=$(call slew_bar,\[current_design\],$(SLEW_DATA_BAR)); \
+	  clock_bar=$(call slew_bar,-clock_path,$(SLEW_CLOCK_BAR)); \
+	  if [ -z "$$data_bar" ] || [ -z "$$clock_bar" ]; then echo "eco-slew-report: no transition bars in constraints/$$mode.sdc"; failed=1; continue; fi; \
+	  for corner in $(SLEW_CORNERS); do \
+	    log=$(RESTART_SLEW)/$$mode.$$corner.log; \
+	    FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(RESTART_DB) FLOW_SPEF=$(RESTART_SPEF_DIR)/$$corner.spef \
+	    FLOW_CORNER=$$corner FLOW_MODE=$$mode FLOW_CHECK_SDC=constraints/$$mode.sdc SLEW_DATA_BAR=$$data_bar SLEW_CLOCK_BAR=$$clock_bar \
+	      $(FLOW_BATCH) flow/slew_report.tcl > $$log 2>&1 || failed=1; \
+	    grep -q '^SLEW' $$log || { echo "eco-slew-report: no figures in $$log"; failed=1; }; \
+	    grep -h '^SLEW' $$log; \
+	  done; \
+	done; \
+	for log in $(RESTART_SLEW)/*.log; do sed -n '/pins over the bar/,/^FAIL/p' $$log; grep -h '^FAIL [a-z]*:' $$log | grep -v '^FAIL slew'; done; \
+	test $$failed -eq 0 || { echo "eco-slew-report: failed"; exit 1; }
+
+eco-clock-report: eco-layout
+	@for corner in slow fast; do \
+	  FLOW_DB=$(RESTART_DB) FLOW_SPEF=$(RESTART_RESULTS)/6_final.spef FLOW_CHECK_SDC=constraints/func.sdc \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=$$corner \
+	    $(FLOW_BATCH) flow/clock_report.tcl > $(FLOW_WORK)/restart_clock_report.$$corner.log 2>&1; \
+	  status=$$?; \
+	  grep -vE '^(\[|read |generated-by)' $(FLOW_WORK)/restart_clock_report.$$corner.log; \
+	  if [ $$status -ne 0 ]; then echo "eco-clock-report: failed at the $$corner corner (exit $$status)"; exit 1; fi; \
+	done
+
+# Every register clock pin of the changed layout against release 2.2's signed-off
+# layout, both extracted as sign-off extracts them
+eco-clock-leaf-check: eco-parasitics
+	@$(MAKE) --no-print-directory clock-leaf-check FINAL_DB=$(RESTART_DB) FINAL_SPEF_DIR=$(RESTART_SPEF_DIR) \
+	  LEAF_REFERENCE_DB=$(ECO_RESULTS)/6_final.odb LEAF_REFERENCE_SPEF=$(FLOW_WORK)/parasitics/slow.spef \
+	  LEAF_WORK=$(FLOW_WORK)/restart_clock_leaves
+
+eco-worst-paths: eco-parasitics
+	@$(MAKE) --no-print-directory worst-paths FINAL_DB=$(RESTART_DB) FINAL_SPEF_DIR=$(RESTART_SPEF_DIR) \
+	  WORST_PATHS=$(FLOW_WORK)/restart_worst_paths
+
+# Slew and slack on each net that the change added, at both corners
+eco-net-report: eco-parasitics
+	@failed=0; for corner in slow fast; do \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(RESTART_DB) FLOW_SPEF=$(RESTART_SPEF_DIR)/$$corner.spef \
+	  FLOW_CORNER=$$corner FLOW_CHECK_SDC=constraints/func.sdc \
+	    $(FLOW_BATCH) eco/restart_nets.tcl > $(FLOW_WORK)/restart_nets.$$corner.log 2>&1 || failed=1; \
+	  grep -hE '^(NET|FAIL)' $(FLOW_WORK)/restart_nets.$$corner.log; \
+	  grep -q '^NET' $(FLOW_WORK)/restart_nets.$$corner.log || failed=1; \
+	done; test $$failed -eq 0
+
+# At a slew bar of 0.4 ns the report must refuse the decode net that the drive-1
+# OAI21 of group 46 carries to group 34
+eco-net-report-fault: eco-parasitics
+	@FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(RESTART_DB) FLOW_SPEF=$(RESTART_SPEF_DIR)/slow.spef FLOW_SLEW_BAR=0.4 \
+	  FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc \
+	    $(FLOW_BATCH) eco/restart_nets.tcl > $(FLOW_WORK)/restart_nets.fault.log 2>&1; \
+	status=$$?; grep -h '^FAIL' $(FLOW_WORK)/restart_nets.fault.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL net u_config.restart_lower_n:' $(FLOW_WORK)/restart_nets.fault.log; then \
+	  echo "eco-net-report-fault: the report passed a net over the bar"; exit 1; fi
+	@echo "eco-net-report-fault: the report refused the net over the bar"
