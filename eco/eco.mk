@@ -192,3 +192,28 @@ eco-net-report-fault: eco-parasitics
 	if [ $$status -eq 0 ] || ! grep -q '^FAIL net u_config.restart_lower_n:' $(FLOW_WORK)/restart_nets.fault.log; then \
 	  echo "eco-net-report-fault: the report passed a net over the bar"; exit 1; fi
 	@echo "eco-net-report-fault: the report refused the net over the bar"
+
+# HAND-OFF VIEWS OF THE CHANGED LAYOUT
+# Release 2.2's hand-off rules, pointed at the changed layout and its extraction.
+# The layout and its parasitics are made first by this rule's prerequisites, so the
+# inner make takes both as done.
+RESTART_HANDOFF_DIR = build/handoff_restart
+RESTART_HANDOFF = HANDOFF_DIR=$(RESTART_HANDOFF_DIR) HANDOFF_WORK=build/handoff_restart_work HANDOFF_DB=$(RESTART_DB) \
+	FINAL_DEF=$(RESTART_DEF) FINAL_GDS=$(RESTART_GDS) ECO_RESULTS=$(RESTART_RESULTS)
+
+.PHONY: eco-handoff eco-handoff-update
+eco-handoff: eco-parasitics
+	@mkdir -p $(RESTART_HANDOFF_DIR)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  cp $(RESTART_SPEF_DIR)/$$corner.spef $(RESTART_HANDOFF_DIR)/capon_bf_$$corner.spef; \
+	done
+	@$(MAKE) --no-print-directory -o layout -o parasitics -o handoff-parasitics handoff $(RESTART_HANDOFF)
+
+eco-handoff-update: eco-handoff
+	@mkdir -p handoff/restart
+	cp $(addprefix $(RESTART_HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/restart/
+
+# The feed points rebuilt from the changed layout, which must equal release 2.2's
+.PHONY: eco-power-sources
+eco-power-sources: eco-layout
+	$(PYTHON) scripts/power_sources.py --def $(RESTART_DEF) $(TOP_STRAPS) > $(FLOW_WORK)/restart_power_sources.toml
