@@ -14,7 +14,8 @@ synthesized at high effort and aimed at 93 % of the period: 87,900 cells in
 runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. E is
 release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells (75,841 as
 released). F is release 2.1's RTL with the coarse clock gates, 75,513 cells. G is release 2.2's RTL
-with the scan's fine gates on the free-running clock, 75,579 cells. From
+with the scan's fine gates on the free-running clock, 75,579 cells. H is G with release
+2.3's restart added in metal on the routed layout of run 62. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
@@ -84,6 +85,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 61  G       ECO, GDS     +0.304     0          +0.081                                   `<layout_2_2.rst>`_
 62  G       ECO, GDS     +0.303     0          +0.081                  1.46 mm2, 60.1 % `<layout_2_2.rst>`_
 63  G       ECO, GDS                                                                `<layout_2_2.rst>`_
+64  H       metal ECO    +0.303     0          +0.081            0     1.46 mm2, 60.1 % `<restart_2_3.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -183,6 +185,8 @@ What changed from run to run:
     2.2. Timing from the flow's extraction.
 63. Spare flops kept out of the tree builder and hung on the nearest leaf after it. Power
     from a partial sign-off run; not taken.
+64. Release 2.3's restart made in metal on run 62 with 16 spare gates. Timing from the
+    flow's extraction, which sign-off's slack check then read the same.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -113,10 +113,85 @@ The new cases add about 81,000 clk_core cycles. That is 2 to 4 s here, most of i
 48-gate dwell of ``restart_large``. If sign-off times the bench near the 34 s it read
 before, the patched bench will come close to its 40 s limit.
 
+Metal change (run 64)
+---------------------
+
+``make eco-layout`` (``eco/restart_layout.tcl``) opens release 2.2's final database (run
+62), connects 16 spare gates of three drive-2 groups, moves the pulse gate's enable and
+the six ``pulses_left`` D pins to the new nets, and routes the touched nets alone in an
+incremental global and detailed route. No cell is added, removed, resized or moved, and
+no diode is inserted. The netlist found in the database is release 2.2's synthesis, so
+the nets that the change reads are named in the script and checked to exist before any
+edit. We found them by simulating the routed netlist from random register states and
+comparing each net with the decode terms. Only one net held a useful product,
+``_011193_`` (``~(write_valid & ~address[0])``); the address bits come as single nets of
+the FIFO's read multiplexer.
+
+The decode sits in group 46, about 60 um from the configuration decode that drives it, and
+the clear of the count in groups 34 and 16, next to the ``pulses_left`` registers:
+
+======================  ==============  ==========  ===========================================
+Spare gate              Cell            Place (um)  Output
+======================  ==============  ==========  ===========================================
+``spare_g046_nand2_0``  NAND2, drive 2  1130, 510   ``~(address[3] & value[0])``
+``spare_g046_nor2_0``   NOR2, drive 2   1136, 510   ``restart_write``, with ``_011193_``
+``spare_g046_nand2_1``  NAND2, drive 2  1133, 510   ``restart_upper_n``, with address bits 7:4
+``spare_g046_inv_0``    INV, drive 2    1127, 510   ``~address[1]``
+``spare_g046_oai21_0``  OAI21, drive 1  1146, 510   ``restart_lower_n = address[2] | address[1]``
+``spare_g034_nor2_0``   NOR2, drive 2   1136, 416   ``restart``, to seven pins
+``spare_g034_oai21_0``  OAI21, drive 1  1146, 416   pulse gate enable, ``pulse_start | restart``
+``spare_g034_mux2_0``   MUX2, drive 2   1152, 416   ``pulses_left[0]`` D, tie on A1
+``spare_g034_inv_0``    INV, drive 2    1127, 416   old ``pulses_left[1]`` D inverted
+``spare_g034_aoi21_0``  AOI21, drive 2  1142, 416   ``pulses_left[1]`` D, tie high on A2
+``spare_g034_nor2_1``   NOR2, drive 2   1139, 416   ``pulses_left[5]`` D, from the old inverter's input
+``spare_g016_mux2_0``   MUX2, drive 2   1152, 321   ``pulses_left[2]`` D, tie on A1
+``spare_g016_inv_0``    INV, drive 2    1127, 321   old ``pulses_left[3]`` D inverted
+``spare_g016_nor2_0``   NOR2, drive 2   1136, 321   ``pulses_left[3]`` D
+``spare_g016_inv_1``    INV, drive 2    1128, 321   old ``pulses_left[4]`` D inverted
+``spare_g016_nor2_1``   NOR2, drive 2   1139, 321   ``pulses_left[4]`` D
+======================  ==============  ==========  ===========================================
+
+The change takes 16 gates in three groups, against the dozen in one or two groups of the
+plan. The decode needs five because only one partial product exists, and each bit of the
+count needs an AND with ``~restart`` that a group offers once as a MUX2 and otherwise as an
+inverter and a NOR2. The inverters that drove the pulse gate's enable (``_089285_``) and
+``pulses_left[5]`` (``_086526_``) keep their place and master with no load.
+
+The result differs from release 2.2's final DEF in the ``NETS`` section alone. The
+components, special nets, pins and every other part are equal, and 45 nets differ: the 16
+new ones, the 9 base nets that the spares now read, the 4 old D and enable nets, and the
+16 tie nets of the three groups. The router touched no other net.
+
+=====================================  =========================  ===========================
+Figure                                 Release 2.2 (run 62)       Release 2.3 (run 64)
+=====================================  =========================  ===========================
+Setup, slow, ``func`` (sign-off)       +0.303 ns                  +0.303 ns
+Setup, slow, ``shift``, ``capture``    +2.542 ns                  +2.542 ns
+Hold, fast, every mode (sign-off)      +0.081 ns                  +0.081 ns
+Worst setup through a new net, slow    none                       +3.883 ns
+Worst hold through a new net, fast     none                       +0.312 ns
+Worst slew on a new net, slow          none                       0.510 ns (``restart_lower_n``)
+Worst data and clock slew, any mode    0.835 and 0.191 ns         0.835 and 0.191 ns
+Clock leaf moves against run 62        none                       -0.0001 to +0.0053 ns
+Power (partial sign-off, base bench)   60.9 mW                    60.919 mW
+Router violations                      0                          0
+=====================================  =========================  ===========================
+
+The stage runs in about two minutes at 8 threads. ``make eco-net-report`` gives the slew
+and slack of each new net at both corners; its fault refuses ``restart_lower_n`` at a
+0.4 ns bar. The timing, slew, clock, leaf and worst-path reports of release 2.2 run on the
+changed layout through ``make eco-timing-report``, ``eco-slew-report``,
+``eco-clock-report``, ``eco-clock-leaf-check`` and ``eco-worst-paths``. A partial sign-off
+of the changed layout with release 2.2's configuration passed placement, routing,
+antenna, LVS, slack, electrical, clocks, power and IR.
+
+Sign-off's frozen check with placement, base layers, pins, pin order, outline and clock tree
+kept passes with no change in any of them (cells added, removed, resized and moved all 0,
+nets rerouted 45). A trial with the used spares listed as exceptions failed, because an
+exception must match a change and the spares keep their master and place. The ECO
+configuration therefore has no exception.
+
 Not run
 -------
 
-* Sign-off's bench, coverage and mutant checks in a configuration of the patched copy.
-* Synthesis and the equivalence check of the patched RTL, and any spare mapping or metal
-  change.
-* The four-state runs and the case conditions on the patched copy.
+* DRC of the changed layout, which runs in the whole sign-off only.
