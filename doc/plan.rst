@@ -558,3 +558,32 @@ Targets of the release:
   reported apart,
 * skew of 0.30 / 0.15 ns and mean insertion of 1.745 ns, missed in release 2.1, tried with
   the fine gates moved.
+
+Release 2.3: restart of a dwell
+-------------------------------
+
+Release 2.3 adds ``dwell_restart`` (``doc/interface.rst``) as a change in metal and vias on
+release 2.2's routed layout, with release 2.2's spare cells. The restart clears the pulse
+count at the write, so the next pulse header is taken as pulse 0 and everything that
+follows the count (first, last and next-to-last pulse, the steering hold, d_n) follows
+it without a new flip-flop.
+
+* The frozen design stays at release 2.2. Its RTL, model, vectors, flow and
+  ``signoff/capon_bf.toml`` are unchanged, so ``make`` rebuilds release 2.2's routed
+  database in the same checkout. The restart's RTL, model and case changes are patches in
+  ``eco/``, applied to a copy by ``make eco-source``, and every check of the patched design
+  runs on that copy.
+* The decode is ``write_valid & (write_address == 8'h08) & write_value[0]``. It reuses the
+  configuration decode's nets, and bits 31:1 of the value are not decoded, so that it fits
+  a few spare gates.
+* ``make eco-layout`` makes the change on the rebuilt final database with 16 gates of
+  three drive-2 groups (``runs/restart_2_3.rst``) and routes only the nets it touches. No
+  cell is added, moved or resized, and antenna faults may be mended by layer only.
+* ``signoff/capon_bf_eco.toml`` includes the same locked limits and holds the result to
+  release 2.2's final DEF by sign-off's frozen check (placement, base layers, pins, pin
+  order, outline and clock tree). Its design and bench are the patched copy's.
+
+Targets of the release: SIGNOFF PASS for both configurations from one ``make signoff`` on a
+clean clone, every release 2.2 figure held on the changed layout, the new nets under the
+data slew bar, every clock leaf within 50 ps of release 2.2's layout, and the changed
+netlist proved equal to the patched RTL.
