@@ -21,6 +21,7 @@ include flow/spares.mk
 -include tools/conditions.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+-include tools/eco.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
@@ -118,6 +119,7 @@ signoff: layout power-sources handoff
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
 CI_STEPS ?= model-test vectors-check eco-cases-check eco-cases-check-fault eco-source eco-source-fault eco-model-test eco-vectors-check \
+	eco-design eco-design-fault eco-four-state eco-four-state-fault eco-case-conditions eco-case-conditions-fault \
 	unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
 	unit-scan mutant-proofs \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early

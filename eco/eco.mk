@@ -6,7 +6,9 @@ ECO_SOURCE := $(ECO_DIR)/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/cases.patch
 ECO_COPY := rtl model tb tests/cases tests/formal design.json
 
-.PHONY: eco-source eco-source-fault eco-model-test eco-vectors-check eco-bench eco-formal-gates eco-cases-check eco-cases-check-fault
+.PHONY: eco-source eco-source-fault eco-model-test eco-vectors-check eco-bench eco-formal-gates eco-cases-check eco-cases-check-fault \
+	eco-formal-gates-fault eco-design eco-design-fault eco-synth \
+	eco-four-state eco-four-state-fault eco-case-conditions eco-case-conditions-fault
 
 # Copies the frozen sources to $(1) and applies the patches there. A patch that needs fuzz or
 # an offset fails, as does one that leaves a reject.
@@ -56,6 +58,10 @@ eco-formal-gates: eco-source
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tests/formal/formal.mk formal-gates \
 		FORMAL_DIR=../formal
 
+eco-formal-gates-fault: eco-source
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) -f $(CURDIR)/tests/formal/formal.mk formal-gates-fault \
+		FORMAL_DIR=../formal
+
 # RESTART ADDRESS IN THE FROZEN CASES
 # No configuration packet of release 2.2's cases may write dwell_restart, since the patched
 # design would then run them differently.
@@ -73,3 +79,74 @@ eco-cases-check-fault:
 		echo "eco-cases-check-fault: the check did not refuse exactly the restart write of tests/cases/restart_write_bad.hex"; exit 1; \
 	fi
 	@echo "eco-cases-check-fault: the check refused tests/cases/restart_write_bad.hex, as it must"
+
+# DESIGN FILE OF THE COPY
+# Sign-off runs from the project's root, so the copy's design file is rewritten with paths from
+# there. The bench reads tests/cases/NAME from the root, so a new case is named by a path up
+# from tests/cases into the copy, and a case of release 2.2 must be the same in both.
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+eco-design: eco-source
+	@$(PYTHON) scripts/eco_design.py --source $(ECO_SOURCE) --out $(ECO_DESIGN)
+
+# A copy in which a release 2.2 case differs must be refused
+eco-design-fault: eco-source
+	@rm -rf $(ECO_DIR)/design_fault && mkdir -p $(ECO_DIR)/design_fault
+	@cp -r $(ECO_SOURCE) $(ECO_DIR)/design_fault/src
+	@sed -i '2s/^0/1/' $(ECO_DIR)/design_fault/src/tests/cases/workload/expected.hex
+	@$(PYTHON) scripts/eco_design.py --source $(ECO_DIR)/design_fault/src --out $(ECO_DIR)/design_fault/design.json \
+		> $(ECO_DIR)/design_fault/run.log 2>&1; status=$$?; cat $(ECO_DIR)/design_fault/run.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'case workload differs' $(ECO_DIR)/design_fault/run.log; then \
+		echo "eco-design-fault: a copy with a changed workload case was not refused"; exit 1; \
+	fi
+	@echo "eco-design-fault: the copy with a changed workload case was refused, as it must be"
+
+# SYNTHESIS OF THE COPY
+# The project's synthesis script and settings, run on the copy's sources. eco-source writes the
+# copy anew each time, so the netlist is kept while a digest of its inputs stays the same.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/capon_bf.v
+eco_design_files = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+
+eco-synth: eco-design kit
+	@mkdir -p $(ECO_SYNTH_DIR)
+	@digest="$$(cat $(eco_design_files) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_STAMP) | sha256sum | cut -d ' ' -f 1) LANES=$(LANES)"; \
+	if [ -s $(ECO_NETLIST) ] && [ "$$digest" = "$$(cat $(ECO_SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
+		echo "eco-synth: $(ECO_NETLIST) is up to date"; \
+	else \
+		rm -f $(ECO_SYNTH_DIR)/inputs.sha256; \
+		$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) || exit 1; \
+		echo "$$digest" > $(ECO_SYNTH_DIR)/inputs.sha256; \
+	fi
+	@cat $(ECO_SYNTH_DIR)/summary.rpt
+
+# FOUR-STATE RUN AND CASE CONDITIONS OF THE COPY
+# The project's own targets, given the copy's RTL and bench
+ECO_VERIFY_DIR := $(ECO_DIR)/verify
+
+eco-four-state: eco-design
+	@$(MAKE) --no-print-directory four-state DESIGN_JSON=$(ECO_DESIGN) VERIFY_DIR=$(ECO_VERIFY_DIR)
+
+# The copy without the reset of m_axis_tvalid must fail the same run
+eco-four-state-fault: eco-source
+	@rm -rf $(ECO_DIR)/four_state_fault && mkdir -p $(ECO_DIR)/four_state_fault
+	@cp -r $(ECO_SOURCE) $(ECO_DIR)/four_state_fault/src
+	@patch -s -p1 -d $(ECO_DIR)/four_state_fault/src < tests/faults/output_valid_no_reset.patch
+	@$(PYTHON) scripts/eco_design.py --source $(ECO_DIR)/four_state_fault/src --out $(ECO_DIR)/four_state_fault/design.json
+	@log=$(ECO_DIR)/four_state_fault/verify/four_state/run.log; \
+	if $(MAKE) --no-print-directory four-state DESIGN_JSON=$(ECO_DIR)/four_state_fault/design.json \
+			VERIFY_DIR=$(ECO_DIR)/four_state_fault/verify > $(ECO_DIR)/four_state_fault/make.log 2>&1 \
+			|| ! grep -q 'FOUR STATE FAIL: a stream control output was unknown' $$log; then \
+		cat $(ECO_DIR)/four_state_fault/make.log; \
+		echo "eco-four-state-fault: the copy without the reset of m_axis_tvalid was not refused"; exit 1; \
+	fi
+	@grep -m 1 'FAIL four-state' $(ECO_DIR)/four_state_fault/make.log
+	@echo "eco-four-state-fault: the copy without the reset of m_axis_tvalid was refused, as it must be"
+
+eco-case-conditions: eco-design
+	@$(MAKE) --no-print-directory case-conditions BENCH_RTL="$(eco_design_files)" \
+		BENCH_FILES=$(ECO_SOURCE)/tb/capon_bf_tb.sv CONDITIONS_DIR=$(ECO_DIR)/conditions
+
+eco-case-conditions-fault: eco-design
+	@$(MAKE) --no-print-directory case-conditions-fault BENCH_RTL="$(eco_design_files)" \
+		BENCH_FILES=$(ECO_SOURCE)/tb/capon_bf_tb.sv CONDITIONS_DIR=$(ECO_DIR)/conditions
