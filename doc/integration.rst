@@ -375,13 +375,19 @@ its own tie cells and its gate outputs are open, so the netlist shows 1,590 unco
 gate outputs by design. The spare flops hold 0 after reset, their outputs reach only the
 next flop's scan input, and they lengthen the chains as the Scan section gives. A change
 that uses them keeps the block's placement, its base layers, its pins and its outline.
+Release 2.3 uses 16 gates of groups 46, 34 and 16 for the restart, so their outputs now
+drive the restart's nets (``runs/restart_2_3.rst``).
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views under ``build/handoff``. The abstract, the Liberty
-models and the pin order are also kept in ``handoff/``. The GDS, the
-netlist and the SPEF are never committed and are rebuilt by ``make handoff``.
+``make handoff`` builds the views of release 2.2 under ``build/handoff``, and ``make
+eco-handoff`` those of release 2.3 under ``build/handoff_restart``. The abstract, the
+Liberty models and the pin order are also kept in ``handoff/`` (release 2.2) and
+``handoff/restart/`` (release 2.3). The GDS, the netlist and the SPEF are never committed
+and are rebuilt by the same targets. Release 2.3's abstract and pin order equal release
+2.2's, and its Liberty tables lie within 0.8 ps of them, so a top that timed release 2.2
+needs no new budget for release 2.3.
 
 ==============  ===============================================  ============================
 View            Corners or modes                                 Content

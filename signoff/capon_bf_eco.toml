@@ -12,13 +12,13 @@ def = "$flow/capon_bf.restart.def"
 gds = "$flow/capon_bf.restart.gds"
 
 # METAL-ONLY CHANGE
-# Release 2.2's routed DEF, as make rebuilds it from the frozen sources, is the start. Only
-# the spare cells that the restart uses may differ from it.
+# Release 2.2's routed DEF, as make rebuilds it from the frozen sources, is the start. The
+# spare gates that the restart uses keep their master and place, so no exception is listed.
+# The power grid's top layers carry no signal and must stay as they are.
 [frozen]
 start = "$flow/capon_bf.final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
-# except = ["spare_gNNN_<kind>_<i>"]
-# reason = ""
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 # No cell is added or moved, antenna repair included, since a diode would be a new cell.
 [[goal]]
@@ -52,6 +52,13 @@ lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# POWER
+# The feed points of release 2.2 (signoff/power_sources.toml), rebuilt from the changed DEF by
+# make eco-power-sources: the grid is not touched.
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "$flow/restart_power_sources.toml"
 
 # SCAN
 [[inserted]]
@@ -99,23 +106,23 @@ registers = ["u_engine.u_recip.*", "u_engine.recip_out_tag", "u_engine.recip_out
 reason = "synthesis merged or re-encoded these registers; the netlist is proved equal to the RTL by the project's equivalence check"
 
 # HAND-OFF VIEWS
-# Built from the restart layout into build/handoff/restart, and committed in handoff/restart.
+# make eco-handoff builds them from the changed layout; make eco-handoff-update copies them here.
 [[rebuilt]]
 committed = "handoff/restart/capon_bf.lef"
-built = "build/handoff/restart/capon_bf.lef"
+built = "build/handoff_restart/capon_bf.lef"
 
 [[rebuilt]]
 committed = "handoff/restart/capon_bf_slow.lib"
-built = "build/handoff/restart/capon_bf_slow.lib"
+built = "build/handoff_restart/capon_bf_slow.lib"
 
 [[rebuilt]]
 committed = "handoff/restart/capon_bf_typ.lib"
-built = "build/handoff/restart/capon_bf_typ.lib"
+built = "build/handoff_restart/capon_bf_typ.lib"
 
 [[rebuilt]]
 committed = "handoff/restart/capon_bf_fast.lib"
-built = "build/handoff/restart/capon_bf_fast.lib"
+built = "build/handoff_restart/capon_bf_fast.lib"
 
 [[rebuilt]]
 committed = "handoff/restart/capon_bf_pins.csv"
-built = "build/handoff/restart/capon_bf_pins.csv"
+built = "build/handoff_restart/capon_bf_pins.csv"
