@@ -62,12 +62,28 @@ def cut_chain(netlist, chain):
     return replace(netlist.text, flop, cell)
 
 
+# One pin of an instance is moved to another driven net
+def reconnect(netlist, name, pin, net):
+    instance = netlist.instances.get(name) or netlist.instances.get("\\" + name)
+    if instance is None or pin not in instance.pins:
+        sys.exit(f"fault_netlist: no instance {name} with a pin {pin}")
+    if net not in netlist.drivers and net not in netlist.inputs:
+        sys.exit(f"fault_netlist: nothing drives {net}")
+    start, end = instance.span
+    written = f"{net} " if net.startswith("\\") else net
+    cell = re.sub(r"\." + pin + r"\(\s*((?:\\\S+\s)|[^()\s]*)\s*\)", lambda _: f".{pin}({written})",
+                  netlist.text[start:end], count=1)
+    print(f"fault: {instance.name}/{pin} is on {net}, was {instance.pins[pin]}")
+    return replace(netlist.text, instance, cell)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", default="capon_bf")
     kind = parser.add_mutually_exclusive_group(required=True)
     kind.add_argument("--invert-gate", metavar="REGISTER_PATTERN")
     kind.add_argument("--cut-chain", type=int, metavar="CHAIN")
+    kind.add_argument("--reconnect", nargs=3, metavar=("INSTANCE", "PIN", "NET"))
     parser.add_argument("netlist")
     parser.add_argument("output")
     args = parser.parse_args()
@@ -75,6 +91,8 @@ def main():
     netlist = Netlist(args.netlist, args.top)
     if args.invert_gate:
         text = invert_gate(netlist, args.invert_gate)
+    elif args.reconnect:
+        text = reconnect(netlist, *args.reconnect)
     else:
         text = cut_chain(netlist, args.cut_chain)
     with open(args.output, "w") as target:

@@ -313,7 +313,52 @@ def nearest(point, centres):
     return min(((manhattan(point, centre), number) for number, centre in centres.items()), default=(None, None))
 
 
-def check_group(number, members, design, domain_resets, chain_of, problems):
+def check_used(name, design, problems):
+    """A spare gate that a metal change has taken: its outputs drive loads, and its
+    inputs have drivers, not all of them ties."""
+    for pin in design.signal_pins(name, "OUTPUT"):
+        net = design.net_of.get((name, pin))
+        loads = [connection for connection in design.nets.get(net, ()) if connection[0] != name] if net else []
+        if not loads:
+            problems.append(f"{name}/{pin} drives no load, though {name} is named as used")
+    tied = tied_inputs(name, design)
+    logic = []
+    for pin in design.signal_pins(name, "INPUT"):
+        net = design.net_of.get((name, pin))
+        if design.driver(net) is None and not design.ports(net):
+            problems.append(f"{name}/{pin} is on {net or 'no net'}, which nothing drives")
+        elif pin not in tied:
+            logic.append(pin)
+    if tied and not logic:
+        problems.append(f"{name} is named as used, but every input is still on a tie ({', '.join(tied)})")
+
+
+def tied_inputs(name, design):
+    tied = []
+    for pin in design.signal_pins(name, "INPUT"):
+        source = design.driver(design.net_of.get((name, pin)))
+        if source and design.components[source[0]][0].startswith("sg13g2_tie"):
+            tied.append(pin)
+    return tied
+
+
+def read_used(path):
+    """Spare names from the first word of each line, as in the record of a metal change.
+    Lines that begin otherwise, such as its heading, are passed over."""
+    names = set()
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if not words or not words[0].startswith(SPARE_PREFIX):
+            continue
+        if not SPARE_NAME.match(words[0]):
+            raise Unreadable(f"{path}:{number}: {words[0]} is not named spare_gNNN_KIND_K")
+        names.add(words[0])
+    if not names:
+        raise Unreadable(f"{path} names no spare")
+    return names
+
+
+def check_group(number, members, design, domain_resets, chain_of, problems, used=frozenset()):
     """Composition, placement and connections of one group. Returns its drive and flop clock."""
     label = f"group {number:03d}"
     found = {(kind, index): design.components[name][0] for name, (kind, index) in members.items()}
@@ -354,6 +399,9 @@ def check_group(number, members, design, domain_resets, chain_of, problems):
             continue
         if kind == "flop":
             flops.append(name)
+            continue
+        if name in used:
+            check_used(name, design, problems)
             continue
         for pin in design.signal_pins(name, "INPUT"):
             net = design.net_of.get((name, pin))
@@ -401,6 +449,27 @@ def check_group(number, members, design, domain_resets, chain_of, problems):
     return drive, clock
 
 
+def print_used(groups, used, unused_gates, reachable, design, spare_count):
+    touched = sorted(number for number, members in groups.items() if used & set(members))
+    print()
+    print("spare gates in use")
+    print(f"{'spare':<22} {'master':<16} inputs left on a tie")
+    for name in sorted(used):
+        print(f"{name:<22} {design.components[name][0]:<16} {', '.join(tied_inputs(name, design)) or '-'}")
+    print()
+    for number in touched:
+        members = groups[number]
+        gates = [name for name, (kind, _) in members.items() if kind != "flop" and kind not in TIE_PINS]
+        flops = sum(1 for kind, _ in members.values() if kind == "flop")
+        left = ", ".join(name.split("_", 2)[2] for name in unused_gates[number]) or "none"
+        print(f"group {number:03d}: {len(gates) - len(unused_gates[number])} of {len(gates)} gates used, "
+              f"{flops} flops unused, unused gates {left}")
+    print(f"after the change: {len(used)} spare gates used in {len(touched)} groups, "
+          f"{spare_count - len(used)} of {spare_count} spare cells unused, "
+          f"{sum(len(names) for names in unused_gates.values())} of them gates; "
+          f"{len(reachable)} of {len(groups)} groups keep an unused gate")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
@@ -408,12 +477,17 @@ def main():
     parser.add_argument("--reach", type=float, default=REACH, help="um, register to the nearest group")
     parser.add_argument("--dense-reach", type=float, default=DENSE_REACH,
                         help="um, register of a dense unit to the nearest drive-2 group")
+    parser.add_argument("--used", type=Path,
+                        help="spare gates taken by a metal change, as the first word of each line")
     args = parser.parse_args()
 
     masters = {}
+    used = set()
     try:
         for lef in args.lef:
             read_lef(lef, masters)
+        if args.used:
+            used = read_used(args.used)
         scale, components, nets = read_def(args.def_file)
     except (OSError, Unreadable) as error:
         print(f"FAIL spares: {error}")
@@ -453,6 +527,15 @@ def main():
         print(f"FAIL spares: {args.def_file} holds no spare groups (no component named spare_gNNN_KIND_K)")
         return 1
 
+    # A used spare must be a gate of the layout
+    kind_of = {name: kind for members in groups.values() for name, (kind, _) in members.items()}
+    for name in sorted(used):
+        if name not in kind_of:
+            report.fail(f"{name} is named as used but is no spare of {args.def_file}")
+        elif kind_of[name] == "flop" or kind_of[name] in TIE_PINS:
+            report.fail(f"{name} is named as used but is a {kind_of[name]}, not a gate")
+    used &= {name for name, kind in kind_of.items() if kind != "flop" and kind not in TIE_PINS}
+
     registers = [name for name, (master, _) in components.items()
                  if not name.startswith(SPARE_PREFIX) and masters[master]["class"].startswith("CORE")
                  and {"D", "CLK"} <= set(masters[master]["pins"])]
@@ -489,10 +572,18 @@ def main():
         members = groups[number]
         points = [design.centres[name] for name in members]
         centres[number] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        drives[number], clocks[number] = check_group(number, members, design, domain_resets, chain_of, problems)
+        drives[number], clocks[number] = check_group(number, members, design, domain_resets, chain_of, problems, used)
 
     # REACH
-    nearest_of = {name: nearest(design.centres[name], centres) for name in registers}
+    # A group whose gates are all used no longer serves the registers around it
+    unused_gates = {number: sorted(name for name, (kind, _) in members.items()
+                                   if kind != "flop" and kind not in TIE_PINS and name not in used)
+                    for number, members in groups.items()}
+    reachable = {number: centre for number, centre in centres.items() if unused_gates[number]}
+    if not reachable:
+        print(f"FAIL spares: no spare group of {args.def_file} keeps an unused gate")
+        return 1
+    nearest_of = {name: nearest(design.centres[name], reachable) for name in registers}
     served = defaultdict(list)
     served_clocks = defaultdict(Counter)
     for name, (distance, number) in nearest_of.items():
@@ -524,7 +615,9 @@ def main():
     for problem in problems:
         report.fail(problem)
     if not problems:
-        report.check(True, f"{len(groups)} groups complete and fixed, gate inputs on their own ties, outputs open, "
+        gates = (f"{len(used)} used gates driving loads and fed by logic, the other gate inputs on their own ties "
+                 "and outputs open" if used else "gate inputs on their own ties, outputs open")
+        report.check(True, f"{len(groups)} groups complete and fixed, {gates}, "
                      "flops on their domain's clock, reset, scan enable and chain")
 
     farthest = max(registers, key=lambda name: nearest_of[name][0])
@@ -538,7 +631,7 @@ def main():
         print(f"    {name} is {nearest_of[name][0]:.1f} um from the nearest group ({nearest_of[name][1]:03d})")
 
     # DENSE UNITS
-    strong = {number: centres[number] for number in groups if drives[number] == 2}
+    strong = {number: centres[number] for number in reachable if drives[number] == 2}
     for label, member in DENSE_UNITS:
         names = [name for name in registers if member(name, clock_of[name])]
         if not names:
@@ -562,6 +655,8 @@ def main():
     print(f"totals: {len(groups)} groups ({sum(1 for drive in drives.values() if drive == 2)} of drive 2), "
           f"{len(spare_names)} spare cells, {area:.0f} um2, {100.0 * len(spare_names) / final:.2f} % of "
           f"{final} final cells ({final - len(spare_names)} without the spares)")
+    if args.used:
+        print_used(groups, used, unused_gates, reachable, design, len(spare_names))
     print(f"{'FAIL' if report.failures else 'PASS'} spare_report: {report.failures} misses")
     return 1 if report.failures else 0
 
