@@ -119,6 +119,30 @@ define equiv_layout
 	$(call equiv_run,$(1))
 endef
 
+# Netlist of a layout changed after synthesis against the RTL, in one step
+#   $(1) folder, $(2) netlist of the layout, $(3) RTL files
+# No synthesis stages lead from this RTL to the layout, so the registers are free
+# (mode replace). Spares that the change took are logic and stay, the others are dropped.
+define equiv_direct
+	@rm -rf $(1) && mkdir -p $(1)/inputs
+	@test -s $(2) || { echo "FAIL equivalence: no netlist $(2)"; exit 1; }
+	@test -n "$(strip $(3))" || { echo "FAIL equivalence: no RTL files"; exit 1; }
+	$(GATESYN) ref --top $(SYNTH_TOP) $(foreach lib,$(VERIFY_LIBS),--lib $(KIT_PLATFORM)/lib/$(lib)) \
+	  $(foreach folder,$(SYNTH_INCLUDES),-I $(folder)) -G LANES=$(LANES) --remove-port scan_out \
+	  --findings $(1)/inputs/ref.findings -o $(1)/inputs/ref.v $(3) > $(1)/ref.log 2>&1 \
+	  || { tail -5 $(1)/ref.log; echo "FAIL equivalence: the reference was not written"; exit 1; }
+	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(2) $(1)/inputs/with_spares.v
+	$(PYTHON) scripts/drop_spares.py --used $(1)/used_spares.txt $(1)/inputs/with_spares.v $(1)/inputs/net.v
+	@{ echo "input_paths:"; \
+	  echo "  - ['inputs/ref.v', 'inputs/ref.v.boxes']"; \
+	  echo "  - ['inputs/net.v', 'inputs/ref.v.boxes']"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	$(equiv_keys) } > $(1)/job.yaml
+	$(call equiv_run,$(1))
+endef
+
 # Prints the verdict, and fails unless eqcheck ended with the expected exit and verdict
 #   $(1) folder, $(2) exit, $(3) verdict, $(4) step
 define equiv_expect
@@ -127,6 +151,24 @@ define equiv_expect
 	echo "$(4): $${verdict:-$$(tail -1 $(1)/run.log)} ($$seconds s)"; \
 	if [ "$$status" != $(2) ] || ! grep -q 'Verdict: $(3) ' $(1)/run.log; then \
 	  echo "FAIL $@: eqcheck exit $$status in $(1), expected $(2) (1 different, 2 no answer, 3 to 5 refused or could not run)"; exit 1; \
+	fi
+endef
+
+# Fails unless eqcheck saw the planted change: a difference, or no answer whose diagnosis
+# names the changed place as a point that differs or a suspect. A change that only a
+# long run of packets shows at the ports ends without an answer in mode replace.
+#   $(1) folder, $(2) name that the diagnosis must hold, $(3) step
+define equiv_refused
+	@status=$$(cat $(1)/status); seconds=$$(cat $(1)/seconds); \
+	verdict=$$(grep -m 1 'Verdict:' $(1)/run.log | sed 's/^.*Verdict: //'); \
+	echo "$(3): $${verdict:-$$(tail -1 $(1)/run.log)} ($$seconds s)" | cut -c1-240; \
+	named=$$(grep -E 'diagnosis: (points that differ|suspect)' $(1)/run.log | grep -F '$(2)' | head -1 | sed 's/^.*diagnosis: //'); \
+	if [ "$$status" = 1 ] && grep -q 'Verdict: NOT-EQUIVALENT ' $(1)/run.log; then \
+	  echo "  refused as different"; \
+	elif [ "$$status" = 2 ] && [ -n "$$named" ]; then \
+	  echo "  no answer, and the diagnosis names it: $$named" | cut -c1-240; \
+	else \
+	  echo "FAIL $@: eqcheck exit $$status in $(1), and no diagnosis names $(2)"; exit 1; \
 	fi
 endef
 
