@@ -21,6 +21,7 @@ include flow/spares.mk
 -include tools/conditions.mk
 include tests/formal/formal.mk
 include eco/eco.mk
+include eco/checks.mk
 
 # MODEL AND UNIT BENCHES
 model-test:

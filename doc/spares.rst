@@ -144,6 +144,51 @@ of reach and a FIFO read register too far from a drive-2 group), and on copies o
 unknown master. It passes only if every planted fault gets its own FAIL line while the
 checks that hold there still pass, and if each copy is refused. It runs in CI.
 
+After a metal change
+--------------------
+
+A metal change takes spare gates as logic. ``scripts/spare_report.py --used FILE`` reads
+the spares that the change took from the first word of each line of the file, so the
+record of the change (``restart_eco.txt`` in the reports of the flow variant ``restart``)
+is given as it is. Lines that begin otherwise, such as its heading, are passed over, but a
+first word that begins with ``spare_`` and is not a spare name fails. For a named gate the
+tie and output checks are replaced:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Rule for a used gate
+   * - Kind
+     - a spare gate of the layout, not a flop or a tie
+   * - Outputs
+     - every output drives at least one load
+   * - Inputs
+     - every input has a driver, and at least one of them is logic; the others may keep
+       their tie
+
+Every other spare is checked as before, so a gate that the change took but the list
+leaves out fails on its connected output and its inputs. A tie that now feeds a used gate
+must still belong to the gate's group. A group whose gates are all used leaves the reach
+and dense-unit checks. The report then lists the used gates with the inputs left on a tie,
+the gates left in each group that the change touched, and the spare cells still unused.
+
+``make eco-spare-report`` runs the report on release 2.3's DEF with the record of the
+change. ``make eco-spare-report-fault`` must see it refuse three bad inputs:
+
+* a list that leaves out the gate on the pulse gate's enable and names a spare flop, an
+  untouched gate and a spare that the layout lacks,
+* a copy of the DEF with an input of a used gate open,
+* a record in which one spare is misnamed.
+
+The equivalence of a changed layout keeps the used spares in its copy of the netlist
+(``scripts/drop_spares.py``). A spare is used when one of its outputs reaches a port, a
+cell that is no spare or a used spare, through buffers and inverters. A spare flop's
+``Q`` on the scan chain is no use of it. On release 2.3's netlist the script keeps the 16
+gates and the four ties that feed them. On release 2.2's netlists it drops all 2,703
+spares and writes the same file as before.
+
 Spares in the other reports
 ---------------------------
 
