@@ -22,6 +22,7 @@ include flow/spares.mk
 include tests/formal/formal.mk
 include eco/eco.mk
 -include tools/eco.mk
+include eco/checks.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
