@@ -100,7 +100,8 @@ SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-stat
 # Release 2.3's metal change on that layout, its sign-off and its own checks
 ECO_CONFIG = signoff/capon_bf_eco.toml
 SIGNOFF_ECO_OWN ?= eco-cases-check eco-cases-check-fault eco-model-test eco-vectors-check eco-formal-gates \
-	eco-four-state eco-case-conditions eco-equiv eco-equiv-fault eco-scan-shift eco-spare-report \
+	eco-four-state eco-case-conditions eco-synth-compare eco-equiv eco-equiv-fault eco-scan-shift eco-scan-shift-fault \
+	eco-spare-report eco-spare-report-fault \
 	eco-clock-report eco-clock-leaf-check eco-timing-report eco-worst-paths eco-slew-report \
 	eco-net-report eco-net-report-fault
 
@@ -115,7 +116,7 @@ signoff: layout power-sources handoff
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory eco-layout eco-power-sources eco-handoff || { echo "signoff: the metal change was not built"; status=1; }; \
+	$(MAKE) --no-print-directory eco-design eco-synth eco-layout eco-power-sources eco-handoff || { echo "signoff: the metal change was not built"; status=1; }; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/capon_bf_eco 2>&1 | tee build/signoff_eco.log; \
 	tail -1 build/signoff_eco.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not give SIGNOFF PASS for $(ECO_CONFIG)"; status=1; }; \
 	for step in $(SIGNOFF_ECO_OWN); do \
