@@ -28,11 +28,15 @@ Configuration
   so the names still match. The three modes' constraints pass sign-off's early checks on
   the copy's netlist (below).
 * ``[frozen]`` starts from release 2.2's routed DEF as make rebuilds it and keeps
-  placement, base layers, pins, pin order, outline and the clock tree. ``except`` and
-  its reason are left as a comment until the used spares are known.
+  placement, base layers, pins, pin order, outline and the clock tree, and the layers
+  TopVia1 to TopMetal2, which carry the grid alone. It lists no exception, since the used
+  spares keep their master and place and an exception must match a change
+  (``runs/restart_2_3.rst``).
 * Two goals hold the change to metal: ``cells_added`` and ``cells_moved`` at most 0.
 * The hand-off views of the ECO layout are ``[[rebuilt]]`` entries from
-  ``build/handoff/restart/`` to ``handoff/restart/``. Neither side exists yet.
+  ``build/handoff_restart/`` (``make eco-handoff``) to ``handoff/restart/``, and the feed
+  points rebuilt from the changed DEF (``make eco-power-sources``) must equal
+  ``signoff/power_sources.toml``.
 
 ``signoff validate signoff/capon_bf_eco.toml`` passes.
 
@@ -164,14 +168,16 @@ Target                                Result
 The case conditions check the states of the release 2.1 cases. The states that the
 restart cases aim at (``runs/restart_2_3.rst``) are still checked by no target.
 
-Not run
--------
+Later runs
+----------
 
-* Everything that needs the ECO layout: ``frozen``, ``equiv`` and ``rtl`` against the ECO
-  netlist, ``crossings``, ``size``, ``structure``, timing, electrical, layout, DRC, LVS,
-  ``rebuilt`` and the goals.
-* The final netlist's half of ``gatesim``.
-* The ``record`` check. ``runs/signoff.csv`` has no ``capon_bf_eco`` rows yet, and the
-  first whole run needs ``--record``.
-* The ``[[rebuilt]]`` entry of ``signoff/power_sources.toml`` is not repeated for the ECO
-  layout, since no target builds the feed points from its DEF yet.
+The checks that need the changed layout ran once it existed (``runs/restart_2_3.rst``,
+``runs/restart_checks_2_3.rst``). In a partial run on the changed layout every check
+but ``equiv`` passed, the frozen check with no change. ``equiv`` left 39 next states
+undecided (``u_config.partial``, ``d_mantissa`` and ``d_exponent``), the cone of the
+pulse scalar's multiplier, which the copy's synthesis builds differently from release
+2.2's netlist that the layout keeps. The command's own solver, run again on its miter at
+its own conflict limits, left 29 of the 39 outputs open after 29 minutes, so a longer
+time-out would not decide them. The row stands in ``signoff/pending`` with a ``tool:``
+reason, and ``make eco-equiv`` (the layout's netlist proved equal to the patched RTL in
+one step) and ``make eco-synth-compare`` stand in.
