@@ -186,12 +186,18 @@ of the changed layout with release 2.2's configuration passed placement, routing
 antenna, LVS, slack, electrical, clocks, power and IR.
 
 Sign-off's frozen check with placement, base layers, pins, pin order, outline and clock tree
-kept passes with no change in any of them (cells added, removed, resized and moved all 0,
-nets rerouted 45). A trial with the used spares listed as exceptions failed, because an
-exception must match a change and the spares keep their master and place. The ECO
-configuration therefore has no exception.
+kept, and the layers TopVia1 to TopMetal2 held, passes with no change in any of them (cells
+added, removed, resized and moved all 0, nets rerouted 45). A trial with the used spares
+listed as exceptions failed, because an exception must match a change and the spares keep
+their master and place. The ECO configuration therefore has no exception.
+
+In the clean-clone ``make signoff`` of commit 7dfc5bc (``runs/release.rst``) the ECO
+configuration passed 30 checks, DRC, LVS, antenna and frozen among them, and left
+``equiv`` open: its 39 multiplier registers stay undecided against the resynthesized
+patched RTL (``runs/eco_signoff_2_3.rst``).
 
 Not run
 -------
 
-* DRC of the changed layout, which runs in the whole sign-off only.
+* No target checks that the restart cases reach their states on the changed layout's
+  netlist. Sign-off's gate-level runs pass all twelve runs on it.
