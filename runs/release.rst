@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 is built from commit 7dfc5bc on a clean clone, with ``build/`` empty at the
+start, by
+
+::
+
+    make signoff SIGNOFF_ARGS="--record -j 14"
+
+which built the kit, synthesis, release 2.2's flow to GDS with its ECO, the hand-off views
+and the feed points, and signed off ``signoff/capon_bf.toml`` with every own check of
+release 2.2. It then wrote the patched copy's design file and synthesis, made the metal
+change (run 64), its hand-off views and feed points, signed off
+``signoff/capon_bf_eco.toml`` and ran release 2.3's own checks: 107 minutes in all, DRC
+2,538 s for the base and 2,612 s for the change. The rebuilt final DEF of release 2.2
+equals run 62's (sha256 ``f5389349ed89d3c8...``), and the changed DEF equals run 64's in
+the working tree (``21485ee6f946627a...``).
+
+Release 2.2 again gave SIGNOFF PASS with 30 checks passed, and every own check of it
+passed. The ECO configuration gave SIGNOFF OPEN, with sign-off's ``equiv`` open under its
+``tool:`` row in ``signoff/pending`` (``runs/eco_signoff_2_3.rst``). Every release 2.3
+check of the project passed (21 targets): the patched copy's release 2.2 case check and its
+fault, model, vectors, gate proofs, four-state run and case conditions, the synthesis comparison, the direct equivalence proof of the
+changed layout with its fault, scan shift and spare report with their faults, and the
+clock, leaf, timing, worst-path, slew and new-net reports of the changed layout.
+
+``make signoff``, the ECO configuration::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  size         2 of 2 items passed, 12 s
+    PASS  bench        16 of 16 items passed, 19 s
+    PASS  placement    3 of 3 items passed, 38 s
+    PASS  structure    6 of 6 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 82 s
+    PASS  antenna      1 of 1 items passed, 95 s
+    PASS  crossings    9 of 9 items passed, 175 s
+    PASS  macros       11 of 11 items passed, 189 s
+    PASS  coverage     3 of 3 items passed, 196 s
+    PASS  parasitics   3 of 3 items passed, 217 s
+    PASS  electrical   28 of 28 items passed, 236 s
+    PASS  corners      15 of 15 items passed, 240 s
+    PASS  slack        60 of 60 items passed, 242 s
+    PASS  gatesim      24 of 24 items passed, 305 s
+    PASS  mutants      2 of 2 items passed, 335 s
+    PASS  clocks       24 of 24 items passed, 347 s
+    PASS  constrained  26 of 26 items passed, 347 s
+    PASS  exceptions   3 of 3 items passed, 347 s
+    PASS  frozen       10 of 10 items passed, 349 s
+    PASS  sdc          30 of 30 items passed, 349 s
+    PASS  power        4 of 4 items passed, 471 s
+    PASS  routing      6 of 6 items passed, 657 s
+    PASS  ir           2 of 2 items passed, 682 s
+    OPEN  equiv        5 of 6 items passed, 795 s
+            error registers: 39 of 8991 registers' next states are undecided: u_config.d_exponent[0], ... [open: tool: ...]
+    PASS  rtl          7 of 7 items passed, 848 s
+            note: not a full proof: 543 of 29726 compare points rest on 20000 random cycles (u_config.d_exponent[0], u_config.d_exponent[1], u_config.d_exponent[2] and 540 more)
+    PASS  lvs          11 of 11 items passed, 850 s
+    PASS  drc          3 of 3 items passed, 2612 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN capon_bf_eco (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
+
+Release 2.2 against release 2.3
+-------------------------------
+
+=========================================  ====================  ====================
+Figure                                     Release 2.2           Release 2.3
+=========================================  ====================  ====================
+Sign-off verdict                           PASS                  OPEN (``equiv``)
+Setup slow ``func`` / ``shift``, TNS       +0.303 / +2.542 ns    +0.303 / +2.542 ns
+Hold fast, every mode                      +0.081 ns             +0.081 ns
+Power / clock network                      60.9 / 9.93 mW        60.9 / 9.93 mW
+IR drop, worse rail                        0.075 %               0.075 %
+Cells added, removed, resized, moved       none                  0, 0, 0, 0
+Nets routed again                          none                  45
+Spare gates used                           none                  16 in 3 groups
+Synthesized cells                          75,579                76,028 (patched copy)
+Bench cycles: interval, dwell             32, 38,544            32, 38,544
+=========================================  ====================  ====================
+
+The release run ``signoff run signoff/capon_bf_eco.toml --release -j 14`` on the same
+clone at commit 095601d, with the record committed, took 20 minutes (DRC 911 s). It
+passed 31 checks, the record check among them with all 23 figures equal to
+``runs/signoff.csv``, and failed on ``equiv`` alone, since a release run allows no open
+row::
+
+    ERROR equiv        5 of 6 items passed, 820 s
+            error registers: 39 of 8991 registers' next states are undecided: u_config.d_exponent[0], ... [open: tool: ...]
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF FAIL capon_bf_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
+
+Release 2.3 is therefore not released as signed off. Release 2.2 stays the signed-off
+release of this block.
+
 Release 2.2
 -----------
 
