@@ -411,7 +411,12 @@ Release 2.2 and 2.3: spare cells, and restart of a dwell
 The plan for releases 2.2 and 2.3 (plan, sections Release 2.2: spare cells and Release
 2.3: restart of a dwell, as a metal-only change) was reviewed from the requirements, the
 whole plan and the released block, across operation, limits, mode changes and budgets.
-Its findings are the SC rows. Rows SC-4 and SC-8 to SC-10 are covered in release 2.3.
+Its findings are the SC rows. Release 2.3's runs (``runs/restart_2_3.rst``,
+``runs/release.rst``) give SC-3 its ECO record and electrical check, SC-8 and SC-9 their
+bench cases, bench and mutant checks on the patched copy, and SC-10 the antenna and frozen
+checks of the changed layout, all passing. SC-4's test is met for the base only: one
+``make signoff`` gave SIGNOFF PASS for ``capon_bf.toml`` but SIGNOFF OPEN for
+``capon_bf_eco.toml``, whose ``equiv`` check is open.
 
 .. list-table::
    :header-rows: 1
