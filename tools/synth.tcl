@@ -51,8 +51,17 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # The routed block came out about 0.5 ns behind gatesyn's own estimate of the
 # layout, so synthesis aims at 93 % of the period, at high effort.
 set_layout_estimate -figures {aim 0.93}
-synthesize -effort high -stages $out/stages
+set build_options [list -effort high -stages $out/stages]
+
+# A netlist that is to be proved against an earlier one, or against its layout, builds its
+# operators as the earlier run did. Without that, the patched copy of release 2.3 rebuilt
+# the pulse scalar's multiplier in another form, and sign-off's register proof stalled on it.
+if {[info exists env(SYNTH_ALIKE_RECORD)] && $env(SYNTH_ALIKE_RECORD) ne ""} {
+    lappend build_options -like $env(SYNTH_ALIKE_RECORD)
+}
+synthesize {*}$build_options
 write_netlist $out/$top.v
+report_choices > $out/choices.txt
 
 # REPORTS
 report_results > $out/results.rpt

@@ -44,7 +44,13 @@ ifeq ($(origin SYNTH_INCLUDES),undefined)
 SYNTH_INCLUDES := $(call design_field,inc)
 endif
 SYNTH_NETLIST = $(SYNTH_DIR)/$(SYNTH_TOP).v
-SYNTH_SETTINGS = top=$(SYNTH_TOP) LANES=$(LANES) sdc=$(SYNTH_SDC) files=$(SYNTH_FILES) inc=$(SYNTH_INCLUDES)
+
+# Every synthesis records how it built its operators. SYNTH_ALIKE names the folder of an
+# earlier synthesis whose record a later one follows (release 2.3's copy follows release 2.2).
+synth_record = $(1)/choices.txt
+SYNTH_ALIKE ?=
+SYNTH_ALIKE_RECORD = $(if $(SYNTH_ALIKE),$(call synth_record,$(SYNTH_ALIKE)))
+SYNTH_SETTINGS = top=$(SYNTH_TOP) LANES=$(LANES) sdc=$(SYNTH_SDC) files=$(SYNTH_FILES) inc=$(SYNTH_INCLUDES) alike=$(SYNTH_ALIKE_RECORD)
 
 .PHONY: kit check-kit synth synth-report tools-force
 
@@ -72,13 +78,16 @@ $(SYNTH_DIR)/settings: tools-force
 	@mkdir -p $(@D)
 	@echo '$(SYNTH_SETTINGS)' | cmp -s - $@ || echo '$(SYNTH_SETTINGS)' > $@
 
-$(SYNTH_NETLIST): $(KIT_STAMP) $(SYNTH_DIR)/settings tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILES)
+$(SYNTH_NETLIST): $(KIT_STAMP) $(SYNTH_DIR)/settings tools/synth.tcl $(SYNTH_SDC) $(SYNTH_FILES) $(SYNTH_ALIKE_RECORD)
 	@test -n "$(SYNTH_TOP)" -a -n "$(SYNTH_FILES)" || { echo "synth: no top or files (read from $(DESIGN_JSON))"; exit 1; }
 	rm -f $@
 	KIT_PLATFORM=$(KIT_PLATFORM) SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(SYNTH_TOP) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_FILES='$(SYNTH_FILES)' SYNTH_INCLUDES='$(SYNTH_INCLUDES)' SYNTH_PARAMETERS='LANES=$(LANES)' SYNTH_SDC=$(SYNTH_SDC) \
+	SYNTH_ALIKE_RECORD='$(SYNTH_ALIKE_RECORD)' \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
 	grep -E '^(ERROR|Warning)' $(SYNTH_DIR)/synth.log || true
+	@if [ -n "$(SYNTH_ALIKE_RECORD)" ]; then grep -o '\[FLOW-063\].*' $(SYNTH_DIR)/synth.log \
+		|| { echo "synth: the log does not count the operators built as $(SYNTH_ALIKE_RECORD)"; rm -f $@; exit 1; }; fi
 	$(PYTHON) scripts/check_kit.py --kit $(KIT_PLATFORM) $@ || { rm -f $@; exit 1; }
 
 synth-report: $(SYNTH_NETLIST)
