@@ -252,14 +252,14 @@ ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/capon_bf.v
 eco_design_files = $$($(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
 
-eco-synth: eco-design kit
+eco-synth: eco-design kit $(SYNTH_NETLIST)
 	@mkdir -p $(ECO_SYNTH_DIR)
-	@digest="$$(cat $(eco_design_files) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_STAMP) | sha256sum | cut -d ' ' -f 1) LANES=$(LANES)"; \
+	@digest="$$(cat $(eco_design_files) tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(KIT_STAMP) $(call synth_record,$(SYNTH_DIR)) | sha256sum | cut -d ' ' -f 1) LANES=$(LANES)"; \
 	if [ -s $(ECO_NETLIST) ] && [ "$$digest" = "$$(cat $(ECO_SYNTH_DIR)/inputs.sha256 2>/dev/null)" ]; then \
 		echo "eco-synth: $(ECO_NETLIST) is up to date"; \
 	else \
 		rm -f $(ECO_SYNTH_DIR)/inputs.sha256; \
-		$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) || exit 1; \
+		$(MAKE) --no-print-directory synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) SYNTH_ALIKE=$(SYNTH_DIR) || exit 1; \
 		echo "$$digest" > $(ECO_SYNTH_DIR)/inputs.sha256; \
 	fi
 	@cat $(ECO_SYNTH_DIR)/summary.rpt
