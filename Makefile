@@ -23,6 +23,7 @@ include tests/formal/formal.mk
 include eco/eco.mk
 -include tools/eco.mk
 include eco/checks.mk
+include eco/states.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
