@@ -104,7 +104,7 @@ SIGNOFF_ECO_OWN ?= eco-cases-check eco-cases-check-fault eco-model-test eco-vect
 	eco-four-state eco-case-conditions eco-synth-compare eco-equiv eco-equiv-fault eco-scan-shift eco-scan-shift-fault \
 	eco-spare-report eco-spare-report-fault \
 	eco-clock-report eco-clock-leaf-check eco-timing-report eco-worst-paths eco-slew-report \
-	eco-net-report eco-net-report-fault
+	eco-net-report eco-net-report-fault eco-restart-states eco-restart-states-fault
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -137,6 +137,7 @@ signoff: layout power-sources handoff
 # No step before that place reads what they build.
 CI_STEPS ?= model-test vectors-check eco-cases-check eco-cases-check-fault eco-source eco-source-fault eco-model-test eco-vectors-check \
 	eco-design eco-design-fault eco-four-state eco-four-state-fault eco-case-conditions eco-case-conditions-fault \
+	eco-restart-states eco-restart-states-fault \
 	unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
 	unit-scan mutant-proofs \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early

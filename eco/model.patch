@@ -1,5 +1,5 @@
 diff --git a/model/gen_vectors.py b/model/gen_vectors.py
-index 0ba3359..8fcebcc 100644
+index 0ba3359..491c008 100644
 --- a/model/gen_vectors.py
 +++ b/model/gen_vectors.py
 @@ -158,6 +158,8 @@ class Scenario:
@@ -21,7 +21,7 @@ index 0ba3359..8fcebcc 100644
      def steering(self, words, first=0):
          self.packet([header(stream.TYPE_STEERING, self.ignored(54) << 6 | first)] + list(words))
  
-@@ -986,6 +991,189 @@ def idle_resets(scenario):
+@@ -986,6 +991,193 @@ def idle_resets(scenario):
          scenario.wait_output()
  
  
@@ -166,13 +166,15 @@ index 0ba3359..8fcebcc 100644
 +        scenario.dwell(scene, 16)
 +        scenario.wait_output()
 +
-+    # An input reset inside the restart's packet. Every write after the drain repeats the same
-+    # value, so the number of them that lands before the reset does not matter.
++    # An input reset inside the restart's packet, which stays open until after the reset. Every
++    # write after the drain repeats the same value, so the number of them that lands before the
++    # reset does not matter.
 +    scenario.setup(2, forgetting=31000, delta=2000)
 +    scene = Scene(rng, table, 2)
 +    scenario.dwell(scene, 9)
 +    scenario.reset(RESET_INPUT, trigger=True, offset=3)
-+    scenario.packet([header(stream.TYPE_CONFIGURATION), write(stream.ADDRESS_RESTART, 1), write(3, 30200)])
++    for word in (header(stream.TYPE_CONFIGURATION), write(stream.ADDRESS_RESTART, 1), write(3, 30200)):
++        scenario.beat(word)
 +    scenario.idle(400)
 +    for index in range(20):
 +        scenario.beat(write(3, 30200), tag=TAG_TRIGGER if index == 10 else 0, seen=index <= 10)
@@ -200,7 +202,9 @@ index 0ba3359..8fcebcc 100644
 +    scenario.setup(48, forgetting=31300, delta=2600)
 +    scene = Scene(rng, table, 48)
 +    scenario.dwell(scene, 2)
-+    scenario.restart()
++
++    # Every bit of the value is set, so a decode of more than bit 0 changes the powers
++    scenario.restart(0xFFFFFFFF)
 +    restart_held(scenario, scene, 48, 1)
 +    scenario.configuration((1, 2), (stream.ADDRESS_RESTART, 1))
 +    scenario.steering(steering_table(-0.5, 0.5))
@@ -211,7 +215,7 @@ index 0ba3359..8fcebcc 100644
  RUNS = {
      "workload": workload,
      "back_to_back": back_to_back,
-@@ -1005,6 +1193,9 @@ RUNS = {
+@@ -1005,6 +1197,9 @@ RUNS = {
      "held_boundary": held_boundary,
      "pending_configuration": pending_configuration,
      "idle_resets": idle_resets,
@@ -221,7 +225,7 @@ index 0ba3359..8fcebcc 100644
  }
  
  # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
-@@ -1012,7 +1203,7 @@ RUNS = {
+@@ -1012,7 +1207,7 @@ RUNS = {
  RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
               "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
               "same_gate", "small_back_to_back", "held_scan_end", "held_boundary", "pending_configuration",

@@ -69,7 +69,12 @@ RTL:
 * The one-gate pulses 0 were taken with 8, 4, 4, 3, 3, 2 and 1 words of earlier updates of
   the same gate still to be written. The two-gate ones had 1 or 2 words left.
 
-These states depend on the bench's timing and no make target checks them.
+These states depend on the bench's timing. ``make eco-restart-states`` now counts them on
+every run (run record "Restart states of the release 2.3 cases"). Its first run showed
+that the input reset of ``restart_resets`` fell after the restart's packet had closed,
+and that the only 0xFFFFFFFF write followed another restart. The cases were changed
+after run 64 so that the reset lands inside the packet and the mid-dwell restart of
+``restart_large`` writes 0xFFFFFFFF. The RTL patch and the layout are unchanged.
 
 Results
 -------

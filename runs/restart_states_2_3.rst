@@ -59,7 +59,8 @@ header must carry on the count.
 Results
 -------
 
-The run at the head of branch ``rstates``, on the patches as they are on ``main``:
+The first run found state i with the packet open unreached (Finding, below), and the
+restart cases were changed. The table is the run on the changed cases:
 
 ============  =======  ===========================================================
 State         Reached  Runs
@@ -74,12 +75,12 @@ g, 0          1        restart_small 1
 g, 2          1        restart_small 1
 g, 3          1        restart_small 1
 g, 80000001   1        restart_small 1
-g, FFFFFFFF   1        restart_small 1
+g, FFFFFFFF   2        restart_small 1, restart_large 1
 h             3        restart_resets 1, restart_small 1, restart_large 1
 i, core       1        restart_resets 1
 i, input      2        restart_resets 2
 i, both       1        restart_resets 1
-i, packet     **0**    none
+i, packet     1        restart_resets 1
 j, 1 gate     9        restart_resets 1, restart_small 8
 j, 2 gates    12       restart_resets 3, restart_small 9
 j, 48 gates   2        restart_large 2
@@ -96,12 +97,8 @@ and d equal to d_0, for example::
     PULSE0 restart_large: restart at cycle 248753 after 1 of 16 pulses; header at cycle 249815 is pulse 0, pulse_first 1, d fc9b38 = d_0 fc9b38
 
 All three runs end in BENCH PASS, and every word that the engine took had been written by
-the end of each run. The target fails on one state:
-
-.. code-block:: text
-
-    FAIL state i-packet not reached (input reset while the restart's configuration packet is open)
-    RESTART STATES FAIL: 1 problems
+the end of each run. The target ends in ``RESTART STATES PASS``. The whole bench of the
+copy (``make eco-bench``) passes in 26.3 s of its 40 s.
 
 ``make eco-restart-states-fault`` passes. The logs without the 48-gate run add exactly
 the failure ``state j-48 not reached``. A monitor line cut short is named by file and line
@@ -128,33 +125,42 @@ The three runs go side by side, so the runs take as long as ``restart_large``.
 Finding: no input reset inside the restart's packet
 ---------------------------------------------------
 
-``restart_resets`` ends its case with a configuration packet of a restart and a lambda
-write. Its description says an input reset falls inside that packet. That packet carries
-tlast on the lambda write (line 589 of the case's stimulus). The 20 lambda writes that
-follow (lines 591 to 610, the trigger on line 601) have no header. Both the parser and the model
-drop them as a packet of unknown type. The input reset comes 548 cycles after the
-restart's packet closed:
+In the first run ``restart_resets`` ended its case with a configuration packet of a
+restart and a lambda write, and its description said that an input reset falls inside
+that packet. The packet carried tlast on the lambda write, so the 20 lambda writes that
+followed had no header, and both the parser and the model dropped them as a packet of
+unknown type. The input reset came 548 cycles after the restart's packet closed:
 
 .. code-block:: text
 
     RSTATE PACKET cycle=30644 packet=15 writes=2 restarts=1 addresses=08,03 end=tlast
     RSTATE RESET cycle=31192 kind=input waiting=1 packet_open=0 packet_restarts=0 input_open=1 input_type=0 input_restarts=0
-    RSTATE HEADER cycle=31237 dwell_start=1 pulse=0 cause=restart ...
 
-The restart still waits through that reset and its next header is pulse 0, so it counts
-as state i with an input reset, next to the case's own input-reset step.
-The state stays a listed miss, and we did not change the case. Reaching the state would
-need the restart's packet to leave tlast off its last write, so that the repeated
-writes belong to it.
+The restart's packet now leaves tlast off its lambda write, so the repeated writes belong
+to it and the reset lands inside it. The restart still waits through the reset, and the
+next header is pulse 0:
+
+.. code-block:: text
+
+    RSTATE RESET cycle=31192 kind=input waiting=1 packet_open=1 packet_restarts=1 input_open=1 input_type=2 input_restarts=1
+    PULSE0 restart_resets: restart at cycle 30642 after 9 of 16 pulses; header at cycle 31237 is pulse 0, pulse_first 1, d fbe668 = d_0 fbe668
+
+The generator's packet step sets tlast on the last word that it is given. Release 2.2's
+``reset_input`` case builds its configuration packet the same way before its input reset,
+and so do its interrupted pulses, which the generator cuts with tlast after six words
+before the trigger. We found this by reading the generator and did not measure those
+cases. They are locked and stay as they are, so the input resets there fall between
+packets, not inside one.
 
 Weaknesses of the cases
 -----------------------
 
-* The only write of 0xFFFFFFFF comes right after another restart (``dwell_start`` high,
-  cleared by a restart), so no output depends on it. We checked this once on a copy whose
-  decode refuses 0xFFFFFFFF. The three runs ended in BENCH PASS, and the check failed it
+* In the first run the only write of 0xFFFFFFFF came right after another restart
+  (``dwell_start`` high, cleared by a restart), so no output depended on it. A copy whose
+  decode refused 0xFFFFFFFF ended all three runs in BENCH PASS, and this check failed it
   with ``value ffffffff gave restart 0``. That copy was built by hand and is not a make
-  target.
+  target. The mid-dwell restart of ``restart_large`` now writes 0xFFFFFFFF, so its
+  powers depend on that value. The copy was not run again on the changed cases.
 * State c is reached once, at two gates. State a is never reached at one gate.
 * States i with a core reset and with both resets are reached once each, each at a
   different gate count.
@@ -168,5 +174,4 @@ Not run
 * The monitor reads ``u_config``, ``u_parser`` and the engine's write port by
   hierarchical name, so it does not run on the changed layout's netlist. Nothing here
   checks the states at gate level.
-* Neither target is in CI or in the release 2.3 steps of ``make signoff``.
-  ``eco-restart-states`` fails until state i-packet is reached.
+* Both targets run in CI and among the release 2.3 steps of ``make signoff``.
