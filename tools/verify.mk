@@ -104,16 +104,18 @@ define equiv_rtl
 endef
 
 # Netlist of the layout against the synthesized netlist, register by register
-#   $(1) folder, $(2) synthesized netlist, $(3) netlist of the layout
+#   $(1) folder, $(2) synthesized netlist, $(3) netlist of the layout, $(4) any word
+#   where a change after routing took spares
 # The layout's spare cells have no partner in the synthesized netlist. They are
 # dropped from the layout's copy, and the scan data pins behind a spare flop take
-# 0, which scan_en at 0 leaves unread. The chains are shifted by scan-shift.
+# 0, which scan_en at 0 leaves unread. The chains are shifted by scan-shift. Spares
+# that a change took are logic, and stay.
 define equiv_layout
 	@rm -rf $(1) && mkdir -p $(1)/inputs
 	@test -s $(2) -a -s $(3) || { echo "FAIL equivalence: no netlist $(2) or $(3)"; exit 1; }
 	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(2) $(1)/inputs/synthesized.v
 	$(PYTHON) scripts/strip_ports.py --top $(SYNTH_TOP) --port scan_out $(3) $(1)/inputs/with_spares.v
-	$(PYTHON) scripts/drop_spares.py $(1)/inputs/with_spares.v $(1)/inputs/net.v
+	$(PYTHON) scripts/drop_spares.py $(if $(4),--used $(1)/used_spares.txt) $(1)/inputs/with_spares.v $(1)/inputs/net.v
 	@{ echo "input_paths: ['inputs/synthesized.v', 'inputs/net.v']"; \
 	$(equiv_keys) } > $(1)/job.yaml
 	$(call equiv_run,$(1))
@@ -152,6 +154,13 @@ define equiv_expect
 	if [ "$$status" != $(2) ] || ! grep -q 'Verdict: $(3) ' $(1)/run.log; then \
 	  echo "FAIL $@: eqcheck exit $$status in $(1), expected $(2) (1 different, 2 no answer, 3 to 5 refused or could not run)"; exit 1; \
 	fi
+endef
+
+# Fails unless a difference that eqcheck found lies at the named point
+#   $(1) folder, $(2) start of the point's name
+define equiv_differs_at
+	@grep -q 'Found difference for PO: $(2)' $(1)/run.log \
+		|| { echo "FAIL $@: eqcheck found no difference at $(2) in $(1)"; exit 1; }
 endef
 
 # Fails unless eqcheck saw the planted change: a difference, or no answer whose diagnosis
