@@ -101,7 +101,8 @@ SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-stat
 # Release 2.3's metal change on that layout, its sign-off and its own checks
 ECO_CONFIG = signoff/capon_bf_eco.toml
 SIGNOFF_ECO_OWN ?= eco-cases-check eco-cases-check-fault eco-model-test eco-vectors-check eco-formal-gates \
-	eco-four-state eco-case-conditions eco-synth-compare eco-equiv eco-equiv-fault eco-scan-shift eco-scan-shift-fault \
+	eco-four-state eco-case-conditions eco-synth-compare eco-equiv eco-equiv-fault eco-equiv-steps eco-equiv-steps-fault \
+	eco-scan-shift eco-scan-shift-fault \
 	eco-spare-report eco-spare-report-fault \
 	eco-clock-report eco-clock-leaf-check eco-timing-report eco-worst-paths eco-slew-report \
 	eco-net-report eco-net-report-fault eco-restart-states eco-restart-states-fault

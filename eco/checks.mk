@@ -3,7 +3,7 @@ ECO_CHECKS_DIR ?= $(ECO_DIR)/checks
 RESTART_NETLIST = $(RESTART_RESULTS)/6_final.v
 RESTART_RECORD = $(RESTART_REPORTS)/restart_eco.txt
 
-.PHONY: eco-equiv eco-equiv-fault eco-scan-shift eco-scan-shift-fault eco-spare-report eco-spare-report-fault
+.PHONY: eco-equiv eco-equiv-fault eco-equiv-steps eco-equiv-steps-fault eco-scan-shift eco-scan-shift-fault eco-spare-report eco-spare-report-fault
 
 # Sources of the patched copy, read from its own design file after eco-source
 eco_files = $(addprefix $(ECO_SOURCE)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(ECO_SOURCE)/design.json'))['files']))" 2>/dev/null))
@@ -21,6 +21,36 @@ eco-equiv: eco-source eco-layout
 	$(call equiv_direct,$(ECO_EQUIV),$(RESTART_NETLIST),$(eco_files))
 	$(call equiv_expect,$(ECO_EQUIV),0,EQUIVALENT,changed layout against the patched RTL)
 	@echo "PASS eco-equiv: the netlist of the changed layout equals the patched RTL"
+
+# The same netlist in two steps, register by register, as release 2.2's layout is proved:
+# the copy's synthesis against the patched RTL, then the changed layout against that
+# synthesis. The copy's synthesis follows release 2.2's operator record, so the layout's
+# multiplier meets one built alike.
+ECO_EQUIV_STEPS = $(ECO_CHECKS_DIR)/equiv_steps
+
+eco-equiv-steps: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+eco-equiv-steps: private SYNTH_FILES = $(eco_files)
+eco-equiv-steps: eco-synth eco-layout
+	$(eco_verify_rules)
+	$(call equiv_rtl,$(ECO_EQUIV_STEPS)/synthesis,$(ECO_NETLIST))
+	$(call equiv_expect,$(ECO_EQUIV_STEPS)/synthesis,0,EQUIVALENT,patched synthesis against the patched RTL)
+	$(call equiv_layout,$(ECO_EQUIV_STEPS)/layout,$(ECO_NETLIST),$(RESTART_NETLIST),used)
+	$(call equiv_expect,$(ECO_EQUIV_STEPS)/layout,0,EQUIVALENT,changed layout against the patched synthesis)
+	@echo "PASS eco-equiv-steps: the changed layout equals the patched synthesis, which equals the patched RTL"
+
+# With the registers paired, both changed copies of eco-equiv-fault must be found different
+eco-equiv-steps-fault: eco-synth eco-layout
+	$(eco_verify_rules)
+	@rm -rf $(ECO_EQUIV_STEPS)_fault && mkdir -p $(ECO_EQUIV_STEPS)_fault
+	$(PYTHON) scripts/fault_netlist.py --reconnect u_config.u_pulse_gate.u_cell GATE _023050_ $(RESTART_NETLIST) $(ECO_EQUIV_STEPS)_fault/enable.v
+	$(PYTHON) scripts/fault_netlist.py --reconnect spare_g046_inv_0 A net278027 $(RESTART_NETLIST) $(ECO_EQUIV_STEPS)_fault/decode.v
+	$(call equiv_layout,$(ECO_EQUIV_STEPS)_fault/enable,$(ECO_NETLIST),$(ECO_EQUIV_STEPS)_fault/enable.v,used)
+	$(call equiv_expect,$(ECO_EQUIV_STEPS)_fault/enable,1,NOT-EQUIVALENT,pulse gate on its old enable)
+	$(call equiv_differs_at,$(ECO_EQUIV_STEPS)_fault/enable,u_config.u_pulse_gate.u_cell:)
+	$(call equiv_layout,$(ECO_EQUIV_STEPS)_fault/decode,$(ECO_NETLIST),$(ECO_EQUIV_STEPS)_fault/decode.v,used)
+	$(call equiv_expect,$(ECO_EQUIV_STEPS)_fault/decode,1,NOT-EQUIVALENT,decode on address bit 3)
+	$(call equiv_differs_at,$(ECO_EQUIV_STEPS)_fault/decode,u_config.pulses_left)
+	@echo "PASS eco-equiv-steps-fault: both changed copies were found different from the patched synthesis"
 
 # In one copy of the changed netlist the pulse gate takes its release 2.2 enable again, and
 # in another the decode reads address bit 3 in place of bit 1. Neither may pass, and the
