@@ -38,6 +38,6 @@ capon_bf_eco,max_delays_ns,48.51
 capon_bf_eco,period_ns,8.51
 capon_bf_eco,power_mw,60.9191
 capon_bf_eco,setup_slack_ns,0.303403
-capon_bf_eco,synth_cells,76028
+capon_bf_eco,synth_cells,76001
 capon_bf_eco,timed_endpoints,76465
 capon_bf_eco,wire_length_um,8.80899e+06
