@@ -414,9 +414,9 @@ whole plan and the released block, across operation, limits, mode changes and bu
 Its findings are the SC rows. Release 2.3's runs (``runs/restart_2_3.rst``,
 ``runs/release.rst``) give SC-3 its ECO record and electrical check, SC-8 and SC-9 their
 bench cases, bench and mutant checks on the patched copy, and SC-10 the antenna and frozen
-checks of the changed layout, all passing. SC-4's test is met for the base only: one
-``make signoff`` gave SIGNOFF PASS for ``capon_bf.toml`` but SIGNOFF OPEN for
-``capon_bf_eco.toml``, whose ``equiv`` check is open.
+checks of the changed layout, all passing. SC-4's test is met: one ``make signoff`` on a
+clean clone gave SIGNOFF PASS for both ``capon_bf.toml`` and ``capon_bf_eco.toml``, after
+an earlier run had left the ECO configuration's ``equiv`` open (``runs/release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -166,7 +166,8 @@ Target                                Result
 ====================================  ===================================================
 
 The case conditions check the states of the release 2.1 cases. The states that the
-restart cases aim at (``runs/restart_2_3.rst``) are still checked by no target.
+restart cases aim at were checked by no target at this run. ``make eco-restart-states``
+counts them now (run record "Restart states of the release 2.3 cases").
 
 Later runs
 ----------
@@ -181,3 +182,46 @@ its own conflict limits, left 29 of the 39 outputs open after 29 minutes, so a l
 time-out would not decide them. The row stands in ``signoff/pending`` with a ``tool:``
 reason, and ``make eco-equiv`` (the layout's netlist proved equal to the patched RTL in
 one step) and ``make eco-synth-compare`` stand in.
+
+Equivalence with release 2.2's operator record
+----------------------------------------------
+
+The undecided registers came from the synthesis, not from the proof. We synthesized
+variants of the patched ``config_regs`` at 4 threads and compared the register inputs'
+cones with release 2.2's netlist, gate by gate:
+
+==========================================================  ============  ===============
+Variant                                                     Cells         Multiplier cone
+==========================================================  ============  ===============
+release 2.2's RTL                                           75,579        equal, same bytes
+release 2.2's RTL and a new wire that nothing reads         75,579        equal
+release 2.2's RTL with the gate-count limit at 255          76,112        rebuilt
+the pulse gate's enable alone                               75,606        rebuilt
+the patch, decode moved below the multiplier                76,028        rebuilt
+the patch, seeds 1, 2 and 3                                 75,756 to     rebuilt
+                                                            76,716
+the patch, following release 2.2's operator record          76,001        gates differ,
+                                                                          same operators
+==========================================================  ============  ===============
+
+Any logic change in the module rebuilt the multiplier, even one outside its cone. The
+synthesis can record how it built each operator and follow an earlier run's record
+(``tools/README.rst``). Every synthesis now writes that record, which left release 2.2's
+netlist byte for byte as it was, and ``make eco-synth`` follows release 2.2's record.
+All 244 operators were built as recorded. The gates of the multiplier's cone still differ
+(720 against 719), but its adders and partial products are built alike, and sign-off's
+``equiv`` passed on them:
+
+.. code-block:: text
+
+    PASS  size         2 of 2 items passed, 11 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  equiv        6 of 6 items passed, 46 s
+            note: nothing fails under the pending row capon_bf_eco:equiv:registers in signoff 1.6d: remove the row if its fault is mended
+
+The row was a fault of our synthesis setting, not of the command, and is removed, so
+``signoff/pending`` is empty again. The clean-clone ``make signoff`` at a273b33 and the
+release run at ef9c7d7 then gave SIGNOFF PASS for the ECO configuration
+(``runs/release.rst``). ``make eco-synth-compare`` still finds the copy's
+netlist equal to release 2.2's outside ``u_config`` (8 points differ, all there, 422
+cells more, 366 of them buffers).

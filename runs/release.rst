@@ -4,8 +4,106 @@ Releases
 Release 2.3
 -----------
 
-Release 2.3 is built from commit 7dfc5bc on a clean clone, with ``build/`` empty at the
+Release 2.3 is built from commit a273b33 on a clean clone, with ``build/`` empty at the
 start, by
+
+::
+
+    make signoff SIGNOFF_ARGS="--record -j 14"
+
+which built the kit, synthesis, release 2.2's flow to GDS with its ECO, the hand-off views
+and the feed points, and signed off ``signoff/capon_bf.toml`` with every own check of
+release 2.2. It then wrote the patched copy's design file and its synthesis, which
+follows release 2.2's operator record, made the metal change (run 64), its hand-off views
+and feed points, signed off ``signoff/capon_bf_eco.toml`` and ran release 2.3's own
+checks: 110 minutes in all, DRC 2,618 s for the base and 2,638 s for the change. The
+rebuilt final DEF of release 2.2 equals run 62's (sha256 ``f5389349ed89d3c8...``), and the
+changed DEF equals run 64's (``21485ee6f946627a...``).
+
+Both configurations gave SIGNOFF PASS, release 2.2 with 30 checks and the change with 31,
+and ``make signoff`` ended with exit 0, every own check passing: the 17 of release 2.2 and
+23 of release 2.3. Release 2.3's are the patched copy's release 2.2 case check and its
+fault, model, vectors, gate proofs, four-state run and case conditions, the synthesis
+comparison, the direct equivalence proof of the changed layout with its fault, scan shift
+and spare report with their faults, the clock, leaf, timing, worst-path, slew and new-net
+reports of the changed layout with the new-net fault, and the restart states with their
+fault. The record changed one figure, ``synth_cells`` of the ECO configuration, from 76,028
+to 76,001 (commit ef9c7d7). ``make eco-equiv-steps`` and ``eco-equiv-steps-fault``, added
+after a273b33, then passed on the same build at ef9c7d7 in 38 s.
+
+``make signoff``, the ECO configuration::
+
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 14 s
+    PASS  bench        16 of 16 items passed, 20 s
+    PASS  placement    3 of 3 items passed, 61 s
+    PASS  structure    6 of 6 items passed, 63 s
+    PASS  grid         7 of 7 items passed, 110 s
+    PASS  antenna      1 of 1 items passed, 110 s
+    PASS  crossings    9 of 9 items passed, 200 s
+    PASS  equiv        6 of 6 items passed, 205 s
+    PASS  parasitics   3 of 3 items passed, 232 s
+    PASS  electrical   28 of 28 items passed, 234 s
+    PASS  macros       11 of 11 items passed, 234 s
+    PASS  corners      15 of 15 items passed, 238 s
+    PASS  slack        60 of 60 items passed, 239 s
+    PASS  coverage     3 of 3 items passed, 298 s
+    PASS  mutants      2 of 2 items passed, 318 s
+    PASS  gatesim      24 of 24 items passed, 321 s
+    PASS  clocks       24 of 24 items passed, 393 s
+    PASS  exceptions   3 of 3 items passed, 393 s
+    PASS  constrained  26 of 26 items passed, 393 s
+    PASS  sdc          30 of 30 items passed, 394 s
+    PASS  frozen       10 of 10 items passed, 404 s
+    PASS  power        4 of 4 items passed, 488 s
+    PASS  routing      6 of 6 items passed, 722 s
+    PASS  ir           2 of 2 items passed, 734 s
+    PASS  lvs          11 of 11 items passed, 903 s
+    PASS  rtl          7 of 7 items passed, 905 s
+    PASS  drc          3 of 3 items passed, 2638 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS capon_bf_eco: 31 passed; not applicable: levels, faults, record
+
+The release run ``signoff run signoff/capon_bf_eco.toml --release -j 14`` on the same
+clone at commit ef9c7d7, with the record committed and ``signoff/pending`` empty, took 16
+minutes (DRC 919 s) and gave SIGNOFF PASS with 32 checks, the record check with all 23
+figures equal to ``runs/signoff.csv``::
+
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  frozen       10 of 10 items passed, 409 s
+    PASS  drc          3 of 3 items passed, 919 s
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS capon_bf_eco: 32 passed; not applicable: levels, faults
+
+Release 2.2 against release 2.3
+-------------------------------
+
+=========================================  ====================  ====================
+Figure                                     Release 2.2           Release 2.3
+=========================================  ====================  ====================
+Sign-off verdict                           PASS                  PASS
+Setup slow ``func`` / ``shift``, TNS       +0.303 / +2.542 ns    +0.303 / +2.542 ns
+Hold fast, every mode                      +0.081 ns             +0.081 ns
+Power / clock network                      60.9 / 9.93 mW        60.9 / 9.93 mW
+IR drop, worse rail                        0.075 %               0.075 %
+Cells added, removed, resized, moved       none                  0, 0, 0, 0
+Nets routed again                          none                  45
+Spare gates used                           none                  16 in 3 groups
+Synthesized cells                          75,579                76,001 (patched copy)
+Bench cycles: interval, dwell             32, 38,544            32, 38,544
+=========================================  ====================  ====================
+
+Release 2.3, first run
+----------------------
+
+The first clean-clone run, at commit 7dfc5bc, left the ECO configuration SIGNOFF OPEN.
+Its patched synthesis did not follow release 2.2's operator record, and had 76,028 cells.
+That run started from a clean clone of 7dfc5bc, with ``build/`` empty, by
 
 ::
 
@@ -68,8 +166,7 @@ clock, leaf, timing, worst-path, slew and new-net reports of the changed layout.
     N/A   record       21 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN capon_bf_eco (not signed off): 30 passed; open: equiv; not applicable: levels, faults, record
 
-Release 2.2 against release 2.3
--------------------------------
+Release 2.2 against the first run of release 2.3:
 
 =========================================  ====================  ====================
 Figure                                     Release 2.2           Release 2.3
@@ -97,8 +194,7 @@ row::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF FAIL capon_bf_eco (not signed off): 31 passed; failed: equiv; not applicable: levels, faults
 
-Release 2.3 is therefore not released as signed off. Release 2.2 stays the signed-off
-release of this block.
+Release 2.3 was therefore not released from that run.
 
 Release 2.2
 -----------

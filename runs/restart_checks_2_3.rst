@@ -45,6 +45,28 @@ The pass is a one-way claim: every start of the layout acts as some start of the
 is the same claim as release 2.2's first step, and weaker than its register-by-register
 second step.
 
+Two steps after the operator record
+-----------------------------------
+
+Once the copy's synthesis followed release 2.2's operator record (76,001 cells,
+``runs/eco_signoff_2_3.rst``), release 2.2's two steps went through, at 4 threads on the
+layout of run 64 (``make eco-equiv-steps`` and its fault):
+
+=================================================  ==============  ======
+Step                                               Verdict         Time
+=================================================  ==============  ======
+patched synthesis against the patched RTL          EQUIVALENT      13 s
+changed layout against the patched synthesis       EQUIVALENT      2 s
+pulse gate's enable back on ``_023050_``           NOT-EQUIVALENT  2 s
+decode on address bit 3                            NOT-EQUIVALENT  1 s
+=================================================  ==============  ======
+
+The second step pairs the registers, as release 2.2's does, so the layout is now proved
+register by register. With the registers paired, both fault copies get a definite
+difference, at ``u_config.u_pulse_gate.u_cell`` and at ``u_config.pulses_left``, and
+``eco-equiv-steps-fault`` requires both. In the enable copy the OAI21 of the new enable
+drives nothing, so the drop counts it as unused and keeps 19 spares.
+
 Spare cells after the change
 ----------------------------
 

@@ -146,11 +146,12 @@ next header is pulse 0:
     PULSE0 restart_resets: restart at cycle 30642 after 9 of 16 pulses; header at cycle 31237 is pulse 0, pulse_first 1, d fbe668 = d_0 fbe668
 
 The generator's packet step sets tlast on the last word that it is given. Release 2.2's
-``reset_input`` case builds its configuration packet the same way before its input reset,
-and so do its interrupted pulses, which the generator cuts with tlast after six words
-before the trigger. We found this by reading the generator and did not measure those
-cases. They are locked and stay as they are, so the input resets there fall between
-packets, not inside one.
+``reset_input`` case, which this run starts with, builds its interrupted configuration
+packet and its interrupted pulses the same way. The monitor's reset lines of that part
+show it. Of its ten input resets, none came with a configuration packet open in the
+parser. Eight came while a run of words without a header was open at the input port
+(``input_open=1 input_type=0``), after a packet that the generator had closed, and two
+came between packets. The case is locked and stays as it is.
 
 Weaknesses of the cases
 -----------------------
