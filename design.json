@@ -60,10 +60,10 @@
       "+test=configuration +append=held_scan_end",
       "+test=malformed +append=scan_handover",
       "+test=reset_core +seed=1 +append=idle_resets",
-      "+test=reset_input +seed=2",
-      "+test=reset_both +seed=3",
+      "+test=reset_input +seed=2 +append=restart_resets",
+      "+test=reset_both +seed=3 +append=restart_small",
       "+test=small_gates +append=same_gate",
-      "+test=full_gates",
+      "+test=full_gates +append=restart_large",
       "+test=backpressure +seed=4 +append=pending_configuration",
       "+test=strong_source",
       "+test=reset_both +seed=6 +append=small_back_to_back"

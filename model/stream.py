@@ -15,6 +15,9 @@ REGISTERS = {
     0x04: ("delta", 1, 2**32 - 1),
 }
 
+# A write with bit 0 set makes the next pulse packet pulse 0 of a new dwell
+ADDRESS_RESTART = 0x08
+
 TABLE_WORDS = 64
 VECTORS = 16
 CHANNELS = 8
@@ -156,6 +159,10 @@ class Stream:
     def _configuration_beat(self, data):
         address = (data >> 56) & 0xFF
         value = data & 0xFFFFFFFF
+        if address == ADDRESS_RESTART:
+            if value & 1:
+                self.pulse = 0
+            return
         if address not in REGISTERS:
             return
         name, low, high = REGISTERS[address]

@@ -355,6 +355,106 @@ def test_link_down_when_idle_keeps_state():
     assert len(recorder.updates) == 6
 
 
+# DWELL RESTART
+def restart(value=1):
+    return configuration((stream.ADDRESS_RESTART, value))
+
+
+def test_restart_in_mid_dwell_begins_a_new_dwell():
+    rng = random.Random(16)
+    packets = [pulse(samples(rng, 2)) for _ in range(6)] + [restart()]
+    packets += [pulse(samples(rng, 2)) for _ in range(16)]
+    model, recorder = build_with(setup(2), packets)
+    assert [depth for depth, _, _ in recorder.updates[::2]] == list(range(6)) + list(range(16))
+    assert [scalar[2] for _, _, scalar in recorder.updates[::2]] == list(range(6)) + list(range(16))
+    assert len(model.output) == 16
+    assert all(scalar == (1000, 32768, 15) for _, scalar in recorder.scans)
+    assert [(dwell.pulses, len(dwell.powers)) for dwell in model.dwells] == [(6, 0), (16, 2)]
+
+
+@pytest.mark.parametrize("value, restarts", [
+    (0, False), (2, False), (0xFFFFFFFE, False), (1, True), (3, True), (0x80000001, True), (0xFFFFFFFF, True),
+])
+def test_restart_reads_bit_0_only(value, restarts):
+    rng = random.Random(17)
+    packets = [pulse(samples(rng, 1)) for _ in range(5)] + [restart(value), pulse(samples(rng, 1))]
+    model, recorder = build_with(setup(1), packets)
+    assert recorder.updates[-1][0] == (0 if restarts else 5)
+    assert model.pulse == (1 if restarts else 6)
+
+
+def test_restart_ignores_bits_55_to_32():
+    rng = random.Random(18)
+    packets = [pulse(samples(rng, 1)) for _ in range(3)]
+    packets.append([(header(stream.TYPE_CONFIGURATION, 0x5A5), False), (0x08FF_FFFF_0000_0001, True)])
+    model, recorder = build_with(setup(1), packets + [pulse(samples(rng, 1))])
+    assert recorder.updates[-1][0] == 0
+
+
+def test_other_addresses_do_not_restart():
+    rng = random.Random(19)
+    writes = [(address, MASK32) for address in (0x00, 0x05, 0x06, 0x07, 0x09, 0x0A, 0x0C, 0x18, 0x28, 0x48, 0x88)]
+    packets = [pulse(samples(rng, 1)) for _ in range(4)] + [configuration(*writes), pulse(samples(rng, 1))]
+    model, recorder = build_with(setup(1), packets)
+    assert model.pulse == 5
+    assert model.pending == {"gate_count": 1, "dwell_length": 16, "lambda": 32768, "delta": 1000}
+
+
+def test_restart_when_the_next_pulse_is_pulse_0_changes_nothing():
+    rng = random.Random(20)
+    data = [samples(rng, 2) for _ in range(17)]
+    plain, plain_recorder = build_with(setup(2), [pulse(gates) for gates in data])
+    packets = [restart()] + [pulse(gates) for gates in data[:16]] + [restart(), restart(), pulse(data[16])]
+    model, recorder = build_with(setup(2), packets)
+    assert model.output == plain.output
+    assert recorder.updates == plain_recorder.updates
+    assert model.pulse == 1
+
+
+def test_restart_keeps_the_scan_of_a_finished_dwell():
+    rng = random.Random(21)
+    packets = [pulse(samples(rng, 3)) for _ in range(16)] + [restart(), steering(0, table_words(0x300))]
+    packets += [pulse(samples(rng, 3)) for _ in range(2)]
+    model, recorder = build_with(setup(3), packets)
+    assert len(model.output) == 24
+    assert (model.output[0][0] >> 4) & 0xFFF == 0x100
+    assert model.pulse == 2
+
+
+def test_writes_around_a_restart_go_to_the_new_dwell():
+    rng = random.Random(22)
+    packets = [pulse(samples(rng, 2)) for _ in range(7)]
+    packets.append(configuration((1, 3), (3, 30000), (stream.ADDRESS_RESTART, 1), (4, 77), (2, 20)))
+    packets += [pulse(samples(rng, 3)) for _ in range(20)]
+    model, recorder = build_with(setup(2), packets)
+    assert model.dwells[-1].config == {"gate_count": 3, "dwell_length": 20, "lambda": 30000, "delta": 77}
+    assert recorder.updates[14][2] == (77, 30000, 0)
+    assert len(model.output) == 24
+
+
+def test_restart_before_the_last_pulse_takes_the_later_table():
+    rng = random.Random(23)
+    packets = [pulse(samples(rng, 1)) for _ in range(15)] + [restart(), steering(0, table_words(0x200))]
+    packets += [pulse(samples(rng, 1)) for _ in range(16)]
+    model, recorder = build_with(setup(1), packets)
+    assert len(model.output) == 8
+    assert (model.output[0][0] >> 4) & 0xFFF == 0x200
+
+
+def test_restart_survives_link_down_and_not_core_reset():
+    rng = random.Random(24)
+    model, recorder = build_with(setup(2, dwell=20), [pulse(samples(rng, 2)) for _ in range(4)] + [restart()])
+    model.link_down()
+    model.run([(0, True)] + pulse(samples(rng, 2)))
+    assert recorder.updates[-1][0] == 0
+    assert model.active["dwell_length"] == 20
+    model.run(restart())
+    model.core_reset()
+    model.run([(0, True)] + pulse(samples(rng, 2)))
+    assert model.active == stream.RESET_VALUES
+    assert model.pulse == 1
+
+
 # WITH THE ARITHMETIC
 def unit_table():
     """Sixteen unit-magnitude vectors with a linear phase across the channels."""
