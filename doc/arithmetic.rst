@@ -231,21 +231,32 @@ in order. A read of a word of a gate's state waits until the previous update of 
 has requested its write of the word, so with one or two gates the interval is set by
 this same-gate loop instead.
 
-The figures below are clk_core cycles from the engine's unit bench with beats offered
-back to back and the output always ready (``make unit-engine``, modes ``latency``,
-``single`` and ``pair``). Latency runs from the cycle in which the engine takes the third
-beat of a gate that meets an idle engine to the cycle of that gate's last state write
-request. The same-gate loop is the spacing of a gate's first beats on consecutive pulses,
-divided by the gate count, so it is the update interval with one or two gates. The
-top-level bench measures it at the input port over eight pulses (interface
-specification, section Cycle counts), where the input FIFO takes up to two pulses ahead
-of the engine, and gives 42 and 32 for release 2.0 (48 and 32 for release 1.1).
+The interval and the same-gate loop below are clk_core cycles from the engine's unit
+bench with beats offered back to back and the output always ready (``make unit-engine``,
+modes ``workload``, ``single`` and ``pair``). The same-gate loop is the spacing of a
+gate's first beats on consecutive pulses, divided by the gate count, so it is the update
+interval with one or two gates. The top-level bench measures it at the input port over
+eight pulses (interface specification, section Cycle counts), where the input FIFO takes
+up to two pulses ahead of the engine, and gives 42 and 32 for release 2.0 (48 and 32 for
+release 1.1).
+
+The latency is measured on the whole block by ``make latency`` and defined as in the
+interface specification (section Cycle counts): from the cycle in which the third beat of
+a gate leaves the input FIFO, with the engine idle, to the final state write of that
+gate. A state write is the cycle in which the macros that hold the gate show enable and
+write for one of its words, and the macro writes at the clk_core edge that ends it. An
+update makes 16 such writes (four words in each of the four banks), and the last of them
+ends the count. The bank's command registers put the engine's write request on the macro
+pins one cycle later, so the figure that the unit bench prints in mode ``latency``, which
+runs from the engine's take of the third beat to its request for word 3, is not this one.
+Both release columns were taken with the same bench on each release's own RTL, and the
+present RTL gives the same figure as release 2.0.
 
 ==============================  ===========  ===========
 Figure                          Release 1.1  Release 2.0
 ==============================  ===========  ===========
 steady interval                 32           32
-latency                         53           52
+latency                         54           54
 same-gate loop, one gate        56           49
 same-gate loop, two gates       32           32
 ==============================  ===========  ===========
