@@ -4,10 +4,8 @@ BENCH_TOP := capon_bf_tb
 BENCH_FILES := tb/capon_bf_tb.sv
 BENCH_PERIOD_NS ?= 8.51
 BENCH_SECONDS ?= 40
-BENCH_RUNS ?= test=workload test=back_to_back,append=held_boundary test=configuration,append=held_scan_end \
-	test=malformed,append=scan_handover test=reset_core,seed=1,append=idle_resets test=reset_input,seed=2 \
-	test=reset_both,seed=3 test=small_gates,append=same_gate test=full_gates \
-	test=backpressure,seed=4,append=pending_configuration test=strong_source test=reset_both,seed=6,append=small_back_to_back
+# The runs of design.json, named as sign-off names them; the bench fails without them
+BENCH_RUNS ?= $(shell python3 -c "import json; print(' '.join(a.replace(' +', ',').lstrip('+') for a in json.load(open('design.json'))['bench']['plusargs']))" 2>/dev/null)
 
 # RTL in the order of design.json, else every file in rtl/
 BENCH_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
@@ -39,6 +37,7 @@ $(BENCH_VERILATOR): $(BENCH_RTL) $(BENCH_FILES)
 # A run passes on BENCH PASS with no BENCH FAIL and no simulator error. Verilator's own report
 # follows $finish, so the verdict is read from the lines before it.
 bench: $(BENCH_VERILATOR)
+	@test -n "$(strip $(BENCH_RUNS))" || { echo "bench: no runs read from design.json"; exit 1; }
 	@failed=0; total=0; \
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$run.log; \
