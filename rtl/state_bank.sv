@@ -51,7 +51,9 @@ module state_bank (
 
     // COMMAND REGISTERS
     // The address and write data load only with a command, since the macros ignore them
-    // otherwise.
+    // otherwise. As in the steering store, the registers that drive macro pins have no
+    // asynchronous clear, and the enables clear at the first edge of a core reset, so a
+    // write registered before the reset completes with its own address and data.
     for (genvar r = 0; r < 2; r++) begin : g_rank
         logic reads;
         logic writes;
@@ -59,25 +61,25 @@ module state_bank (
         assign reads  = read_valid & (read_gate[0] == 1'(r));
         assign writes = write_valid & (write_gate[0] == 1'(r));
 
-        always_ff @(posedge command_clk or negedge rst_n) begin
+        always_ff @(posedge command_clk) begin
             if (!rst_n) begin
-                rank_enable[r]  <= 1'b0;
-                rank_write[r]   <= 1'b0;
-                rank_address[r] <= 9'd0;
+                rank_enable[r] <= 1'b0;
+                rank_write[r]  <= 1'b0;
             end else begin
-                rank_enable[r]  <= reads | writes;
-                rank_write[r]   <= writes;
-                if (reads | writes) begin
-                    rank_address[r] <= writes ? {write_gate[7:1], write_word} : {read_gate[7:1], read_word};
-                end
+                rank_enable[r] <= reads | writes;
+                rank_write[r]  <= writes;
+            end
+        end
+
+        always_ff @(posedge command_clk) begin
+            if (reads | writes) begin
+                rank_address[r] <= writes ? {write_gate[7:1], write_word} : {read_gate[7:1], read_word};
             end
         end
     end
 
-    always_ff @(posedge command_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            din <= 64'd0;
-        end else if (write_valid) begin
+    always_ff @(posedge command_clk) begin
+        if (write_valid) begin
             din <= write_data;
         end
     end

@@ -21,16 +21,22 @@ module steering_store (
 
     // COMMAND REGISTERS
     // Writes come only while no scan is open, so a write never displaces a read.
-    always_ff @(posedge clk or negedge rst_n) begin
+    // No register that drives a macro pin is cleared asynchronously. A core reset asserted
+    // near the edge at which the macro takes a registered write would otherwise move its
+    // enables, address or data inside the macro's setup and hold window. The enables clear
+    // at the next edge instead, so a registered write completes with its own address and data.
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
-            enable  <= 1'b0;
-            write   <= 1'b0;
-            address <= 6'd0;
+            enable <= 1'b0;
+            write  <= 1'b0;
         end else begin
-            enable  <= read_valid | write_valid;
-            write   <= write_valid;
-            address <= write_valid ? write_address : read_address;
+            enable <= read_valid | write_valid;
+            write  <= write_valid;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        address <= write_valid ? write_address : read_address;
     end
 
     // Write data comes straight from an input FIFO word, so it is loaded only with a write.
@@ -43,12 +49,8 @@ module steering_store (
         .gated_clk   (din_clk)
     );
 
-    always_ff @(posedge din_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            din <= 64'd0;
-        end else begin
-            din <= write_data;
-        end
+    always_ff @(posedge din_clk) begin
+        din <= write_data;
     end
 
     // MACRO

@@ -1807,7 +1807,7 @@ module update_engine #(
     always_ff @(posedge bias_clk) begin
         logic [24:0] row_bound;
         logic [24:0] product;
-        logic [24:0] ceiling;
+        logic [25:0] ceiling;            // one bit above product for the round-up carry
         logic signed [9:0] amount;
         row_bound = 25'(magnitude_sum) + 25'({magnitude_max, 3'd0});
         product   = 25'(row_bound * 25'd17);
