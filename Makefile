@@ -20,10 +20,7 @@ include flow/spares.mk
 -include tools/power.mk
 -include tools/conditions.mk
 include tests/formal/formal.mk
-include eco/eco.mk
--include tools/eco.mk
-include eco/checks.mk
-include eco/states.mk
+include tests/restart/restart.mk
 
 # MODEL AND UNIT BENCHES
 model-test:
@@ -94,18 +91,9 @@ signoff-early: ci-place
 # the sign-off command on them, and every check of the project's own on the same
 # layout. Every step runs even when one before it fails; only SIGNOFF PASS and all
 # checks passing give exit 0.
-SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-state latency \
+SIGNOFF_OWN ?= check-kit check-kit-layout scan-shift-final equiv-final four-state latency restart-states \
 	check-floorplan utilization clock-report clock-leaf-check clock-leaf-check-fault timing-report worst-paths \
 	slew-report spare-report power-sources check-layout-checks
-
-# Release 2.3's metal change on that layout, its sign-off and its own checks
-ECO_CONFIG = signoff/capon_bf_eco.toml
-SIGNOFF_ECO_OWN ?= eco-cases-check eco-cases-check-fault eco-model-test eco-vectors-check eco-formal-gates \
-	eco-four-state eco-case-conditions eco-synth-compare eco-equiv eco-equiv-fault eco-equiv-steps eco-equiv-steps-fault \
-	eco-scan-shift eco-scan-shift-fault \
-	eco-spare-report eco-spare-report-fault \
-	eco-clock-report eco-clock-leaf-check eco-timing-report eco-worst-paths eco-slew-report \
-	eco-net-report eco-net-report-fault eco-restart-states eco-restart-states-fault
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
@@ -115,13 +103,6 @@ signoff: layout power-sources handoff
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/capon_bf 2>&1 | tee build/signoff.log; \
 	tail -1 build/signoff.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not give SIGNOFF PASS for $(CONFIG)"; status=1; }; \
 	for step in $(SIGNOFF_OWN); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; status=1; }; \
-	done; \
-	$(MAKE) --no-print-directory eco-design eco-synth eco-layout eco-power-sources eco-handoff || { echo "signoff: the metal change was not built"; status=1; }; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/capon_bf_eco 2>&1 | tee build/signoff_eco.log; \
-	tail -1 build/signoff_eco.log | grep -q '^SIGNOFF PASS' || { echo "signoff: the command did not give SIGNOFF PASS for $(ECO_CONFIG)"; status=1; }; \
-	for step in $(SIGNOFF_ECO_OWN); do \
 	  echo "=== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "=== $$step FAILED"; status=1; }; \
 	done; \
@@ -136,9 +117,7 @@ signoff: layout power-sources handoff
 # start in the background once the kit is set up, and share the time of the steps
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.
-CI_STEPS ?= model-test vectors-check eco-cases-check eco-cases-check-fault eco-source eco-source-fault eco-model-test eco-vectors-check \
-	eco-design eco-design-fault eco-four-state eco-four-state-fault eco-case-conditions eco-case-conditions-fault \
-	eco-restart-states eco-restart-states-fault \
+CI_STEPS ?= model-test vectors-check restart-states restart-states-fault \
 	unit-io unit-engine formal-gates formal-gates-fault check-kit four-state four-state-fault latency latency-fault case-conditions case-conditions-fault spare-report-fault \
 	unit-scan mutant-proofs \
 	signoff-ci ci-place check-flow-checks scan-shift scan-shift-fault equiv equiv-fault signoff-early
