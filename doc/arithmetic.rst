@@ -176,7 +176,8 @@ After the last update of the dwell, each of the 16 steering vectors s is evaluat
 gate's final M and e.
 
 1. y = M s, complex and exact. Every part is below 2^35 in magnitude.
-2. sy is the smallest shift that brings every part of y into 16 bits, and y_hat = y >> sy.
+2. sy is the smallest shift for which every part of y >> sy fits 16-bit two's complement,
+   and y_hat = y >> sy.
 3. q = sum_i (Re s_i Re y_hat_i + Im s_i Im y_hat_i), exact. A q below 1 is set to 1 (the
    floor).
 4. q is normalised to 16 bits by truncation: with w its bit width, E_q = w - 16 and
@@ -212,15 +213,20 @@ reference computed in double precision on the same d_n:
 Condition                              Result
 =====================================  ==========================================
 every vector, every dwell tested       P <= (1 + 2^-8) P_ref
-source 500 to 2000 LSB, noise 45 LSB   peak at the source vector, background
-per part, delta = 10 * 45^2,           within 4.5 dB below P_ref (all vectors two
-lambda 1 or 0.9375, 16 or 64 pulses    or more positions from the source)
+source exactly on one of 16 vectors    peak at the source vector, background
+of an eight-element half-wavelength    within 4.5 dB below P_ref (all vectors two
+array (sin theta uniform from -0.9     or more positions from the source)
+to 0.9), amplitude 500, 1000 or 2000
+LSB per channel with a random phase
+per pulse, noise 45 LSB rms complex
+(45/sqrt(2) per part), delta =
+10 * 45^2, lambda 1 or 0.9375, 16 or
+64 pulses
 random dwells, no source               within 4.5 dB below P_ref
 =====================================  ==========================================
 
 The 4.5 dB are set by lambda = 0.9375 over 64 pulses, where d_n falls by 2^-6 and the
-biases of many pulses add up. At lambda = 1 and 16 pulses the same scene stays within
-1.5 dB.
+biases of many pulses add up.
 
 Update timing
 -------------

@@ -244,6 +244,7 @@ Minimum length
 Each reset must be held low for at least 100 ns with both clocks running (eight
 ``clk_in`` cycles and more than eleven ``clk_core`` cycles). That covers the two-flop reset release in
 its own domain and the handshake by which the other domain takes the input FIFO down.
+These figures hold with both clocks at their rated frequencies.
 
 Core reset alone (``rst_core_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -256,8 +257,8 @@ Core reset alone (``rst_core_n``)
   packet in progress is abandoned without its ``tlast``.
 * ``s_axis_tready`` falls within 4 ``clk_in`` cycles of the assertion. Beats accepted in
   that window are discarded with the FIFO contents.
-* The state memories and the steering table are not cleared. The next pulse packet is
-  pulse 0 of a new dwell.
+* The state memories and the steering table are not cleared. A steering write that was
+  waiting for a scan is dropped. The next pulse packet is pulse 0 of a new dwell.
 
 Input reset alone (``rst_in_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,10 +266,12 @@ Input reset alone (``rst_in_n``)
 * Every ``clk_in`` control register is reset and ``s_axis_tready`` is low from the
   assertion. The FIFO storage and its write pointer have no reset. They keep their
   values, and the FIFO contents are discarded when the link comes up again.
-* Within 6 ``clk_core`` cycles the core side takes the link down. A pulse packet in
-  progress is completed with zero beats, as a short packet, and counts as a pulse. A
-  configuration or steering packet in progress ends there, and the writes it made stand. A
-  steering write that was waiting for a scan is dropped with the rest of the packet.
+* Within 6 ``clk_core`` cycles the core side takes the link down. Until then the core
+  goes on taking beats from the FIFO, and they take effect. The rest are discarded. A
+  pulse packet in progress is completed with zero beats, as a short packet, and counts as
+  a pulse. A configuration or steering packet in progress ends there, and the writes it
+  made stand. A steering write that was waiting for a scan is dropped with the rest of
+  the packet.
 * Scans and the output stream go on. The configuration and the pulse count are kept.
 
 After either reset
@@ -279,8 +282,8 @@ After either reset
   sooner than the 15th rising edge of ``clk_in``, because the release passes the input
   reset synchroniser and the link handshake through the core domain first: nine ``clk_in``
   edges for the release, the hold flag and the FIFO clear, six ``clk_core`` cycles in which
-  the core waits for the link, and two ``clk_in`` edges for the hold flag's return. The
-  edge count follows from the two clock periods and is 15 at the nominal clocks.
+  the core waits for the link, and two ``clk_in`` edges for the hold flag's return.
+  These figures hold with both clocks at their rated frequencies.
 * The parser then drops every beat up to and including the next ``tlast``, so it restarts
   on a packet boundary. A source that restarts with its own reset should send a one-beat
   packet of unknown type (type 0 with ``tlast``) first.
