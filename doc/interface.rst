@@ -258,7 +258,9 @@ Core reset alone (``rst_core_n``)
 * ``s_axis_tready`` falls within 4 ``clk_in`` cycles of the assertion. Beats accepted in
   that window are discarded with the FIFO contents.
 * The state memories and the steering table are not cleared. A steering write that was
-  waiting for a scan is dropped. The next pulse packet is pulse 0 of a new dwell.
+  waiting for a scan is dropped. A table word whose write was already registered when
+  the reset is asserted is written with its own address and data, and no other word
+  changes. The next pulse packet is pulse 0 of a new dwell.
 
 Input reset alone (``rst_in_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
