@@ -220,7 +220,7 @@ Run                                                   Result
 ``make unit-io``, ``make unit-engine``                pass
 sign-off on lock, design, bench and coverage          4 of 4 pass (SIGNOFF PARTIAL)
 ``make formal-gates``, ``make formal-gates-fault``    pass
-``make four-state``, ``make latency``                 pass, latency 53 cycles
+``make four-state``, ``make latency``                 pass, latency 54 cycles
 ====================================================  ======================================
 
 Synthesis (``make synth``, ``build/synth/summary.rpt``) against the netlist of release

@@ -248,7 +248,7 @@ reviewed again, from the requirements and the plan only, and its findings are th
        carry the four cycles from the decision to the read register.
      - The plan counts four cycles, and the reads of the new entries are issued four cycles
        ahead of their first rounding op.
-     - ``make latency`` (53 cycles, bound 56) and the unit bench's schedule
+     - ``make latency`` (54 cycles, bound 56) and the unit bench's schedule
        (``+schedule``).
    * - CR-1
      - serious
@@ -282,10 +282,11 @@ reviewed again, from the requirements and the plan only, and its findings are th
      - Unit bench modes ``single`` and ``pair``; ``test=small_gates``.
    * - CR-4
      - minor
-     - The idle latency was 54 against release 1.1's 53, because M x started only once
+     - The idle latency was one cycle above release 1.1's, because M x started only once
        the third beat was in.
      - Word 0 is read once the second beat is in; its first two ops take channels 0 to 4
-       alone and its last two are planned when the third beat arrives. 53 cycles.
+       alone and its last two are planned when the third beat arrives. 54 cycles to the
+       last state write, as for release 1.1.
      - ``make latency``; unit bench mode ``latency`` (52 cycles at the engine).
    * - CR-5
      - minor

@@ -297,7 +297,7 @@ Cycle counts at four lanes, from the top-level bench (``signoff run --only bench
 Figure                                      Release 1.1  Release 2.0  Bound
 ==========================================  ===========  ===========  ======
 update interval                             32           32           32
-update latency, engine idle                 53           53           56
+update latency, engine idle                 54           54           56
 update latency, streaming                   65 to 69     63 to 69     none
 same-gate loop, one gate                    48           42           56
 same-gate loop, two gates                   33           32           56
@@ -308,7 +308,7 @@ second dwell, back to back                  40,170       39,792       none
 
 Word 0 of M x is read once the second beat is in: its first two ops take channels 0 to 4
 alone, and its last two are planned once the third beat is in, from the cycle the word
-lands at the earliest. This keeps the idle latency at release 1.1's 53 cycles. The dwell
+lands at the earliest. This keeps the idle latency at release 1.1's 54 cycles. The dwell
 splits into 15 pulses of 48 x 32
 cycles (23,040), the last pulse's updates and scans (48 x about 320 cycles, since a
 gate's 16 vectors take 288 lane cycles at 18 a vector plus the next gate's update), and

@@ -141,4 +141,5 @@ The cycle counts and the latency are as specified, because the rank mux sits ins
 read cycle and adds no stage to the engine's schedule. The bench run ``test=workload`` of the
 sign-off run of release 1.1 (layout of run 25, as in release 1.0) measured 32 cycles a gate update (bound 32) and
 38,355 cycles for a 16-pulse dwell of 48 gates (bound 40,000). ``make latency`` measured
-an update latency of 53 cycles with the engine idle (bound 56).
+an update latency of 54 cycles with the engine idle, to the last state macro write (bound
+56).
