@@ -163,6 +163,22 @@ def test_references_agree():
     assert np.allclose(direct, arith.reference_direct(samples, exact_d, table), rtol=1e-3)
 
 
+# BIAS
+# Full-scale samples on the identity with d = 2^26 shift the product part of the bias right
+# by 24 bits, where rounding it up takes 17 (S + 8 a_max) + 2^24 - 1 past 2^25.
+
+def test_bias_at_a_shift_of_24_bits():
+    d = arith.d_sequence(2 ** 26 + 100, 32768, 16)[15]
+    assert arith.float_unpack(d) == (32768, 11)
+    _, stats, detail = arith.update_detail(arith.identity_state(), [(-2048, -2048)] * 8, d)
+    assert detail["sk"] == 10
+    assert detail["k_hat"] == [(-32768, -32768)] * 8
+    assert detail["den"] == (32769, 26)
+    assert detail["sh"] == -21
+    assert detail["bias"] == 5 + 2
+    assert stats["halve"] == 0
+
+
 # EXPONENT JUMP
 
 def single_channel(channel):
