@@ -55,7 +55,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload +append=bias_carry",
       "+test=back_to_back +append=held_boundary",
       "+test=configuration +append=held_scan_end",
       "+test=malformed +append=scan_handover",

@@ -82,6 +82,23 @@ def steering_table(first_sine=-0.25, last_sine=0.8, gain=1.0):
     return words
 
 
+def half_away(value):
+    return int(math.copysign(math.floor(abs(value) + 0.5), value))
+
+
+def angle_table(first_degrees=-60, step_degrees=8):
+    """Sixteen vectors at evenly spaced elevation angles, each part rounded half away from zero."""
+    words = []
+    for vector in range(stream.VECTORS):
+        sine = math.sin(math.radians(first_degrees + step_degrees * vector))
+        elements = []
+        for channel in range(stream.CHANNELS):
+            value = 16384 * cmath.exp(1j * math.pi * channel * sine)
+            elements.append((half_away(value.imag) & 0xFFFF) << 16 | (half_away(value.real) & 0xFFFF))
+        words += [elements[2 * m] | elements[2 * m + 1] << 32 for m in range(4)]
+    return words
+
+
 # SAMPLES
 def clip12(value):
     return max(-2048, min(2047, int(round(value))))
@@ -1178,6 +1195,35 @@ def restart_large(scenario):
     scenario.wait_output()
 
 
+# Last-pulse samples of the bias carry run: gate 0 at the negative limit in every part, gate 1
+# with I at the positive limit and Q at the negative limit on even channels, positive on odd
+BIAS_CARRY_SAMPLES = [[(-2048, -2048)] * 8, [(2047, 2047 if channel % 2 else -2048) for channel in range(8)]]
+
+
+def bias_carry(scenario):
+    """Full-scale samples on the last pulse of a two-gate dwell whose earlier pulses are zero.
+
+    The run starts from both resets, so that the bench can append it to another run. Both gates
+    are at the identity on pulse 15, where d = 2^26. Gate 0 then has sk = 10 and m_D = 32769
+    with E_D = 26, so sh = -21 and the product part of its bias is ceil(17 * 2^20 / 2^24) = 2.
+    Rounding up adds 2^24 - 1 to 17 * 2^20, which takes the sum past 2^25. Its bias is 7.
+    """
+    scenario.reset(RESET_BOTH)
+    scenario.apply_reset(RESET_BOTH)
+    scenario.resume()
+    scenario.resync()
+    scenario.configuration((1, 2), (2, 16), (3, 32768), (4, 2**26 + 100))
+    scenario.steering(angle_table())
+    for _ in range(15):
+        scenario.pulse([[(0, 0)] * stream.CHANNELS] * 2)
+    scenario.pulse(BIAS_CARRY_SAMPLES)
+    scenario.wait_output()
+
+    scalar = scenario.model.dwells[-1].scalar
+    detail = arith.update_detail(arith.identity_state(), BIAS_CARRY_SAMPLES[0], scalar)[2]
+    assert (detail["sh"], detail["bias"]) == (-21, 7), "gate 0 no longer shifts its bias by 24 bits"
+
+
 RUNS = {
     "workload": workload,
     "back_to_back": back_to_back,
@@ -1200,6 +1246,7 @@ RUNS = {
     "restart_small": restart_small,
     "restart_resets": restart_resets,
     "restart_large": restart_large,
+    "bias_carry": bias_carry,
 }
 
 # A run's seed follows its place here. Runs are added at the end, so that no earlier run's
@@ -1207,7 +1254,7 @@ RUNS = {
 RUN_ORDER = ["back_to_back", "backpressure", "configuration", "full_gates", "malformed", "reset_both",
              "reset_core", "reset_input", "small_gates", "strong_source", "workload", "scan_handover",
              "same_gate", "small_back_to_back", "held_scan_end", "held_boundary", "pending_configuration",
-             "idle_resets", "restart_small", "restart_resets", "restart_large"]
+             "idle_resets", "restart_small", "restart_resets", "restart_large", "bias_carry"]
 
 
 def main():
