@@ -45,6 +45,7 @@ module steering_store_tb;
     // it is checked in every cycle once the first read has come due.
     logic [63:0] reference [64];
     logic [63:0] due [4];
+    logic [5:0]  due_address [4];
     bit          due_valid [4];
     logic [63:0] held;
     bit          held_valid = 1'b0;
@@ -52,16 +53,17 @@ module steering_store_tb;
 
     always @(posedge clk) begin
         for (int i = 0; i < 3; i++) begin
-            due[i]       <= due[i + 1];
-            due_valid[i] <= due_valid[i + 1];
+            due[i]         <= due[i + 1];
+            due_address[i] <= due_address[i + 1];
+            due_valid[i]   <= due_valid[i + 1];
         end
         due_valid[3] <= 1'b0;
         if (due_valid[0]) begin
             if (read_data !== due[0]) begin
-                fail($sformatf("read data %h, expected %h", read_data, due[0]));
+                fail($sformatf("read of word %0d gave %h, expected %h", due_address[0], read_data, due[0]));
             end
             reads_checked++;
-            held       = due[0];
+            held       = read_data;
             held_valid = 1'b1;
         end else if (held_valid) begin
             if (read_data !== held) begin
@@ -70,13 +72,77 @@ module steering_store_tb;
             held_checked++;
         end
         if (read_valid) begin
-            due[2]       <= reference[read_address];
-            due_valid[2] <= 1'b1;
+            due[2]         <= reference[read_address];
+            due_address[2] <= read_address;
+            due_valid[2]   <= 1'b1;
         end
         if (write_valid) begin
             reference[write_address] = write_data;
         end
     end
+
+    // RESET DURING A WRITE
+    // A core reset may fall between the edge that registers a write and the next edge, at
+    // which the macro performs it. The steering table is not cleared by a reset, so that
+    // write must still land with its own address and data, and no other word may change.
+    int reset_writes_checked = 0;
+
+    task automatic read_all();
+        for (int i = 0; i < 64; i++) begin
+            @(posedge clk);
+            #0.5;
+            read_valid   = 1'b1;
+            read_address = 6'(i);
+        end
+        @(posedge clk);
+        #0.5;
+        read_valid = 1'b0;
+        repeat (5) @(posedge clk);
+    endtask
+
+    task automatic reset_during_write(input logic [5:0] target, input real fall_ns);
+        logic [63:0] value;
+        value = ~reference[target];
+        @(posedge clk);
+        #0.5;
+        write_valid   = 1'b1;
+        write_address = target;
+        write_data    = value;
+        @(posedge clk);
+        fork
+            begin
+                #0.5;
+                write_valid = 1'b0;
+                write_data  = {$urandom, $urandom};
+            end
+            begin
+                #(fall_ns);
+                rst_n      = 1'b0;
+                held_valid = 1'b0;
+            end
+        join
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+
+        @(posedge clk);
+        #0.5;
+        read_valid   = 1'b1;
+        read_address = target;
+        @(posedge clk);
+        #0.5;
+        read_valid = 1'b0;
+        repeat (2) @(posedge clk);
+        #0.5;
+        if (read_data !== value) begin
+            fail($sformatf("reset %0.2f ns after the edge that registered the write of word %0d: the word holds %h, expected %h",
+                           fall_ns, target, read_data, value));
+            // Reported once here, not again by every later read of the word
+            reference[target] = read_data;
+        end
+        read_all();
+        reset_writes_checked++;
+    endtask
 
     // WATCHDOG
     initial begin
@@ -146,8 +212,15 @@ module steering_store_tb;
         write_valid = 1'b0;
         repeat (6) @(posedge clk);
 
-        $display("reads checked %0d, held cycles checked %0d", reads_checked, held_checked);
-        if (errors == 0 && reads_checked > 5000) begin
+        // Reset just after the write is registered, in mid-cycle and just before the macro's edge
+        read_all();
+        reset_during_write(6'($urandom_range(63)), 0.25);
+        reset_during_write(6'($urandom_range(63)), 4.0);
+        reset_during_write(6'($urandom_range(63)), 8.26);
+
+        $display("reads checked %0d, held cycles checked %0d, resets during a write %0d",
+                 reads_checked, held_checked, reset_writes_checked);
+        if (errors == 0 && reads_checked > 5000 && reset_writes_checked == 3) begin
             $display("BENCH PASS");
         end else begin
             $display("BENCH FAIL");
