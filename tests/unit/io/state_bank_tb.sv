@@ -46,6 +46,7 @@ module state_bank_tb;
     logic [63:0] reference [1024];
     bit          written [1024];
     logic [63:0] due [4];                // expected read data by cycles from now
+    int          due_index [4];
     bit          due_valid [4];
     int          reads_checked = 0;
     int          cycle = 0;
@@ -66,17 +67,20 @@ module state_bank_tb;
     always @(posedge clk) begin
         for (int i = 0; i < 3; i++) begin
             due[i]       <= due[i + 1];
+            due_index[i] <= due_index[i + 1];
             due_valid[i] <= due_valid[i + 1];
         end
         due_valid[3] <= 1'b0;
         if (due_valid[0]) begin
             if (read_data !== due[0]) begin
-                fail($sformatf("read data %h, expected %h", read_data, due[0]));
+                fail($sformatf("read of gate %0d word %0d gave %h, expected %h",
+                               due_index[0] >> 2, due_index[0] % 4, read_data, due[0]));
             end
             reads_checked++;
         end
         if (read_valid) begin
             due[2]       <= reference[{read_gate, read_word}];
+            due_index[2] <= {read_gate, read_word};
             due_valid[2] <= written[{read_gate, read_word}];
         end
         if (write_valid) begin
@@ -85,6 +89,60 @@ module state_bank_tb;
         end
         cycle++;
     end
+
+    // RESET DURING A WRITE
+    // A core reset may fall between the edge that registers a write and the next edge, at
+    // which the macro performs it. The state memories are not cleared by a reset, so that
+    // write must still land with its own address and data, and no other word may change.
+    int reset_writes_checked = 0;
+    real fall_points [3] = '{0.25, 4.0, 8.26};
+
+    task automatic read_all();
+        for (int i = 0; i < 1024; i++) begin
+            issue(1'b1, i, 1'b0, 0);
+        end
+        issue(1'b0, 0, 1'b0, 0);
+        repeat (5) @(posedge clk);
+    endtask
+
+    task automatic reset_during_write(input int target, input real fall_ns);
+        logic [63:0] value;
+        value = ~reference[target];
+        @(posedge clk);
+        #0.5;
+        write_valid = 1'b1;
+        write_gate  = 8'(target >> 2);
+        write_word  = 2'(target);
+        write_data  = value;
+        @(posedge clk);
+        fork
+            begin
+                #0.5;
+                write_valid = 1'b0;
+                write_data  = {$urandom, $urandom};
+            end
+            begin
+                #(fall_ns);
+                rst_n = 1'b0;
+            end
+        join
+        repeat (3) @(negedge clk);
+        rst_n = 1'b1;
+        repeat (2) @(posedge clk);
+
+        issue(1'b1, target, 1'b0, 0);
+        issue(1'b0, 0, 1'b0, 0);
+        repeat (2) @(posedge clk);
+        #0.5;
+        if (read_data !== value) begin
+            fail($sformatf("reset %0.2f ns after the edge that registered the write of gate %0d word %0d (rank %0d): the word holds %h, expected %h",
+                           fall_ns, target >> 2, target % 4, (target >> 2) % 2, read_data, value));
+            // Reported once here, not again by every later read of the word
+            reference[target] = read_data;
+        end
+        read_all();
+        reset_writes_checked++;
+    endtask
 
     // WATCHDOG
     initial begin
@@ -169,9 +227,21 @@ module state_bank_tb;
         issue(1'b0, 0, 1'b0, 0);
         repeat (5) @(posedge clk);
 
-        $display("reads checked %0d", reads_checked);
+        // Reset just after the write is registered, in mid-cycle and just before the macro's
+        // edge, in each rank
+        read_all();
+        foreach (fall_points[point]) begin
+            for (int rank = 0; rank < 2; rank++) begin
+                reset_during_write(($urandom_range(127) * 2 + rank) * 4 + $urandom_range(3), fall_points[point]);
+            end
+        end
+
+        $display("reads checked %0d, resets during a write %0d", reads_checked, reset_writes_checked);
         if (reads_checked < 50000) begin
             fail("too few reads checked");
+        end
+        if (reset_writes_checked != 6) begin
+            fail("too few resets during a write");
         end
         if (errors == 0) begin
             $display("BENCH PASS");
