@@ -60,12 +60,16 @@ to = ["u_rst_in.stage1", "u_rst_in.stage2"]
 modes = ["func"]
 reason = "the input reset pin, asserted asynchronously and released through its own synchroniser"
 
+# The SRAM macros' enables (u_steering.enable and write, u_bank*.rank_enable and rank_write)
+# take the synchronised core reset at a clk_core edge, and the macros' address and data
+# registers have no reset, so no macro pin moves between edges. They form no crossing of
+# their own, and their reason stands in the core reset's entry.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_rst_core.stage1", "u_rst_core.stage2"]
 modes = ["func"]
-reason = "the core reset pin, asserted asynchronously and released through its own synchroniser"
+reason = "the core reset pin, asserted asynchronously and released through its own synchroniser; it reaches the SRAM macros' pins only through enables cleared at a clk_core edge, so a write registered before the reset completes with its own address and data"
 
 [[crossing]]
 scheme = "other"
