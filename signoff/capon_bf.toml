@@ -40,6 +40,12 @@ lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p0
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
 
+# The sustained workload's dwell, as the bench prints its window, so that cases appended
+# to the workload run do not dilute the figure
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
