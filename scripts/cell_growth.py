@@ -39,7 +39,7 @@ CAUSES = [
     ("repeater", "synthesized buffers and inverters", "netlist", re.compile(r"sg13g2_(buf|inv)_\d+$")),
     ("netlist", "other synthesized cells", "netlist", None),
     ("port", "port buffers", "name", re.compile(r"(input|output)\d+$|scan_out_\d+__buffer$")),
-    ("control", "reset and scan enable trees", "name", re.compile(r".+_tree(_inverted)?_(l\d+_\d+|root)$|.+_inverted$")),
+    ("control", "reset and scan enable trees", "name", re.compile(r".+_tree(_inverted)?_(l\d+_\d+|root)(_mouth_\d+)*$|.+_inverted$")),
     ("clock", "clock tree buffers and gates", "name",
      re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock(_delay)?\d*$|.+_split\d*$|.+_mouth\d*$|clk_\w+_channel_\d+$")),
     ("hold", "hold buffers", "name", re.compile(r"hold\d+$")),
