@@ -107,20 +107,31 @@ EXTRACT = $(EXTRACT_EXE) -no_init -exit -threads $(FLOW_THREADS)
 RC_SCRIPTS = flow/corner_rc.tcl flow/corner_scale.tcl
 
 # The flow's run target hides the exit status, so the log and the product are checked.
-eco: final
-	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/eco.tcl flow/macro_clock_paths.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
-	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
+#   $(1) routed database, $(2) its DEF, $(3) SPEF folder, $(4) log stem
+define eco_pass
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb; \
-	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  FLOW_DB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF=$(ECO_RESULTS)/6_0_routed.def $(FLOW_BATCH) flow/write_def.tcl; \
-	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(ECO_RESULTS)/6_0_routed.def FLOW_SPEF_DIR=$(ECO_RESULTS)/parasitics_routed \
-	    $(EXTRACT) flow/extract.tcl > $(ECO_LOGS)/6_0_extract.log 2>&1; \
-	  FLOW_DB=$(abspath $(FLOW_RESULTS)/6_final.odb) FLOW_SPEF_DIR=$(abspath $(ECO_RESULTS)/parasitics_routed) \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > /dev/null; \
-	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; \
-	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/6_0_eco.log; then exit 1; fi; \
+	  FLOW_DB=$(1) FLOW_DEF=$(2) $(FLOW_BATCH) flow/write_def.tcl; \
+	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(2) FLOW_SPEF_DIR=$(3) \
+	    $(EXTRACT) flow/extract.tcl > $(ECO_LOGS)/$(4)_extract.log 2>&1; \
+	  FLOW_DB=$(abspath $(1)) FLOW_SPEF_DIR=$(abspath $(3)) \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) > /dev/null; \
+	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/$(4).log; \
+	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/$(4).log; then exit 1; fi; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
-	  $(ORFS) FLOW_VARIANT=eco do-6_report)
+	  $(ORFS) FLOW_VARIANT=eco do-6_report
+endef
+
+# A second pass repairs on the extracted wires of the first. The first pass routes the
+# nets that it changed afresh and judges them on estimates, and in run 65 it left seven
+# pins over the data slew bar at sign-off, on nets that it had buffered. The second pass
+# writes the database unchanged when nothing misses.
+eco: final
+	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/flow.mk flow/eco.tcl flow/macro_clock_paths.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
+	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
+	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
+	  $(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_0_routed.def,$(ECO_RESULTS)/parasitics_routed,6_0_eco); \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_first.odb; \
+	  $(call eco_pass,$(ECO_RESULTS)/6_0_first.odb,$(ECO_RESULTS)/6_0_first.def,$(ECO_RESULTS)/parasitics_first,6_0_eco_second))
 
 # DEF AND GDS FOR SIGN-OFF
 layout: eco

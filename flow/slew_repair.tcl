@@ -57,13 +57,41 @@ proc sta::is_dont_use_cell {name} {
   return 0
 }
 
+# Whether a horizontal or vertical segment crosses a macro
+proc segment_clear {macros x0 y0 x1 y1} {
+  set left [expr {min($x0, $x1)}]
+  set right [expr {max($x0, $x1)}]
+  set bottom [expr {min($y0, $y1)}]
+  set top [expr {max($y0, $y1)}]
+  foreach box $macros {
+    if {$right >= [$box xMin] && $left <= [$box xMax] && $top >= [$box yMin] && $bottom <= [$box yMax]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # A point part of the way along a Manhattan path from one place to another,
-# across first or up first, that lies on no macro; empty if none does
+# across first or up first, that lies on no macro; empty if none does. An order
+# whose whole path passes no macro is taken first: in run 65 a repeater placed
+# halfway across a bank channel left its load below the macro, and the wire from
+# it went 1.5 mm round and read 1.12 ns at the load.
 proc path_point {block from_x from_y to_x to_y} {
   set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] getType] eq "BLOCK" ? [$inst getBBox] : [continue]}}]
   set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set orders {}
+  foreach across_first {1 0} {
+    set corner_x [expr {$across_first ? $to_x : $from_x}]
+    set corner_y [expr {$across_first ? $from_y : $to_y}]
+    if {[segment_clear $macros $from_x $from_y $corner_x $corner_y] && [segment_clear $macros $corner_x $corner_y $to_x $to_y]} {
+      lappend orders $across_first
+    }
+  }
+  if {[llength $orders] == 0} {
+    set orders {1 0}
+  }
   foreach fraction {0.5 0.4 0.6 0.3 0.7} {
-    foreach across_first {1 0} {
+    foreach across_first $orders {
       set step [expr {$fraction * $length}]
       set first [expr {$across_first ? abs($to_x - $from_x) : abs($to_y - $from_y)}]
       if {$across_first} {
@@ -73,14 +101,7 @@ proc path_point {block from_x from_y to_x to_y} {
         set y [expr {$from_y + ($to_y > $from_y ? 1 : -1) * min($step, $first)}]
         set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * max(0.0, $step - $first)}]
       }
-      set clear 1
-      foreach box $macros {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
+      if {[segment_clear $macros $x $y $x $y]} {
         return [list $x $y]
       }
     }
