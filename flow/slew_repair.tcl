@@ -73,7 +73,7 @@ proc segment_clear {macros x0 y0 x1 y1} {
 
 # A point part of the way along a Manhattan path from one place to another,
 # across first or up first, that lies on no macro; empty if none does. An order
-# whose whole path passes no macro is taken first: in run 65 a repeater placed
+# whose whole path passes no macro is taken first: in run 66 a repeater placed
 # halfway across a bank channel left its load below the macro, and the wire from
 # it went 1.5 mm round and read 1.12 ns at the load.
 proc path_point {block from_x from_y to_x to_y} {
