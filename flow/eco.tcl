@@ -80,8 +80,20 @@ foreach net [$block getNets] {
   }
 }
 set clock_bar [expr {$::env(FLOW_CLOCK_SLEW_BAR) - 0.005}]
+# An open pin has no slew, and the timer gives it a net that names nothing
+set open_pins [dict create]
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      dict set open_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
+    }
+  }
+}
 set slow_clock_nets [dict create]
 foreach pin [get_pins -of_objects [get_cells -hierarchical *]] {
+  if {[dict exists $open_pins [get_full_name $pin]]} {
+    continue
+  }
   set net [get_net -of_objects $pin]
   if {$net eq "" || ![dict exists $clock_nets [get_full_name $net]]} {
     continue
