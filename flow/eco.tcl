@@ -67,44 +67,6 @@ proc pin_places {block} {
 }
 set places_before [pin_places $block]
 
-# CLOCK PINS AGAINST THE CLOCK BAR
-# The timer holds the pins of a propagated tree to the data bar, so the pins of the
-# database's clock nets are read here against the clock bar, less 5 ps. A clock net
-# over it keeps its cells but is routed again. In run 67 the router took up a tree net
-# beside the second pass's new repeaters, and its far pins went from under 0.198 ns
-# to 0.203 ns.
-set clock_nets [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
-    dict set clock_nets [$net getName] $net
-  }
-}
-set clock_bar [expr {$::env(FLOW_CLOCK_SLEW_BAR) - 0.005}]
-# An open pin has no slew, and the timer gives it a net that names nothing
-set open_pins [dict create]
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      dict set open_pins "[$inst getName]/[[$iterm getMTerm] getName]" 1
-    }
-  }
-}
-set slow_clock_nets [dict create]
-foreach pin [get_pins -of_objects [get_cells -hierarchical *]] {
-  if {[dict exists $open_pins [get_full_name $pin]]} {
-    continue
-  }
-  set net [get_net -of_objects $pin]
-  if {$net eq "" || ![dict exists $clock_nets [get_full_name $net]]} {
-    continue
-  }
-  set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew ne "INF" && $slew > $clock_bar} {
-    dict set slow_clock_nets [get_full_name $net] [dict get $clock_nets [get_full_name $net]]
-  }
-}
-utl::info FLW 976 "[dict size $slow_clock_nets] clock nets with a pin over [format %.3f $clock_bar] ns: [join [dict keys $slow_clock_nets] {, }]"
-
 # MACRO CLOCKS ON EXTRACTED WIRES
 # The placed estimates of the tree put the read registers' clocks up to 0.23 ns
 # later than the routed ones, and the macro branches less so, so a macro clock
@@ -193,7 +155,7 @@ foreach macro [lsort -command {apply {{a b} {string compare [$a getName] [$b get
     [$macro getName] $offset [lindex $best 0] [join $sizes /] [join [lindex $best 1] /]]
 }
 
-if {$trimmed == 0 && [dict size $slow_clock_nets] == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
+if {$trimmed == 0 && [dict get $before setup] >= 0 && [dict get $before hold] >= 0 &&
     [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] == 0} {
   utl::info FLW 972 "Nothing to repair; the routed design is written unchanged."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -228,7 +190,7 @@ set changed 0
 set places_after [pin_places $block]
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$net isSpecial] || (![dict exists $slow_clock_nets $name] && [dict exists $places_before $name] &&
+  if {[$net isSpecial] || ([dict exists $places_before $name] &&
       [dict get $places_before $name] eq [dict get $places_after $name])} {
     continue
   }

@@ -113,7 +113,7 @@ define eco_pass
 	  FLOW_DB=$(1) FLOW_DEF=$(2) $(FLOW_BATCH) flow/write_def.tcl; \
 	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(2) FLOW_SPEF_DIR=$(3) \
 	    $(EXTRACT) flow/extract.tcl > $(ECO_LOGS)/$(4)_extract.log 2>&1; \
-	  FLOW_DB=$(abspath $(1)) FLOW_SPEF_DIR=$(abspath $(3)) FLOW_CLOCK_SLEW_BAR=$(ECO_CLOCK_SLEW_BAR) \
+	  FLOW_DB=$(abspath $(1)) FLOW_SPEF_DIR=$(abspath $(3)) \
 	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) > /dev/null; \
 	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/$(4).log; \
 	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/$(4).log; then exit 1; fi; \
@@ -124,15 +124,14 @@ endef
 # Each pass after the first repairs on the extracted wires of the one before. A pass
 # routes the nets that it changed afresh and judges them on estimates: in run 65 the
 # first left seven pins over the data slew bar at sign-off, on nets that it had
-# buffered, and in run 67 the second left a clock pin over the clock bar. A pass writes
-# the database unchanged when nothing misses.
-ECO_CLOCK_SLEW_BAR = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' $(FLOW_CONSTRAINTS))
+# buffered, and in run 67 the second left a clock pin over the clock bar on a tree net
+# that its router had taken up. A pass writes the database unchanged when nothing
+# misses.
 
 eco: final
 	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/flow.mk flow/eco.tcl flow/macro_clock_paths.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  test -n "$(ECO_CLOCK_SLEW_BAR)" || { echo "eco: no clock slew bar in $(FLOW_CONSTRAINTS)"; exit 1; }; \
 	  $(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_0_routed.def,$(ECO_RESULTS)/parasitics_routed,6_0_eco); \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_first.odb; \
 	  $(call eco_pass,$(ECO_RESULTS)/6_0_first.odb,$(ECO_RESULTS)/6_0_first.def,$(ECO_RESULTS)/parasitics_first,6_0_eco_second); \

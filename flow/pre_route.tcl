@@ -47,15 +47,40 @@ utl::info FLW 961 "Closed the die margin beside $closed macros."
 # (flow/slew_repair.tcl). What is left, mostly clock nets that the estimates
 # read slower than extraction does, goes to the ECO, which repairs on the
 # extracted wires of the routed design.
+# The tree's nets are held here to 85 % of the clock bar, as the tree builder aims by its
+# placed estimates, so that their drivers are sized before the routed design that the
+# ECO's clock leaf check starts from. In run 70 five tree nets came out of routing over
+# the bar, and the ECO's stronger drivers moved 23 leaves by up to 0.156 ns.
 source $::env(FLOW_DIR)/slew_repair.tcl
 proc repair_design_helper {} {
+  set clock_bar {}
+  set sdc [open $::env(FLOW_SDC)]
+  foreach line [split [read $sdc] "\n"] {
+    regexp {^set_max_transition ([0-9.]+) -clock_path} $line -> clock_bar
+  }
+  close $sdc
+  if {$clock_bar eq {}} {
+    utl::error FLW 966 "No clock slew bar in $::env(FLOW_SDC)."
+  }
+  set_max_transition [expr {0.85 * $clock_bar}] -clock_path [all_clocks]
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                     + [sta::max_fanout_violation_count]}]
   utl::info FLW 962 "Design repair: $misses slew, capacitance or fanout misses on the global routes."
   if {$misses == 0} {
+    set_max_transition $clock_bar -clock_path [all_clocks]
     return
   }
   repair_slew_at_drivers 3 {estimate_parasitics -global_routing}
+  # Nets that still miss behind a buffer of the largest size are split here too, so that
+  # the tree is complete before routing: in run 72 the ECO split a leaf net of clk_in and
+  # moved two registers' clocks by 0.105 ns. A clock gate's net is left to the ECO, since
+  # the gates miss 85 % of the bar by design: split here, the exponent store's row gates
+  # read up to 0.477 ns behind their new buffers (run 73).
+  if {[split_slow_nets {^sg13g2_buf_}] > 0} {
+    estimate_parasitics -global_routing
+    repair_slew_at_drivers 1 {estimate_parasitics -global_routing}
+  }
+  set_max_transition $clock_bar -clock_path [all_clocks]
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                     + [sta::max_fanout_violation_count]}]
   utl::info FLW 962 "Design repair: $misses misses left to the ECO on the routed design."

@@ -119,8 +119,9 @@ proc path_point {block from_x from_y to_x to_y} {
 # far half by distance alone put a clock leaf 360 um back behind a buffer among
 # loads on the other side of the driver, 0.2 ns after every other register. A
 # clock net stays a clock net, and a net of the reset or scan enable trees keeps
-# its cells from the repairs. Returns the number of buffers put in.
-proc split_slow_nets {} {
+# its cells from the repairs. Only nets whose driver's master matches the pattern
+# given, if any, are split. Returns the number of buffers put in.
+proc split_slow_nets {{drivers {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -146,6 +147,9 @@ proc split_slow_nets {} {
     if {$driver eq "NULL" || [llength $loads] < 2 || [next_size [[$driver getInst] getMaster]] ne ""} {
       continue
     }
+    if {$drivers ne {} && ![regexp $drivers [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
     lassign [$driver getAvgXY] ok dx dy
     set ranked {}
     foreach iterm $loads {
@@ -161,7 +165,10 @@ proc split_slow_nets {} {
         lappend far $item
       }
     }
-    if {[llength $far] == [llength $ranked]} {
+    # A clock net whose loads all lie far keeps them together behind the new buffer, so
+    # that no load stays on the long wire: in run 70 one of two level-3 buffers left
+    # behind on a 736 um tree net read 0.217 ns.
+    if {[llength $far] == [llength $ranked] && [$net getSigType] ne "CLOCK"} {
       set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
     }
     set cx 0
