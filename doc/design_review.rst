@@ -507,3 +507,52 @@ an earlier run had left the ECO configuration's ``equiv`` open (``runs/release.r
        frozen base-layer check.
      - ECO antenna repair by layer changes only.
      - Release 2.3: sign-off antenna and frozen checks on the ECO layout.
+
+Release 2.4: faults found in release 2.3's RTL
+----------------------------------------------
+
+Release 2.4 takes the restart into the sources and lays the block out again. The faults
+below were found in release 2.3's RTL and measurement, after its sign-off. They are
+mended in the RTL or the check, and each has a test that fails without the mend
+(``runs/layout_2_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - RE-1
+     - serious
+     - The bias round-up ``(product + 2^amount - 1) >> amount`` is evaluated in 25
+       bits. At amount 24 (sh = -21) with 17 (S + 8 a_max) above 2^24 the carry is lost
+       and B is 5 instead of 7, so every later power of that gate differs from the
+       model.
+     - The round-up is 26 bits wide. Every other rounding sum of the engine, the lanes,
+       the reciprocal and the scan was checked against its reachable range, and none
+       loses a carry.
+     - Model test ``test_bias_at_a_shift_of_24_bits``; bench case ``bias_carry``,
+       appended to ``test=workload``.
+   * - RE-2
+     - serious
+     - A core reset asserted within about 1 ns after the edge at which the steering
+       macro takes a registered write clears its enable, address and data registers
+       inside the macro's sampling window. The write lands in a wrong word, with
+       zeros, or not at all, and the table is not written again after a core reset.
+       The state banks have the same registers.
+     - No register that drives a macro pin is cleared asynchronously. Address and
+       write data have no reset, and the enables clear at the next clock edge from the
+       synchronised reset, so a registered write completes whole.
+     - Unit cases in ``steering_store_tb`` and ``state_bank_tb`` (reset between the
+       edge that registers a write and the macro's edge, at three points in the
+       cycle).
+   * - RE-3
+     - minor
+     - ``make latency`` stopped at the engine's write request, one cycle before the
+       macro's write that the requirement names, so it read 53 and would pass a
+       latency of 57.
+     - The probe counts to the last state macro write of the gate: 54 cycles.
+     - ``make latency``, ``make latency-fault``.

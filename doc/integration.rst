@@ -9,21 +9,21 @@ and the supplies are straps on TopMetal1. The copies share no signal. What the p
 carry is specified in the *Interface specification*, section *Ports*. These notes say
 what the top must provide and what it may assume.
 
-These notes and the committed hand-off views are those of release 2.2. It keeps the
-outline, ports, pin edges, clocks and modes of releases 2.0 and 2.1, so the pin order file
-is unchanged. It adds 159 groups of spare cells (Spare cells, below) and rebuilds the
-tree, so a top timed against release 2.1 must take the new Liberty models.
+These notes and the committed hand-off views are those of release 2.4. It keeps the
+outline, ports, pin edges, clocks and modes of releases 2.0 to 2.3, so the pin order file
+is unchanged. Its layout is new (run 74), so a top timed against an earlier release must
+take the new Liberty models and abstract.
 
-The figures below were measured on the routed layout of run 62, which the committed flow
-builds at commit 2c5c0fc, or come from its sign-off, as each says. Where a figure of
-release 2.1 (run 43) is kept beside one of release 2.2, it says so.
+The figures below were measured on the routed layout of run 74, which the committed flow
+builds, or come from its sign-off, as each says. Where a figure of release 2.1 (run 43)
+is kept beside one of release 2.4, it says so.
 
 Pins
 ----
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 62. The pins have not moved since
+the hand-off writes from the routed DEF of run 74. The pins have not moved since
 release 2.0.
 
 ===========================  =====  =========  ============================================
@@ -65,21 +65,21 @@ west edge. The insertion delay from the pin to the registers is:
 ==========================================  ======================  ======================
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
-registers on the tree, spares included      8,746                   563
-insertion, slow, min / mean / max (ns)      1.852 / 1.984 / 2.110   1.100 / 1.136 / 1.163
-insertion, fast, min / mean / max (ns)      0.805 / 0.859 / 0.920   0.474 / 0.493 / 0.505
-levels from the pin, min / max              9 / 11                  7 / 7
-mean arrival at sign-off, slow (ns)         2.028                   1.117
-mean arrival at sign-off, typical (ns)      1.285                   0.714
-mean arrival at sign-off, fast (ns)         0.860                   0.485
+registers on the tree, spares included      8,748                   561
+insertion, slow, min / mean / max (ns)      1.708 / 1.898 / 2.134   1.017 / 1.146 / 1.181
+insertion, fast, min / mean / max (ns)      0.741 / 0.822 / 0.920   0.435 / 0.492 / 0.510
+levels from the pin, min / max              9 / 11                  6 / 6
+mean arrival at sign-off, slow (ns)         1.939                   1.136
+mean arrival at sign-off, typical (ns)      1.227                   0.718
+mean arrival at sign-off, fast (ns)         0.817                   0.477
 ==========================================  ======================  ======================
 
-The insertion figures and levels come from ``make clock-report`` on the layout of run 62
+The insertion figures and levels come from ``make clock-report`` on the layout of run 74
 (late arrivals, the flow's extraction, register clock pins only). The nine macro clocks
-arrive 0.049 to 0.123 ns ahead of their earliest read register at the slow corner and
-0.017 to 0.055 ns at the fast corner. The mean arrivals come from the clocks check of the
-sign-off of run 62, and the port budgets count from them. The registers at the ports lie
-within 0.135 ns of the mean.
+arrive 0.093 to 0.144 ns ahead of their earliest read register at the slow corner and
+0.039 to 0.061 ns at the fast corner. The mean arrivals come from the clocks check of the
+sign-off of run 74, and the port budgets count from them. The registers at the ports lie
+within 0.188 ns of the mean.
 
 Release 2.1 (run 43) had 1.766 / 1.914 / 2.076 ns on ``clk_core`` at the slow corner with
 9 to 11 levels, and mean arrivals at sign-off of 1.950, 1.237 and 0.827 ns on ``clk_core``
@@ -92,11 +92,11 @@ carry this delay:
 * A top register that faces a copy's stream ports should be clocked later than that
   copy's clock pin by the mean arrival above, at every corner.
 * A top register clocked together with the pin loses that delay from its budget. At the
-  slow corner it has about 1.97 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  slow corner it has about 2.06 ns instead of 4.0 ns for the path from ``m_axis_*``.
   Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
-  1.12 ns at the slow corner and 0.49 ns at the fast corner) against a hold budget of
+  1.14 ns at the slow corner and 0.48 ns at the fast corner) against a hold budget of
   0.0 ns, and it must cover that with delay.
-* The delay scales with the corner (2.03 ns slow, 0.86 ns fast on ``clk_core``), so a
+* The delay scales with the corner (1.94 ns slow, 0.82 ns fast on ``clk_core``), so a
   fixed offset in the top's tree fits one corner only. The top's timing must use the
   hand-off Liberty of each corner.
 * The four copies get the same treatment. Their trees are identical, so their insertion
@@ -147,8 +147,9 @@ configuration written so far is kept and loaded at the new pulse 0. The *Interfa
 specification*, sections *Configuration packet*, *Dwells and pulses* and *Ordering*,
 gives the exact rules.
 
-* Release 2.3 is a change in metal and vias on release 2.2's layout. The pins, the pin
-  order, the outline and the ports are those of release 2.2.
+* Release 2.3 was a change in metal and vias on release 2.2's layout, and release 2.4 is
+  a new layout of the same function. The pins, the pin order, the outline and the ports
+  of both are those of release 2.2.
 * Release 2.2 has no restart and ignores a write to 0x08. A top that may receive blocks of
   either release must not depend on the command.
 * A restart written behind the last pulse of a dwell changes nothing, so the top may send
@@ -161,15 +162,15 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 62, and the shift simulation through every chain passed on that
+routed netlist of run 74, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
 Chains                 Clock         Flops each
 =====================  ============  ===========
-0 to 9                 ``clk_core``  795
-10                     ``clk_core``  796
-11                     ``clk_in``    563
+0 to 2, 4 to 6, 8, 9   ``clk_core``  795
+3, 7, 10               ``clk_core``  796
+11                     ``clk_in``    561
 =====================  ============  ===========
 
 Together they hold all 8,991 flops of the design and the 318 spare flops. The longest
@@ -310,11 +311,11 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 62 timed every port path at the three
+Sign-off's slack check on the layout of run 74 timed every port path at the three
 corners in all three modes, and every one meets its budget. The block's least setup slack
-in ``func`` is +0.303 ns at the slow corner and its least hold slack +0.081 ns at the fast
+in ``func`` is +0.101 ns at the slow corner and its least hold slack +0.079 ns at the fast
 corner. The slack of each port was read for release 2.0 (run 33) and not again since,
-since the port budgets and pins are unchanged. The hand-off's model check on run 62 found
+since the port budgets and pins are unchanged. The hand-off's model check on run 74 found
 the Liberty models within 2% of the block at every corner.
 
 Supplies and layout
@@ -329,23 +330,24 @@ TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off of run 62
+The block's locked limits hold it alone to the full 3.0%. The sign-off of run 74
 fed each rail at 816 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.066% (0.793 mV) on ``VDD`` and 0.075% (0.895 mV) on ``VSS`` at
-60.9 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
+drop measured 0.073% (0.871 mV) on ``VDD`` and 0.074% (0.888 mV) on ``VSS`` at
+66.5 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
 top grid on another pitch moves the feed points, so it must be given to us.
 
-The power from the sustained workload (bench run ``test=workload``) is 60.9 mW at the
-typical corner (1.20 V, 25 C), from the power check of the sign-off of run 62. Of
-this the clock network takes 9.93 mW, the spare flops' clock pins 1.61 mW, the nine
-macros 1.89 mW and leakage 0.02 mW. The
-coarse clock gates make the power follow the traffic more than in release 2.0: the
-steering scan's clock runs only while it has work (38 % of the cycles of this workload),
-and a held ``m_axis_tready`` keeps it running. The activity comes from a simulation
-without cell delays, so glitch power is left out. Four copies draw about 244 mW, or about
-51 mA a copy at 1.2 V. Release 2.1 drew 56.0 mW and release 2.0 62.2 mW.
+The power of the sustained workload is 66.5 mW at the typical corner (1.20 V, 25 C),
+from the power check of the sign-off of run 74. It is counted over the workload's dwell
+in the bench run ``test=workload``, between the times that the bench prints as
+``workload_start_ns`` and ``workload_end_ns``. Of this the clock network takes 9.70 mW,
+the nine macros 2.10 mW and leakage 0.02 mW. Over the whole run, as releases 2.2 and
+earlier counted it, the same layout draws 62.2 mW (release 2.2: 60.9 mW, release 2.1
+56.0 mW, release 2.0 62.2 mW). The coarse clock gates make the power follow the traffic:
+the steering scan's clock runs only while it has work, and a held ``m_axis_tready`` keeps
+it running. The activity comes from a simulation without cell delays, so glitch power is
+left out. Four copies draw about 266 mW, or about 55 mA a copy at 1.2 V.
 
 The outline is a hard boundary for the top:
 
@@ -359,9 +361,9 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 62). The router also placed antenna diodes on
-9 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[3]``, ``[7]``, ``[8]``, ``[9]``, ``[10]``
-and ``[11]``, counted in the routed DEF of run 62. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 74). The router also placed antenna diodes on
+8 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[3]``, ``[7]``, ``[8]``, ``[9]`` and
+``[10]``, counted in the routed DEF of run 74. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
 
@@ -375,19 +377,18 @@ its own tie cells and its gate outputs are open, so the netlist shows 1,590 unco
 gate outputs by design. The spare flops hold 0 after reset, their outputs reach only the
 next flop's scan input, and they lengthen the chains as the Scan section gives. A change
 that uses them keeps the block's placement, its base layers, its pins and its outline.
-Release 2.3 uses 16 gates of groups 46, 34 and 16 for the restart, so their outputs now
-drive the restart's nets (``runs/restart_2_3.rst``).
+Release 2.3 used 16 gates of groups 46, 34 and 16 for the restart
+(``runs/restart_2_3.rst``). Release 2.4 has the restart in its logic, and all 159 groups
+are unused again.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views of release 2.2 under ``build/handoff``, and ``make
-eco-handoff`` those of release 2.3 under ``build/handoff_restart``. The abstract, the
-Liberty models and the pin order are also kept in ``handoff/`` (release 2.2) and
-``handoff/restart/`` (release 2.3). The GDS, the netlist and the SPEF are never committed
-and are rebuilt by the same targets. Release 2.3's abstract and pin order equal release
-2.2's, and its Liberty tables lie within 0.8 ps of them, so a top that timed release 2.2
-needs no new budget for release 2.3.
+``make handoff`` builds the views under ``build/handoff``. The abstract, the Liberty
+models and the pin order are also kept in ``handoff/``. The GDS, the netlist and the SPEF
+are never committed and are rebuilt by the same target. Release 2.4's pin order equals
+release 2.2's, but its abstract (antenna figures, obstructions) and its Liberty models
+come from the new layout, so a top must take them again.
 
 ==============  ===============================================  ============================
 View            Corners or modes                                 Content

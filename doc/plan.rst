@@ -587,3 +587,26 @@ Targets of the release: SIGNOFF PASS for both configurations from one ``make sig
 clean clone, every release 2.2 figure held on the changed layout, the new nets under the
 data slew bar, every clock leaf within 50 ps of release 2.2's layout, and the changed
 netlist proved equal to the patched RTL.
+
+Release 2.4: restart in the sources, two repairs and a new layout
+-----------------------------------------------------------------
+
+Release 2.4 builds release 2.3's function from its own sources and lays the block out
+again with the committed flow. The outline, the macros and their places, the pins and
+their order, the clocks, the modes and the spare-cell lattice are those of release 2.2.
+
+* The restart (``dwell_restart``, address 0x08) is in ``rtl/config_regs.sv``, the model
+  and the bench cases, as release 2.3 patched them. Only bit 0 of the value is read.
+* The bias round-up of the update engine is one bit wider, so that its carry is kept at
+  a shift of 24 bits (design review, RE-1).
+* The registers that drive the SRAM macros' pins have no asynchronous clear. Address and
+  write data are not reset, and the enables clear at the first clock edge of a core
+  reset, so a write registered before the reset completes whole (RE-2).
+* The new layout uses none of the spare cells, which stay as release 2.2 placed them for
+  a later change in metal.
+
+Release 2.3's metal change (``eco/``) is not part of the build. Its patches, scripts,
+checks and configuration run at commit ``7e47958``.
+
+Targets of the release: SIGNOFF PASS from one ``make signoff`` on a clean clone, every own
+check passing, and release 2.2's own targets given beside release 2.2's figures.

@@ -174,8 +174,9 @@ must still belong to the gate's group. A group whose gates are all used leaves t
 and dense-unit checks. The report then lists the used gates with the inputs left on a tie,
 the gates left in each group that the change touched, and the spare cells still unused.
 
-``make eco-spare-report`` runs the report on release 2.3's DEF with the record of the
-change. ``make eco-spare-report-fault`` must see it refuse three bad inputs:
+At commit ``7e47958``, ``make eco-spare-report`` runs the report on release 2.3's DEF
+with the record of the change, and ``make eco-spare-report-fault`` must see it refuse
+three bad inputs:
 
 * a list that leaves out the gate on the pulse gate's enable and names a spare flop, an
   untouched gate and a spare that the layout lacks,
@@ -186,8 +187,8 @@ The equivalence of a changed layout keeps the used spares in its copy of the net
 (``scripts/drop_spares.py``). A spare is used when one of its outputs reaches a port, a
 cell that is no spare or a used spare, through buffers and inverters. A spare flop's
 ``Q`` on the scan chain is no use of it. On release 2.3's netlist the script keeps the 16
-gates and the four ties that feed them. On release 2.2's netlists it drops all 2,703
-spares and writes the same file as before.
+gates and the four ties that feed them. On the netlists of releases 2.2 and 2.4 it drops
+all 2,703 spares.
 
 Spares in the other reports
 ---------------------------
