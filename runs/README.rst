@@ -15,7 +15,9 @@ runs 20 and 21 (sign-off's synth_cells), where run 15's record gives 87,353. E i
 release 2.0's frozen RTL with the state streamed from the banks, 75,314 cells (75,841 as
 released). F is release 2.1's RTL with the coarse clock gates, 75,513 cells. G is release 2.2's RTL
 with the scan's fine gates on the free-running clock, 75,579 cells. H is G with release
-2.3's restart added in metal on the routed layout of run 62. From
+2.3's restart added in metal on the routed layout of run 62. I is release 2.4's RTL, with
+the restart, the wider bias round-up and the macro registers without asynchronous clear,
+75,535 cells. From
 run 14 on, timing is read from the flow's OpenRCX extraction of the routed DEF,
 which equals sign-off's (``parasitics.rst``).
 
@@ -86,6 +88,16 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 62  G       ECO, GDS     +0.303     0          +0.081                  1.46 mm2, 60.1 % `<layout_2_2.rst>`_
 63  G       ECO, GDS                                                                `<layout_2_2.rst>`_
 64  H       metal ECO    +0.303     0          +0.081            0     1.46 mm2, 60.1 % `<restart_2_3.rst>`_
+65  I       ECO, GDS     +0.104     0          +0.084   4,649    0                      `<layout_2_4.rst>`_
+66  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+67  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+68  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+69  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+70  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+71  I       ECO, GDS     +0.117     0          +0.084                                   `<layout_2_4.rst>`_
+72  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+73  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
+74  I       ECO, GDS     +0.101     0          +0.079   4,649    0     1.50 mm2, 60.9 % `<layout_2_4.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -187,6 +199,17 @@ What changed from run to run:
     from a partial sign-off run; not taken.
 64. Release 2.3's restart made in metal on run 62 with 16 spare gates. Timing from the
     flow's extraction, which sign-off's slack check then read the same.
+65. Netlist I with the committed flow. Seven data pins over the slew bar at sign-off.
+66. The ECO in two passes. One spare flop's reset pin over the bar.
+67. ECO repeaters on a path clear of the macros. One clock pin at 0.203 ns.
+68. Tree builder aimed at 80 % of the clock bar. Not taken.
+69. Three ECO passes, tree nets near the clock bar routed again. 46 leaves moved.
+70. Tree nets over the clock bar routed again. A clock pin at 0.217 ns.
+71. A split tree net keeps its far loads together. 23 leaves moved.
+72. The tree held to 85 % of the clock bar on the global routes.
+73. Splits on the global routes, clock gates included. Not taken.
+74. Splits on the global routes behind buffers alone; the release layout of release 2.4.
+    Timing from the flow's extraction.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
