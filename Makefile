@@ -47,7 +47,7 @@ unit-scan:
 # killed by a unit bench case: the bench named in tests/mutants/NUMBER/kill must pass on
 # the RTL and fail on a patched copy. Those in MUTANT_PROOFS are proved equal to the RTL
 # at the ports of their unit from a patched copy, and only a finished proof passes.
-MUTANT_TESTS ?= 7 9 11 104
+MUTANT_TESTS ?= 7 9 11 103 104
 MUTANT_PROOFS ?= 110
 MUTANT_DIR ?= build/mutants
 
