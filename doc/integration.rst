@@ -412,6 +412,6 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 62 and committed at ed3d819. The sign-off of run 62 on a clean clone of
-2c5c0fc rebuilt them, found them equal to the committed ones and repeated the model check
+the layout of run 74 and committed at 6cf80f5. The sign-off of run 74 on a clean clone of
+6cf80f5 rebuilt them, found them equal to the committed ones and repeated the model check
 with the same result.
