@@ -5,7 +5,7 @@ import arith
 
 LAMBDAS = [32768, 30720]        # 1.0 and 0.9375
 PULSES = [16, 64]
-NOISE = 45.0                    # LSB per part
+NOISE = 45.0                    # LSB rms, complex
 LOADING = 10                    # delta = LOADING * NOISE^2
 ABOVE_REFERENCE = 1 + 2 ** -8   # scan rounding allowance
 BACKGROUND_DB = 4.5             # tolerance below the reference, away from the source
