@@ -1,6 +1,7 @@
 set platform $::env(FLOW_PLATFORM)
 set corner $::env(FLOW_CORNER)
 set window 0.25               ;# ns, how far ahead of its read registers a macro clock may arrive
+set skew_limits [dict create clk_core [dict create slow 0.30 fast 0.15]]   ;# ns, over register clock pins
 set read_depth 3
 
 set failures 0
@@ -181,6 +182,10 @@ dict for {clock pins} $sinks {
   if {$earliest <= 0.0} {
     fail "$clock: a clock pin has no insertion delay, so no tree reaches it"
   }
+  if {[dict exists $skew_limits $clock $corner] && $high - $low > [dict get $skew_limits $clock $corner]} {
+    fail [format "%s: skew %.3f ns over the limit of %.2f ns at the %s corner" $clock [expr {$high - $low}] \
+      [dict get $skew_limits $clock $corner] $corner]
+  }
 }
 
 # TREE LEVELS
@@ -345,5 +350,5 @@ if {$failures > 0} {
   puts "FAIL $failures checks failed"
   exit 1
 }
-puts "CHECK clocks: [dict size $sinks] clocks, $macros macros at or before their read registers"
+puts "CHECK clocks: [dict size $sinks] clocks, clk_core skew within [dict get $skew_limits clk_core $corner] ns, $macros macros at or before their read registers"
 exit 0

@@ -330,13 +330,15 @@ area-report: synth
 # Each stage database is written out as a DEF in a folder of its own, then
 # every cell is put down to the step that added it (runs/cell_growth.rst).
 GROWTH_WORK = build/growth
+FINAL_CELL_LIMIT = 98400
 
 .PHONY: cell-growth check-cell-growth
 cell-growth: layout
 	$(PYTHON) scripts/cell_growth.py --netlist $(FLOW_RESULTS)/1_2_yosys.v --flow $(FLOW_WORK) \
-	  --work $(GROWTH_WORK) --batch "$(FLOW_BATCH)"
+	  --work $(GROWTH_WORK) --batch "$(FLOW_BATCH)" --final-limit $(FINAL_CELL_LIMIT)
 
-# The script must refuse a cell of no known cause and a log that is missing
+# The script must refuse a cell of no known cause, a log that is missing and a
+# count over its limit
 check-cell-growth:
 	@mkdir -p $(GROWTH_WORK)
 	@$(PYTHON) scripts/cell_growth.py --netlist tests/cases/cell_growth_bad.v \
@@ -349,7 +351,12 @@ check-cell-growth:
 	status=$$?; cat $(GROWTH_WORK)/cell_growth_missing.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL cell_growth: .*missing.log' $(GROWTH_WORK)/cell_growth_missing.log; then \
 	  echo "check-cell-growth: cell_growth.py passed a missing log"; exit 1; fi
-	@echo "check-cell-growth: the script refused both broken inputs"
+	@$(PYTHON) scripts/cell_growth.py --netlist tests/cases/cell_growth_bad.v --final-limit 3 \
+	  --stage placement tests/cases/cell_growth_over.def > $(GROWTH_WORK)/cell_growth_over.log 2>&1; \
+	status=$$?; cat $(GROWTH_WORK)/cell_growth_over.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL cell_growth: 4 cells at placement .* over the limit of 3' $(GROWTH_WORK)/cell_growth_over.log; then \
+	  echo "check-cell-growth: cell_growth.py passed 4 cells against a limit of 3"; exit 1; fi
+	@echo "check-cell-growth: the script refused every broken input"
 
 power-sources: layout
 	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) $(TOP_STRAPS) > $(POWER_SOURCES)
@@ -374,6 +381,12 @@ check-layout-checks: layout parasitics
 	status=$$?; grep '^FAIL' $(CLOCK_REPORT).late.log; \
 	if [ $$status -eq 0 ] || ! grep -q 'after its earliest read register' $(CLOCK_REPORT).late.log; then \
 	  echo "check-layout-checks: clock_report.tcl passed a late macro clock"; exit 1; fi
+	@FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(ECO_RESULTS)/6_final.spef FLOW_CHECK_SDC=constraints/func.sdc \
+	  FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=fast FLOW_CLOCK_EDIT=tests/cases/early_clock_leaf.tcl \
+	  $(FLOW_BATCH) flow/clock_report.tcl > $(CLOCK_REPORT).early.log 2>&1; \
+	status=$$?; grep '^FAIL' $(CLOCK_REPORT).early.log; \
+	if [ $$status -eq 0 ] || ! grep -q '^FAIL clk_core: skew .* over the limit of 0.15 ns at the fast corner' $(CLOCK_REPORT).early.log; then \
+	  echo "check-layout-checks: clock_report.tcl passed a register clocked from the clk_core port"; exit 1; fi
 	@mode=func; FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DB=$(ECO_RESULTS)/6_final.odb FLOW_SPEF=$(FLOW_WORK)/parasitics/slow.spef \
 	  FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/$$mode.sdc FLOW_SLEW_EDIT=tests/cases/slow_clock_pin.tcl \
 	  SLEW_DATA_BAR=$(call slew_bar,\[current_design\]) SLEW_CLOCK_BAR=$(call slew_bar,-clock_path) \

@@ -134,6 +134,8 @@ def main():
     parser.add_argument("--netlist", required=True, type=Path, help="the netlist that the flow read")
     parser.add_argument("--flow", type=Path, help="the flow's work folder, for its own stages")
     parser.add_argument("--work", type=Path, default=Path("build/growth"), help="folder for the stage DEFs")
+    parser.add_argument("--final-limit", type=int,
+                        help="most standard cells, without fill, taps or spares, allowed at the last stage")
     parser.add_argument("--batch", help="database tool command that runs flow/write_def.tcl; without it the DEFs must exist")
     parser.add_argument("--stage", nargs="+", action="append", default=[], metavar="LABEL DEF [LOG",
                         help="a stage given by hand, after those of --flow")
@@ -241,8 +243,13 @@ def main():
             print(f"  {line}")
     total = logic(counts[-1]) - logic(counts[0])
     print()
+    if args.final_limit is not None and logic(counts[-1]) > args.final_limit:
+        print(f"FAIL cell_growth: {logic(counts[-1])} cells at {labels[-1]} without the spares, "
+              f"over the limit of {args.final_limit}")
+        return 1
+    limit = f", within {args.final_limit}" if args.final_limit is not None else ""
     print(f"CHECK cell_growth: {logic(counts[0])} synthesized cells to {logic(counts[-1])} at {labels[-1]} "
-          f"({total:+d}) without the {counts[-1]['spare']} spare cells, every cell classified")
+          f"({total:+d}) without the {counts[-1]['spare']} spare cells{limit}, every cell classified")
     return 0
 
 
