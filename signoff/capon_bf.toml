@@ -40,11 +40,10 @@ lib = { slow = "build/kit/ihp-sg13g2/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p0
 committed = "signoff/power_sources.toml"
 built = "$flow/power_sources.toml"
 
-# The sustained workload's dwell, as the bench prints its window, so that cases appended
-# to the workload run do not dilute the figure
+# The sustained workload run without its appended case, over the whole run, as release
+# 2.2's power figure was counted
 [power]
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
+workload = "+test=workload"
 
 # SCAN
 [[inserted]]
