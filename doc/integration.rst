@@ -335,19 +335,18 @@ fed each rail at 816 points, where TopMetal2 straps of the top cross the block's
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
 drop measured 0.073% (0.871 mV) on ``VDD`` and 0.074% (0.888 mV) on ``VSS`` at
-66.5 mW. The top may use the rest, about 2.9% from its supply to the block's straps. A
-top grid on another pitch moves the feed points, so it must be given to us.
+66.5 mW, the power of the workload's dwell in the sign-off of run 74. The top may use the
+rest, about 2.9% from its supply to the block's straps. A top grid on another pitch moves
+the feed points, so it must be given to us.
 
-The power of the sustained workload is 66.5 mW at the typical corner (1.20 V, 25 C),
-from the power check of the sign-off of run 74. It is counted over the workload's dwell
-in the bench run ``test=workload``, between the times that the bench prints as
-``workload_start_ns`` and ``workload_end_ns``. Of this the clock network takes 9.70 mW,
-the nine macros 2.10 mW and leakage 0.02 mW. Over the whole run, as releases 2.2 and
-earlier counted it, the same layout draws 62.2 mW (release 2.2: 60.9 mW, release 2.1
-56.0 mW, release 2.0 62.2 mW). The coarse clock gates make the power follow the traffic:
-the steering scan's clock runs only while it has work, and a held ``m_axis_tready`` keeps
-it running. The activity comes from a simulation without cell delays, so glitch power is
-left out. Four copies draw about 266 mW, or about 55 mA a copy at 1.2 V.
+The power of the sustained workload is 63.35 mW at the typical corner (1.20 V, 25 C),
+from the power check on run 74 (``signoff run --only power``). It is counted over the
+whole bench run ``test=workload`` without the case that the bench appends to it, as
+releases 2.2 and earlier counted it (release 2.2: 60.9 mW, release 2.1 56.0 mW, release
+2.0 62.2 mW). Of this the clock network takes 9.55 mW, the nine macros 1.89 mW and
+leakage 0.02 mW. The coarse clock gates make the power follow the traffic: the steering
+scan's clock runs only while it has work, and a held ``m_axis_tready`` keeps it running. The activity comes from a simulation without cell delays, so glitch power is
+left out. Four copies draw about 253 mW, or about 53 mA a copy at 1.2 V.
 
 The outline is a hard boundary for the top:
 

@@ -98,6 +98,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 72  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
 73  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
 74  I       ECO, GDS     +0.101     0          +0.079   4,649    0     1.50 mm2, 60.9 % `<layout_2_4.rst>`_
+75  I       ECO, GDS     +0.095     0          +0.081   3,957                           `<placement_draws.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -210,6 +211,8 @@ What changed from run to run:
 73. Splits on the global routes, clock gates included. Not taken.
 74. Splits on the global routes behind buffers alone; the release layout of release 2.4.
     Timing from the flow's extraction.
+75. Timing weights of the second global placement capped at 2. 99,888 final cells, but
+    five clock leaves moved 0.115 ns in the ECO and 13 tree levels. Not taken.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -15,7 +15,7 @@ capon_bf,exceptions,23
 capon_bf,hold_slack_ns,0.07941
 capon_bf,max_delays_ns,48.51
 capon_bf,period_ns,8.51
-capon_bf,power_mw,66.468
+capon_bf,power_mw,63.3489
 capon_bf,setup_slack_ns,0.100574
 capon_bf,synth_cells,75535
 capon_bf,timed_endpoints,75217
