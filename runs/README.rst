@@ -99,6 +99,8 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 73  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
 74  I       ECO, GDS     +0.101     0          +0.079   4,649    0     1.50 mm2, 60.9 % `<layout_2_4.rst>`_
 75  I       ECO, GDS     +0.095     0          +0.081   3,957                           `<placement_draws.rst>`_
+76  I       ECO, GDS                                                                    `<placement_draws.rst>`_
+77  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -213,6 +215,9 @@ What changed from run to run:
     Timing from the flow's extraction.
 75. Timing weights of the second global placement capped at 2. 99,888 final cells, but
     five clock leaves moved 0.115 ns in the ECO and 13 tree levels. Not taken.
+76. Run 75 with the tree evened out after it is built. Skew 0.468 ns. Not taken.
+77. Run 75 without the tree splits on the global routes. Skew 0.392 ns, 98,976 final
+    cells, 13 leaves moved in the ECO. Not taken.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -115,11 +115,33 @@ from 1.852 to 2.110 ns (1.873 and 2.082 ns at 1 % and 99 %). In run 75 the extre
 to other branches (engine post registers at 1.683 ns, bank 1's read registers at
 2.119 ns).
 
+Skew
+----
+
+The tree builder already misses its own skew bound of 0.15 ns on its placed estimates
+(``CTS-0901`` in the tree stage's log): 142 ps for release 2.2, 195 ps in run 74 and
+205 ps in run 75. Two runs from run 75 tried to close the gap on the tree:
+
+========  =============================================  ==========================
+Run       Change from run 75                             Result
+========  =============================================  ==========================
+76        the tree evened out on its placed estimates    skew 0.468 ns, 13 levels;
+          after it is built, before the setup repair     the round changed 13 cells
+                                                         and left 298 ps estimated
+77        no tree nets split on the global routes        skew 0.392 ns, 9 to 11
+                                                         levels, 98,976 final cells;
+                                                         the ECO split instead and
+                                                         moved 13 leaves by
+                                                         -0.144 to -0.147 ns
+========  =============================================  ==========================
+
+Neither was taken.
+
 Not done
 --------
 
 No layout meets release 2.2's skew, cell and power figures yet. ``make clock-report``
 and ``make cell-growth`` now fail on run 74, as asked, and ``signoff/pending`` lists the
-three figures. A flow that balances the gated branches of the tree against the channel
-branches on the routed design, and an ECO that keeps the leaves of run 75 in place, were
-not tried.
+three figures. The next steps are a tree whose gated branches the builder balances to
+its bound before routing, and a tree complete before routing without the splits that
+add a stage ahead of some leaves. Neither was tried beyond runs 76 and 77.
