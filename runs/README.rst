@@ -86,7 +86,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 60  G       ECO, GDS     +0.155     0          +0.075                                   `<layout_2_2.rst>`_
 61  G       ECO, GDS     +0.304     0          +0.081                                   `<layout_2_2.rst>`_
 62  G       ECO, GDS     +0.303     0          +0.081                  1.46 mm2, 60.1 % `<layout_2_2.rst>`_
-63  G       ECO, GDS                                                                `<layout_2_2.rst>`_
+63  G       ECO, GDS                                                                    `<layout_2_2.rst>`_
 64  H       metal ECO    +0.303     0          +0.081            0     1.46 mm2, 60.1 % `<restart_2_3.rst>`_
 65  I       ECO, GDS     +0.104     0          +0.084   4,649    0                      `<layout_2_4.rst>`_
 66  I       ECO, GDS                                                                    `<layout_2_4.rst>`_
