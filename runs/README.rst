@@ -101,6 +101,7 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 75  I       ECO, GDS     +0.095     0          +0.081   3,957                           `<placement_draws.rst>`_
 76  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 77  I       ECO, GDS                                                                    `<placement_draws.rst>`_
+78  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -218,6 +219,7 @@ What changed from run to run:
 76. Run 75 with the tree evened out after it is built. Skew 0.468 ns. Not taken.
 77. Run 75 without the tree splits on the global routes. Skew 0.392 ns, 98,976 final
     cells, 13 leaves moved in the ECO. Not taken.
+78. Run 75 with the tree builder bound to 0.10 ns of skew. Routed skew 0.506 ns. Not taken.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both

@@ -120,7 +120,7 @@ Skew
 
 The tree builder already misses its own skew bound of 0.15 ns on its placed estimates
 (``CTS-0901`` in the tree stage's log): 142 ps for release 2.2, 195 ps in run 74 and
-205 ps in run 75. Two runs from run 75 tried to close the gap on the tree:
+205 ps in run 75. Three runs from run 75 tried to close the gap on the tree:
 
 ========  =============================================  ==========================
 Run       Change from run 75                             Result
@@ -133,9 +133,13 @@ Run       Change from run 75                             Result
                                                          the ECO split instead and
                                                          moved 13 leaves by
                                                          -0.144 to -0.147 ns
+78        the tree builder bound to 0.10 ns of skew      builder's estimate 126 ps,
+                                                         but routed skew 0.506 ns,
+                                                         mean insertion 1.995 ns,
+                                                         12 levels
 ========  =============================================  ==========================
 
-Neither was taken.
+None was taken. The routed tree's spread does not follow the builder's estimate.
 
 Not done
 --------
@@ -144,4 +148,4 @@ No layout meets release 2.2's skew, cell and power figures yet. ``make clock-rep
 and ``make cell-growth`` now fail on run 74, as asked, and ``signoff/pending`` lists the
 three figures. The next steps are a tree whose gated branches the builder balances to
 its bound before routing, and a tree complete before routing without the splits that
-add a stage ahead of some leaves. Neither was tried beyond runs 76 and 77.
+add a stage ahead of some leaves. Neither was tried beyond runs 76 to 78.
