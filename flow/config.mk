@@ -51,6 +51,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # kept 13,567 of them, many as chains of inv_1 with 1 ns slews on the read data.
 export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_release.tcl
+# Placement draws: orders of the anonymous cells' names, each floorplanned and placed
+# apart; the one with the least wire is taken (flow/flow.mk)
+export PLACEMENT_DRAWS = 0 1 2 3 4 5
 export SCAN_CHAINS = 12
 # Reset and scan enable trees, built before the repair buffers the rest. The
 # repair then holds every net that meets its limits less the margins, since in

@@ -58,12 +58,35 @@ floorplan: flow-netlist
 	$(call flow_stage,floorplan,$(FLOW_STAMPS)/netlist.key $(FLOW_SCRIPTS),$(FLOW_RESULTS)/2_floorplan.odb,\
 	  $(ORFS) do-floorplan)
 
+# PLACEMENT DRAWS
+# Global placement takes the cells in the order of their names, and the wire that it
+# leaves varied by up to a tenth between orders of one netlist (runs/placement_draws.rst).
+# Each draw names the anonymous cells in another order (scripts/name_draw.py) and is
+# floorplanned and placed in a flow variant of its own, at the flow's thread count. The
+# draw with the least plain wire is copied into the main variant, netlist and floorplan
+# included, and the flow goes on from it.
+PLACEMENT_DRAWS = $(call flow_setting,PLACEMENT_DRAWS)
+FLOW_VARIANTS = $(FLOW_WORK)/results/ihp-sg13g2/capon_bf
+DRAW_TABLE = $(FLOW_WORK)/placement_draws.txt
+PLACE_SCRIPTS = flow/pre_resize.tcl flow/post_resize.tcl flow/control_trees.tcl flow/bank_channels.tcl flow/corner_rc.tcl flow/corner_scale.tcl
+
 global-place: floorplan
-	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/global_place_release.tcl flow/scan_stitch.tcl flow/tie_merge.tcl,$(FLOW_RESULTS)/3_3_place_gp.odb,\
-	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call flow_stage,global_place,$(FLOW_STAMPS)/floorplan.key flow/config.mk flow/global_place_release.tcl flow/scan_stitch.tcl flow/tie_merge.tcl scripts/name_draw.py scripts/placement_draws.py,$(FLOW_RESULTS)/3_3_place_gp.odb,\
+	  for draw in $(PLACEMENT_DRAWS); do \
+	    for kind in results logs reports; do rm -rf $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/draw_$$draw; done; \
+	    mkdir -p $(FLOW_VARIANTS)/draw_$$draw; \
+	    $(PYTHON) scripts/name_draw.py --draw $$draw $(FLOW_NETLIST) $(FLOW_VARIANTS)/draw_$$draw/1_2_yosys.v; \
+	    cp $(FLOW_CONSTRAINTS) $(FLOW_VARIANTS)/draw_$$draw/1_2_yosys.sdc; \
+	    $(ORFS) FLOW_VARIANT=draw_$$draw do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp; \
+	  done; \
+	  chosen=$$($(PYTHON) scripts/placement_draws.py --results $(FLOW_VARIANTS) --draws "$(PLACEMENT_DRAWS)" --table $(DRAW_TABLE)); \
+	  for kind in results logs reports; do \
+	    cp -a $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/draw_$$chosen/. $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/base/; \
+	  done; \
+	  echo "global-place: draw $$chosen taken")
 
 place: global-place
-	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk flow/pre_resize.tcl flow/post_resize.tcl flow/control_trees.tcl flow/bank_channels.tcl flow/corner_rc.tcl flow/corner_scale.tcl,$(FLOW_RESULTS)/3_place.odb,\
+	$(call flow_stage,place,$(FLOW_STAMPS)/global_place.key flow/config.mk $(PLACE_SCRIPTS),$(FLOW_RESULTS)/3_place.odb,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 	$(call flow_stage,place_def,$(FLOW_STAMPS)/place.key flow/write_def.tcl,$(PLACED_DEF),\
 	  FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(PLACED_DEF) $(FLOW_BATCH) flow/write_def.tcl)
@@ -107,32 +130,41 @@ EXTRACT = $(EXTRACT_EXE) -no_init -exit -threads $(FLOW_THREADS)
 RC_SCRIPTS = flow/corner_rc.tcl flow/corner_scale.tcl
 
 # The flow's run target hides the exit status, so the log and the product are checked.
-#   $(1) routed database, $(2) its DEF, $(3) SPEF folder, $(4) log stem
+#   $(1) routed database, $(2) its DEF, $(3) SPEF folder, $(4) log stem, $(5) script
 define eco_pass
 	  rm -f $(ECO_RESULTS)/6_1_fill.odb; \
 	  FLOW_DB=$(1) FLOW_DEF=$(2) $(FLOW_BATCH) flow/write_def.tcl; \
 	  FLOW_DIR=flow FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$(2) FLOW_SPEF_DIR=$(3) \
 	    $(EXTRACT) flow/extract.tcl > $(ECO_LOGS)/$(4)_extract.log 2>&1; \
 	  FLOW_DB=$(abspath $(1)) FLOW_SPEF_DIR=$(abspath $(3)) \
-	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=$(4) > /dev/null; \
+	    $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/$(or $(5),eco.tcl) RUN_LOG_NAME_STEM=$(4) > /dev/null; \
 	  grep -E 'FLW-097|ERROR|^Error' $(ECO_LOGS)/$(4).log; \
 	  if grep -qE 'ERROR|^Error' $(ECO_LOGS)/$(4).log; then exit 1; fi; \
 	  test -f $(ECO_RESULTS)/6_1_fill.odb; \
 	  $(ORFS) FLOW_VARIANT=eco do-6_report
 endef
 
-# Each pass after the first repairs on the extracted wires of the one before. A pass
+# Three passes balance the clock tree on the extracted wires of the routed design
+# (flow/clock_balance.tcl); each sees the changes of the one before routed. Each
+# repair pass after them repairs on the extracted wires of the one before. A pass
 # routes the nets that it changed afresh and judges them on estimates: in run 65 the
 # first left seven pins over the data slew bar at sign-off, on nets that it had
 # buffered, and in run 67 the second left a clock pin over the clock bar on a tree net
 # that its router had taken up. A pass writes the database unchanged when nothing
-# misses.
+# misses. The clock leaf check counts from the balanced design.
+BALANCED_DB = $(ECO_RESULTS)/6_0_balanced.odb
 
 eco: final
-	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/flow.mk flow/eco.tcl flow/macro_clock_paths.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
+	$(call flow_stage,eco,$(FLOW_STAMPS)/final.key flow/flow.mk flow/eco.tcl flow/clock_balance.tcl flow/macro_clock_paths.tcl flow/slew_repair.tcl flow/extract.tcl flow/write_def.tcl flow/channel_cells.tcl $(RC_SCRIPTS) $(FLOW_CONSTRAINTS),$(ECO_RESULTS)/6_final.odb,\
 	  mkdir -p $(ECO_RESULTS) $(ECO_LOGS); \
 	  cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc; \
-	  $(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_0_routed.def,$(ECO_RESULTS)/parasitics_routed,6_0_eco); \
+	  $(call eco_pass,$(FLOW_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_0_unbalanced.def,$(ECO_RESULTS)/parasitics_unbalanced,6_0_balance,clock_balance.tcl); \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_balanced_first.odb; \
+	  $(call eco_pass,$(ECO_RESULTS)/6_0_balanced_first.odb,$(ECO_RESULTS)/6_0_balanced_first.def,$(ECO_RESULTS)/parasitics_balanced_first,6_0_balance_second,clock_balance.tcl); \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_balanced_second.odb; \
+	  $(call eco_pass,$(ECO_RESULTS)/6_0_balanced_second.odb,$(ECO_RESULTS)/6_0_balanced_second.def,$(ECO_RESULTS)/parasitics_balanced_second,6_0_balance_third,clock_balance.tcl); \
+	  cp $(ECO_RESULTS)/6_final.odb $(BALANCED_DB); \
+	  $(call eco_pass,$(BALANCED_DB),$(ECO_RESULTS)/6_0_routed.def,$(ECO_RESULTS)/parasitics_routed,6_0_eco); \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_first.odb; \
 	  $(call eco_pass,$(ECO_RESULTS)/6_0_first.odb,$(ECO_RESULTS)/6_0_first.def,$(ECO_RESULTS)/parasitics_first,6_0_eco_second); \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_second.odb; \
@@ -221,7 +253,7 @@ slew-report: parasitics
 # be given apart, so that a later metal change is held to the signed-off layout.
 FINAL_DB ?= $(ECO_RESULTS)/6_final.odb
 FINAL_SPEF_DIR ?= $(FLOW_WORK)/parasitics
-LEAF_REFERENCE_DB ?= $(FLOW_RESULTS)/6_final.odb
+LEAF_REFERENCE_DB ?= $(BALANCED_DB)
 LEAF_REFERENCE_SPEF ?= $(ECO_RESULTS)/parasitics_routed/slow.spef
 LEAF_WORK = $(FLOW_WORK)/clock_leaves
 LEAF_SESSION = FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNER=slow FLOW_CHECK_SDC=constraints/func.sdc
@@ -443,4 +475,16 @@ check-flow-checks: global-place
 	status=$$?; cat $(FLOW_WORK)/floorplan_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL macros: ' $(FLOW_WORK)/floorplan_bad.log; then \
 	  echo "check-flow-checks: check_floorplan.py passed tests/cases/floorplan_bad.def"; exit 1; fi
-	@echo "check-flow-checks: both checks refused their broken inputs"
+	@$(PYTHON) scripts/name_draw.py --draw 1 tests/cases/name_draw_register.v $(FLOW_WORK)/name_draw_bad.v \
+	  > $(FLOW_WORK)/name_draw_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/name_draw_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL name_draw: anonymous register _000003_' $(FLOW_WORK)/name_draw_bad.log; then \
+	  echo "check-flow-checks: name_draw.py renamed an anonymous register"; exit 1; fi
+	@rm -rf $(FLOW_WORK)/draws_bad; mkdir -p $(FLOW_WORK)/draws_bad/draw_0 $(FLOW_WORK)/draws_bad/draw_1; \
+	echo 8000000.0 > $(FLOW_WORK)/draws_bad/draw_0/3_3_place_gp.wire; \
+	$(PYTHON) scripts/placement_draws.py --results $(FLOW_WORK)/draws_bad --draws "0 1" \
+	  --table $(FLOW_WORK)/draws_bad/table.txt > $(FLOW_WORK)/draws_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/draws_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL placement_draws: draw 1: ' $(FLOW_WORK)/draws_bad.log; then \
+	  echo "check-flow-checks: placement_draws.py chose among draws with one missing"; exit 1; fi
+	@echo "check-flow-checks: the four checks refused their broken inputs"

@@ -71,12 +71,14 @@ proc repair_design_helper {} {
     return
   }
   repair_slew_at_drivers 3 {estimate_parasitics -global_routing}
-  # Nets that still miss behind a buffer of the largest size are split here too, so that
-  # the tree is complete before routing: in run 72 the ECO split a leaf net of clk_in and
-  # moved two registers' clocks by 0.105 ns. A clock gate's net is left to the ECO, since
-  # the gates miss 85 % of the bar by design: split here, the exponent store's row gates
-  # read up to 0.477 ns behind their new buffers (run 73).
-  if {[split_slow_nets {^sg13g2_buf_}] > 0} {
+  # Data nets that still miss behind a buffer of the largest size are split here. Tree
+  # nets are not: the global routes read the tree 0.32 ns later than its extraction,
+  # with 0.05 ns of scatter between branches (run 74), and a split puts a stage ahead
+  # of some of a trunk net's leaves. In run 74 eight tree nets were split here, and the
+  # 1,097 clk_core registers behind them were among the latest. Tree nets still over the
+  # bar are mended on the extracted wires, before the tree is balanced
+  # (flow/clock_balance.tcl).
+  if {[split_slow_nets {^sg13g2_buf_} SIGNAL] > 0} {
     estimate_parasitics -global_routing
     repair_slew_at_drivers 1 {estimate_parasitics -global_routing}
   }
@@ -84,4 +86,26 @@ proc repair_design_helper {} {
   set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
                     + [sta::max_fanout_violation_count]}]
   utl::info FLW 962 "Design repair: $misses misses left to the ECO on the routed design."
+}
+
+# SETUP ALONE ON THE GLOBAL ROUTES
+# Hold is repaired once the tree is final, on the extracted wires of the balanced
+# design (flow/eco.tcl). The global routes read the register clock pins with 0.05 ns
+# of scatter between branches, as much as the hold margin, and the balance then moves
+# whole branches by up to 0.2 ns. In run 80 the hold repair here added 727 buffers,
+# and the ECO's hold repair 692 more.
+proc repair_timing_helper {args} {
+  set tns [expr {[info exists ::env(TNS_END_PERCENT)] ? $::env(TNS_END_PERCENT) : 100}]
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $tns {*}$args -verbose
+}
+
+# POWER ON THE GLOBAL ROUTES
+# Once setup is repaired, cells on paths with slack to spare are made smaller, for
+# the power target (60.0 mW at the typical corner). With the setup margin given, the
+# repair found no slack to spare and changed nothing (run 84); without it, it sized
+# 4,105 cells, 2,951 of them down, left 0.142 ns of setup on the global routes, and
+# took the power from 61.14 to 60.95 mW (run 85). The ECO holds setup on extracted
+# wires.
+proc recover_power_helper {} {
+  repair_timing -recover_power 100 -verbose
 }

@@ -120,8 +120,9 @@ proc path_point {block from_x from_y to_x to_y} {
 # loads on the other side of the driver, 0.2 ns after every other register. A
 # clock net stays a clock net, and a net of the reset or scan enable trees keeps
 # its cells from the repairs. Only nets whose driver's master matches the pattern
-# given, if any, are split. Returns the number of buffers put in.
-proc split_slow_nets {{drivers {}}} {
+# given, if any, and of the signal type given, if any, are split. Returns the
+# number of buffers put in.
+proc split_slow_nets {{drivers {}} {type {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -148,6 +149,9 @@ proc split_slow_nets {{drivers {}}} {
       continue
     }
     if {$drivers ne {} && ![regexp $drivers [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    if {$type ne {} && [$net getSigType] ne $type} {
       continue
     }
     lassign [$driver getAvgXY] ok dx dy

@@ -21,6 +21,7 @@ FLOW_STAGES = [
     ("clock tree", "base/4_cts.odb", ["base/4_1_cts"]),
     ("global route", "base/5_1_grt.odb", ["base/5_1_grt"]),
     ("route, fill", "base/6_final.odb", ["base/5_2_route", "base/5_3_fillcell", "base/6_1_fill"]),
+    ("clock balance", "eco/6_0_balanced.odb", ["eco/6_0_balance", "eco/6_0_balance_second", "eco/6_0_balance_third"]),
     ("ECO", "eco/6_final.odb", ["eco/6_0_eco", "eco/6_0_eco_second", "eco/6_0_eco_third"]),
 ]
 
@@ -41,7 +42,8 @@ CAUSES = [
     ("port", "port buffers", "name", re.compile(r"(input|output)\d+$|scan_out_\d+__buffer$")),
     ("control", "reset and scan enable trees", "name", re.compile(r".+_tree(_inverted)?_(l\d+_\d+|root)(_mouth_\d+)*$|.+_inverted$")),
     ("clock", "clock tree buffers and gates", "name",
-     re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock(_delay)?\d*$|.+_split\d*$|.+_mouth\d*$|clk_\w+_channel_\d+$")),
+     re.compile(r"clk(buf|inv|load|gate)_?\w*$|clkload\d+$|.+_clock(_delay)?\d*$|clock_delay\d+$|.+_split\d*$|.+_mouth\d*$"
+                r"|clk_\w+_channel_\d+$")),
     ("hold", "hold buffers", "name", re.compile(r"hold\d+$")),
     ("setup", "setup repair buffers", "name", re.compile(r"(rebuffer|split)\d+$")),
     ("electrical", "slew, capacitance and fanout buffers", "name", re.compile(r"(fanout|load_slew|max_cap|wire|max_length|slew_repeater)\d*$")),
