@@ -113,7 +113,7 @@ signoff: layout power-sources handoff
 # (runs/mutants.rst); mutant-tests-fault and mutant-proofs-fault stay out of CI,
 # which runs the unit benches and the proof on the RTL itself.
 # Every step runs even when an earlier one fails, and the last line counts them.
-# The steps in CI_BACKGROUND (synthesis and placement for the CI, about 5 minutes)
+# The steps in CI_BACKGROUND (synthesis and the placement draws for the CI, about 12 minutes)
 # start in the background once the kit is set up, and share the time of the steps
 # before them; at their place in CI_STEPS the run waits for them and prints their log.
 # No step before that place reads what they build.

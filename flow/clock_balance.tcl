@@ -205,7 +205,8 @@ if {$split > 0} {
     set best {}
     foreach cell $cells {
       set master [$cell getMaster]
-      if {![regexp {^sg13g2_buf_\d+$} [$master getName]] || [$cell isFixed] || [dict exists $stale $cell]} {
+      if {![regexp {^sg13g2_buf_\d+$} [$master getName]] || [$cell isFixed] || [$cell isDoNotTouch]
+          || [dict exists $stale $cell]} {
         continue
       }
       set bigger [next_size $master]
