@@ -67,13 +67,21 @@ report_checks -path_delay $delay -from $from -to [$worst pin] -group_path_count 
 set channel [open $json_file]
 set json [read $channel]
 close $channel
-if {![regexp {"source_clock_path": \[(.*?)\n  \],} $json unused clock_path] ||
-    ![regexp {"slack": ([-+0-9.eE]+)} $json unused json_slack] || abs($json_slack - [$worst slack]) > 1e-12 + 1e-3 * abs([$worst slack])} {
+if {![regexp {"slack": ([-+0-9.eE]+)} $json unused json_slack] || abs($json_slack - [$worst slack]) > 1e-12 + 1e-3 * abs([$worst slack])} {
+  puts "FAIL paths: no worst path with its slack in $json_file"
+  exit 1
+}
+if {[regexp {"source_clock_path": \[(.*?)\n  \],} $json unused clock_path]} {
+  set launch_pin [lindex [regexp -all -inline {"pin": "([^"]*)"} $clock_path] end]
+  set launch [lindex [regexp -all -inline {"arrival": ([-+0-9.eE]+)} $clock_path] end]
+} elseif {[regexp {"type": "path_delay"} $json] && $start_cell eq ""} {
+  # A bound from an input port with no clock behind it launches at the port, at zero
+  set launch_pin [get_full_name $start]
+  set launch 0.0
+} else {
   puts "FAIL paths: no source clock path for the worst path in $json_file"
   exit 1
 }
-set launch_pin [lindex [regexp -all -inline {"pin": "([^"]*)"} $clock_path] end]
-set launch [lindex [regexp -all -inline {"arrival": ([-+0-9.eE]+)} $clock_path] end]
 if {$launch_pin eq "" || $launch eq ""} {
   puts "FAIL paths: no launch clock pin in $json_file"
   exit 1
@@ -125,7 +133,9 @@ set lines {}
 lappend lines "$mode, $check at the $corner corner, group [$worst path_group_name]"
 lappend lines [format "%-24s %s" startpoint [get_full_name $start]]
 lappend lines [format "%-24s %s" endpoint [get_full_name [$worst pin]]]
-lappend lines [format "%-24s %8s ns at %s (%s)" "launch clock arrival" [ns $launch] $launch_pin [get_name [$worst source_clk]]]
+set source_clock [$worst source_clk]
+lappend lines [format "%-24s %8s ns at %s (%s)" "launch clock arrival" [ns $launch] $launch_pin \
+  [expr {$source_clock eq "NULL" ? "no clock" : [get_name $source_clock]}]]
 if {$start_cell eq ""} {
   lappend lines [format "%-24s %8s ns at the port, input delay included" "data start" [ns [[lindex $points 0] arrival]]]
 }
