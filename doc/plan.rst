@@ -543,7 +543,8 @@ repair, and for a flow check that catches a clock leaf that the ECO moves after 
 is set. The macro clock pins of each bank now join their channel's branch, the leaves that
 the tree builder gave them are removed once the pins hang on their taps, and the builder
 holds its own slew limit (``runs/clock_slew.rst``). ``make clock-leaf-check`` holds every
-register clock pin of the final layout within 50 ps of the routed design before the ECO.
+register clock pin of the final layout within 50 ps of the routed design once its tree is
+balanced, before the ECO's repairs (``flow/clock_balance.tcl``).
 
 Targets of the release:
 

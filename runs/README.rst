@@ -102,6 +102,14 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 76  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 77  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 78  I       ECO, GDS                                                                    `<placement_draws.rst>`_
+79  I       ECO, GDS     +0.116     0          +0.073                                   `<placement_draws.rst>`_
+80  I       ECO, GDS     +0.125     0          +0.078                                   `<placement_draws.rst>`_
+81  I       ECO, GDS     +0.152     0          +0.081                                   `<placement_draws.rst>`_
+82  I       ECO, GDS     +0.112     0          +0.067                                   `<placement_draws.rst>`_
+83  I       ECO, GDS     +0.102     0          +0.075                                   `<placement_draws.rst>`_
+84  I       ECO, GDS                                                                    `<placement_draws.rst>`_
+85  I       ECO, GDS     +0.169     0          +0.087                                   `<placement_draws.rst>`_
+86  I       ECO, GDS     +0.106     0          +0.082            0     1.46 mm2, 60.0 % `<placement_draws.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -220,6 +228,16 @@ What changed from run to run:
 77. Run 75 without the tree splits on the global routes. Skew 0.392 ns, 98,976 final
     cells, 13 leaves moved in the ECO. Not taken.
 78. Run 75 with the tree builder bound to 0.10 ns of skew. Routed skew 0.506 ns. Not taken.
+79. Netlist I as synthesized, timing weights capped at 2, no tree splits on the global
+    routes, the tree balanced on extracted wires. Skew 0.229 ns, 98,806 final cells.
+80. Placement draws, draw 5 taken. Skew 0.276 ns, 98,621 final cells, 62.41 mW, 13 levels.
+81. Run 80 with spare group 82 on ``clk_core`` before the tree, a trial. 8 to 10 levels.
+82. Run 80 with setup alone repaired on the global routes. 98,280 final cells.
+83. Draws judged by their cells after the tree. A late tree (2.068 ns mean). Not taken.
+84. Run 81 with setup alone on the global routes. 97,803 final cells.
+85. Run 84 with smaller cells where setup allows. 60.95 mW.
+86. The committed flow from a clean clone. Skew 0.255 ns, 98,305 final cells, 61.84 mW,
+    10 to 14 levels.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
