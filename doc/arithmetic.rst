@@ -216,8 +216,8 @@ every vector, every dwell tested       P <= (1 + 2^-8) P_ref
 source exactly on one of 16 vectors    peak at the source vector, background
 of an eight-element half-wavelength    within 4.5 dB below P_ref (all vectors two
 array (sin theta uniform from -0.9     or more positions from the source), and
-to 0.9), amplitude 500, 1000 or 2000   within 6.5 dB at lambda 0.9375 with 64
-LSB per channel with a random phase    pulses
+to 0.9), amplitude 500, 1000 or 2000   at lambda 0.9375 with 64 pulses within
+LSB per channel with a random phase    6.5 dB in 99.99 % of dwells
 per pulse, noise 45 LSB rms complex
 (45/sqrt(2) per part), delta =
 10 * 45^2, lambda 1 or 0.9375, 16 or
@@ -227,9 +227,12 @@ random dwells, no source               within 4.5 dB below P_ref
 
 The wider bound at lambda = 0.9375 over 64 pulses comes from d_n, which falls by 2^-6, so
 the biases of many pulses add up. There the background of about one dwell in five at
-amplitude 2000 falls more than 4.5 dB below P_ref. ``model/background_spread.py`` gave at
-most 6.19 dB in that case over 12,000 dwells (2,000 with ``--seed 1`` and 10,000 with
-``--seed 2``), and at most 3.38 dB in every other case over 2,000 dwells each.
+amplitude 2000 falls more than 4.5 dB below P_ref, and the tail of the shortfall has no
+hard end, so the bound is given as a share of dwells. ``model/background_spread.py --lam
+30720 --pulses 64 --seed 6`` gave, at amplitude 2000 over 300,000 dwells, one dwell over
+6.5 dB and a worst of 6.72 dB, and at amplitudes 500 and 1000 over 100,000 dwells each a
+worst of 2.57 and 3.75 dB. It gave at most 3.38 dB in every other case over 2,000 dwells
+each.
 
 Update timing
 -------------

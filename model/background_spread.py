@@ -36,7 +36,7 @@ def main():
     args = parser.parse_args()
 
     print(f"{'lambda':>7} {'pulses':>6} {'amplitude':>9} {'dwells':>6} {'peak off':>8} "
-          f"{'> 4.5 dB':>8} {'> 5 dB':>6} {'99 %':>6} {'worst':>6}")
+          f"{'> 4.5 dB':>8} {'> 5 dB':>6} {'> 6.5 dB':>8} {'99 %':>6} {'worst':>6}")
     with Pool(args.jobs) as pool:
         for lam in args.lam:
             for pulses in args.pulses:
@@ -46,7 +46,7 @@ def main():
                     peaks = sum(1 for found, _ in results if not found)
                     db = np.array([value for _, value in results])
                     print(f"{lam / 32768:>7.4f} {pulses:>6} {amplitude:>9} {args.dwells:>6} {peaks:>8} "
-                          f"{int((db > 4.5).sum()):>8} {int((db > 5.0).sum()):>6} "
+                          f"{int((db > 4.5).sum()):>8} {int((db > 5.0).sum()):>6} {int((db > 6.5).sum()):>8} "
                           f"{np.percentile(db, 99):>6.2f} {db.max():>6.2f}", flush=True)
 
 
