@@ -15,11 +15,14 @@ cts_buffers = $(call flow_setting,CTS_BUF_LIST)
 # and the routed tree of a release 2.2 trial came out at up to 0.211 ns on a 0.2 ns
 # aim, so it aims at 85 % of the bar.
 cts_slew_aim = $(shell sed -n 's/^set_max_transition \([0-9.]*\) -clock_path.*/\1/p' constraints/flow.sdc | awk '{print $$1 * 0.85}')
-export CTS_ARGS = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
-                  -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15 \
-                  -max_slew $(cts_slew_aim) -distance_between_buffers $(call flow_setting,CTS_BUF_DISTANCE) \
-                  -buf_list {$(cts_buffers)} -sink_clustering_buffer $(firstword $(cts_buffers)) \
-                  -root_buf $(lastword $(cts_buffers)) -no_inverters
+# The flow builds one tree for each buffer distance (CTS_BUF_DISTANCES) and passes
+# each its own arguments: $(1) is the distance in um.
+cts_args = -sink_clustering_size $(call flow_setting,CTS_CLUSTER_SIZE) \
+           -sink_clustering_max_diameter $(call flow_setting,CTS_CLUSTER_DIAMETER) -max_skew 0.15 \
+           -max_slew $(cts_slew_aim) -distance_between_buffers $(1) \
+           -buf_list {$(cts_buffers)} -sink_clustering_buffer $(firstword $(cts_buffers)) \
+           -root_buf $(lastword $(cts_buffers)) -no_inverters
+export CTS_ARGS = $(call cts_args,$(firstword $(call flow_setting,CTS_BUF_DISTANCES)))
 
 # laypnr's own settings, which flow/floorplan.tcl sources
 export LAYOUT_TOOL_SETTINGS = $(CURDIR)/tools/layout_settings.tcl
