@@ -178,6 +178,44 @@ if {$split > 0} {
   utl::info FLW 977 "$split tree nets split; the tree is balanced on the next pass."
 } else {
   set stale [dict create]
+  set clock_bar {}
+  set sdc [open $::env(FLOW_SDC)]
+  foreach line [split [read $sdc] "\n"] {
+    regexp {^set_max_transition ([0-9.]+) -clock_path} $line -> clock_bar
+  }
+  close $sdc
+  if {$clock_bar eq {}} {
+    utl::error FLW 977 "No clock slew bar in $::env(FLOW_SDC)."
+  }
+  set slew_limit [expr {$slew_aim * $clock_bar}]
+
+  proc output_of {inst} {
+    return [lindex [output_pins $inst] 0]
+  }
+
+  proc slew_at {iterm} {
+    return [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+  }
+
+  # A bigger tree buffer or a new delay cell loads the net ahead of it more, and the
+  # net's other loads slow too: in a trial on run 86's placement the delay cells of
+  # the second pass put three pins over the clock bar, which the third pass split.
+  # A change is kept only where the worst load of that net stays within the aim, or
+  # no worse than it was.
+  proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [slew_at $iterm])}]
+      }
+    }
+    return $worst
+  }
+  proc loads_within {net before slew_limit} {
+    set after [load_slew $net]
+    return [expr {$after <= $slew_limit || $after <= $before}]
+  }
+
   # LATE BRANCHES
   # The tree buffers on the way to the latest register are sized up, one at a time,
   # the one that brings that register earliest first, while the latest register of
@@ -213,9 +251,15 @@ if {$split > 0} {
       if {$bigger eq ""} {
         continue
       }
+      set parent [[clock_pin $cell] getNet]
+      set before [load_slew $parent]
       $cell swapMaster $bigger
       set time [arrival $pin]
+      set within [loads_within $parent $before $slew_limit]
       $cell swapMaster $master
+      if {!$within} {
+        continue
+      }
       if {$best eq {} || $time < [lindex $best 1]} {
         set best [list $cell $time $bigger]
       }
@@ -261,24 +305,6 @@ if {$split > 0} {
   utl::info FLW 977 [format "clk_core registers at the slow corner: %d timed, %.3f to %.3f ns, ceiling %.3f ns, floor %.3f ns" \
     [llength $times] [lindex $times 0] [lindex $times end] $ceiling $floor]
 
-  set clock_bar {}
-  set sdc [open $::env(FLOW_SDC)]
-  foreach line [split [read $sdc] "\n"] {
-    regexp {^set_max_transition ([0-9.]+) -clock_path} $line -> clock_bar
-  }
-  close $sdc
-  if {$clock_bar eq {}} {
-    utl::error FLW 977 "No clock slew bar in $::env(FLOW_SDC)."
-  }
-  set slew_limit [expr {$slew_aim * $clock_bar}]
-
-  proc output_of {inst} {
-    return [lindex [output_pins $inst] 0]
-  }
-
-  proc slew_at {iterm} {
-    return [get_property [get_pins [pin_name $iterm]] slew_max_rise]
-  }
 
   # Delay that a cell ahead of a tree cell adds to the registers behind it: the new
   # cell's own stage and the tree cell's change, timed as they stand
@@ -288,12 +314,13 @@ if {$split > 0} {
 
   # Tries each delay cell in place and keeps the one whose added delay lies between
   # need and room nearest their middle; returns {master added} or {} when none fits
-  proc fit_delay {delay cell base need room candidates slew_limit} {
+  proc fit_delay {delay cell base need room candidates slew_limit parent before} {
     set best {}
     foreach master $candidates {
       $delay swapMaster [[ord::get_db] findMaster $master]
       set added [added_delay $delay $cell $base]
-      if {$added < $need || $added > $room || [slew_at [clock_pin $cell]] > $slew_limit} {
+      if {$added < $need || $added > $room || [slew_at [clock_pin $cell]] > $slew_limit
+          || ![loads_within $parent $before $slew_limit]} {
         continue
       }
       set aim [expr {($need + $room) / 2.0}]
@@ -328,7 +355,9 @@ if {$split > 0} {
       set base [expr {[arrival [output_of $child]] - [arrival $input]}]
       set master [[$cell getMaster] getName]
       set now [added_delay $cell $child $base]
-      set fit [fit_delay $cell $child $base [expr {$now + $need}] [expr {$now + $room}] $delay_cells $slew_limit]
+      set parent [[clock_pin $cell] getNet]
+      set fit [fit_delay $cell $child $base [expr {$now + $need}] [expr {$now + $room}] $delay_cells $slew_limit \
+        $parent [load_slew $parent]]
       if {$fit ne {}} {
         $cell swapMaster [[ord::get_db] findMaster [lindex $fit 0]]
         if {[lindex $fit 0] ne $master} {
@@ -346,6 +375,7 @@ if {$split > 0} {
       lassign [$cell getLocation] x y
       set dbu [$block getDbUnitsPerMicron]
       set kept [list [$cell isDoNotTouch] [$parent isDoNotTouch]]
+      set before [load_slew $parent]
       $cell setDoNotTouch 0
       $parent setDoNotTouch 0
       set new [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list [pin_name $input]] \
@@ -356,7 +386,7 @@ if {$split > 0} {
       }
       set new [$block findInst $new_name]
       [$input getNet] setSigType CLOCK
-      set fit [fit_delay $new $cell $base $need $room $delay_cells $slew_limit]
+      set fit [fit_delay $new $cell $base $need $room $delay_cells $slew_limit $parent $before]
       if {$fit ne {}} {
         $new swapMaster [[ord::get_db] findMaster [lindex $fit 0]]
         $cell setDoNotTouch [lindex $kept 0]

@@ -83,7 +83,12 @@ export CTS_CLUSTER_DIAMETER = 100
 # own slew limit (tools/), and at 600 um the trunk from the clk_core pin on the
 # south edge to the top banks took three repeaters of fanout 1 and the bank
 # registers 12 levels (run 56), so the distance only bounds the trunk's wires.
-export CTS_BUF_DISTANCE = 750
+# The builder's tree changes form with small changes of its input: on one
+# placement, distances of 600, 675, 825 and 900 um gave 9 to 12 levels, and 750,
+# 1050 and 1200 um a form with 13 levels and a tenth more clock network power
+# (runs/tree_choice.rst). The tree is therefore built at each distance below, and
+# the one whose clock network draws least goes on (flow/flow.mk).
+export CTS_BUF_DISTANCES = 600 750 900
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

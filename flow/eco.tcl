@@ -181,6 +181,13 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [
   repair_design
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+# POWER ON EXTRACTED WIRES
+# Cells on paths with slack to spare are made smaller here too, where the slack is
+# read as sign-off reads it, and setup is then repaired to the margin again. The
+# global routes' estimates are pessimistic, so their recovery leaves slack that only
+# extraction shows (runs/tree_choice.rst).
+repair_timing -recover_power 100 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement

@@ -94,9 +94,29 @@ place: global-place
 # CLOCK TREE
 CTS_SCRIPTS = tools/tools.mk flow/pre_cts.tcl flow/post_cts.tcl flow/bank_channels.tcl flow/control_mouths.tcl flow/clock_branches.tcl flow/macro_clocks.tcl flow/macro_clock_paths.tcl flow/channel_cells.tcl flow/corner_rc.tcl flow/corner_scale.tcl $(FLOW_CONSTRAINTS)
 
+# The tree builder's result changes form with small changes of its input
+# (runs/clock_tree.rst). The tree is built at each buffer distance of
+# CTS_BUF_DISTANCES, each in a flow variant of its own from the same placement, and
+# the tree whose clock network draws least on placed estimates (flow/post_cts.tcl)
+# is copied into the main variant (scripts/tree_choice.py).
+TREE_DISTANCES = $(call flow_setting,CTS_BUF_DISTANCES)
+TREE_TABLE = $(FLOW_WORK)/tree_choice.txt
+
 cts: place
-	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS),$(FLOW_RESULTS)/4_cts.odb,\
-	  $(ORFS) do-4_1_cts do-4_cts)
+	$(call flow_stage,cts,$(FLOW_STAMPS)/place.key flow/config.mk $(CTS_SCRIPTS) scripts/tree_choice.py,$(FLOW_RESULTS)/4_cts.odb,\
+	  rm -f $(FLOW_RESULTS)/4_1_cts.odb $(FLOW_RESULTS)/4_cts.odb; \
+	  for distance in $(TREE_DISTANCES); do \
+	    for kind in results logs reports; do rm -rf $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/tree_$$distance; done; \
+	    mkdir -p $(FLOW_VARIANTS)/tree_$$distance; \
+	    cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_VARIANTS)/tree_$$distance/; \
+	    $(ORFS) FLOW_VARIANT=tree_$$distance CTS_ARGS="$(call cts_args,$$distance)" do-4_1_cts; \
+	  done; \
+	  chosen=$$($(PYTHON) scripts/tree_choice.py --results $(FLOW_VARIANTS) --distances "$(TREE_DISTANCES)" --table $(TREE_TABLE)); \
+	  for kind in results logs reports; do \
+	    cp -a $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/tree_$$chosen/. $(FLOW_WORK)/$$kind/ihp-sg13g2/capon_bf/base/; \
+	  done; \
+	  $(ORFS) do-4_cts; \
+	  echo "cts: tree at $$chosen um taken")
 
 # ROUTING
 global-route: cts
@@ -144,8 +164,9 @@ define eco_pass
 	  $(ORFS) FLOW_VARIANT=eco do-6_report
 endef
 
-# Three passes balance the clock tree on the extracted wires of the routed design
-# (flow/clock_balance.tcl); each sees the changes of the one before routed. Each
+# Four passes balance the clock tree on the extracted wires of the routed design
+# (flow/clock_balance.tcl); each sees the changes of the one before routed, and a
+# tree net that one pass splits is balanced by the next. Each
 # repair pass after them repairs on the extracted wires of the one before. A pass
 # routes the nets that it changed afresh and judges them on estimates: in run 65 the
 # first left seven pins over the data slew bar at sign-off, on nets that it had
@@ -163,6 +184,8 @@ eco: final
 	  $(call eco_pass,$(ECO_RESULTS)/6_0_balanced_first.odb,$(ECO_RESULTS)/6_0_balanced_first.def,$(ECO_RESULTS)/parasitics_balanced_first,6_0_balance_second,clock_balance.tcl); \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_balanced_second.odb; \
 	  $(call eco_pass,$(ECO_RESULTS)/6_0_balanced_second.odb,$(ECO_RESULTS)/6_0_balanced_second.def,$(ECO_RESULTS)/parasitics_balanced_second,6_0_balance_third,clock_balance.tcl); \
+	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_balanced_third.odb; \
+	  $(call eco_pass,$(ECO_RESULTS)/6_0_balanced_third.odb,$(ECO_RESULTS)/6_0_balanced_third.def,$(ECO_RESULTS)/parasitics_balanced_third,6_0_balance_fourth,clock_balance.tcl); \
 	  cp $(ECO_RESULTS)/6_final.odb $(BALANCED_DB); \
 	  $(call eco_pass,$(BALANCED_DB),$(ECO_RESULTS)/6_0_routed.def,$(ECO_RESULTS)/parasitics_routed,6_0_eco); \
 	  cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_first.odb; \
@@ -487,4 +510,12 @@ check-flow-checks: global-place
 	status=$$?; cat $(FLOW_WORK)/draws_bad.log; \
 	if [ $$status -ne 1 ] || ! grep -q '^FAIL placement_draws: draw 1: ' $(FLOW_WORK)/draws_bad.log; then \
 	  echo "check-flow-checks: placement_draws.py chose among draws with one missing"; exit 1; fi
-	@echo "check-flow-checks: the four checks refused their broken inputs"
+	@rm -rf $(FLOW_WORK)/trees_bad; mkdir -p $(FLOW_WORK)/trees_bad/tree_600 $(FLOW_WORK)/trees_bad/tree_750; \
+	echo 1.1e-02 > $(FLOW_WORK)/trees_bad/tree_600/4_1_cts.clock_power; \
+	echo 'clock power' > $(FLOW_WORK)/trees_bad/tree_750/4_1_cts.clock_power; \
+	$(PYTHON) scripts/tree_choice.py --results $(FLOW_WORK)/trees_bad --distances "600 750" \
+	  --table $(FLOW_WORK)/trees_bad/table.txt > $(FLOW_WORK)/trees_bad.log 2>&1; \
+	status=$$?; cat $(FLOW_WORK)/trees_bad.log; \
+	if [ $$status -ne 1 ] || ! grep -q '^FAIL tree_choice: tree at 750 um: ' $(FLOW_WORK)/trees_bad.log; then \
+	  echo "check-flow-checks: tree_choice.py chose among trees with one unreadable"; exit 1; fi
+	@echo "check-flow-checks: the five checks refused their broken inputs"

@@ -73,7 +73,22 @@ source $::env(FLOW_DIR)/bank_channels.tcl
 source $::env(FLOW_DIR)/control_mouths.tcl
 source $::env(FLOW_DIR)/macro_clocks.tcl
 
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Setup alone: hold is repaired in the ECO, once the tree is balanced. Repaired here on
+# the builder's tree, hold took 523 buffers that the balance made partly needless
+# (runs/tree_choice.rst).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 source $::env(FLOW_DIR)/channel_cells.tcl
 detailed_placement
 check_placement
+
+# CLOCK NETWORK POWER
+# The flow builds the tree at several buffer distances and keeps the one whose
+# clock network draws least (flow/flow.mk): the power of the tree's cells and
+# nets, clock gates included, on placed estimates at the slow corner. The
+# registers' own clock pins draw the same in every tree and are left out.
+estimate_parasitics -placement
+set clock_power [lindex [sta::design_power [sta::find_corner slow]] 15]
+set channel [open $::env(RESULTS_DIR)/4_1_cts.clock_power w]
+puts $channel [format "%.6e" $clock_power]
+close $channel
+utl::info FLW 967 [format "Clock network power on placed estimates at the slow corner: %.3f mW." [expr {$clock_power * 1e3}]]

@@ -105,7 +105,7 @@ proc repair_timing_helper {args} {
 # repair found no slack to spare and changed nothing (run 84); without it, it sized
 # 4,105 cells, 2,951 of them down, left 0.142 ns of setup on the global routes, and
 # took the power from 61.14 to 60.95 mW (run 85). The ECO holds setup on extracted
-# wires.
+# wires, where it makes cells smaller once more (flow/eco.tcl).
 proc recover_power_helper {} {
   repair_timing -recover_power 100 -verbose
 }

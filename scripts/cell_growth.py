@@ -21,7 +21,8 @@ FLOW_STAGES = [
     ("clock tree", "base/4_cts.odb", ["base/4_1_cts"]),
     ("global route", "base/5_1_grt.odb", ["base/5_1_grt"]),
     ("route, fill", "base/6_final.odb", ["base/5_2_route", "base/5_3_fillcell", "base/6_1_fill"]),
-    ("clock balance", "eco/6_0_balanced.odb", ["eco/6_0_balance", "eco/6_0_balance_second", "eco/6_0_balance_third"]),
+    ("clock balance", "eco/6_0_balanced.odb", ["eco/6_0_balance", "eco/6_0_balance_second", "eco/6_0_balance_third",
+                                                  "eco/6_0_balance_fourth"]),
     ("ECO", "eco/6_final.odb", ["eco/6_0_eco", "eco/6_0_eco_second", "eco/6_0_eco_third"]),
 ]
 
