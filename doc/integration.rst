@@ -11,10 +11,10 @@ what the top must provide and what it may assume.
 
 These notes and the committed hand-off views are those of release 2.4. It keeps the
 outline, ports, pin edges, clocks and modes of releases 2.0 to 2.3, so the pin order file
-is unchanged. Its layout is run 86, which replaced its first layout (run 74), so a top
-timed against an earlier layout must take the new Liberty models and abstract.
+is unchanged. Its layout is run 93, which replaced its earlier layouts (runs 74 and 86),
+so a top timed against an earlier layout must take the new Liberty models and abstract.
 
-The figures below were measured on the routed layout of run 86, which the committed flow
+The figures below were measured on the routed layout of run 93, which the committed flow
 builds, or come from its sign-off, as each says. Where a figure of release 2.1 (run 43)
 is kept beside one of release 2.4, it says so.
 
@@ -23,7 +23,7 @@ Pins
 
 All signal pins sit on the die edge and are 0.2 x 0.72 um. The north edge has no pins.
 Positions are pin centres in the block's own coordinates, from the pin order file that
-the hand-off writes from the routed DEF of run 86. The pins have not moved since
+the hand-off writes from the routed DEF of run 93. The pins have not moved since
 release 2.0.
 
 ===========================  =====  =========  ============================================
@@ -66,23 +66,23 @@ west edge. The insertion delay from the pin to the registers is:
 Figure                                      ``clk_core``            ``clk_in``
 ==========================================  ======================  ======================
 registers on the tree, spares included      8,746                   563
-insertion, slow, min / mean / max (ns)      1.817 / 1.961 / 2.072   1.225 / 1.365 / 1.409
-insertion, fast, min / mean / max (ns)      0.814 / 0.866 / 0.910   0.577 / 0.596 / 0.610
-levels from the pin, min / max              10 / 14                 8 / 11
-mean arrival at sign-off, slow (ns)         1.986                   1.339
-mean arrival at sign-off, typical (ns)      1.278                   0.857
-mean arrival at sign-off, fast (ns)         0.876                   0.586
+insertion, slow, min / mean / max (ns)      1.835 / 1.965 / 2.119   0.985 / 1.103 / 1.118
+insertion, fast, min / mean / max (ns)      0.799 / 0.854 / 0.918   0.433 / 0.475 / 0.483
+levels from the pin, min / max              9 / 11                  6 / 6
+mean arrival at sign-off, slow (ns)         2.021                   1.087
+mean arrival at sign-off, typical (ns)      1.294                   0.690
+mean arrival at sign-off, fast (ns)         0.877                   0.460
 ==========================================  ======================  ======================
 
-The insertion figures and levels come from ``make clock-report`` on the layout of run 86
+The insertion figures and levels come from ``make clock-report`` on the layout of run 93
 (late arrivals, the router's extraction, register clock pins only). The nine macro clocks
-arrive 0.060 to 0.199 ns ahead of their earliest read register at the slow corner and
-0.027 to 0.084 ns at the fast corner. The mean arrivals come from the clocks check of the
-sign-off of run 86, and the port budgets count from them. The registers at the ports lie
-within 0.117 ns of the mean. Run 74, release 2.4's first layout, had 1.939 / 1.227 /
-0.817 ns on ``clk_core`` and 1.136 / 0.718 / 0.477 ns on ``clk_in``; the ``clk_in`` tree
-of run 86 is two to five levels deeper and 0.2 ns later at the slow corner, so a top
-built for run 74's views must take run 86's.
+arrive 0.091 to 0.153 ns ahead of their earliest read register at the slow corner and
+0.038 to 0.067 ns at the fast corner. The mean arrivals come from the clocks check of the
+sign-off of run 93, and the port budgets count from them. The registers at the ports lie
+within 0.107 ns of the mean. Run 86, release 2.4's second layout, had 1.986 / 1.278 /
+0.876 ns on ``clk_core`` and 1.339 / 0.857 / 0.586 ns on ``clk_in``; the ``clk_in`` tree
+of run 93 has 6 levels against 8 to 11 and arrives about 0.25 ns earlier at the slow
+corner, so a top built for run 86's views must take run 93's.
 
 Release 2.1 (run 43) had 1.766 / 1.914 / 2.076 ns on ``clk_core`` at the slow corner with
 9 to 11 levels, and mean arrivals at sign-off of 1.950, 1.237 and 0.827 ns on ``clk_core``
@@ -95,11 +95,11 @@ carry this delay:
 * A top register that faces a copy's stream ports should be clocked later than that
   copy's clock pin by the mean arrival above, at every corner.
 * A top register clocked together with the pin loses that delay from its budget. At the
-  slow corner it has about 2.01 ns instead of 4.0 ns for the path from ``m_axis_*``.
+  slow corner it has about 1.98 ns instead of 4.0 ns for the path from ``m_axis_*``.
   Its launch into the block's inputs comes early by the same amount (on ``s_axis_*``
-  1.34 ns at the slow corner and 0.59 ns at the fast corner) against a hold budget of
+  1.09 ns at the slow corner and 0.46 ns at the fast corner) against a hold budget of
   0.0 ns, and it must cover that with delay.
-* The delay scales with the corner (1.99 ns slow, 0.88 ns fast on ``clk_core``), so a
+* The delay scales with the corner (2.02 ns slow, 0.88 ns fast on ``clk_core``), so a
   fixed offset in the top's tree fits one corner only. The top's timing must use the
   hand-off Liberty of each corner.
 * The four copies get the same treatment. Their trees are identical, so their insertion
@@ -165,7 +165,7 @@ Scan
 
 The block has full scan with 12 chains. Each chain holds the flops of one clock domain,
 and no chain is inverted. The lengths were traced by the project's chain script on the
-routed netlist of run 86, and the shift simulation through every chain passed on that
+routed netlist of run 93, and the shift simulation through every chain passed on that
 netlist (``make scan-shift-final``).
 
 =====================  ============  ===========
@@ -314,11 +314,11 @@ The stream budgets are the specification's: 5.0 ns on the input stream and 4.0 n
 output stream, since the estimator sits across the receiver. The scan ports get 40% of
 their clock's period in every mode.
 
-Sign-off's slack check on the layout of run 86 timed every port path at the three
+Sign-off's slack check on the layout of run 93 timed every port path at the three
 corners in all three modes, and every one meets its budget. The block's least setup slack
-in ``func`` is +0.106 ns at the slow corner and its least hold slack +0.082 ns at the fast
+in ``func`` is +0.034 ns at the slow corner and its least hold slack +0.075 ns at the fast
 corner. The slack of each port was read for release 2.0 (run 33) and not again since,
-since the port budgets and pins are unchanged. The hand-off's model check on run 86 found
+since the port budgets and pins are unchanged. The hand-off's model check on run 93 found
 the Liberty models within 2% of the block at every corner.
 
 Supplies and layout
@@ -333,23 +333,23 @@ TopMetal2 straps running east to west.
 
 The static IR drop of the specification is at most 3% per rail, from the chip's supply
 to every cell. Drops in the top and in the block add, so the two levels share that 3%.
-The block's locked limits hold it alone to the full 3.0%. The sign-off of run 86
+The block's locked limits hold it alone to the full 3.0%. The sign-off of run 93
 fed each rail at 816 points, where TopMetal2 straps of the top cross the block's straps
 (``signoff/power_sources.toml``, from ``make power-sources``). Those straps are taken
 2.2 um wide at a pitch of 75.6 um from y = 13.6 um, with the two nets 37.8 um apart. The
-drop measured 0.081% (0.977 mV) on ``VDD`` and 0.064% (0.771 mV) on ``VSS`` at
-61.84 mW, the power of the sustained workload in the sign-off of run 86. The top may use the
+drop measured 0.062% (0.744 mV) on ``VDD`` and 0.056% (0.668 mV) on ``VSS`` at
+59.84 mW, the power of the sustained workload in the sign-off of run 93. The top may use the
 rest, about 2.9% from its supply to the block's straps. A top grid on another pitch moves
 the feed points, so it must be given to us.
 
-The power of the sustained workload is 61.84 mW at the typical corner (1.20 V, 25 C),
-from the power check of the sign-off of run 86 (run 74: 63.35 mW). It is counted over the
-whole bench run ``test=workload`` without the case that the bench appends to it, as
-releases 2.2 and earlier counted it (release 2.2: 60.9 mW, release 2.1 56.0 mW, release
-2.0 62.2 mW). Of this the clock network takes 11.17 mW, the nine macros 1.89 mW and
+The power of the sustained workload is 59.84 mW at the typical corner (1.20 V, 25 C),
+from the power check of the sign-off of run 93 (run 86: 61.84 mW, run 74: 63.35 mW). It is
+counted over the whole bench run ``test=workload`` without the case that the bench appends
+to it, as releases 2.2 and earlier counted it (release 2.2: 60.9 mW, release 2.1 56.0 mW,
+release 2.0 62.2 mW). Of this the clock network takes 9.90 mW, the nine macros 1.89 mW and
 leakage 0.02 mW. The coarse clock gates make the power follow the traffic: the steering
 scan's clock runs only while it has work, and a held ``m_axis_tready`` keeps it running. The activity comes from a simulation without cell delays, so glitch power is
-left out. Four copies draw about 247 mW, or about 52 mA a copy at 1.2 V.
+left out. Four copies draw about 239 mW, or about 50 mA a copy at 1.2 V.
 
 The outline is a hard boundary for the top:
 
@@ -363,9 +363,9 @@ The outline is a hard boundary for the top:
   so the approach to the pin groups of the table above must stay open.
 
 Every port meets a buffer inside the block, with no logic between the pin and the
-buffer (sign-off's electrical check of run 86). The router also placed antenna diodes on
-8 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[3]``, ``[7]``, ``[8]``, ``[9]`` and
-``[10]``, counted in the routed DEF of run 86. No stream input has one. The abstract gives each pin's antenna
+buffer (sign-off's electrical check of run 93). The router also placed antenna diodes on
+7 input nets, ``scan_in[0]``, ``[1]``, ``[2]``, ``[3]``, ``[8]``, ``[9]`` and ``[10]``,
+counted in the routed DEF of run 93. No stream input has one. The abstract gives each pin's antenna
 gate and diffusion areas. The top must check its own nets to the pins against them and
 place diodes at its drivers wherever a net fails.
 
@@ -414,6 +414,6 @@ The SRAM models of the kit are characterised at -55 C for the fast corner while 
 are at -40 C. The fast views pair them as sign-off does.
 
 The views and the model check quoted in these notes are those of the hand-off built from
-the layout of run 86 and committed at 7e715bc. The sign-off of run 86 on a clean clone of
-7e715bc rebuilt them, found them equal to the committed ones and repeated the model check
-with the same result.
+the layout of run 93 and committed at a7b335d. The sign-off of run 93 at a7b335d rebuilt
+them, found them equal to the committed ones and repeated the model check with the same
+result.

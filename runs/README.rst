@@ -110,6 +110,13 @@ Run Netlist Stage        WNS (ns)   TNS (ns)   Hold     Overflow DRC   Area, uti
 84  I       ECO, GDS                                                                    `<placement_draws.rst>`_
 85  I       ECO, GDS     +0.169     0          +0.087                                   `<placement_draws.rst>`_
 86  I       ECO, GDS     +0.106     0          +0.082            0     1.46 mm2, 60.0 % `<placement_draws.rst>`_
+87  I       ECO, GDS                                                                    `<tree_choice.rst>`_
+88  I       ECO, GDS     +0.111     0          +0.088                                   `<tree_choice.rst>`_
+89  I       ECO, GDS     +0.065     0          +0.088                                   `<tree_choice.rst>`_
+90  I       ECO, GDS     +0.120     0          +0.081                                   `<tree_choice.rst>`_
+91  I       ECO, GDS     +0.017     0          +0.076                                   `<tree_choice.rst>`_
+92  I       ECO, GDS     +0.033     0          +0.075                                   `<tree_choice.rst>`_
+93  I       ECO, GDS     +0.034     0          +0.075            0     1.43 mm2, 59.5 % `<tree_choice.rst>`_
 === ======= ============ ========== ========== ======== ======== ===== ================ ====================
 
 What changed from run to run:
@@ -238,6 +245,19 @@ What changed from run to run:
 85. Run 84 with smaller cells where setup allows. 60.95 mW.
 86. The committed flow from a clean clone. Skew 0.255 ns, 98,305 final cells, 61.84 mW,
     10 to 14 levels.
+87. Run 86's placement with the tree at a buffer distance of 900 um. Skew 0.310 ns after
+    the last balance pass split three pins' nets. 61.20 mW. Not taken.
+88. The tree built at three distances and the one of least clock network power kept
+    (900 um), the balance held within the slew aim, a fourth pass. Skew 0.275 ns, 9 to
+    11 levels, 61.14 mW, 98,585 final cells. Not taken.
+89. Run 88 with a setup margin of 0.05 ns from the global routes on. 98,821 final cells.
+    Not taken.
+90. Run 88 with hold repaired in the ECO alone. 98,040 final cells, 60.49 mW.
+91. Run 88 with cells made smaller in the ECO on extracted wires. 60.26 mW, setup
+    +0.017 ns.
+92. Runs 90 and 91 together. 97,983 final cells, 59.84 mW, skew 0.285 ns.
+93. The committed flow from a clean clone, the same layout as run 92. Timing from sign-off.
+    Skew 0.285 ns, 9 to 11 levels, 97,983 final cells, 59.84 mW.
 
 Release 1.0 rebuilt run 21 from a clean clone of commit 93a1cdf (``make signoff``,
 ``make handoff``, ``signoff run --release``): the same routed DEF, SIGNOFF PASS in both
