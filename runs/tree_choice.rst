@@ -188,7 +188,8 @@ slew-report`` and ``make clock-leaf-check`` on the build of the same sign-off.
 
 The sign-off of run 93 (``make signoff SIGNOFF_ARGS="--record -j 14"`` at a7b335d, with
 the hand-off views rebuilt from this layout committed) gave SIGNOFF PASS with 30 checks
-passed, and every own check passed (``release.rst``). An excerpt of its report::
+passed, and every own check passed; the release run on the same build at d55114f passed
+too (``release.rst``). An excerpt of the sign-off's report::
 
     PASS  slack        60 of 60 items passed, 295 s
     PASS  clocks       24 of 24 items passed, 498 s
